@@ -1,0 +1,23 @@
+# SYNTHESIS
+# Yosys maps every flop to DFFHQx4, which has no scan twin, so it joins the platform's own list here.
+# The list goes on ORFS's command line because the platform overwrites the design's setting.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_CORES    = 4
+
+build/%/synth/1_synth.odb: flow/synth/%.mk constraints/%.func.sdc $(wildcard rtl/*.sv)
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/synth/$*.mk \
+	  RESULTS_DIR=$(CURDIR)/build/$*/synth \
+	  LOG_DIR=$(CURDIR)/build/$*/synth/logs \
+	  REPORTS_DIR=$(CURDIR)/build/$*/synth/reports \
+	  OBJECTS_DIR=$(CURDIR)/build/$*/synth/objects \
+	  NUM_CORES=$(SYNTH_CORES) \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  synth
+
+.PHONY: synth synth-ptf_lane synth-ptf_top
+synth: synth-ptf_lane synth-ptf_top
+
+synth-ptf_lane: build/ptf_lane/synth/1_synth.odb
+
+synth-ptf_top: build/ptf_top/synth/1_synth.odb

@@ -1,0 +1,67 @@
+include = "signoff/ptf_lane.limits.toml"
+design = "designs/ptf_lane.json"
+
+[files]
+synth = "build/ptf_lane/synth/1_2_yosys.v"
+odb = "build/ptf_lane/pnr/6_final.odb"
+gds = "build/ptf_lane/pnr/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ptf_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptf_lane.shift.sdc"]
+
+# PORT BUDGETS
+# Host lane: 540 ps at the top's pins plus 40 ps for the top's port buffer and the 6 um band, counted from the lane_rclk pin as the top counts them.
+[[timing.port]]
+name = ["lane_valid", "lane_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.58]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+against = "pin"
+
+# Core inputs: the top's register in the channel and its buffered run to the farthest lane take 450 ps, leaving 463 ps here after uncertainty.
+[[timing.port]]
+name = ["core_srst", "cfg_*", "dsk_restart", "dsk_release", "exp_advance"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# Core outputs: the run through the channel to the top's capture register, with its setup, takes 450 ps.
+[[timing.port]]
+name = ["sts_*", "dsk_marker", "dsk_limit", "exp_ready", "exp_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# Any other port: half the period of its clock, as at the top.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# Scan shift: 3 ns at the top's pins plus 500 ps for the top's run from the south edge to the farthest lane.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"

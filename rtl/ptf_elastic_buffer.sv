@@ -17,9 +17,11 @@ module ptf_elastic_buffer (
   output logic         overflow      // one word dropped on the write side
 );
 
-  logic [3:0] write_binary;
+  // Each side keeps its entry address in binary and its pointer in Gray code. Only the Gray
+  // registers cross, and their top bit is the wrap bit of the binary count.
+  logic [2:0] write_address;
   logic [3:0] write_gray;               // synchronized into the read side
-  logic [3:0] read_binary;
+  logic [2:0] read_address;
   logic [3:0] read_gray;                // synchronized into the write side
 
   // WRITE POINTER
@@ -38,17 +40,17 @@ module ptf_elastic_buffer (
 
   assign full              = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
   assign write_enable      = write_valid & ~full;
-  assign write_binary_next = write_binary + 4'd1;
+  assign write_binary_next = {write_gray[3], write_address} + 4'd1;
 
   always_ff @(posedge write_clk) begin
     if (write_reset) begin
-      write_binary    <= 4'd0;
+      write_address   <= 3'd0;
       write_gray      <= 4'd0;
       overflow_toggle <= 1'b0;
     end else begin
       if (write_enable) begin
-        write_binary <= write_binary_next;
-        write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+        write_address <= write_binary_next[2:0];
+        write_gray    <= write_binary_next ^ (write_binary_next >> 1);
       end
       if (write_valid & full) begin
         overflow_toggle <= ~overflow_toggle;
@@ -66,7 +68,7 @@ module ptf_elastic_buffer (
 
     ptf_clock_gate u_gate (
       .clk     (write_clk),
-      .enable  (write_enable & (write_binary[2:0] == 3'(i))),
+      .enable  (write_enable & (write_address == 3'(i))),
       .scan_en (scan_en),
       .gclk    (entry_clock)
     );
@@ -81,7 +83,7 @@ module ptf_elastic_buffer (
   // READ POINTER
 
   logic [3:0] write_gray_synced;
-  logic [3:0] write_binary_synced;
+  logic [2:0] write_address_synced;
   logic [3:0] read_binary_next;
   logic       empty;
   logic       read_enable;
@@ -92,24 +94,23 @@ module ptf_elastic_buffer (
     .q   (write_gray_synced)
   );
 
-  assign write_binary_synced = {write_gray_synced[3],
-                                ^write_gray_synced[3:2],
-                                ^write_gray_synced[3:1],
-                                ^write_gray_synced[3:0]};
+  assign write_address_synced = {^write_gray_synced[3:2],
+                                 ^write_gray_synced[3:1],
+                                 ^write_gray_synced[3:0]};
 
   assign empty            = read_gray == write_gray_synced;
   assign read_enable      = ~empty & ~read_stall;
-  assign read_binary_next = read_binary + 4'd1;
+  assign read_binary_next = {read_gray[3], read_address} + 4'd1;
 
   // While in reset the read side follows the write pointer, so words written before it is released
   // are dropped and never raise an overflow.
   always_ff @(posedge read_clk) begin
     if (read_reset) begin
-      read_binary <= write_binary_synced;
-      read_gray   <= write_gray_synced;
+      read_address <= write_address_synced;
+      read_gray    <= write_gray_synced;
     end else if (read_enable) begin
-      read_binary <= read_binary_next;
-      read_gray   <= read_binary_next ^ (read_binary_next >> 1);
+      read_address <= read_binary_next[2:0];
+      read_gray    <= read_binary_next ^ (read_binary_next >> 1);
     end
   end
 
@@ -125,7 +126,7 @@ module ptf_elastic_buffer (
 
   always_ff @(posedge read_clk) begin
     if (read_enable) begin
-      read_data <= entry[read_binary[2:0]];
+      read_data <= entry[read_address];
     end
   end
 

@@ -42,8 +42,8 @@ module ptf_bank_crossbar (
   logic                  capture_valid;
   logic [7:0]            capture_word;
   logic                  capture_half;
-  logic [7:0][7:0]       capture_select;  // [bank][subcarrier], one-hot per bank
-  logic [7:0][127:0]     capture_data;    // per subcarrier
+  logic [7:0]            capture_select [8];  // per bank, one-hot over subcarriers
+  logic [127:0]          capture_data [8];    // per subcarrier
   logic [7:0]            capture_clock;
 
   always_ff @(posedge clk) begin
@@ -86,8 +86,8 @@ module ptf_bank_crossbar (
   end
 
   // BANK ROTATION
-  logic [7:0][127:0] rotated;
-  logic [7:0][7:0]   bank_address;
+  logic [127:0] rotated [8];
+  logic [7:0]   bank_address [8];
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin

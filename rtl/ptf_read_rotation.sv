@@ -37,8 +37,8 @@ module ptf_read_rotation (
 
   // READ CAPTURE
   logic                capture_valid;
-  logic [7:0][7:0]     capture_select;  // [subcarrier][bank], one-hot or all zero
-  logic [7:0][127:0]   capture_data;    // per bank
+  logic [7:0]          capture_select [8];  // per subcarrier, one-hot over banks or all zero
+  logic [127:0]        capture_data [8];    // per bank
   logic [7:0]          capture_clock;
 
   always_ff @(posedge clk) begin
@@ -78,10 +78,14 @@ module ptf_read_rotation (
   // ROTATION
   // An empty select gives a zero word. The select is also cleared by the reset so that
   // line_data is zero in the first reset cycle, when line_valid already falls.
-  logic [7:0][7:0]   rotation_select;
-  logic [7:0][127:0] subcarrier_word;
+  logic [7:0]   rotation_select [8];
+  logic [127:0] subcarrier_word [8];
 
-  assign rotation_select = srst ? '0 : capture_select;
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      rotation_select[s] = srst ? 8'd0 : capture_select[s];
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin

@@ -44,13 +44,11 @@ module ptf_transpose (
   logic [1:0][7:0]      bank_write;
   logic [1:0][7:0][7:0] bank_address;
 
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      for (int b = 0; b < 8; b++) begin
-        bank_write[h][b]   = write_valid & (write_half == 1'(h));
-        bank_enable[h][b]  = bank_write[h][b] | read_enable[h];
-        bank_address[h][b] = bank_write[h][b] ? write_address[b] : read_address[b];
-      end
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      assign bank_write[h][b]   = write_valid & (write_half == 1'(h));
+      assign bank_enable[h][b]  = bank_write[h][b] | read_enable[h];
+      assign bank_address[h][b] = bank_write[h][b] ? write_address[b] : read_address[b];
     end
   end
 

@@ -69,16 +69,14 @@ module ptf_deskew_buffer #(
 
   // PAYLOAD HELD BEHIND THE MARKER
 
-  logic [HELD_BITS-1:0] held;
+  logic [HELD_BITS-1:0] held;          // may wrap once dsk_limit is set
 
   always_ff @(posedge clk) begin
     if (reset | leave | ~holding | dsk_release) begin
       held      <= '0;
       dsk_limit <= 1'b0;
     end else if (push) begin
-      if (held != HELD_BITS'(DESKEW_DEPTH - 1)) begin
-        held <= held + 1'b1;
-      end
+      held      <= held + 1'b1;
       dsk_limit <= dsk_limit | (held == HELD_BITS'(DESKEW_DEPTH - 2));
     end
   end

@@ -50,8 +50,8 @@ module ptf_insert_queue #(
 
   // READY
 
-  // The advance that the current exp_ready allows is taken as certain, and the word now in the
-  // shifter's last stage as arriving, so exp_ready promises a word one cycle further on.
+  // The advance that the current exp_ready allows is counted as taken and the word that the shifter
+  // writes in the next cycle as present, so exp_ready promises a word for the cycle after next.
   assign stored_next = stored + COUNT_BITS'(write_valid) - COUNT_BITS'(exp_advance);
 
   always_ff @(posedge clk) begin

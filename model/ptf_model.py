@@ -445,6 +445,10 @@ def self_test():
     check("release at the fourth marker of the late lane", [release.tick for release in result["releases"]], [3 * period + 10])
     check("frames after the release", result["releases"][0].frames, [expected[:256], expected[256:]])
 
+    for position in range(200, 400, 9):
+        lanes[2].insert(position, None)
+    check("idle lane cycles after the release", framer(lanes, period)["releases"][0].frames, [expected[:256], expected[256:]])
+
     lanes = [lane_stream(s, payload[s], period, skew=11 if s == 7 else 0) for s in range(8)]
     kinds = [kind for _, kind, _ in framer(lanes, period)["events"]]
     check("skew of 11 never aligns", kinds.count("release"), 0)

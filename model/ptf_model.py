@@ -139,7 +139,7 @@ def line_words(subcarrier_words):
     return lines
 
 
-# PAYLOAD HELPERS
+# PAYLOAD AND WORD PACKING
 
 def bench_payload(subcarrier):
     return ((37 * n + 11 * subcarrier + 3) % 256 for n in itertools.count())

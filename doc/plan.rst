@@ -1,0 +1,785 @@
+Plan of ptf_top
+===============
+
+The framer turns eight host lanes into the line DSP's time-domain words. Each lane carries one
+subcarrier as 128-bit DP-16QAM words on its recovered clock. The lane is hardened once as the
+partition ptf_lane and placed eight times (u_lane_0 to u_lane_7). A lane locks to its alignment
+marker, waits for the other lanes, inserts its subcarrier's pilot and training symbols and hands out
+one expanded word per advance. The top (ptf_top) writes the eight subcarriers' words into a
+ping-pong transpose of 16 SRAMs (fakeram_256x128) and reads 1024-bit words for the line DSP, one
+per request. Software configures the framer over AHB-Lite.
+
+The kit is ASAP7 and the core clock runs at 1.0625 GHz (941.176 ps). What the ports do is given in
+"Interface of ptf_top". This plan gives the internal design, the requirements behind it and the
+derivation of its sizes and margins.
+
+Data path
+---------
+
+The lane runs west to east, one module per file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ptf_lane_input
+     - lane_rclk
+     - 128-bit data and valid register.
+   * - ptf_elastic_buffer
+     - lane_rclk, core_clk
+     - 8 entries of 128 bits, Gray pointers through ptf_sync, one clock gate per entry. The write
+       side does not stall. A word that finds the buffer full is dropped.
+   * - ptf_marker_lock
+     - core_clk
+     - Marker search, lock and loss. Drops the word at each expected marker position.
+   * - ptf_deskew_buffer
+     - core_clk
+     - Payload storage of DESKEW_DEPTH + STORE_DEPTH words (12 + 44). Holds the marker at its head
+       until release, then feeds the shifter.
+   * - ptf_insert_scheduler
+     - core_clk
+     - Frame position, insertion mask and inserted symbols of each expanded word, with the pilot
+       PRBS.
+   * - ptf_insert_shifter
+     - core_clk
+     - Fills the free slots of each word with payload symbols in order. Carries the holdover.
+   * - ptf_insert_queue
+     - core_clk
+     - INSERT_DEPTH (4) expanded words behind the shifter. Drives exp_ready and exp_data.
+
+The top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ptf_deskew_control
+     - core_clk
+     - Releases all lanes on a common marker, detects deskew failure, drives dsk_restart.
+   * - ptf_frame_writer
+     - core_clk
+     - Advances all eight lanes in the same cycle and tracks the write word index w and half.
+   * - ptf_bank_crossbar
+     - core_clk
+     - Captures the eight lane words and rotates them onto the banks by w mod 8.
+   * - ptf_transpose
+     - core_clk
+     - 16 ptf_sram banks in half 0 and half 1 of 8 banks each, with the half handover.
+   * - ptf_frame_reader
+     - core_clk
+     - Answers line_req from the full half, computes the bank rows, detects underrun.
+   * - ptf_read_rotation
+     - core_clk
+     - Rotates the eight bank words by w mod 8 into the 1024-bit output register.
+   * - ptf_ahb_slave
+     - hclk
+     - AHB-Lite slave and register file with the pending and applied configuration sets.
+   * - ptf_config_sync
+     - hclk, core_clk
+     - One handshake that carries the applied set to the core, and status back to hclk.
+
+SRAMs, clock gates and synchronizers are used only through the wrappers ptf_sram, ptf_clock_gate,
+ptf_sync, ptf_reset_sync and ptf_clock_mux.
+
+All lanes write the same word index w in the same cycle, so the bank map is conflict-free. Word w of
+subcarrier s goes to bank (s + w) mod 8 of the write half at row 32 s + floor(w / 8), and each bank
+takes one word per advance. The reader reads row 32 ((b - w) mod 8) + floor(w / 8) from bank b
+and rotates the eight bank words back by w mod 8.
+
+Decisions
+---------
+
+An earlier version of this plan stored payload behind the shifter and applied configuration at the
+writer's next w = 0. A second review of that version found six failing cases (see "Design review").
+The following decisions fix them.
+
+D1. Payload storage sits before the shifter. The deskew buffer holds DESKEW_DEPTH + STORE_DEPTH = 56
+payload words, and only a short insert queue (INSERT_DEPTH 4) sits behind the shifter to cover the
+advances in flight. A 256-symbol training block right after release consumes no payload for 16 core
+cycles while 12.5 words arrive on a lane that already holds its skew. A queue behind the shifter
+receives only training words in that time, so it cannot hold that payload.
+
+D2. A configuration set applied during aligned traffic is taken at once and always causes a
+realignment. All lanes and the transpose start a new frame at the new release. We do not wait for
+w = 0 for three reasons:
+
+- Shifters run ahead of the writer by different amounts. With a switch at the writer's w = 0 they
+  would switch at different frame words and insert unequal counts in that frame, which leaves a
+  permanent offset between subcarriers.
+- A new marker period could never take effect while the lanes are out of lock.
+- Moving a training block changes when a half completes by up to 16 cycles, which the start margin
+  set at release would not cover.
+
+The realignment sets the start margin again. The cost is that the line sees line_valid low for the
+realignment, which takes several marker periods.
+
+D3. dsk_restart is a level from the deskew control to all lanes. While it is 1, a lane discards its
+held marker and stored payload and reads its elastic buffer without stalling. Once all lanes are
+locked it falls, and each lane holds its next marker. Without it, a lane that locks long before the
+others would hold its marker until its storage overflows, and nothing could make it drop that
+marker.
+
+D4. The register file keeps a pending set and an applied set in the hclk domain. APPLY copies the
+pending set to the applied set. The handshake and the reload after a core reset carry only the
+applied set, which does not change while a handshake is in progress. Otherwise a core reset during
+a partly written pending set would load settings that software never applied, with unequal insert
+counts between lanes.
+
+D5. hresetn alone resets the register file and sends the default set to the core, which realigns
+with it. The core then runs with the set that the register file reads back.
+
+D6. Underrun is flagged only after the reader has started, and line_data is zero when line_valid
+is 0. A low line_valid before the start is part of each realignment and must not set the sticky
+bit. Zero data gives the line DSP a defined word in each cycle.
+
+Requirements
+------------
+
+Port behaviour keeps the numbers of "Interface of ptf_top" (IF-n). Requirements of this plan are
+numbered PL-n. An assumed requirement is an input that the design relies on, and an asserted one is
+an output that a check must show. Each asserted requirement names the bench run or check that covers
+it. The bench runs are named by scenario, and their results are in the README's results table.
+
+Port behaviour
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Subject
+     - Kind
+     - Check
+   * - IF-1
+     - Lane clocks at one frequency, independent phases
+     - assumed
+     - bench stimulus
+   * - IF-2
+     - No port accepts a transfer while its logic is in reset
+     - asserted
+     - resets at minimum length
+   * - IF-3
+     - One lane word accepted in each cycle
+     - asserted
+     - workload
+   * - IF-10 to IF-12
+     - Marker lock, loss of lock, marker positions dropped
+     - asserted
+     - deskew failure, late lane and lock loss
+   * - IF-20, IF-21
+     - Release on a common marker, deskew failure
+     - asserted
+     - deskew failure, late lane and lock loss
+   * - IF-22
+     - Events that cause a realignment
+     - asserted
+     - lane resets at w = 0, 100, 255
+   * - IF-30, IF-32
+     - Slot order and inserted symbols
+     - asserted
+     - workload
+   * - IF-31
+     - A lane reset makes all lanes realign
+     - asserted
+     - lane resets at w = 0, 100, 255
+   * - IF-33
+     - Equal insert count per frame, at most 256
+     - assumed
+     - bench stimulus
+   * - IF-40 to IF-42
+     - Apply handshake, reload after core reset, default set after hresetn
+     - asserted
+     - apply points and core reset during apply
+   * - IF-50 to IF-53
+     - Line latency, zero data, word format, order
+     - asserted
+     - handover requests
+   * - IF-54, IF-55
+     - Reader start and underrun
+     - asserted
+     - handover requests and fixed-duty underrun/overrun
+   * - IF-56
+     - Request rule of the line DSP
+     - assumed
+     - bench stimulus
+   * - IF-57, IF-58
+     - No loss under the rule, overflow flags
+     - asserted
+     - workload, handover requests and fixed-duty underrun/overrun
+   * - IF-60 to IF-62
+     - AHB wait state, response, interrupt
+     - asserted
+     - AHB registers
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Requirement
+     - Kind
+     - Check
+   * - PL-1
+     - The lane stores up to DESKEW_DEPTH + STORE_DEPTH = 56 payload words between the marker lock
+       and the shifter. The elastic buffer's read side stalls while this storage is full.
+     - asserted
+     - training block at phase 0 with one lane early and block at the frame end
+   * - PL-2
+     - dsk_limit is 1 while the lane holds a marker with more than DESKEW_DEPTH - 2 payload words
+       behind it. dsk_marker and dsk_limit leave the lane through the same number of registers.
+     - asserted
+     - deskew failure, late lane and lock loss
+   * - PL-3
+     - The deskew control pulses dsk_release when every lane shows dsk_marker. It declares a deskew
+       failure when a lane shows dsk_limit while some lane does not show dsk_marker. When both hold in
+       one cycle, the release is taken.
+     - asserted
+     - deskew failure, late lane and lock loss
+   * - PL-4
+     - dsk_restart is 1 while a lane is not locked, CONTROL.ENABLE is 0 or the core holds no applied
+       set, and for one cycle after a deskew failure. While it is 1 the writer does not advance and
+       the reader answers line_valid low without flagging underrun.
+     - asserted
+     - deskew failure, late lane and lock loss
+   * - PL-5
+     - A release restarts each lane's scheduler, pattern generator, holdover and insert queue,
+       and the writer at w = 0 of an empty half. The partly written half and the half being read
+       are dropped.
+     - asserted
+     - lane resets at w = 0, 100, 255
+   * - PL-6
+     - The holdover update (count the word's inserted slots, add the carried count, modulo 16) closes
+       in one core cycle. The shifter's data path behind it is pipelined and holds its words when
+       the insert queue is full.
+     - asserted
+     - sign-off timing, workload
+   * - PL-7
+     - exp_ready is a register that counts the advances in flight. With INSERT_DEPTH = 4 the lane
+       sustains one advance per cycle while it has payload.
+     - asserted
+     - workload
+   * - PL-8
+     - The writer raises exp_advance (a register) to all lanes in one cycle, only when all lanes
+       showed exp_ready and the write half is free.
+     - asserted
+     - workload
+   * - PL-9
+     - A half becomes full when its 256th write has reached the SRAMs, and returns to the writer at
+       the reader's 256th request.
+     - asserted
+     - handover requests
+   * - PL-10
+     - The reader's start counts the writer's advances of the second frame after a release
+       (START_MARGIN = 18), not its writes at the SRAMs.
+     - asserted
+     - handover requests
+   * - PL-11
+     - The core takes an applied set in one cycle, pulses cfg_update to all lanes and realigns
+       (D2). After a core reset alone it asks for the applied set and holds dsk_restart until it
+       has taken it.
+     - asserted
+     - apply points and core reset during apply
+   * - PL-12
+     - The register file keeps the pending and applied sets in the hclk domain (D4). The applied
+       set is read back at 0x200 plus the register's offset.
+     - asserted
+     - AHB registers
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Requirement
+     - Kind
+     - Check
+   * - PL-20
+     - Line duty of at least 83.0% (FIGURE line_duty_pct) and no lost or duplicated words
+       (FIGURE lost_words = 0) at 1/16 overhead, skew at tolerance and +100 ppm.
+     - asserted
+     - workload
+   * - PL-21
+     - The writer sustains one advance per cycle and the reader one request per cycle.
+     - asserted
+     - handover requests
+   * - PL-22
+     - Zero loss with blocks half a frame apart and the lanes at -100 ppm.
+     - asserted
+     - -100 ppm with blocks half a frame apart
+
+Clocks, modes and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Requirement
+     - Kind
+     - Check
+   * - PL-30
+     - core_clk 941.176 ps from the core PLL. lane_rclk_N 830.08 MHz +/-100 ppm from host CDR N,
+       timed at 1204.58 ps. hclk 2500 ps. test_clk 10 ns in scan shift only.
+     - assumed
+     - SDC, bench stimulus
+   * - PL-31
+     - Two modes. In func, test_mode and scan_en are 0. In shift both are 1, all domains run on
+       test_clk through ptf_clock_mux, all clock gates are transparent through its SE pin, and
+       test_clk is the only clock that the SDC defines.
+     - asserted
+     - scan shift simulation, sign-off timing
+   * - PL-32
+     - All registers reset synchronously behind ptf_reset_sync. core_srst passes through at most
+       three registers in the top and two in the partition.
+     - asserted
+     - four-state reset simulation
+   * - PL-33
+     - A reset of either side of an elastic buffer resets both sides, carried through
+       ptf_reset_sync into the partner domain. The write side discards words until the read side
+       is out of reset.
+     - asserted
+     - resets at minimum length
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Requirement
+     - Kind
+     - Check
+   * - PL-40
+     - Setup at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and 10% on the SRAMs, whose
+       view is typical only. Setup uncertainty 3% of each period, hold uncertainty 8 ps.
+     - asserted
+     - sign-off timing
+   * - PL-41
+     - Port delays counted from the mean clock arrival at the port registers: lane data and valid
+       540 ps in, line_req 612 ps in, line_data and line_valid 612 ps out, AHB 1.25 ns in and out.
+     - asserted
+     - sign-off timing
+   * - PL-42
+     - Each bit of an elastic-buffer Gray pointer arrives within 700 ps of its source flop and
+       within 150 ps of the other bits, in all eight instances at SS and FF.
+     - asserted
+     - Gray-bus skew report
+   * - PL-43
+     - core_clk insertion at most 595 ps from the top pin to every register, partitions included,
+       with 100 ps skew. lane_rclk insertion at most 350 ps from the partition pin, with 80 ps skew.
+     - asserted
+     - sign-off timing
+   * - PL-44
+     - SLVT cells at most 32% of the cells.
+     - asserted
+     - cell report of the routed design
+   * - PL-45
+     - The first placed run is within 5% of the period at SS before the RTL is frozen.
+     - asserted
+     - placed run
+
+Floorplan, clocking and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Requirement
+     - Kind
+     - Check
+   * - PL-50
+     - Partitions placed at 58% utilization. Top outline rectangular at 1.4:1. Top channels at most
+       12 um wide.
+     - asserted
+     - floorplan check (outline ratio)
+   * - PL-51
+     - Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry power only.
+     - asserted
+     - floorplan check
+   * - PL-52
+     - Host lanes on the west edge in lane order, lane 0 at the north end. Line port on the east
+       edge in the published pin order. AHB, clocks, resets and test on the south edge.
+     - asserted
+     - floorplan check
+   * - PL-53
+     - Bank b in column b, half 0 north and half 1 south. Even columns MY, odd columns R0.
+     - asserted
+     - floorplan check
+   * - PL-54
+     - The request register and the output registers sit at the east edge, each with one buffer to
+       its pin.
+     - asserted
+     - sign-off timing
+   * - PL-55
+     - Each SRAM dissipates 3.5 mW for the IR analysis.
+     - assumed
+     - sign-off IR drop
+   * - PL-56
+     - Static IR drop at most 0.5% inside the partition and 1.5% in the top.
+     - asserted
+     - sign-off IR drop
+
+Sizes and scan
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Requirement
+     - Kind
+     - Check
+   * - PL-60
+     - DESKEW_DEPTH = 12 (8 to 15 accepted), STORE_DEPTH = 44, INSERT_DEPTH = 4, START_MARGIN = 18.
+     - asserted
+     - workload
+   * - PL-61
+     - ptf_lane at most 46,000 cells. ptf_top at most 38,000 cells of its own.
+     - asserted
+     - sign-off cell count
+   * - PL-62
+     - Four scan chains in each partition. The top's chain count is set from synthesis so that
+       all chains are within 10% of each other.
+     - asserted
+     - floorplan check (chain lengths)
+
+Derivations
+-----------
+
+Rates
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core_clk period
+     - 941.176 ps
+   * - lane_rclk period at +100 ppm
+     - 1204.58 ps (1204.70 ps nominal, 1204.82 ps at -100 ppm)
+   * - Lane words per core cycle
+     - 830.08 / 1062.5 = 0.78125
+   * - Expanded words per core cycle at 1/16 overhead
+     - 0.78125 x 16 / 15 = 0.8333
+   * - Same, with a marker every 1024 words
+     - 0.8333 x 1023 / 1024 = 0.8325
+   * - Line duty at 1/16 overhead
+     - 83.3%, or 83.25% with 1024-word markers
+   * - Read-out of one frame at that rate
+     - 256 / 0.8325 = 307.5 cycles (289.4 ns)
+
+The read side itself can serve a request in each cycle, so the duty is set by the lanes.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+We follow one entry around the pointer loop at +100 ppm with each Gray bus at its 700 ps bound:
+
+1. The word and the write pointer are registered on a lane_rclk edge.
+2. The pointer crosses in up to 700 ps and is taken by the next core_clk edge, up to 941 ps later.
+3. The second core flop makes the word visible to the read side (941 ps).
+4. The read side pops it and registers the read pointer on the next edge (941 ps).
+5. The read pointer crosses back in up to 700 ps and is taken by the next lane_rclk edge, up to
+   1205 ps later.
+6. The second lane flop makes the free entry visible to the write side (1205 ps).
+
+Counted over 40 phase offsets of the two clocks, the entry is free again 4.8 to 6.0 ns after it was
+written, so each word ties up 5 entries at the best phase and 6 at the worst. The other 2 to 3 of
+the 8 entries are margin for jitter. The buffer cannot absorb stalls of its read side, so all
+stalls are taken by the lane storage.
+
+Deskew depth and skew tolerance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The skew tolerance is DESKEW_DEPTH - 2 words, 10 words at DESKEW_DEPTH = 12, which is
+10 x 1204.70 ps = 12.05 ns at the nominal lane rate.
+
+The two words cover the release exchange. The last lane's marker reaches the head of its storage in
+cycle e. dsk_marker is registered in the lane, the top sees all eight and registers dsk_release,
+and the lanes drop their markers at the next edge, 3 to 4 cycles after e. The earliest lane takes
+0.78125 x 3 = 2.3 to 0.78125 x 4 = 3.1 more words in that time. Two of them fit in the deskew part,
+and a third goes to the store, which counts it.
+
+dsk_limit counts whole words, so a lane that passes the check can be ahead by just under 11 word
+periods. The storage budget below uses 11.
+
+Lane storage
+~~~~~~~~~~~~
+
+The writer advances all lanes together, so the lane with the least payload paces it and the others
+store the difference. The worst case combines three things:
+
+- lane 0 is ahead by the full skew (just under 11 words),
+- lane 0 has its 16-word training block at phase 0 and the other lanes at phase 240, so in each
+  frame the other lanes consume 16 words of payload before lane 0 does,
+- the writer stalls at each half boundary, and the requests lag by the allowed two words, which
+  makes the stall longest.
+
+The stall follows from the reader's start. The other lanes store 12.5 words during their block at
+the end of each frame, so the writer writes the first 18 words of the next frame at one advance a
+cycle, and the reader starts 18 cycles after the first frame is complete. From then on the frames
+complete one read-out period (307.5 cycles) apart and the reader takes the same period per frame.
+At each later half boundary the writer therefore waits 18 cycles, plus one cycle for the reader's
+start and 2 / 0.8325 = 2.4 cycles for the lagging requests. That is 21.4 cycles, in which
+0.78125 x 21.4 = 16.7 words arrive.
+
+Lane 0 over one half boundary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane 0 holds (words)
+   * - Writer at w = 240, other lanes empty, lane 0 ahead by skew and schedule
+     - 11 + 16 = 27
+   * - w = 240 to 255, the other lanes' block, 16 advances in 16 cycles
+     - 27 - 16 + 12.5 = 23.5
+   * - Writer stalls for 21.4 cycles
+     - 23.5 + 16.7 = 40.2
+   * - w = 0 to 15, lane 0's own block, 16 advances in 16 cycles (the other lanes hold
+       12.5 + 16.7 words)
+     - 40.2 + 12.5 = 52.7
+
+The lane needs 53 of its 56 words, which leaves 3 words. The 2 to 3 spare entries of the elastic
+buffer are not counted.
+
+Adding the terms one by one (skew 10, release exchange 3, schedule difference 16, stall of about
+START_MARGIN 18, wander 2) gives 49 words and would suggest 7 words of margin. That sum misses that
+the other lanes' block just before the boundary and lane 0's block just after it both let the
+writer run at one advance a cycle. Lane 0 gains 12.5 words in each block and gives back only 3.5
+in between.
+
+If the reader counted its start margin at the SRAMs instead of at the advances, the 4-cycle write
+pipeline would be added to each stall (3.1 words) and the worst case would reach 56 words. PL-10
+fixes the count at the advances for this reason. Each word of START_MARGIN costs 0.78 words of
+storage in this case.
+
+The release itself is a smaller case. Right after a release lane 0 holds at most 11 + 3 = 14 words.
+A block at phase 0 in lane 0 then takes 16 advances paced by the other lanes' payload (20.5 cycles),
+in which lane 0 takes 16 words, 30 in all. This is the case of D1.
+
+Insert queue
+~~~~~~~~~~~~
+
+exp_ready is registered in the lane and exp_advance in the top. When the lane loads exp_ready for
+cycle c + 1, an advance may already come in cycle c + 1 (from the exp_ready it showed in cycle c),
+and the new exp_ready grants one more in cycle c + 2. With the word leaving for the advance of cycle
+c, the queue must hold 3 words to keep exp_ready at 1. A fourth entry lets the shifter write in the
+cycle in which the head is read, without a path from exp_advance to the shifter's stall. That gives
+INSERT_DEPTH = 4. The shifter's pipeline holds its words while the queue is full, so it needs no
+entries of its own.
+
+Start margin
+~~~~~~~~~~~~
+
+The reader starts once the first frame after a release is complete and the writer has advanced
+START_MARGIN words into the second frame. From then on the second frame must be complete before the
+reader's 257th request. Three terms set the margin, in words of the writer's progress at the payload
+rate:
+
+- A half completes up to 16 cycles later when the training block sits at the end of the frame than
+  at its start, because the 16 training words follow the last payload word. That is
+  0.78125 x 16 = 12.5 words.
+- The requests may run two words ahead of their nominal count.
+- The 256th write is taken by the SRAMs at the end of the third cycle after its advance (exp_data,
+  crossbar capture, write register), and the full flag is seen from the fourth. A request is checked
+  against the flag in the cycle after it is made (request register), two cycles before its SRAM
+  access (address register, SRAM). A request therefore has to come at least 3 cycles after the last
+  advance of its frame. We count 4 cycles, 0.78125 x 4 = 3.1 words, to allow one more register on
+  the flag.
+
+The sum is 12.5 + 2 + 3.1 = 17.6 words, so START_MARGIN = 18 leaves 0.4 words.
+
+Within one alignment all frames have the same schedule, and the frames complete one read-out period
+apart. In steady operation only the second and third terms are used, and the first stands as
+margin. A moved training block is the case that would use it, and D2 turns that into a
+realignment, which sets the margin again.
+
+Line latency
+~~~~~~~~~~~~
+
+A request in cycle c is answered in cycle c + 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register loaded at the end of cycle
+     - Stage
+     - Place
+   * - c
+     - Request register
+     - East edge
+   * - c + 1
+     - Bank address register, one row per bank from w
+     - SRAM pair channels
+   * - c + 2
+     - SRAM access
+     - SRAM field
+   * - c + 3
+     - Read capture with the half select
+     - SRAM pair channels
+   * - c + 4
+     - Rotation by w mod 8 into the output register
+     - East band, at the edge
+
+The fakeram read takes 218 ps from clock to output in its typical view, 240 ps with the 10% derate.
+The capture stage keeps the rest of the cycle for the route to the pair channel and the half select.
+The rotation stage has a full cycle for an 8:1 selection and the route across the SRAM field to the
+east band.
+
+Line-side budget
+~~~~~~~~~~~~~~~~
+
+Both ends of the line port leave 941.2 - 612 = 329.2 ps inside the block, minus 28.2 ps of setup
+uncertainty, so 301 ps. On the input side that covers the port buffer, the route and the setup of
+the request register. On the output side it covers clock to output of the output register, the
+route and the port buffer. Both budgets count from the mean clock arrival at the port registers, and
+both are spent on a short route, so the request register and the 1025 output registers sit at the
+east edge with one buffer to the pin (PL-54). Their clock arrivals are held close to their mean, so
+they hang on one balanced branch of the tree.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+A reset pin must stay low longer than the slowest chain from that pin to the last register it
+resets. Then all affected domains are in reset together before the first one leaves it. Each chain
+is counted at the slowest clock it crosses (lane_rclk at -100 ppm, 1204.82 ps). A synchronizer takes
+up to three cycles of its clock, one to the sampling edge and two flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Longest chain
+     - Time
+     - Minimum
+   * - core_rst_n
+     - Core synchronizer (3 x 0.941 ns), core_srst pipeline of up to 5 registers (5 x 0.941 ns),
+       lane synchronizer in each partition (3 x 1.205 ns)
+     - 2.82 + 4.71 + 3.61 = 11.1 ns
+     - 64 ns
+   * - lane_rst_n_N
+     - Lane synchronizer (3 x 1.205 ns), core synchronizer for lane N's read side
+       (3 x 0.941 ns)
+     - 3.61 + 2.82 = 6.4 ns
+     - 64 ns
+   * - hresetn
+     - hclk synchronizer (3 x 2.5 ns) and one cycle in reset
+     - 7.5 + 2.5 = 10 ns
+     - 20 ns
+
+Going the other way, the write side of a lane waits for the read side to leave reset, which takes
+one more lane synchronizer (3.6 ns). The core and lane lengths keep more than 50 ns of margin and
+the hresetn length keeps 10 ns. A core reset pulse, rounded to core_clk cycles, also lasts far
+longer than the 1.2 ns that a lane synchronizer needs to see it.
+
+Floorplan
+~~~~~~~~~
+
+The first estimate starts from 23,000 cells a lane, with the partition area set to the cell area
+divided by 0.58, and it will be resized after synthesis. The die is 420 x 300 um, exactly 1.4:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - West port band
+     - 6 wide
+     - Port buffers of the host lanes
+   * - Partitions
+     - 185 x 33 each, 4 apart, 8 stacked north to south in lane order (292 tall, 4 from the north
+       and south edges)
+     - u_lane_0 to u_lane_7, routed on M1 to M5, with the top's M6 and M7 over them
+   * - Crossbar channel
+     - 12 wide, east of the partitions
+     - Lane capture registers, crossbar rotation, deskew control, frame writer
+   * - SRAM field
+     - 188 x 172, north
+     - 4 column pairs of 2 x 16.72 + 12 um, 2 um between pairs, 2 x 84 + 4 um tall
+   * - East band
+     - 29 wide
+     - Read rotation and output registers at the die edge
+   * - South region
+     - 188 x 124, under the SRAM field
+     - AHB slave, register file, configuration and status synchronizers, clock and test ports
+
+The widths add up to 6 + 185 + 12 + 188 + 29 = 420 um. fakeram_256x128 is 16.72 x 84.0 um with
+all its pins on its left edge on M4. Bank b sits in column b with half 0 north and half 1 south.
+Even columns are mirrored (MY) and odd ones are R0, so the pins of each pair face one common 12 um
+channel. That channel holds the pair's write data, address and read-capture registers.
+
+The lane now stores 68 words (8 in the elastic buffer, 56 before the shifter, 4 behind it) where the
+23,000-cell estimate assumed 40. The 3,584 extra bits take 3,584 x 0.3645 = 1,306 um² of scan flops
+(SDFHx1), or 2,252 um² of partition at 58%. To keep the ratio, the partition height h follows from
+its area A with the fixed widths above. The die height is 8 h + 36 um and the partition width
+1.4 (8 h + 36) - 235 um, so
+
+    A = (11.2 h - 184.6) h
+
+With the storage added, A = 8,357 um² gives h = 36.8 um and a die of about 462 x 330 um. The cell
+counts and placed areas are in the README's results table.
+
+Power grid
+~~~~~~~~~~
+
+- M8 and M9 carry the mesh, fed from the bumps.
+- M7 and M6 straps reach down to the partitions' M5 straps.
+- M5 straps run over each SRAM's M4 rails.
+
+The 2% static drop is split into 0.5% inside the partition and 1.5% in the top, because the drops
+of the two levels add. Each SRAM is modelled at 3.5 mW, 56 mW for the field. The mesh pitch is set
+from the first IR run. The IR figures are in the README's results table.
+
+Clock trees
+~~~~~~~~~~~
+
+- core_clk enters at the south edge. The top's tree drives each partition's core_clk pin early by
+  that partition's insertion delay, measured on its abstract, so that the insertion stays
+  within 595 ps from the top pin to each register and the skew within 100 ps.
+- The SRAM clock pins hang on the register tree.
+- The port registers of the line side sit on one balanced branch (Line-side budget).
+- lane_rclk_N passes one port buffer in the west band and has its tree inside the partition, at most
+  350 ps from the partition pin with 80 ps skew.
+- hclk has a separate tree in the south region.
+- Each level muxes test_clk into its domains with ptf_clock_mux at the root of the tree.
+
+The insertion delays and skews of the routed design are in the README's results table.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks in the SDC
+   * - func
+     - 0
+     - 0
+     - core_clk, lane_rclk_0 to lane_rclk_7, hclk
+   * - shift
+     - 1
+     - 1
+     - test_clk only
+
+Each partition has four chains, 32 in all. The top's chains follow them, provisionally 3
+(scan_in[34:0] and scan_out[34:0]). After synthesis the count k is set so that each top chain is
+within 10% of a partition chain. With F_top flops in the top and L flops in a partition chain, k
+must lie between F_top / (1.1 L) and 1.1 F_top / L. The storage added to the lane lengthens its
+chains, so k is likely to fall below 3, and the scan ports narrow with it. If no whole k meets the
+rule, the miss is recorded with its figure. The chain lengths are in the README's results table.

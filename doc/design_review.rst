@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan went through two reviews, each working concrete cases through it. The first (R1 to R8)
+covered ordinary operation, limits and mode changes, and the budgets. The second (S1 to S6) worked
+through the plan as fixed after the first. Decisions D1 to D6 and the derivations are in "Plan of
+ptf_top".
+
+A covering test is marked planned until its bench run or check passes in the committed tree. Bench
+runs are named by scenario.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - DESKEW_DEPTH 12, lane 0 early by 10 words, every subcarrier's overhead in one 256-symbol
+       block. No lane consumes payload for 16 advances while 12.5 words arrive (16 with lane 0's
+       block at phase 0 and the others' at 240). Lane 0's deskew buffer is full and its elastic
+       buffer has 2 to 3 spare entries, so about 10 words are dropped each frame.
+     - serious
+     - Lane payload storage sized in the plan. First placed behind the shifter, now 56 words before
+       it (D1, after S1).
+     - Planned: training block at phase 0 with one lane early and block at the frame end. -100 ppm
+       with blocks half a frame apart.
+   * - R2
+     - Lane at +100 ppm, Gray bus at 700 ps, two-flop synchronizers both ways. The full test sees
+       a read pointer one round trip old, which ties up 5 to 6 of the 8 entries, not 3.
+     - serious
+     - The elastic buffer covers only the crossing. Stalls, the release exchange and bursts go to
+       the lane storage. The round trip is derived in the plan.
+     - Planned: workload (skew at tolerance, +100 ppm, writer stalled at each half boundary).
+   * - R3
+     - Lanes at +100 ppm, core_clk nominal, line DSP at a fixed 5-in-6 request duty. Production
+       exceeds reads by 8e-5 words a cycle and the earliest lane drops a word after about 60,000
+       cycles. At -100 ppm a request finds no full half after about 48,000 cycles, and the reader
+       either misses its latency or reads a half that the writer owns.
+     - serious
+     - Request rule at the line port (IF-56). A request without a full half gets line_valid low at
+       the fixed latency, moves no pointer and sets UNDERRUN (IF-55). Overflow sets OVERRUN (IF-58).
+     - Planned: workload. -100 ppm with blocks half a frame apart. Handover requests and
+       fixed-duty underrun/overrun.
+   * - R4
+     - lane_rst_n_3 pulses with the writer at w = 100 of half 0. Lane 3 restarts its frame at 0
+       while the others stay at 100, so its pilots land 100 words from the others' from then on.
+       Restarting the writer at w = 0 without clearing its count resends words 156 to 255 of an
+       old frame. Loss of lock and deskew failure end the same way.
+     - serious
+     - Each release starts a new frame in all lanes and the writer at w = 0 of an empty half. The
+       partial half is dropped and the reader answers line_valid low until a full half is ready
+       (IF-22, PL-5).
+     - Planned: lane resets at w = 0, 100, 255. Deskew failure, late lane and lock loss.
+   * - R5
+     - Software moves each lane's 8-word training block from w = 200 to w = 60 with eight AHB
+       writes about 5 ns apart. Lanes updated before w = 200 skip this frame's block and the
+       others do not, so half the lanes end 8 words apart for good, with no flag. After core_rst_n
+       alone the core runs with reset values while the register file reads back the programmed
+       schedule.
+     - serious
+     - Pending set and one APPLY bit, one handshake for the whole set, reload after a core reset
+       before any lane can align, APPLY_BUSY in STATUS (IF-40). The point at which the core takes
+       the set was changed later by D2.
+     - Planned: apply points and core reset during apply.
+   * - R6
+     - The 256th advance is registered at edge a and its words reach the SRAMs at a + 4. A request
+       in cycle a + 1 also reaches the SRAMs at a + 4, so all eight single-port banks take a write
+       and a read in one cycle. With a start margin of 1 or 2 words this is normal operation.
+     - serious
+     - A half is full when its 256th write has reached the SRAMs and returns to the writer at the
+       reader's 256th request (PL-9). The start margin counts the pipeline difference.
+     - Planned: handover requests (requests in cycles a, a + 1 and a + 2, checked word by word).
+   * - R7
+     - The top's named registers come to about 4,100 flops, 1,200 to 1,330 a chain over 4 chains,
+       against about 975 in a partition chain.
+     - minor
+     - The top's chain count is set from its first synthesis so that all chains are within 10% of
+       each other (PL-62).
+     - Planned: layout check of chain lengths.
+   * - R8
+     - An outline of 390 x 280 um is 1.393:1, not 1.4:1.
+     - minor
+     - The outline is derived at 1.4:1, first estimate 420 x 300 um (PL-50).
+     - Planned: layout check of the outline ratio.
+   * - S1
+     - With the insert queue behind the shifter, a 256-symbol training block right after release
+       consumes no payload for 16 cycles while 12.5 words arrive on a lane that already holds its
+       skew. The queue receives only training words in that time, so the payload is lost.
+     - serious
+     - D1. Payload storage of 56 words before the shifter, insert queue of 4.
+     - Planned: training block at phase 0 with one lane early and block at the frame end.
+   * - S2
+     - A new schedule is taken at the writer's w = 0 while the lanes' schedulers are already inside
+       that frame by different amounts. The lanes switch at different frame words and insert
+       unequal counts, which leaves a permanent offset between subcarriers.
+     - serious
+     - D2. A set is taken at once and causes a realignment.
+     - Planned: apply points and core reset during apply.
+   * - S3
+     - A lane that locks early holds its marker while the others are still searching. Its storage
+       overflows, and nothing can make it discard the marker.
+     - serious
+     - D3. dsk_restart discards the held marker and stored payload until all lanes are locked.
+     - Planned: deskew failure, late lane and lock loss.
+   * - S4
+     - New marker settings wait for the writer's w = 0, which does not come while the lanes are out
+       of lock, so they never take effect.
+     - serious
+     - D2. A set is taken at once and restarts the marker search.
+     - Planned: apply points and core reset during apply (an apply while out of lock).
+   * - S5
+     - Moving the training block in live traffic makes a half complete up to 16 cycles later than
+       the reader's start margin allows.
+     - serious
+     - D2. The realignment sets the start margin again. START_MARGIN also covers a block at the end
+       of the frame.
+     - Planned: training block at phase 0 with one lane early and block at the frame end. Apply
+       points and core reset during apply.
+   * - S6
+     - A core reset alone reloads the pending registers, so it can load a half-written set that
+       software never applied, with unequal insert counts between lanes.
+     - serious
+     - D4. The reload carries only the applied set, which does not change during a handshake.
+     - Planned: apply points and core reset during apply. AHB registers.
+
+Left open by the reviews and settled by the first placed runs:
+
+- whether 595 ps of core_clk insertion with 100 ps skew closes at SS with 5% OCV across the eight
+  partitions,
+- the congestion of the crossbar channel, where all eight lanes converge,
+- the SLVT share.

@@ -4,7 +4,7 @@
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SYNTH_CORES    = 4
 
-build/%/synth/1_synth.odb: flow/synth/%.mk constraints/%.func.sdc $(wildcard rtl/*.sv)
+build/%/synth/1_2_yosys.v build/%/synth/1_synth.odb: flow/synth/%.mk $(wildcard rtl/*.sv)
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	  DESIGN_CONFIG=$(CURDIR)/flow/synth/$*.mk \
 	  RESULTS_DIR=$(CURDIR)/build/$*/synth \

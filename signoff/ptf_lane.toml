@@ -65,3 +65,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic.write_gray*", "u_elastic.write_binary*", "u_elastic.read_gray*", "u_elastic.read_binary*"]
+reason = "Gray pointers of the elastic buffer, each through a two-flop synchronizer; synthesis keeps the top Gray bit in the binary count's flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic.overflow_toggle"]
+reason = "each dropped word flips the overflow toggle, which the core side synchronizes and compares with its last value"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic.g_entry*"]
+to = ["u_elastic.read_data"]
+reason = "an entry is read only after the synchronized write pointer shows it written, and the write side leaves it alone until the read pointer has passed it"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+modes = ["func"]
+reason = "the lane reset pin is asynchronous and enters through its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset", "u_lane_reset_sync.stage*"]
+modes = ["func"]
+reason = "each side of the elastic buffer takes the other side's reset through a two-flop reset synchronizer"

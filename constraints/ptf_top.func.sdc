@@ -1,0 +1,66 @@
+# CLOCKS
+set lanes {0 1 2 3 4 5 6 7}
+
+create_clock -name core_clk -period 941.176 [get_ports core_clk]
+foreach lane $lanes {
+  create_clock -name lane_rclk_$lane -period 1204.58 [get_ports lane_rclk_$lane]
+}
+create_clock -name hclk -period 2500 [get_ports hclk]
+
+set_clock_uncertainty -setup 28.24 [get_clocks core_clk]
+set_clock_uncertainty -setup 36.14 [get_clocks lane_rclk_*]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Functional mode: the clock muxes pass the functional clocks, and every scan flop and clock gate takes its functional input.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes 10% each way in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# HOST LANES
+foreach lane $lanes {
+  set outside [at_mean_arrival lane_rclk_$lane]
+  set_input_delay {*}$outside -max 540 [get_ports "lane_valid_$lane lane_data_$lane\[*\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "lane_valid_$lane lane_data_$lane\[*\]"]
+}
+
+# LINE PORT
+set core [at_mean_arrival core_clk]
+
+set_input_delay {*}$core -max 612 [get_ports line_req]
+set_input_delay {*}$core -min 0 [get_ports line_req]
+
+set_output_delay {*}$core -max 612 [get_ports {line_valid line_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {line_valid line_data[*]}]
+
+# AHB PORT
+set ahb [at_mean_arrival hclk]
+
+set_input_delay {*}$ahb -max 1250 [get_ports -filter "direction == input" ahb_*]
+set_input_delay {*}$ahb -min 0 [get_ports -filter "direction == input" ahb_*]
+
+set_output_delay {*}$ahb -max 1250 [get_ports -filter "direction == output" ahb_*]
+set_output_delay {*}$ahb -min 0 [get_ports -filter "direction == output" ahb_*]
+
+# SCAN PORTS
+# Every scan chain starts and ends on a core_clk flop, so the scan ports take half a core cycle here.
+set_input_delay {*}$core -max 471 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+
+set_output_delay {*}$core -max 471 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,34 @@
+# CLOCKS
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+
+set_clock_uncertainty -setup 300 [get_clocks test_clk]
+set_clock_uncertainty -hold 8 [get_clocks test_clk]
+
+# Scan shift: every clock mux passes test_clk, and every scan flop and clock gate takes its scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes 10% each way in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# TEST PORTS
+source /opt/signoff/sdc.tcl
+set test [at_mean_arrival test_clk]
+
+set shift_inputs [get_ports -filter "direction == input" {lane_rst_n_* lane_valid_* lane_data_* line_req hresetn ahb_* core_rst_n scan_in[*]}]
+set_input_delay {*}$test -max 3000 $shift_inputs
+set_input_delay {*}$test -min 0 $shift_inputs
+
+set_output_delay {*}$test -max 3000 [all_outputs]
+set_output_delay {*}$test -min 0 [all_outputs]

@@ -5,7 +5,7 @@ module ptf_ahb_slave (
 
   // AHB
   input  logic             ahb_hsel,
-  input  logic [11:0]      ahb_haddr,
+  input  logic [11:2]      ahb_haddr,
   input  logic [1:0]       ahb_htrans,
   input  logic             ahb_hwrite,
   input  logic             ahb_hready,
@@ -85,7 +85,7 @@ module ptf_ahb_slave (
 
   always_ff @(posedge hclk) begin
     if (taken) begin
-      address      <= ahb_haddr[11:2];
+      address      <= ahb_haddr;
       access_write <= ahb_hwrite;
     end
   end

@@ -531,7 +531,7 @@ module ptf_top (
     .hclk                  (ahb_clock),
     .srst                  (ahb_srst),
     .ahb_hsel              (ahb_hsel),
-    .ahb_haddr             (ahb_haddr),
+    .ahb_haddr             (ahb_haddr[11:2]),
     .ahb_htrans            (ahb_htrans),
     .ahb_hwrite            (ahb_hwrite),
     .ahb_hready            (ahb_hready),

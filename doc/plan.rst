@@ -243,8 +243,9 @@ Units
      - deskew failure, late lane and lock loss
    * - PL-4
      - dsk_restart is 1 while a lane is not locked, CONTROL.ENABLE is 0 or the core holds no applied
-       set, and for one cycle after a deskew failure. While it is 1 the writer does not advance and
-       the reader answers line_valid low without flagging underrun.
+       set. After a deskew failure it stays 1 until the dsk_marker and dsk_limit of that attempt
+       have cleared the lanes' registers. While it is 1 the writer does not advance and the reader
+       answers line_valid low without flagging underrun.
      - asserted
      - deskew failure, late lane and lock loss
    * - PL-5

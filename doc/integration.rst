@@ -165,8 +165,8 @@ which software may write at any time. Nothing reaches the core until APPLY. The 
 
 A realignment takes at most five marker periods plus about 0.31 us, which is 6.5 us at
 MARKER_PERIOD 1024. The marker search needs up to three periods to lock, holding the next marker
-takes one more, and a failed first attempt adds another. The first frame and the start margin take
-the 0.31 us.
+takes one more, and a failed first attempt adds another (a third attempt can be needed below a
+marker period of 32 words). The first frame and the start margin take the 0.31 us.
 
 An APPLY written while APPLY_BUSY is 1 is remembered, and the pending set of the moment the handshake
 ends is applied then. Writing ENABLE to 0 stops the framer, and writing it back to 1 realigns.

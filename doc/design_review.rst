@@ -116,8 +116,8 @@ runs are named by scenario.
      - Moving the training block in live traffic makes a half complete up to 16 cycles later than
        the reader's start margin allows.
      - serious
-     - D2. The realignment sets the start margin again. START_MARGIN also covers a block at the end
-       of the frame.
+     - D2. The realignment sets the start margin again. Within one alignment the frames complete one
+       read-out period apart wherever the blocks sit.
      - Planned: training block at phase 0 with one lane early and block at the frame end. Apply
        points and core reset during apply.
    * - S6

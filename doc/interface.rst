@@ -216,8 +216,8 @@ Both outputs are registers, timed to core_clk with 612 ps of output delay.
 - The framer delivers the frames that follow a release in order, every word of each frame once,
   with nothing from an older frame (IF-53).
 - After a release the reader waits. It serves its first request once the first frame is complete
-  and START_MARGIN (18) words of the second frame have been written. Until then it answers line_valid
-  low and flags nothing (IF-54).
+  and START_MARGIN (10) words of the second frame have been written into the SRAMs. Until then it
+  answers line_valid low and flags nothing (IF-54).
 - Once started, a request that finds no complete frame is answered with line_valid low, takes no
   word and sets the sticky UNDERRUN bit (IF-55).
 

@@ -276,8 +276,8 @@ Units
      - asserted
      - handover requests
    * - PL-10
-     - The reader's start counts the writer's advances of the second frame after a release
-       (START_MARGIN = 18), not its writes at the SRAMs.
+     - The reader's start counts the words of the second frame after a release that have been
+       written into the SRAMs (START_MARGIN = 10).
      - asserted
      - handover requests
    * - PL-11
@@ -441,7 +441,7 @@ Sizes and scan
      - Kind
      - Check
    * - PL-60
-     - DESKEW_DEPTH = 12 (8 to 15 accepted), STORE_DEPTH = 44, INSERT_DEPTH = 4, START_MARGIN = 18.
+     - DESKEW_DEPTH = 12 (8 to 15 accepted), STORE_DEPTH = 44, INSERT_DEPTH = 4, START_MARGIN = 10.
      - asserted
      - workload
    * - PL-61
@@ -528,12 +528,12 @@ store the difference. The worst case combines three things:
   makes the stall longest.
 
 The stall follows from the reader's start. The other lanes store 12.5 words during their block at
-the end of each frame, so the writer writes the first 18 words of the next frame at one advance a
-cycle, and the reader starts 18 cycles after the first frame is complete. From then on the frames
-complete one read-out period (307.5 cycles) apart and the reader takes the same period per frame.
-At each later half boundary the writer therefore waits 18 cycles, plus one cycle for the reader's
-start and 2 / 0.8325 = 2.4 cycles for the lagging requests. That is 21.4 cycles, in which
-0.78125 x 21.4 = 16.7 words arrive.
+the end of each frame, so the writer writes the first 10 words of the next frame at one advance a
+cycle, and the reader starts about 14 cycles after the first frame is complete (10 words, then the
+3-cycle write pipeline and one cycle for the reader's start). From then on the frames complete one
+read-out period (307.5 cycles) apart and the reader takes the same period per frame. At each later
+half boundary the writer therefore waits about 14 cycles, plus 2 / 0.8325 = 2.4 cycles for the
+lagging requests. That is about 17 cycles, in which 0.78125 x 17 = 13.3 words arrive.
 
 Lane 0 over one half boundary:
 
@@ -546,25 +546,23 @@ Lane 0 over one half boundary:
      - 11 + 16 = 27
    * - w = 240 to 255, the other lanes' block, 16 advances in 16 cycles
      - 27 - 16 + 12.5 = 23.5
-   * - Writer stalls for 21.4 cycles
-     - 23.5 + 16.7 = 40.2
+   * - Writer stalls for the start margin and the write pipeline (about 17 cycles)
+     - 23.5 + 13.3 = 36.8
    * - w = 0 to 15, lane 0's own block, 16 advances in 16 cycles (the other lanes hold
-       12.5 + 16.7 words)
-     - 40.2 + 12.5 = 52.7
+       12.5 + 13.3 words)
+     - 36.8 + 12.5 = 49.3
 
-The lane needs 53 of its 56 words, which leaves 3 words. The 2 to 3 spare entries of the elastic
+The lane needs 50 of its 56 words, which leaves 6 words. The 2 to 3 spare entries of the elastic
 buffer are not counted.
 
-Adding the terms one by one (skew 10, release exchange 3, schedule difference 16, stall of about
-START_MARGIN 18, wander 2) gives 49 words and would suggest 7 words of margin. That sum misses that
-the other lanes' block just before the boundary and lane 0's block just after it both let the
-writer run at one advance a cycle. Lane 0 gains 12.5 words in each block and gives back only 3.5
-in between.
+Adding the terms one by one (skew 10, release exchange 3, schedule difference 16, a stall of
+START_MARGIN 10 plus the 4-cycle write pipeline, wander 2) gives about 44 words and understates the
+case. The other lanes' block just before the boundary and lane 0's block just after it both let the
+writer run at one advance a cycle. Lane 0 gains 12.5 words in each block and gives back only 3.5 in
+between.
 
-If the reader counted its start margin at the SRAMs instead of at the advances, the 4-cycle write
-pipeline would be added to each stall (3.1 words) and the worst case would reach 56 words. PL-10
-fixes the count at the advances for this reason. Each word of START_MARGIN costs 0.78 words of
-storage in this case.
+The reader counts its start margin at the SRAMs (PL-10), so the write pipeline adds 3.1 words to
+every stall. Each word of START_MARGIN costs 0.78 words of storage in this case.
 
 The release itself is a smaller case. Right after a release lane 0 holds at most 11 + 3 = 14 words.
 A block at phase 0 in lane 0 then takes 16 advances paced by the other lanes' payload (20.5 cycles),
@@ -584,28 +582,27 @@ entries of its own.
 Start margin
 ~~~~~~~~~~~~
 
-The reader starts once the first frame after a release is complete and the writer has advanced
-START_MARGIN words into the second frame. From then on the second frame must be complete before the
-reader's 257th request. Three terms set the margin, in words of the writer's progress at the payload
-rate:
+The reader starts once the first frame after a release is complete and START_MARGIN words of the
+second frame have been written into the SRAMs. From then on each frame must be complete before the
+reader's first request of it.
 
-- A half completes up to 16 cycles later when the training block sits at the end of the frame than
-  at its start, because the 16 training words follow the last payload word. That is
-  0.78125 x 16 = 12.5 words.
-- The requests may run two words ahead of their nominal count.
-- The 256th write is taken by the SRAMs at the end of the third cycle after its advance (exp_data,
-  crossbar capture, write register), and the full flag is seen from the fourth. A request is checked
-  against the flag in the cycle after it is made (request register), two cycles before its SRAM
-  access (address register, SRAM). A request therefore has to come at least 3 cycles after the last
-  advance of its frame. We count 4 cycles, 0.78125 x 4 = 3.1 words, to allow one more register on
-  the flag.
+Within one alignment every frame has the same schedule, so the frames complete exactly one read-out
+period apart, whatever the position of the training blocks. When a half completes, the writer
+continues at one word a cycle while the lanes hold payload (for example the 12.5 words that arrive
+during a training block at the end of the frame), so the START_MARGIN words of the next frame are
+written within START_MARGIN cycles, and the reader then trails the writer by that many cycles for
+the rest of the alignment. The margin must cover:
 
-The sum is 12.5 + 2 + 3.1 = 17.6 words, so START_MARGIN = 18 leaves 0.4 words.
+- the request wander, two words ahead of the nominal count (2.4 cycles);
+- the pipeline difference. The 256th write is taken by the SRAMs at the end of the third cycle after
+  its advance, and the full flag is seen from the fourth. A request is checked against the flag in
+  the cycle after it is made, two cycles before its SRAM access. We count 3 cycles.
 
-Within one alignment all frames have the same schedule, and the frames complete one read-out period
-apart. In steady operation only the second and third terms are used, and the first stands as
-margin. A moved training block is the case that would use it, and D2 turns that into a
-realignment, which sets the margin again.
+That is 5.4 cycles. START_MARGIN = 10 leaves 4.6 cycles.
+
+A moved training block changes when a half completes by up to 16 cycles (12.5 words), which this
+margin would not cover. D2 makes every applied set a realignment, which sets the margin again, so
+that case does not arise in traffic.
 
 Line latency
 ~~~~~~~~~~~~

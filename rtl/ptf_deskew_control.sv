@@ -21,24 +21,24 @@ module ptf_deskew_control (
   output logic       deskew_fail
 );
 
-  // Lanes see the restart through their own registers, so it is held for a few cycles
-  // to be sure that every marker and limit from the last attempt is gone.
-  localparam logic [1:0] RESTART_HOLD = 2'd3;
-
   typedef enum logic [1:0] {
     IDLE,
     HUNT,
     RUN
   } state_t;
 
-  state_t     state;
-  state_t     state_next;
-  logic [1:0] hold;
-  logic       ready;
-  logic       release_next;
-  logic       fail_next;
+  state_t state;
+  state_t state_next;
+  logic   ready;
+  logic   flags_clear;
+  logic   release_next;
+  logic   fail_next;
 
   assign ready = (&locked) & enable & config_valid & ~cfg_update;
+
+  // The lanes return dsk_marker and dsk_limit through their own registers, so a new attempt
+  // waits until the flags of the last one are gone.
+  assign flags_clear = ~(|marker) & ~(|limit);
 
   // NEXT STATE
   always_comb begin
@@ -47,7 +47,7 @@ module ptf_deskew_control (
     fail_next    = 1'b0;
     case (state)
       IDLE: begin
-        if (ready & (hold == 2'd0)) begin
+        if (ready & flags_clear) begin
           state_next = HUNT;
         end
       end
@@ -77,7 +77,6 @@ module ptf_deskew_control (
   always_ff @(posedge clk) begin
     if (srst) begin
       state       <= IDLE;
-      hold        <= RESTART_HOLD;
       dsk_restart <= 1'b1;
       dsk_release <= 1'b0;
       frame_run   <= 1'b0;
@@ -88,11 +87,6 @@ module ptf_deskew_control (
       dsk_release <= release_next;
       frame_run   <= (state == RUN) & (state_next == RUN);
       deskew_fail <= fail_next;
-      if (cfg_update | ((state_next == IDLE) & (state != IDLE))) begin
-        hold <= RESTART_HOLD;
-      end else if (hold != 2'd0) begin
-        hold <= hold - 2'd1;
-      end
     end
   end
 

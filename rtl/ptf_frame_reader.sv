@@ -7,13 +7,11 @@ module ptf_frame_reader (
   // LINE REQUEST
   input  logic            line_req,
 
-  // WRITER
-  input  logic            advance,
-  input  logic            advance_half,
-  input  logic [7:0]      advance_word,
-
   // TRANSPOSE
   input  logic [1:0]      half_full,
+  input  logic            write_valid,
+  input  logic            write_half,
+  input  logic [7:0]      write_word,
   output logic [1:0]      read_enable,   // per half
   output logic [7:0][7:0] read_address,  // per bank
   output logic [1:0]      read_release,
@@ -28,7 +26,7 @@ module ptf_frame_reader (
   output logic            underrun
 );
 
-  localparam logic [7:0] START_MARGIN = 8'd18;
+  localparam logic [7:0] START_MARGIN = 8'd10;
 
   // REQUEST REGISTER
   // No reset and no logic ahead of this flop, so that line_req meets its input budget.
@@ -40,16 +38,14 @@ module ptf_frame_reader (
   end
 
   // START
-  // The margin counts the writer's advances into the second frame, not its writes at the SRAMs,
-  // so that the write pipeline does not add to the writer's stall at every later half boundary.
-  logic margin_reached;
+  logic margin_written;
 
-  assign margin_reached = advance & advance_half & (advance_word == START_MARGIN - 8'd1);
+  assign margin_written = write_valid & write_half & (write_word == START_MARGIN - 8'd1);
 
   always_ff @(posedge clk) begin
     if (srst | ~frame_run) begin
       started <= 1'b0;
-    end else if (margin_reached) begin
+    end else if (margin_written) begin
       started <= 1'b1;
     end
   end

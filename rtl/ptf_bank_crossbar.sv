@@ -98,7 +98,7 @@ module ptf_bank_crossbar (
     end
   end
 
-  // Bank b holds subcarrier (b - w) mod 8 at row 32 s + w / 8.
+  // Bank b takes word w of subcarrier s = (b - w) mod 8 at row 32 s + w / 8.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       bank_address[b] = {3'(b - int'(capture_word[2:0])), capture_word[7:3]};

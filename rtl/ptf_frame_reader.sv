@@ -90,7 +90,7 @@ module ptf_frame_reader (
     end
   end
 
-  // Bank b holds subcarrier (b - r) mod 8 of word r at row 32 s + r / 8.
+  // Bank b holds word r of subcarrier s = (b - r) mod 8 at row 32 s + r / 8.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       read_address[b] <= {3'(b - int'(pointer_word[2:0])), pointer_word[7:3]};

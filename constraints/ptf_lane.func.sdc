@@ -57,13 +57,11 @@ set_false_path -hold -from [get_ports lane_rst_n]
 # lane_rclk and core_clk are asynchronous. Each crossing below is bounded at 700 ps from its launching flop,
 # whatever the tree latency at either end, and its hold check is cut.
 
-# Gray pointers into their synchronizers. Synthesis merges each top Gray bit with the binary count's top bit.
-set write_pointer [get_cells {u_elastic/write_gray* u_elastic/write_binary*}]
-set read_pointer [get_cells {u_elastic/read_gray* u_elastic/read_binary*}]
-set_max_delay 700 -ignore_clock_latency -from $write_pointer -to [get_cells u_elastic/u_write_pointer_sync/*]
-set_false_path -hold -from $write_pointer -to [get_cells u_elastic/u_write_pointer_sync/*]
-set_max_delay 700 -ignore_clock_latency -from $read_pointer -to [get_cells u_elastic/u_read_pointer_sync/*]
-set_false_path -hold -from $read_pointer -to [get_cells u_elastic/u_read_pointer_sync/*]
+# Gray pointers into their synchronizers.
+set_max_delay 700 -ignore_clock_latency -from [get_cells u_elastic/write_gray*] -to [get_cells u_elastic/u_write_pointer_sync/*]
+set_false_path -hold -from [get_cells u_elastic/write_gray*] -to [get_cells u_elastic/u_write_pointer_sync/*]
+set_max_delay 700 -ignore_clock_latency -from [get_cells u_elastic/read_gray*] -to [get_cells u_elastic/u_read_pointer_sync/*]
+set_false_path -hold -from [get_cells u_elastic/read_gray*] -to [get_cells u_elastic/u_read_pointer_sync/*]
 
 # Elastic buffer entries, read through the mux that the synchronized write pointer qualifies.
 set_max_delay 700 -ignore_clock_latency -from [get_cells u_elastic/g_entry*] -to [get_cells u_elastic/read_data*]

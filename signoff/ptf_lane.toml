@@ -69,8 +69,8 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_elastic.write_gray*", "u_elastic.write_binary*", "u_elastic.read_gray*", "u_elastic.read_binary*"]
-reason = "Gray pointers of the elastic buffer, each through a two-flop synchronizer; synthesis keeps the top Gray bit in the binary count's flop"
+from = ["u_elastic.write_gray", "u_elastic.read_gray"]
+reason = "Gray pointers of the elastic buffer, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -149,9 +149,10 @@ eight lanes hold a marker, they are released in the same cycle and the markers a
 The first payload word after each held marker is the first payload word of the first frame of its
 subcarrier.
 
-The skew tolerance is DESKEW_DEPTH - 2 words (10 words, 12.05 ns at the nominal lane rate). If a
-lane stores more than that behind its marker before all lanes hold theirs, the attempt fails: the
-sticky DESKEW_FAIL bit is set and every lane discards its marker and waits for the next one (IF-21).
+The skew tolerance is DESKEW_DEPTH - 2 words. DESKEW_DEPTH is 8, so the tolerance is 6 words (7.23 ns at
+the nominal lane rate). If a lane stores more than that behind its marker before all lanes hold
+theirs, the attempt fails: the sticky DESKEW_FAIL bit is set and every lane discards its marker and
+waits for the next one (IF-21).
 With MARKER_PERIOD of at least 32 words, lanes whose skew is within the tolerance are aligned at the
 first or second attempt. Shorter periods may need a third.
 
@@ -435,7 +436,7 @@ unless noted:
      - out
      - In the cycle after each exp_advance, the lane's next expanded word, slot j in bits [8 j + 7 : 8 j].
 
-The lane stores up to DESKEW_DEPTH + STORE_DEPTH payload words (12 + 44 = 56) between the marker
+The lane stores up to DESKEW_DEPTH + STORE_DEPTH payload words (8 + 44 = 52) between the marker
 lock and the shifter, and a short insert queue of INSERT_DEPTH expanded words behind the shifter.
 The lane sustains one exp_advance every cycle while it has payload. Its output words are those of
 the frame format above. The scheduler, pattern generator and holdover restart at every release.

@@ -1,6 +1,6 @@
 // Deskew buffer: holds the lane's marker and stores the payload behind it.
 module ptf_deskew_buffer #(
-  parameter int DESKEW_DEPTH = 12,
+  parameter int DESKEW_DEPTH = 8,
   parameter int STORE_DEPTH  = 44
 ) (
   input  logic         clk,

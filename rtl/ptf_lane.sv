@@ -1,6 +1,6 @@
 // Lane partition: one host lane from its input register to expanded words.
 module ptf_lane #(
-  parameter int DESKEW_DEPTH = 12,
+  parameter int DESKEW_DEPTH = 8,
   parameter int STORE_DEPTH  = 44,
   parameter int INSERT_DEPTH = 4
 ) (

@@ -1,0 +1,151 @@
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_CORES ?= 4
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+LANE := build/ptf_lane
+TOP := build/ptf_top
+LANE_NETLIST ?= $(LANE)/synth/1_2_yosys.v
+TOP_NETLIST ?= $(TOP)/synth/1_2_yosys.v
+LANE_SDC ?= constraints/ptf_lane.flow.sdc
+TOP_SDC ?= constraints/ptf_top.flow.sdc
+LANE_FUNC_SDC ?= constraints/ptf_lane.func.sdc
+TOP_FUNC_SDC ?= constraints/ptf_top.func.sdc
+LANE_LEF := $(LANE)/views/ptf_lane.lef
+LANE_LIBS := $(foreach corner,ss tt ff,$(LANE)/views/ptf_lane_$(corner).lib)
+
+.PHONY: all ci synth lane-place top-floorplan top-place views check-floorplan bench early \
+	signoff model-check xcheck images clean-pnr FORCE
+all: lane-place top-place check-floorplan
+
+include $(wildcard flow/*.mk)
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds the hashes of its inputs. The stamp is rewritten only
+# when a hash changes, so a stage reruns on a change of content, never on a touched file.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON := flow/pnr/load.tcl flow/pnr/settings.tcl
+
+RUN_ptf_lane = LEVEL=ptf_lane BUILD=$(LANE) NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC) REPORT_SDC=$(LANE_FUNC_SDC)
+RUN_ptf_top = LEVEL=ptf_top BUILD=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) REPORT_SDC=$(TOP_FUNC_SDC) \
+	LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE)/views/ptf_lane_ss.lib
+
+# $(1) level, $(2) stage, $(3) script, $(4) other inputs
+define stage
+build/$(1)/$(2).odb: build/$(1)/stamps/$(2)
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): $(2)"
+	@$$(RUN_$(1)) $$(if $$(filter %.py,$(3)),$(OPENROAD) -python -exit,$(OPENROAD) -no_init -exit) \
+		$(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -n 40 build/$(1)/logs/$(2).log; exit 1; }
+	@test -f $$@
+build/$(1)/stamps/$(2): $(3) $(FLOW_COMMON) $(4) FORCE
+	$$(content_stamp)
+endef
+
+# PARTITION
+$(eval $(call stage,ptf_lane,2_1_floorplan,flow/pnr/lane_floorplan.tcl,$(LANE_NETLIST) $(LANE_SDC)))
+$(eval $(call stage,ptf_lane,2_3_pins,flow/pnr/lane_pins.tcl,$(LANE)/2_1_floorplan.odb))
+$(eval $(call stage,ptf_lane,2_4_pdn,flow/pnr/lane_pdn.tcl,$(LANE)/2_3_pins.odb))
+$(eval $(call stage,ptf_lane,3_1_scan,flow/pnr/scan_swap.tcl,$(LANE)/2_4_pdn.odb))
+$(eval $(call stage,ptf_lane,3_2_global,flow/pnr/global_place.tcl,$(LANE)/3_1_scan.odb))
+$(eval $(call stage,ptf_lane,3_3_chains,flow/pnr/scan_stitch.py,$(LANE)/3_2_global.odb))
+$(eval $(call stage,ptf_lane,3_4_place,flow/pnr/detail_place.tcl,$(LANE)/3_3_chains.odb))
+
+# TOP
+$(eval $(call stage,ptf_top,2_1_floorplan,flow/pnr/top_floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF)))
+$(eval $(call stage,ptf_top,2_2_macros,flow/pnr/top_macros.tcl,$(TOP)/2_1_floorplan.odb))
+$(eval $(call stage,ptf_top,2_3_pins,flow/pnr/top_pins.tcl,$(TOP)/2_2_macros.odb))
+$(eval $(call stage,ptf_top,2_4_pdn,flow/pnr/top_pdn.tcl,$(TOP)/2_3_pins.odb))
+$(eval $(call stage,ptf_top,3_1_scan,flow/pnr/scan_swap.tcl,$(TOP)/2_4_pdn.odb))
+$(eval $(call stage,ptf_top,3_2_global,flow/pnr/global_place.tcl,$(TOP)/3_1_scan.odb $(wildcard $(LANE_LIBS))))
+$(eval $(call stage,ptf_top,3_3_chains,flow/pnr/scan_stitch.py,$(TOP)/3_2_global.odb))
+$(eval $(call stage,ptf_top,3_4_place,flow/pnr/detail_place.tcl,$(TOP)/3_3_chains.odb))
+
+# REPORTS AND VIEWS
+REPORT_SDC_ptf_lane := $(LANE_FUNC_SDC)
+REPORT_SDC_ptf_top := $(TOP_FUNC_SDC)
+# $(1) level
+define reports
+build/$(1)/reports/place.json: build/$(1)/stamps/report_place
+	@echo "$(1): placement report"
+	@$$(RUN_$(1)) $(OPENROAD) -no_init -exit flow/pnr/report_place.tcl \
+		> build/$(1)/logs/report_place.log 2>&1 || { tail -n 40 build/$(1)/logs/report_place.log; exit 1; }
+	@test -f $$@
+build/$(1)/stamps/report_place: flow/pnr/report_place.tcl $(FLOW_COMMON) build/$(1)/3_4_place.odb $$(REPORT_SDC_$(1)) FORCE
+	$$(content_stamp)
+endef
+$(eval $(call reports,ptf_lane))
+$(eval $(call reports,ptf_top))
+
+$(LANE_LEF): $(LANE)/stamps/views
+	@echo "ptf_lane: abstract"
+	@$(RUN_ptf_lane) VIEW=lef $(OPENROAD) -no_init -exit flow/pnr/write_views.tcl \
+		> $(LANE)/logs/views_lef.log 2>&1 || { tail -n 40 $(LANE)/logs/views_lef.log; exit 1; }
+	@test -f $@
+
+# Each timing view is written in a session of its own.
+$(LANE)/views/ptf_lane_%.lib: $(LANE)/stamps/views
+	@echo "ptf_lane: timing view $*"
+	@$(RUN_ptf_lane) VIEW=$* CORNER=$(shell echo $* | tr a-z A-Z) VIEW_SDC=$(LANE_FUNC_SDC) \
+		$(OPENROAD) -no_init -exit flow/pnr/write_views.tcl > $(LANE)/logs/views_$*.log 2>&1 \
+		|| { tail -n 40 $(LANE)/logs/views_$*.log; exit 1; }
+	@test -f $@
+
+$(LANE)/stamps/views: flow/pnr/write_views.tcl $(FLOW_COMMON) $(LANE)/3_4_place.odb $(LANE_FUNC_SDC) FORCE
+	$(content_stamp)
+
+# LEVELS
+synth: $(LANE_NETLIST) $(TOP_NETLIST)
+lane-place: $(LANE)/3_4_place.odb $(LANE)/reports/place.json views
+views: $(LANE_LEF) $(LANE_LIBS)
+top-floorplan: $(TOP)/2_4_pdn.odb
+top-place: $(TOP)/3_4_place.odb $(TOP)/reports/place.json
+
+images: lane-place top-place
+	klayout -zz -r flow/pnr/layout_image.py -rd level=ptf_lane \
+		-rd def_file=$(LANE)/3_4_place.def -rd png=runs/ptf_lane_placed.png
+	LANE_LEF=$(LANE_LEF) klayout -zz -r flow/pnr/layout_image.py -rd level=ptf_top \
+		-rd def_file=$(TOP)/3_4_place.def -rd png=runs/ptf_top_placed.png
+
+# CHECKS
+# The top is checked at the latest stage that exists, so that CI can hold its floorplan
+# without placing it.
+check-floorplan: lane-place top-floorplan
+	$(OPENROAD) -python -exit scripts/check_floorplan.py ptf_lane $(LANE)/3_4_place.odb \
+		--chains $(LANE)/scan_chains.json
+	$(OPENROAD) -python -exit scripts/check_floorplan.py ptf_top \
+		$$(ls -1 $(TOP)/3_4_place.odb $(TOP)/2_4_pdn.odb 2>/dev/null | head -n 1) \
+		$$(test -f $(TOP)/3_4_place.odb && echo --chains $(TOP)/scan_chains.json) \
+		--lane-chains $(LANE)/scan_chains.json
+
+bench:
+	$(SIGNOFF) run signoff/ptf_top.toml --only lock,design,bench --out build/signoff/bench/ptf_top -j $(NUM_CORES)
+
+early: lane-place $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/ptf_lane.toml --early $(LANE)/3_4_place.odb -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/ptf_top.toml --early $(TOP_NETLIST) -j $(NUM_CORES)
+
+model-check:
+	$(PYTHON) scripts/check_bench_model.py
+
+xcheck:
+	bash scripts/xcheck.sh
+
+ci: bench model-check synth lane-place top-floorplan early check-floorplan
+
+# Clock tree, routing and the final views have no stages yet, so this target stops with an
+# error after the checks that can run.
+signoff: lane-place top-place check-floorplan
+	-$(SIGNOFF) run signoff/ptf_lane.toml -j $(NUM_CORES)
+	-$(SIGNOFF) run signoff/ptf_top.toml -j $(NUM_CORES)
+	@echo "signoff: no routed database or GDS yet (flow ends at detailed placement)"
+	@exit 1
+
+clean-pnr:
+	rm -rf $(foreach level,$(LANE) $(TOP),$(addprefix $(level)/,*.odb *.def stamps logs reports scan_chains.json views))

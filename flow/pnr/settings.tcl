@@ -1,0 +1,45 @@
+# FLOORPLAN
+set utilization 0.58
+set utilization_tolerance 0.04
+set row_height 0.270
+set site_width 0.054
+set lane_core_margin_x 0.540
+set lane_core_margin_y 0.540
+set top_aspect 1.4
+set top_edge_band 6.0
+set lane_gap 4.0
+set lane_channel 12.0
+set sram_pair_channel 12.0
+set sram_back_gap 2.0
+set sram_half_gap 2.0
+set east_band_min 20.0
+set top_core_margin 1.080
+set max_channel 12.0
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_length 0.240
+
+# POWER
+set tap_distance 25
+set macro_halo 2.0
+
+# SCAN
+set scan_chains(ptf_lane) 4
+set scan_chain_tolerance 0.10
+set lockup_latch DLLx1_ASAP7_75t_R
+
+# PLACEMENT
+# DFFHQx4 has no scan twin, the rest is the platform's list.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set place_density(ptf_lane) 0.68
+set place_density(ptf_top) 0.60
+set place_padding 1
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer(ptf_lane) M5
+set max_routing_layer(ptf_top) M7
+set max_supply_layer(ptf_lane) M5
+set max_supply_layer(ptf_top) M9

@@ -64,3 +64,31 @@ set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 
 set_output_delay {*}$core -max 471 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# RESET PINS
+# The reset pins are asynchronous and only feed reset synchronizers, here or in the partitions.
+# The input delays of 0 give the timer a launch, and the bound replaces the setup check.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
+foreach lane $lanes {
+  set_input_delay -clock lane_rclk_$lane 0 [get_ports lane_rst_n_$lane]
+}
+set_max_delay 700 -ignore_clock_latency -from [get_ports {core_rst_n hresetn lane_rst_n_*}]
+set_false_path -hold -from [get_ports {core_rst_n hresetn lane_rst_n_*}]
+
+# CROSSINGS
+# hclk and core_clk are asynchronous. Each crossing below is bounded at 700 ps from its launching flop,
+# whatever the tree latency at either end, and its hold check is cut.
+
+# Handshake request and the enable bit into the core.
+set_max_delay 700 -ignore_clock_latency -from [get_clocks hclk] -to [get_cells {u_config_sync/u_request_sync/* u_config_sync/u_enable_sync/*}]
+set_false_path -hold -from [get_clocks hclk] -to [get_cells {u_config_sync/u_request_sync/* u_config_sync/u_enable_sync/*}]
+
+# Applied set, held still while the request is high and taken by the core behind its request synchronizer.
+set_max_delay 700 -ignore_clock_latency -from [get_cells u_config_sync/applied_*] -to [get_cells u_config_sync/cfg_*]
+set_false_path -hold -from [get_cells u_config_sync/applied_*] -to [get_cells u_config_sync/cfg_*]
+
+# Acknowledge, set taken, status levels and stretched events back to hclk.
+set hclk_syncs [get_cells {u_config_sync/u_acknowledge_sync/* u_config_sync/u_config_valid_sync/* u_config_sync/u_status_sync/* u_config_sync/u_event_sync/*}]
+set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to $hclk_syncs
+set_false_path -hold -from [get_clocks core_clk] -to $hclk_syncs

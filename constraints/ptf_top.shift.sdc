@@ -8,6 +8,10 @@ set_clock_uncertainty -hold 8 [get_clocks test_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The partitions' clock muxes pass test_clk inside, which their timing views can't show, so the functional
+# clock pins that only reach the partitions are held still here as the muxes hold them.
+set_case_analysis 0 [get_ports {core_clk lane_rclk_*}]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -42,3 +42,33 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 what = "unread_input"
 names = ["ahb_hsize", "ahb_hburst", "ahb_hprot"]
 reason = "the slave takes every access as a word access and ignores size, burst and protection"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_ahb_slave.control_enable"]
+reason = "the configuration request and CONTROL.ENABLE enter the core through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.acknowledge", "u_config_sync.config_valid", "u_config_sync.status_core", "u_config_sync.event_level"]
+reason = "the acknowledge, the set-taken flag, the status levels and the events, each stretched over eight core cycles, return to hclk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.applied_*"]
+to = ["u_config_sync.cfg_*"]
+reason = "the applied set is held still while the request is high, and the core takes it with an enable behind its request synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through a two-flop reset synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n_*"]
+to = ["u_lane_*.lane_rst_n"]
+modes = ["func"]
+reason = "each lane reset pin goes straight to its partition, whose reset synchronizer is checked in the partition's own run"

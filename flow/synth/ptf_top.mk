@@ -13,6 +13,7 @@ export SYNTH_HDL_FRONTEND = slang
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export SYNTH_BLACKBOXES = ptf_lane
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth/ptf_top_canonicalize.tcl
 
 # SYNTHESIS
 export CORNER                  = WC

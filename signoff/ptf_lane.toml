@@ -66,6 +66,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_chain_*_lockup_*"]
+reason = "lockup latches where a scan chain passes from the lane clock's tree to the core clock's"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

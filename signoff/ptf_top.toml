@@ -40,8 +40,13 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["ahb_hsize", "ahb_hburst", "ahb_hprot"]
-reason = "the slave takes every access as a word access and ignores size, burst and protection"
+names = ["ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_haddr[1]", "ahb_haddr[0]", "ahb_htrans[0]"]
+reason = "the slave takes every access as a word access at ahb_haddr[11:2], ignores size, burst and protection, and tells transfers apart by ahb_htrans[1] alone"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave always answers OKAY"
 
 # CROSSINGS
 [[crossing]]

@@ -6,7 +6,7 @@ set_clock_uncertainty -setup 28.24 [get_clocks core_clk]
 set_clock_uncertainty -setup 36.14 [get_clocks lane_rclk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk lane_rclk}]
 
-# Functional mode: the clock muxes pass core_clk and lane_rclk, and every scan flop and clock gate takes its functional input.
+# The clock muxes pass the functional clocks, and every scan flop and clock gate takes its functional input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

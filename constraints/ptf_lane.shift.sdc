@@ -4,7 +4,7 @@ create_clock -name test_clk -period 10000 [get_ports test_clk]
 set_clock_uncertainty -setup 300 [get_clocks test_clk]
 set_clock_uncertainty -hold 8 [get_clocks test_clk]
 
-# Scan shift: every clock mux passes test_clk, and every scan flop and clock gate takes its scan input.
+# Every clock mux passes test_clk, and every scan flop and clock gate takes its scan input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -12,7 +12,7 @@ set_clock_uncertainty -setup 36.14 [get_clocks lane_rclk_*]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Functional mode: the clock muxes pass the functional clocks, and every scan flop and clock gate takes its functional input.
+# The clock muxes pass the functional clocks, and every scan flop and clock gate takes its functional input.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -4,12 +4,12 @@ create_clock -name test_clk -period 10000 [get_ports test_clk]
 set_clock_uncertainty -setup 300 [get_clocks test_clk]
 set_clock_uncertainty -hold 8 [get_clocks test_clk]
 
-# Scan shift: every clock mux passes test_clk, and every scan flop and clock gate takes its scan input.
+# Every clock mux passes test_clk, and every scan flop and clock gate takes its scan input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# The partitions' clock muxes pass test_clk inside, which their timing views can't show, so the functional
-# clock pins that only reach the partitions are held still here as the muxes hold them.
+# The partitions' timing views can't show that their own clock muxes pass test_clk, so core_clk and the
+# lane clocks are held still here, as those muxes hold them inside.
 set_case_analysis 0 [get_ports {core_clk lane_rclk_*}]
 
 # DERATES

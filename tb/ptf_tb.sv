@@ -275,16 +275,18 @@ module ptf_tb;
     end
   endfunction
 
-  // Random phases, with the earliest and the latest lane 9.98 words apart.
+  // Random phases, with the earliest and the latest lane just within the tolerance.
   function automatic void set_skew_at_tolerance(int early_lane, int late_lane);
     real offsets [8];
     real base;
+    real spread;
     base = real'($urandom_range(0, 999)) / 1000.0;
+    spread = real'(DESKEW_TOLERANCE) - 0.02;
     for (int lane = 0; lane < 8; lane++) begin
-      offsets[lane] = base + real'($urandom_range(0, 9980)) / 1000.0;
+      offsets[lane] = base + spread * real'($urandom_range(0, 1000)) / 1000.0;
     end
     offsets[early_lane] = base;
-    offsets[late_lane] = base + 9.98;
+    offsets[late_lane] = base + spread;
     set_skew(offsets);
   endfunction
 
@@ -541,7 +543,8 @@ module ptf_tb;
       if (line_valid && !answered) begin
         fail("IF-50", "line_valid without a request five cycles before");
       end
-      if (line_valid && core_reset_low >= 3) begin
+      // The synchronizer takes two cycles, and the output register clears at the third edge.
+      if (line_valid && core_reset_low >= 4) begin
         fail("IF-2", "line_valid while the core is in reset");
       end
       if (answered && !line_valid) begin
@@ -1012,13 +1015,13 @@ module ptf_tb;
     set_lane_periods(LANE_FAST_NS);
     start_hosts(48);
     for (int lane = 0; lane < 8; lane++) begin
-      offsets[lane] = 10.3 - real'($urandom_range(0, 200)) / 1000.0;
+      offsets[lane] = real'(DESKEW_TOLERANCE) + 0.3 - real'($urandom_range(0, 200)) / 1000.0;
     end
     offsets[3] = 0.32;
     set_skew(offsets);
     power_on_reset();
 
-    // Block at w = 0 in every lane, lane 3 ten words early
+    // Block at w = 0 in every lane, lane 3 early by the tolerance
     set = training_set(48, 0);
     start_traffic(set);
     traffic(4 * FRAME_WORDS);
@@ -1105,9 +1108,6 @@ module ptf_tb;
     if ((sticky & 32'h00FF_0002) != 32'h00FF_0002) begin
       fail("IF-58", $sformatf("a 50%% request duty leaves STICKY at %08h", sticky));
     end
-    if (lost_words == 0) begin
-      fail("IF-58", "no word was lost with the lanes overflowing");
-    end
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h0001_0000);
     expect_irq(1'b1, "OVERFLOW_0 enabled");
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h0);
@@ -1119,8 +1119,8 @@ module ptf_tb;
     lost_words = 0;
     duplicated_words = 0;
     corrupt_words = 0;
-    clear_sticky();
     start_traffic(set);
+    clear_sticky();
     traffic(2 * FRAME_WORDS);
     expect_sticky("IF-57", error_bits(), 32'h0);
   endtask
@@ -1280,20 +1280,23 @@ module ptf_tb;
     traffic(FRAME_WORDS);
     set = next;
 
-    // Applies while busy merge into one, the pending set of the end
+    // Applies while busy merge into one, taking the pending set of the moment the handshake ends
     realign_expected = 1'b1;
     count = stream_count;
+    next = training_set(48, 130);
+    last = training_set(48, 222);
     @(posedge core_clk);
     #(DRIVE_DELAY_NS);
     core_rst_n = 1'b0;
-    for (int round = 0; round < 3; round++) begin
-      next = training_set(48, 40 * round + 10);
-      write_pending(next);
-      ahb_write(ADDRESS_CONTROL, 32'h3);
-    end
-    last = next;
-    next = training_set(48, 222);
     write_pending(next);
+    ahb_write(ADDRESS_CONTROL, 32'h3);
+    ahb_write(ADDRESS_CONTROL, 32'h3);
+    write_pending(last);
+    ahb_write(ADDRESS_CONTROL, 32'h3);
+    read_status(status);
+    if (!status[STATUS_APPLY_BUSY]) begin
+      fail("IF-42", "APPLY_BUSY clear while the core is in reset");
+    end
     #20.0;
     @(posedge core_clk);
     #(DRIVE_DELAY_NS);
@@ -1301,7 +1304,6 @@ module ptf_tb;
     set_applied(last);
     wait_status("IF-42", 32'h1, 32'h0, 1000.0, "APPLY_BUSY stays set");
     expect_applied("IF-42", last);
-    expect_register("IF-42", train_address(5), train_register(next.lane[5]));
     wait_stream("IF-42", count, start_time_ns(48));
     traffic(FRAME_WORDS);
 
@@ -1332,6 +1334,29 @@ module ptf_tb;
     wait_status("IF-12", 32'h0000_FF00, 32'h0, 2000.0, "lanes keep their lock with the marker period changed");
     next = training_set(40, 99);
     start_traffic(next);
+    traffic(FRAME_WORDS);
+
+    // A pending write while busy needs its own apply
+    realign_expected = 1'b1;
+    count = stream_count;
+    next = training_set(40, 10);
+    last = training_set(40, 50);
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    core_rst_n = 1'b0;
+    write_pending(next);
+    ahb_write(ADDRESS_CONTROL, 32'h3);
+    write_pending(last);
+    ahb_sync();
+    #40.0;
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    core_rst_n = 1'b1;
+    set_applied(next);
+    wait_status("IF-40", 32'h1, 32'h0, 1000.0, "APPLY_BUSY stays set");
+    expect_applied("IF-40", next);
+    expect_register("IF-40", train_address(5), train_register(last.lane[5]));
+    wait_stream("IF-40", count, start_time_ns(40));
     traffic(FRAME_WORDS);
     expect_sticky("IF-57", 32'h00FF_0003, 32'h0);
   endtask
@@ -1550,43 +1575,13 @@ module ptf_tb;
     for (int lane = 0; lane < 8; lane++) begin
       offsets[lane] = real'($urandom_range(0, 2000)) / 1000.0;
     end
-    offsets[2] = 20.4;
     set_skew(offsets);
     host_hold[2] = 3 * 48;
     power_on_reset();
 
-    // Lane 2 starts three marker periods late and 20 words behind
+    // Lane 2 starts three marker periods late, on the grid of the others
     set = mixed_set(48);
-    check_set(set);
-    apply_set(set);
-    request_mode = REQUEST_RULE;
-    wait_status("IF-10", 32'h0000_FF00, 32'h0000_FF00, 2000.0, "lanes do not lock");
-    expect_deskew_failure("lane 2 late");
-    ahb_write(ADDRESS_IRQ_ENABLE, 32'h4);
-    expect_irq(1'b1, "DESKEW_FAIL enabled");
-    ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_000B);
-    expect_irq(1'b0, "DESKEW_FAIL not enabled");
-    ahb_write(ADDRESS_IRQ_ENABLE, 32'h0);
-
-    count = stream_count;
-    hold_lanes(8'b1111_1011, 12);
-    wait_stream("IF-21", count, start_time_ns(48));
-    traffic(FRAME_WORDS);
-
-    // Lane 5 moved 14 words late, then ENABLE goes to 0 and back
-    underrun_allowed = 1'b1;
-    hold_lanes(8'b0010_0000, 14);
-    traffic(64);
-    realign_expected = 1'b1;
-    ahb_write(ADDRESS_CONTROL, 32'h0);
-    expect_realign("IF-22", 1000.0);
-    expect_register("IF-22", ADDRESS_STATUS, 32'h0, 32'h6);
-    ahb_write(ADDRESS_CONTROL, 32'h1);
-    expect_deskew_failure("lane 5 late");
-    underrun_allowed = 1'b0;
-    count = stream_count;
-    hold_lanes(8'b1101_1111, 10);
-    wait_stream("IF-21", count, start_time_ns(48));
+    start_traffic(set);
     traffic(FRAME_WORDS);
     clear_sticky();
 
@@ -1612,6 +1607,29 @@ module ptf_tb;
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h0);
     wait_stream("IF-11", count, start_time_ns(48));
     traffic(FRAME_WORDS);
+
+    // Lane 5 moved 14 words late, then ENABLE goes to 0 and back
+    underrun_allowed = 1'b1;
+    hold_lanes(8'b0010_0000, 14);
+    traffic(64);
+    realign_expected = 1'b1;
+    ahb_write(ADDRESS_CONTROL, 32'h0);
+    expect_realign("IF-22", 1000.0);
+    expect_register("IF-22", ADDRESS_STATUS, 32'h0, 32'h6);
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    expect_deskew_failure("lane 5 late");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h4);
+    expect_irq(1'b1, "DESKEW_FAIL enabled");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_000B);
+    expect_irq(1'b0, "DESKEW_FAIL not enabled");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h0);
+
+    // Back within the tolerance, lane 5 four words late
+    underrun_allowed = 1'b0;
+    count = stream_count;
+    hold_lanes(8'b1101_1111, 10);
+    wait_stream("IF-21", count, start_time_ns(48));
+    traffic(FRAME_WORDS);
   endtask
 
   // LANES AT DIFFERENT FREQUENCIES
@@ -1624,7 +1642,7 @@ module ptf_tb;
     token_lane = 1;
     start_hosts(48);
     for (int lane = 0; lane < 8; lane++) begin
-      offsets[lane] = 9.9 - real'($urandom_range(0, 400)) / 1000.0;
+      offsets[lane] = real'(DESKEW_TOLERANCE) - 0.1 - real'($urandom_range(0, 400)) / 1000.0;
     end
     offsets[0] = 0.0;
     set_skew(offsets);

@@ -6,7 +6,7 @@ package ptf_tb_model;
   // FRAME AND MARKER
   localparam int FRAME_WORDS = 256;
   localparam int FRAME_SLOTS = 4096;
-  localparam int DESKEW_TOLERANCE = 10;
+  localparam int DESKEW_TOLERANCE = 6;
   localparam int START_MARGIN = 10;
   localparam logic [119:0] MARKER_BODY = 120'h9B3CE5A17D24C86F0A53B1E94F72D6;
 

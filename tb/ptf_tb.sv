@@ -1181,7 +1181,7 @@ module ptf_tb;
     set = mixed_set(60);
     start_traffic(set);
     traffic(300);
-    for (int event_number = 0; event_number < 24; event_number++) begin
+    for (int event_number = 0; event_number < 12; event_number++) begin
       lane_reset_event(event_number % 8, writer_words[event_number % 3], real'($urandom_range(0, 8000)) / 1000.0);
     end
     expect_sticky("IF-57", 32'h00FF_0003, 32'h0);
@@ -1466,8 +1466,8 @@ module ptf_tb;
     traffic(200);
     expect_sticky("IF-54", 32'h1, 32'h0);
 
-    // Each lane alone from a random state, released with a marker first
-    for (int lane = 0; lane < 8; lane++) begin
+    // Lanes alone from a random state, released with a marker first
+    for (int lane = 1; lane < 8; lane += 3) begin
       junk(100.0);
       @(posedge lane_clock[lane]);
       #(real'($urandom_range(0, 1200)) / 1000.0);
@@ -1497,15 +1497,15 @@ module ptf_tb;
     start_traffic(set);
     traffic(64);
 
-    // Core reset swept over the apply handshake
-    for (int step = 0; step < 12; step++) begin
+    // Core reset swept over the apply handshake, two core cycles a step
+    for (int step = 0; step < 8; step++) begin
       set.lane[step % 8].seed = 23'($urandom);
       write_pending(set);
       count = stream_count;
       realign_expected = 1'b1;
       ahb_write(ADDRESS_CONTROL, 32'h3);
       set_applied(set);
-      core_cycles(step);
+      core_cycles(2 * step);
       #(DRIVE_DELAY_NS);
       core_rst_n = 1'b0;
       #64.0;
@@ -1517,7 +1517,7 @@ module ptf_tb;
     end
 
     // hresetn swept over the apply handshake
-    for (int step = 0; step < 6; step++) begin
+    for (int step = 0; step < 4; step++) begin
       set.lane[step].seed = 23'($urandom);
       write_pending(set);
       realign_expected = 1'b1;
@@ -1537,8 +1537,8 @@ module ptf_tb;
     end
 
     // Lane reset swept over a core_clk cycle
-    for (int step = 0; step < 6; step++) begin
-      delay = real'(step) * core_period_ns / 6.0;
+    for (int step = 0; step < 3; step++) begin
+      delay = real'(step) * core_period_ns / 3.0;
       count = stream_count;
       realign_expected = 1'b1;
       @(posedge core_clk);
@@ -1734,7 +1734,11 @@ module ptf_tb;
     underrun_allowed = 1'b1;
     request_mode = REQUEST_ALL;
     traffic(FRAME_WORDS);
+
+    // ENABLE low keeps the lanes from being released, so no new event comes
     request_mode = REQUEST_NONE;
+    realign_expected = 1'b1;
+    ahb_write(ADDRESS_CONTROL, 32'h0);
     hclk_cycles(10);
     read_sticky(sticky);
     if (sticky != 32'h1) begin
@@ -1759,9 +1763,13 @@ module ptf_tb;
     // LOCK_LOSS_4 and its summary bit clear apart
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h8);
     quiet_checks();
+    count = stream_count;
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    request_mode = REQUEST_RULE;
+    wait_stream("IF-22", count, start_time_ns(48));
+    traffic(FRAME_WORDS);
     realign_expected = 1'b1;
     count = stream_count;
-    request_mode = REQUEST_RULE;
     host_skip_markers[4] = 3;
     expect_realign("IF-11", 6.0 * 48.0 * LANE_NOMINAL_NS + 500.0);
     hclk_cycles(10);

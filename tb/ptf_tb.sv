@@ -903,10 +903,6 @@ module ptf_tb;
     expect_register(requirement, ADDRESS_STATUS, 32'h0000_FF06, 32'h0000_FF07);
   endfunction
 
-  function automatic logic [31:0] error_bits();
-    return 32'hFFFF_000B;
-  endfunction
-
   task automatic start_traffic(config_t set, real timeout_ns = 0.0);
     int count;
     check_set(set);
@@ -982,7 +978,7 @@ module ptf_tb;
       fail("IF-57", $sformatf("line duty %0.3f%%, the request rule gives %0.3f%%", duty, expected));
     end
 
-    expect_sticky("IF-57", error_bits(), 32'h0);
+    expect_sticky("IF-57", STICKY_ERRORS, 32'h0);
     expect_running("IF-54");
     $display("FIGURE line_duty_pct %0.3f", duty);
     $display("FIGURE lost_words %0d", lost_words + duplicated_words + corrupt_words);
@@ -1003,7 +999,7 @@ module ptf_tb;
     end
     start_traffic(set);
     traffic(10 * FRAME_WORDS);
-    expect_sticky("IF-57", error_bits(), 32'h0);
+    expect_sticky("IF-57", STICKY_ERRORS, 32'h0);
     expect_running("IF-54");
   endtask
 
@@ -1037,7 +1033,7 @@ module ptf_tb;
     start_traffic(set);
     traffic(4 * FRAME_WORDS);
 
-    expect_sticky("IF-57", error_bits(), 32'h0);
+    expect_sticky("IF-57", STICKY_ERRORS, 32'h0);
     expect_running("IF-54");
   endtask
 
@@ -1122,7 +1118,7 @@ module ptf_tb;
     start_traffic(set);
     clear_sticky();
     traffic(2 * FRAME_WORDS);
-    expect_sticky("IF-57", error_bits(), 32'h0);
+    expect_sticky("IF-57", STICKY_ERRORS, 32'h0);
   endtask
 
   // EACH LANE RESET ALONE
@@ -1642,16 +1638,16 @@ module ptf_tb;
     token_lane = 1;
     start_hosts(48);
     for (int lane = 0; lane < 8; lane++) begin
-      offsets[lane] = real'(DESKEW_TOLERANCE) - 0.1 - real'($urandom_range(0, 400)) / 1000.0;
+      offsets[lane] = real'(DESKEW_TOLERANCE) - 0.3 - real'($urandom_range(0, 100)) / 1000.0;
     end
     offsets[0] = 0.0;
     set_skew(offsets);
     power_on_reset();
 
-    // Lane 0 gains a word on the others every 5000 words
+    // Lane 0 gains a word on the others every 5000 words, 2.6 words in all
     set = mixed_set(48);
     start_traffic(set);
-    traffic(11500, 20000.0);
+    traffic(13000, 20000.0);
 
     realign_expected = 1'b1;
     ahb_write(ADDRESS_CONTROL, 32'h0);

@@ -5,7 +5,6 @@ package ptf_tb_model;
 
   // FRAME AND MARKER
   localparam int FRAME_WORDS = 256;
-  localparam int FRAME_SLOTS = 4096;
   localparam int DESKEW_TOLERANCE = 6;
   localparam int START_MARGIN = 10;
   localparam logic [119:0] MARKER_BODY = 120'h9B3CE5A17D24C86F0A53B1E94F72D6;
@@ -20,14 +19,9 @@ package ptf_tb_model;
   localparam logic [11:0] ADDRESS_APPLIED = 12'h200;
   localparam logic [31:0] ID_VALUE = 32'h5054_4601;
   localparam logic [31:0] STICKY_MASK = 32'hFFFF_000F;
-
+  localparam logic [31:0] STICKY_ERRORS = 32'hFFFF_000B;   // all but DESKEW_FAIL
   localparam int STATUS_APPLY_BUSY = 0;
   localparam int STATUS_ALIGNED = 1;
-  localparam int STATUS_STARTED = 2;
-  localparam int STICKY_UNDERRUN = 0;
-  localparam int STICKY_OVERRUN = 1;
-  localparam int STICKY_DESKEW_FAIL = 2;
-  localparam int STICKY_LOCK_LOSS = 3;
 
   function automatic logic [11:0] pilot_address(int lane);
     return 12'h020 + 12'(16 * lane);

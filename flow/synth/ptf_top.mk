@@ -16,8 +16,10 @@ export SYNTH_BLACKBOXES = ptf_lane
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth/ptf_top_canonicalize.tcl
 
 # SYNTHESIS
+# ABC sees no leakage cost, and given SLVT it mapped 43% of the top to it. Without SLVT the worst
+# register path of the top still has 395 ps before wiring, so SLVT is left to the repair after placement.
 export CORNER                  = WC
-export ASAP7_USE_VT            = LVT RVT SLVT
+export ASAP7_USE_VT            = LVT RVT
 export ABC_CLOCK_PERIOD_IN_PS  = 941
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

@@ -3,8 +3,8 @@ design = "designs/ptf_lane.json"
 
 [files]
 synth = "build/ptf_lane/synth/1_2_yosys.v"
-odb = "build/ptf_lane/pnr/6_final.odb"
-gds = "build/ptf_lane/pnr/6_final.gds"
+odb = "build/ptf_lane/6_final.odb"
+gds = "build/ptf_lane/6_final.gds"
 
 # MODES
 [[mode]]
@@ -16,7 +16,7 @@ name = "shift"
 sdc = ["constraints/ptf_lane.shift.sdc"]
 
 # PORT BUDGETS
-# Host lane: 540 ps at the top's pins plus 40 ps for the top's port buffer and the 6 um band, counted from the lane_rclk pin as the top counts them.
+# The host lane gets the top's 540 ps plus 40 ps for the top's port buffer and the 6 um band, counted from the lane_rclk pin as the top counts it.
 [[timing.port]]
 name = ["lane_valid", "lane_data*"]
 modes = ["func"]
@@ -25,7 +25,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 against = "pin"
 
-# Core inputs: the top's register in the channel and its buffered run to the farthest lane take 450 ps, leaving 463 ps here after uncertainty.
+# The top's register in the channel and its buffered run to the farthest lane take 450 ps of a core input, leaving 463 ps here after uncertainty.
 [[timing.port]]
 name = ["core_srst", "cfg_*", "dsk_restart", "dsk_release", "exp_advance"]
 modes = ["func"]
@@ -33,7 +33,7 @@ input_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# Core outputs: the run through the channel to the top's capture register, with its setup, takes 450 ps.
+# A core output's run through the channel to the top's capture register takes 450 ps with its setup.
 [[timing.port]]
 name = ["sts_*", "dsk_marker", "dsk_limit", "exp_ready", "exp_data*"]
 modes = ["func"]
@@ -41,7 +41,7 @@ output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# Any other port: half the period of its clock, as at the top.
+# Any other port gets half the period of its clock, as at the top.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -50,7 +50,7 @@ output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# Scan shift: 3 ns at the top's pins plus 500 ps for the top's run from the south edge to the farthest lane.
+# In shift every port gets the top's 3 ns plus 500 ps for the run between the south edge and the farthest lane.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]

@@ -7,8 +7,8 @@ lane_views = "build/ptf_lane/views"
 
 [files]
 synth = "build/ptf_top/synth/1_2_yosys.v"
-odb = "build/ptf_top/pnr/6_final.odb"
-gds = "build/ptf_top/pnr/6_final.gds"
+odb = "build/ptf_top/6_final.odb"
+gds = "build/ptf_top/6_final.gds"
 
 # MODES
 [[mode]]

@@ -105,6 +105,13 @@ sources.VDD = [
   ["M9", 415.480, 219.0], ["M9", 415.480, 225.0], ["M9", 415.480, 231.0],
   ["M9", 415.480, 269.0], ["M9", 415.480, 275.0], ["M9", 415.480, 281.0],
   ["M9", 415.480, 319.0], ["M9", 415.480, 325.0], ["M9", 415.480, 331.0],
+  ["M9", 480.280, 19.0], ["M9", 480.280, 25.0], ["M9", 480.280, 31.0],
+  ["M9", 480.280, 69.0], ["M9", 480.280, 75.0], ["M9", 480.280, 81.0],
+  ["M9", 480.280, 119.0], ["M9", 480.280, 125.0], ["M9", 480.280, 131.0],
+  ["M9", 480.280, 169.0], ["M9", 480.280, 175.0], ["M9", 480.280, 181.0],
+  ["M9", 480.280, 219.0], ["M9", 480.280, 225.0], ["M9", 480.280, 231.0],
+  ["M9", 480.280, 269.0], ["M9", 480.280, 275.0], ["M9", 480.280, 281.0],
+  ["M9", 480.280, 319.0], ["M9", 480.280, 325.0], ["M9", 480.280, 331.0],
 ]
 sources.VSS = [
   ["M9", 46.280, 44.0], ["M9", 46.280, 50.0], ["M9", 46.280, 56.0],

@@ -63,7 +63,7 @@ $(eval $(call stage,ptf_top,2_2_macros,flow/pnr/top_macros.tcl,$(TOP)/2_1_floorp
 $(eval $(call stage,ptf_top,2_3_pins,flow/pnr/top_pins.tcl,$(TOP)/2_2_macros.odb))
 $(eval $(call stage,ptf_top,2_4_pdn,flow/pnr/top_pdn.tcl,$(TOP)/2_3_pins.odb))
 $(eval $(call stage,ptf_top,3_1_scan,flow/pnr/scan_swap.tcl,$(TOP)/2_4_pdn.odb))
-$(eval $(call stage,ptf_top,3_2_global,flow/pnr/global_place.tcl,$(TOP)/3_1_scan.odb $(wildcard $(LANE_LIBS))))
+$(eval $(call stage,ptf_top,3_2_global,flow/pnr/global_place.tcl,$(TOP)/3_1_scan.odb $(LANE_LIBS)))
 $(eval $(call stage,ptf_top,3_3_chains,flow/pnr/scan_stitch.py,$(TOP)/3_2_global.odb))
 $(eval $(call stage,ptf_top,3_4_place,flow/pnr/detail_place.tcl,$(TOP)/3_3_chains.odb))
 
@@ -139,12 +139,14 @@ xcheck:
 
 ci: bench model-check synth lane-place top-floorplan early check-floorplan
 
-# Clock tree, routing and the final views have no stages yet, so this target stops with an
-# error after the checks that can run.
-signoff: lane-place top-place check-floorplan
+# Clock tree, routing and the final views have no stages yet, so this target runs what exists
+# and then stops with an error.
+signoff:
+	-$(MAKE) lane-place top-place
+	-$(MAKE) check-floorplan
 	-$(SIGNOFF) run signoff/ptf_lane.toml -j $(NUM_CORES)
 	-$(SIGNOFF) run signoff/ptf_top.toml -j $(NUM_CORES)
-	@echo "signoff: no routed database or GDS yet (flow ends at detailed placement)"
+	@echo "signoff: the flow ends at detailed placement, with no clock tree, routing or GDS yet"
 	@exit 1
 
 clean-pnr:

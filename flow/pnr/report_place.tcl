@@ -34,6 +34,14 @@ dict set figures wns_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
 dict set figures tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 dict set figures hold_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
+# The scan ports carry a budget in functional mode too, although only shift uses them. The
+# slack of the other paths is given apart, so that the two kinds of miss can be told apart.
+set_false_path -from [get_ports -quiet scan_in*]
+set_false_path -to [get_ports -quiet scan_out*]
+dict set figures wns_without_scan_ports_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+  > $reports/place_setup_without_scan_ports.rpt
+
 # AREA
 set block [ord::get_db_block]
 set cell_area 0.0
@@ -57,7 +65,14 @@ dict set figures utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macr
 
 # CONGESTION
 # Global routing is used only as an estimate here and is not kept.
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+tee -variable routing -file $reports/place_congestion.log \
+  {global_route -verbose -allow_congestion -congestion_report_file $reports/place_congestion.rpt}
+if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $routing \
+    -> usage horizontal vertical overflow]} {
+  error "no congestion summary in the global route report"
+}
+dict set figures routing_usage_pct $usage
+dict set figures overflow $overflow
 
 set out [open $reports/place.json w]
 puts $out "\{"

@@ -142,19 +142,43 @@ if not scan_ins or len(scan_ins) != len(scan_outs):
 chain_count = len(scan_ins)
 
 
+def center_of_pin(bterm):
+    box = bterm.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+
 # ORDER
 # The scan ports are timed to the largest domain (core_clk), so every chain starts and ends
-# in it. The other domains are walked as a block in the middle of the first chains, which
-# costs two lockup latches per block. Each domain is ordered as a serpentine of narrow
-# columns from west to east.
-def serpentine(members):
+# in it, at the edge that holds the scan ports. The flops of that domain are cut into one
+# band per chain across that edge. A chain runs away from the edge in one half of its band
+# and comes back in the other half. The other domains are walked as a block at the far turn
+# of the nearest chains, which costs two lockup latches per block.
+box = block.getDieArea()
+port_points = [center_of_pin(b) for b in scan_ins + scan_outs]
+mean_x = sum(p[0] for p in port_points) / len(port_points)
+mean_y = sum(p[1] for p in port_points) / len(port_points)
+edge_distance = {"west": mean_x - box.xMin(), "east": box.xMax() - mean_x,
+                 "south": mean_y - box.yMin(), "north": box.yMax() - mean_y}
+port_edge = min(edge_distance, key=edge_distance.get)
+
+
+def edge_coordinates(point):
+    # (distance from the port edge, position along it)
+    x, y = point
+    return {"east": (box.xMax() - x, y), "west": (x - box.xMin(), y),
+            "south": (y - box.yMin(), x), "north": (box.yMax() - y, x)}[port_edge]
+
+
+def walk(members, outward):
+    # serpentine of narrow columns, away from the edge or back towards it
     columns = {}
     width = int(COLUMN_WIDTH * dbu)
     for inst in members:
-        x, y = center(inst)
-        columns.setdefault(x // width, []).append((y, x, inst))
+        away, along = edge_coordinates(center(inst))
+        columns.setdefault(away // width, []).append((along, away, inst))
     ordered = []
-    for turn, key in enumerate(sorted(columns)):
+    for turn, key in enumerate(sorted(columns, reverse=not outward)):
         ordered += [item[2] for item in sorted(columns[key], key=lambda item: item[:2],
                                                reverse=(turn % 2 == 1))]
     return ordered
@@ -164,22 +188,44 @@ by_domain = {}
 for flop in flops:
     by_domain.setdefault(domain[flop.getName()], []).append(flop)
 main_domain = max(by_domain, key=lambda d: len(by_domain[d]))
-main = serpentine(by_domain[main_domain])
 others = []
 for name in sorted(by_domain, key=lambda d: -len(by_domain[d])):
     if name != main_domain:
-        others += serpentine(by_domain[name])
+        others += walk(by_domain[name], True)
+
+lengths = [len(flops) // chain_count + (1 if k < len(flops) % chain_count else 0)
+           for k in range(chain_count)]
+main = sorted(by_domain[main_domain], key=lambda inst: edge_coordinates(center(inst))[1])
+if others:
+    along = sum(edge_coordinates(center(i))[1] for i in others) / len(others)
+    band_centers = []
+    start = 0
+    for length in lengths:
+        band = main[start:start + length]
+        band_centers.append(edge_coordinates(center(band[len(band) // 2]))[1] if band else 0)
+        start += length
+    hosts = sorted(range(chain_count), key=lambda k: abs(band_centers[k] - along))
+else:
+    hosts = []
+inner = [[] for _ in range(chain_count)]
+for k in hosts:
+    inner[k] = others[:max(0, min(len(others), lengths[k] - 2))]
+    others = others[len(inner[k]):]
+if others:
+    fail("flops left over after the chains were cut")
 
 chains = []
 for k in range(chain_count):
-    length = len(flops) // chain_count + (1 if k < len(flops) % chain_count else 0)
-    inner = others[:max(0, min(len(others), length - 2))]
-    others = others[len(inner):]
-    outer = main[:length - len(inner)]
-    main = main[len(outer):]
-    chains.append(outer[:len(outer) // 2] + inner + outer[len(outer) // 2:])
-if main or others:
+    band = main[:lengths[k] - len(inner[k])]
+    main = main[len(band):]
+    half = len(band) // 2
+    chains.append(walk(band[:half], True) + inner[k] + walk(band[half:], False))
+if main:
     fail("flops left over after the chains were cut")
+
+# Bands and port pairs are matched in their order along the edge.
+port_order = sorted(range(chain_count), key=lambda k: edge_coordinates(center_of_pin(scan_ins[k]))[1])
+chains = [chain for _, chain in sorted(zip(port_order, chains), key=lambda pair: pair[0])]
 
 for chain in chains:
     last = len(chain) - 1

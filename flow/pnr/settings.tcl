@@ -7,11 +7,13 @@ set lane_core_margin_x 0.540
 set lane_core_margin_y 0.540
 set top_aspect 1.4
 set top_edge_band 6.0
+set stack_margin 4.0
 set lane_gap 4.0
 set lane_channel 12.0
 set sram_pair_channel 12.0
 set sram_back_gap 2.0
 set sram_half_gap 2.0
+set east_band 29.0
 set east_band_min 20.0
 set top_core_margin 1.080
 set max_channel 12.0

@@ -28,6 +28,13 @@ puts $out [join $kept "\n"]
 close $out
 read_sdc $sdc
 read_parasitics_model
+
+# The placed lane has no clock tree, and the model would count its unbuffered clock nets as
+# an insertion delay of several nanoseconds. A tree is built in this session only, so the
+# views carry an estimate of the lane's own insertion until the routed lane replaces them.
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_clock_min_period
 write_timing_model -library_name ptf_lane_$::env(VIEW) -cell_name ptf_lane \
   $views/ptf_lane_$::env(VIEW).lib

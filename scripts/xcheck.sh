@@ -1,5 +1,4 @@
 #!/bin/bash
-# Four-state run of ptf_top in Icarus: no control output may be unknown once the resets have acted.
 set -u
 cd "$(dirname "$0")/.."
 

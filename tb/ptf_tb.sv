@@ -176,7 +176,7 @@ module ptf_tb;
   endfunction
 
   // HOST LANES
-  typedef enum int {HOST_IDLE, HOST_STREAM, HOST_JUNK} host_mode_t;
+  typedef enum int {HOST_IDLE, HOST_STREAM} host_mode_t;
 
   host_mode_t  host_mode [8] = '{default: HOST_IDLE};
   int          host_period [8] = '{default: 48};
@@ -184,6 +184,7 @@ module ptf_tb;
   int          host_position [8] = '{default: 0};     // 0 is the marker
   int unsigned host_index [8] = '{default: 0};        // next payload word
   int          host_hold [8] = '{default: 0};
+  int          host_junk [8] = '{default: 0};            // cycles of random words and valid
   int          host_skip_markers [8] = '{default: 0};
   longint      host_cycle [8] = '{default: 0};
   logic        host_release_pending [8] = '{default: 1'b0};
@@ -209,7 +210,10 @@ module ptf_tb;
 
     case (host_mode[lane])
       HOST_STREAM: begin
-        if (host_hold[lane] > 0) begin
+        if (host_junk[lane] > 0) begin
+          host_junk[lane]--;
+          valid = 1'($urandom);
+        end else if (host_hold[lane] > 0) begin
           host_hold[lane]--;
         end else if (!(host_gaps && (host_cycle[lane] % 61) == 17)) begin
           valid = 1'b1;
@@ -234,9 +238,6 @@ module ptf_tb;
           end
           host_position[lane] = (position + 1) % host_period[lane];
         end
-      end
-      HOST_JUNK: begin
-        valid = 1'($urandom);
       end
       default: begin
       end
@@ -928,14 +929,6 @@ module ptf_tb;
     end
   endtask
 
-  function automatic void small_skew();
-    real offsets [8];
-    for (int lane = 0; lane < 8; lane++) begin
-      offsets[lane] = real'($urandom_range(0, 3000)) / 1000.0;
-    end
-    set_skew(offsets);
-  endfunction
-
   task automatic quiet_checks();
     underrun_allowed = 1'b0;
     loss_allowed = 1'b0;
@@ -998,7 +991,13 @@ module ptf_tb;
       set.lane[lane].train_phase = 8'd128;
     end
     start_traffic(set);
-    traffic(10 * FRAME_WORDS);
+    traffic(5 * FRAME_WORDS);
+
+    // Two missing markers in every lane keep the lock
+    for (int lane = 0; lane < 8; lane++) begin
+      host_skip_markers[lane] = 2;
+    end
+    traffic(5 * FRAME_WORDS);
     expect_sticky("IF-57", STICKY_ERRORS, 32'h0);
     expect_running("IF-54");
   endtask
@@ -1045,7 +1044,7 @@ module ptf_tb;
     watchdog_ns = 40000.0;
     set_lane_periods(LANE_NOMINAL_NS);
     start_hosts(48);
-    small_skew();
+    set_skew_at_tolerance(5, 0);
     power_on_reset();
 
     set = mixed_set(48);
@@ -1171,7 +1170,7 @@ module ptf_tb;
     watchdog_ns = 60000.0;
     set_lane_periods(LANE_NOMINAL_NS);
     start_hosts(60);
-    small_skew();
+    set_skew_at_tolerance(0, 4);
     power_on_reset();
 
     set = mixed_set(60);
@@ -1206,7 +1205,7 @@ module ptf_tb;
     watchdog_ns = 60000.0;
     set_lane_periods(LANE_NOMINAL_NS);
     start_hosts(48);
-    small_skew();
+    set_skew_at_tolerance(1, 6);
     host_gaps = 1'b1;
     power_on_reset();
 
@@ -1358,22 +1357,20 @@ module ptf_tb;
   endtask
 
   // RESETS
+  // Every lane sends the same number of random cycles, so the skew between lanes is kept.
   task automatic junk(real time_ns);
     for (int lane = 0; lane < 8; lane++) begin
-      host_mode[lane] = HOST_JUNK;
+      host_junk[lane] = int'(time_ns / LANE_NOMINAL_NS);
     end
     request_mode = REQUEST_RANDOM;
     realign_allowed = 1'b1;
     #(time_ns);
   endtask
 
-  task automatic end_junk();
-    for (int lane = 0; lane < 8; lane++) begin
-      host_mode[lane] = HOST_STREAM;
-    end
+  function automatic void end_junk();
     request_mode = REQUEST_RULE;
     realign_allowed = 1'b0;
-  endtask
+  endfunction
 
   // Transfers in the second and third hclk cycle after hresetn rises.
   task automatic hreset_release_access();
@@ -1406,7 +1403,7 @@ module ptf_tb;
     watchdog_ns = 60000.0;
     set_lane_periods(LANE_NOMINAL_NS);
     start_hosts(48);
-    small_skew();
+    set_skew_at_tolerance(4, 2);
     power_on_reset();
     set = mixed_set(48);
 
@@ -1673,7 +1670,7 @@ module ptf_tb;
     watchdog_ns = 40000.0;
     set_lane_periods(LANE_NOMINAL_NS);
     start_hosts(48);
-    small_skew();
+    set_skew_at_tolerance(7, 3);
     power_on_reset();
 
     // Reset values

@@ -176,27 +176,23 @@ package ptf_tb_model;
     return set;
   endfunction
 
-  // Every subcarrier of a mixed set still inserts 256 symbols a frame.
+  // Every entry inserts 256 symbols a frame, pilots in training words
+  // included. The entries turn by a random step from one set to the next.
   function automatic config_t mixed_set(int period);
     /* verilator no_inline_task */
-    config_t set;
+    config_t     set;
+    int          entry;
+    int          turn;
+    logic [12:0] pilot [8] = '{13'd0, 13'd16, 13'd5, 13'd0, 13'd17, 13'd25, 13'd41, 13'd4095};
+    logic [4:0]  length [8] = '{5'd16, 5'd0, 5'd0, 5'd31, 5'd1, 5'd6, 5'd10, 5'd16};
+    logic [7:0]  phase [8] = '{8'd0, 8'd0, 8'd0, 8'd130, 8'd100, 8'd200, 8'd3, 8'd251};
     set = training_set(period, 0);
+    turn = $urandom_range(0, 7);
     for (int lane = 0; lane < 8; lane++) begin
-      case (lane % 4)
-        0: set.lane[lane].train_phase = 8'($urandom);
-        1: begin
-          set.lane[lane].pilot_period = 13'd16;
-          set.lane[lane].train_length = 5'd0;
-        end
-        2: begin
-          set.lane[lane].pilot_period = 13'd5;
-          set.lane[lane].train_length = 5'd0;
-        end
-        default: begin
-          set.lane[lane].train_phase = 8'(128 + lane);
-          set.lane[lane].train_length = 5'd31;
-        end
-      endcase
+      entry = (lane + turn) % 8;
+      set.lane[lane].pilot_period = pilot[entry];
+      set.lane[lane].train_length = length[entry];
+      set.lane[lane].train_phase = (entry == 0) ? 8'($urandom) : phase[entry];
     end
     return set;
   endfunction

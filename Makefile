@@ -114,18 +114,21 @@ images: lane-place top-place
 		-rd def_file=$(TOP)/3_4_place.def -rd png=runs/ptf_top_placed.png
 
 # CHECKS
-# The top is checked at the latest stage that exists, so that CI can hold its floorplan
-# without placing it.
+# The top is checked at its placement when that is newer than its floorplan, else at the
+# floorplan, so that CI can hold the top floorplan without placing it.
 check-floorplan: lane-place top-floorplan
 	$(OPENROAD) -python -exit scripts/check_floorplan.py ptf_lane $(LANE)/3_4_place.odb \
 		--chains $(LANE)/scan_chains.json
-	$(OPENROAD) -python -exit scripts/check_floorplan.py ptf_top \
-		$$(ls -1 $(TOP)/3_4_place.odb $(TOP)/2_4_pdn.odb 2>/dev/null | head -n 1) \
-		$$(test -f $(TOP)/3_4_place.odb && echo --chains $(TOP)/scan_chains.json) \
-		--lane-chains $(LANE)/scan_chains.json
+	if [ $(TOP)/3_4_place.odb -nt $(TOP)/2_4_pdn.odb ]; then \
+		$(OPENROAD) -python -exit scripts/check_floorplan.py ptf_top $(TOP)/3_4_place.odb \
+			--chains $(TOP)/scan_chains.json --lane-chains $(LANE)/scan_chains.json; \
+	else \
+		$(OPENROAD) -python -exit scripts/check_floorplan.py ptf_top $(TOP)/2_4_pdn.odb; \
+	fi
 
 bench:
 	$(SIGNOFF) run signoff/ptf_top.toml --only lock,design,bench --out build/signoff/bench/ptf_top -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/ptf_lane.toml --only lock,design,bench --out build/signoff/bench/ptf_lane -j $(NUM_CORES)
 
 early: lane-place $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ptf_lane.toml --early $(LANE)/3_4_place.odb -j $(NUM_CORES)

@@ -75,16 +75,18 @@ for name, master, x, y, orient in components:
     top.shapes(layer).insert(pya.DBox(x, y, x + width, y + height))
 top.shapes(layout.layer(100, 0, "die")).insert(pya.DBox(*die))
 
-# Legend under the die
+# Legend under the die, four entries a row
 row = 0.03 * (die[2] - die[0])
-legend_y = die[1] - 2 * row
 entries = names + [k for k in ("macros",) if k in counts]
-step = (die[2] - die[0]) / len(entries)
+step = (die[2] - die[0]) / 4
+legend_y = die[1] - 2 * row
 for index, key in enumerate(entries):
-    x = die[0] + index * step
-    top.shapes(layers[key]).insert(pya.DBox(x, legend_y, x + 0.8 * row, legend_y + 0.8 * row))
+    x = die[0] + (index % 4) * step
+    y = legend_y - (index // 4) * 1.5 * row
+    top.shapes(layers[key]).insert(pya.DBox(x, y, x + 0.8 * row, y + 0.8 * row))
     top.shapes(layout.layer(101, 0, "labels")).insert(
-        pya.DText(f"{key} ({counts[key]})", pya.DTrans(x + row, legend_y)))
+        pya.DText(f"{key} ({counts[key]})", pya.DTrans(x + row, y)))
+legend_y -= ((len(entries) - 1) // 4) * 1.5 * row
 
 # VIEW
 view = pya.LayoutView()

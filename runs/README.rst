@@ -1,0 +1,122 @@
+Runs
+====
+
+Every run below ends at detailed placement (stage 3_4_place). Timing is at SS with
+parasitics estimated from placement and ideal clocks, read with the func constraints and
+the scan lockup latches' arcs disabled, unless the row says otherwise. Overflow is that of a
+global route made only for the report. No run is routed yet, so there is no DRC count.
+
+.. image:: ptf_top_placed.png
+   :width: 600
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Record
+   * - ptf_lane, chains by domain in sequence (flow constraints)
+     - 3_4_place
+     - -818.1
+     - -1540.5
+     - +11.1
+     - not measured
+     - not routed
+     - 5,521
+     - lane_scan_chain_ends.rst
+   * - ptf_lane, core_clk at both chain ends (flow constraints)
+     - 3_4_place
+     - -688.4
+     - -1301.4
+     - +11.1
+     - not measured
+     - not routed
+     - 5,521
+     - lane_scan_chain_ends.rst
+   * - ptf_lane, DESKEW_DEPTH 8
+     - 3_4_place
+     - +53.5
+     - 0.0
+     - +11.0
+     - not measured
+     - not routed
+     - 5,267
+     - lane_scan_chain_ends.rst
+   * - ptf_lane, chains end at the east edge
+     - 3_4_place
+     - +60.2
+     - 0.0
+     - +11.1
+     - 0
+     - not routed
+     - 5,261
+     - top_scan_ports.rst
+   * - ptf_top, lane views without clock tree
+     - 3_4_place
+     - -4627.5
+     - -2,305,149
+     - -4395.4
+     - 0
+     - not routed
+     - 5,986
+     - top_lane_views.rst
+   * - ptf_top, lane views with clock tree
+     - 3_4_place
+     - -244.3
+     - -3117.1
+     - +27.3
+     - 0
+     - not routed
+     - 5,709
+     - top_lane_views.rst
+   * - ptf_top, scan ports at the west end of the south edge
+     - 3_4_place
+     - -26.0
+     - -37.3
+     - +26.3
+     - 0
+     - not routed
+     - 5,711
+     - top_scan_ports.rst
+
+The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
+
+Present placement
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ptf_lane
+     - ptf_top
+   * - Die (um)
+     - 243.054 x 38.880
+     - 485.856 x 347.040
+   * - Placed cells
+     - 26,601
+     - 50,997
+   * - Utilization
+     - 57.5% of the core
+     - 62.2% of the core, macros included
+   * - core_clk WNS (ps)
+     - +60.2
+     - -26.0 (scan_out[0]), +96.3 without scan ports
+   * - Global route usage
+     - 33.9%
+     - 12.8%
+   * - Scan chains
+     - 4 of 2,479 to 2,480 flops, 2 lockup latches
+     - 3 of 1,948 to 1,949 flops, 2 lockup latches
+
+.. image:: ptf_lane_placed.png
+   :width: 600
+
+Other records: floorplan_check_fault.rst shows the floorplan check failing on a mis-rotated
+SRAM.

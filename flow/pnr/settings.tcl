@@ -1,6 +1,5 @@
 # FLOORPLAN
 set utilization 0.58
-set utilization_tolerance 0.04
 set row_height 0.270
 set site_width 0.054
 set lane_core_margin_x 0.540
@@ -16,7 +15,6 @@ set sram_half_gap 2.0
 set east_band 29.0
 set east_band_min 20.0
 set top_core_margin 1.080
-set max_channel 12.0
 
 # PINS
 set pin_layer_horizontal M4
@@ -26,11 +24,6 @@ set pin_length 0.240
 # POWER
 set tap_distance 25
 set macro_halo 2.0
-
-# SCAN
-set scan_chains(ptf_lane) 4
-set scan_chain_tolerance 0.10
-set lockup_latch DLLx1_ASAP7_75t_R
 
 # PLACEMENT
 # DFFHQx4 has no scan twin, the rest is the platform's list.

@@ -106,26 +106,30 @@ def write_netlist(database, name):
     return netlist
 
 
-netlists = [os.path.abspath(args.netlist) if args.netlist else write_netlist(args.db, level)]
+design_netlist = os.path.abspath(args.netlist) if args.netlist else write_netlist(args.db, level)
+lane_netlist = None
 if top:
-    netlists.append(os.path.abspath(args.lane_netlist) if args.lane_netlist
+    lane_netlist = (os.path.abspath(args.lane_netlist) if args.lane_netlist
                     else write_netlist(args.lane_db, "ptf_lane"))
 
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
-defined = set()
-used = set()
-for netlist in netlists:
+
+
+def read_netlist(netlist, module):
     with open(netlist) as text:
         body = text.read()
-    defined |= set(re.findall(r"^module\s+([\w$]+)", body, re.M))
-    used |= {cell for cell in re.findall(r"^ ([A-Za-z_][\w$]*) +(?:\\\S+|[A-Za-z_][\w$]*) *\(",
-                                          body, re.M) if cell not in KEYWORDS}
-    if netlist == netlists[0]:
-        design_text = body
-if level not in defined:
-    fail(f"{netlists[0]} does not define {level}")
-if top and "ptf_lane" not in defined:
-    fail(f"{netlists[1]} does not define ptf_lane")
+    defined = set(re.findall(r"^module\s+([\w$]+)", body, re.M))
+    if module not in defined:
+        fail(f"{netlist} does not define {module}")
+    used = {cell for cell in re.findall(r"^ ([A-Za-z_][\w$]*) +(?:\\\S+|[A-Za-z_][\w$]*) *\(",
+                                         body, re.M) if cell not in KEYWORDS}
+    return body, used - defined
+
+
+design_text, design_cells = read_netlist(design_netlist, level)
+if top:
+    lane_cells = read_netlist(lane_netlist, "ptf_lane")[1]
+    design_cells.discard("ptf_lane")
 
 ports = []
 for direction, msb, lsb, name in re.findall(
@@ -162,33 +166,42 @@ for threshold in THRESHOLDS:
             fail(f"kit: expected one {group} {threshold} TT Liberty file, found {len(found)}")
         commands.append(f"read_liberty -ignore_miss_func {found[0]}")
 library = os.path.join(work, "liberty_cells.v")
-commands.append(f"write_verilog -noattr {library}")
+
+# Each Liberty flop also yields an unused inverted twin, which the purge removes.
+commands += ["opt_merge", "opt_clean -purge", f"write_verilog -noattr {library}"]
 run(["yosys", "-p", "; ".join(commands)], os.path.join(work, "cells.log"))
 
 with open(library) as text:
     available = {match.group(1): match.group(0) for match in
                  re.finditer(r"^module ([\w$]+)\(.*?^endmodule\n", text.read(), re.M | re.S)}
 
-models = []
-kit_models = []
-missing = []
-for cell in sorted(used - defined):
-    if cell in available:
-        models.append(available[cell])
-    elif re.fullmatch(r"ICGx\w+_ASAP7_75t_(R|L|SL)", cell):
-        models.append(ICG_MODEL.format(name=cell))
-    else:
-        macro = [path for path in (f"{PLATFORM}/verilog/{cell}.v", f"{PLATFORM}/verilog/{cell}.sv")
-                 if os.path.isfile(path)]
-        if macro:
-            kit_models.append(macro[0])
+
+def cell_models(cells, name):
+    models = []
+    kit_models = []
+    missing = []
+    for cell in sorted(cells):
+        if cell in available:
+            models.append(available[cell])
+        elif re.fullmatch(r"ICGx\w+_ASAP7_75t_(R|L|SL)", cell):
+            models.append(ICG_MODEL.format(name=cell))
         else:
-            missing.append(cell)
-if missing:
-    fail(f"no model for {', '.join(missing)}")
-cells = os.path.join(work, "cells.v")
-with open(cells, "w") as out:
-    out.write("\n".join(models))
+            macro = [path for path in (f"{PLATFORM}/verilog/{cell}.v", f"{PLATFORM}/verilog/{cell}.sv")
+                     if os.path.isfile(path)]
+            if macro:
+                kit_models.append(macro[0])
+            else:
+                missing.append(cell)
+    if missing:
+        fail(f"no model for {', '.join(missing)}")
+    path = os.path.join(work, f"cells_{name}.v")
+    with open(path, "w") as out:
+        out.write("\n".join(models))
+    return [path] + kit_models
+
+
+design_models = cell_models(design_cells, level)
+lane_models = cell_models(lane_cells, "ptf_lane") if top else []
 
 
 # CHAINS
@@ -309,31 +322,47 @@ endmodule
 
 
 # BUILD
-# The C++ is compiled without optimization: the run takes well under a second, while -Os
-# took five times as long to build as -O0.
-objects = os.path.join(work, "obj")
-binary = os.path.join(objects, TESTBENCH)
-sources = [testbench] + netlists + [cells] + kit_models
-command = ["verilator", "--binary", "-j", str(args.jobs), "--top-module", TESTBENCH,
-           "--x-initial", "unique", "--x-assign", "unique",
-           "-Wno-fatal", "-Wno-lint", "-Wno-style", "--Mdir", objects, "-o", TESTBENCH,
-           "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"] + sources
+# Verilator's DFG pass took 490 of 600 s on the flat top, so it is switched off. The C++ is
+# built without optimization: a run takes under a second, and -Os took five times as long.
+FLAGS = ["-j", str(args.jobs), "--x-initial", "unique", "--x-assign", "unique", "-fno-dfg",
+         "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
 
-digest = hashlib.sha256(" ".join(command).encode())
-for source in sources:
-    with open(source, "rb") as text:
-        digest.update(text.read())
-stamp = os.path.join(objects, "sources.sha256")
-if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read() == digest.hexdigest():
-    print(f"verilator: sources unchanged, {binary} reused")
-else:
+
+def verilate(name, options, sources, product):
+    objects = os.path.join(work, name)
+    command = ["verilator"] + FLAGS + options + ["--Mdir", objects] + sources
+    digest = hashlib.sha256(" ".join(command).encode())
+    for source in sources:
+        with open(source, "rb") as text:
+            digest.update(text.read())
+    stamp = os.path.join(objects, "sources.sha256")
+    target = os.path.join(objects, product)
+    if os.path.isfile(target) and os.path.isfile(stamp) and open(stamp).read() == digest.hexdigest():
+        print(f"verilator: {name} reused, its sources are unchanged")
+        return objects
     if os.path.isdir(objects):
         shutil.rmtree(objects)
-    run(command, os.path.join(work, "verilator.log"))
-    if not os.path.isfile(binary):
-        fail(f"verilator built no {binary}")
+    run(command, os.path.join(work, f"{name}.log"))
+    if not os.path.isfile(target):
+        fail(f"verilator built no {target}")
     with open(stamp, "w") as out:
         out.write(digest.hexdigest())
+    return objects
+
+
+# At the top, the lane is compiled once as a library for its eight instances, which more
+# than halves the build.
+design_sources = [design_netlist] + design_models
+if top:
+    lane_library = verilate("lane_library", ["--cc", "--build", "--protect-lib", "ptf_lane",
+                                             "--top-module", "ptf_lane"],
+                            [lane_netlist] + lane_models, "libptf_lane.a")
+    design_sources += [os.path.join(lane_library, "ptf_lane.sv"),
+                       os.path.join(lane_library, "libptf_lane.a")]
+objects = verilate("testbench", ["--binary", "--top-module", TESTBENCH, "-o", TESTBENCH],
+                   [testbench] + design_sources, TESTBENCH)
+binary = os.path.join(objects, TESTBENCH)
 
 
 # SHIFT
@@ -369,7 +398,7 @@ def matching_delay(stimulus, response):
 passed = 0
 flops = 0
 for index in range(width):
-    label = f"chain {index:2d}  scan_in[{index}] -> scan_out[{index}]"
+    label = f"chain {index:2d}  {f'scan_in[{index}]':12s} -> {f'scan_out[{index}]':13s}"
     chain = expected.get(index)
     if chain is None:
         print(f"{label}  FAIL no chain recorded for this port")
@@ -378,7 +407,7 @@ for index in range(width):
     invert = length % 2
     scan_out = chain["scan_out_index"]
     if scan_out != index:
-        label = f"chain {index:2d}  scan_in[{index}] -> scan_out[{scan_out}]"
+        label = f"chain {index:2d}  {f'scan_in[{index}]':12s} -> {f'scan_out[{scan_out}]':13s}"
     if scan_out >= width:
         print(f"{label}  FAIL scan_out[{scan_out}] does not exist")
         continue

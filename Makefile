@@ -31,6 +31,13 @@ define content_stamp
 endef
 
 FLOW_COMMON := flow/pnr/load.tcl flow/pnr/settings.tcl
+CONSTRAINTS_ptf_lane := $(LANE_SDC) $(LANE_FUNC_SDC)
+CONSTRAINTS_ptf_top := $(TOP_SDC) $(TOP_FUNC_SDC)
+
+# Runs of one level wait for each other, so that two makes in one checkout never write the
+# same database at once.
+LOCK_ptf_lane = flock $(LANE)/.lock
+LOCK_ptf_top = flock $(TOP)/.lock
 
 RUN_ptf_lane = LEVEL=ptf_lane BUILD=$(LANE) NETLIST=$(LANE_NETLIST) SDC=$(LANE_SDC) REPORT_SDC=$(LANE_FUNC_SDC)
 RUN_ptf_top = LEVEL=ptf_top BUILD=$(TOP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) REPORT_SDC=$(TOP_FUNC_SDC) \
@@ -41,15 +48,15 @@ define stage
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2)
 	@mkdir -p build/$(1)/logs
 	@echo "$(1): $(2)"
-	@$$(RUN_$(1)) $$(if $$(filter %.py,$(3)),$(OPENROAD) -python -exit,$(OPENROAD) -no_init -exit) \
+	@$$(RUN_$(1)) $$(LOCK_$(1)) $$(if $$(filter %.py,$(3)),$(OPENROAD) -python -exit,$(OPENROAD) -no_init -exit) \
 		$(3) > build/$(1)/logs/$(2).log 2>&1 || { tail -n 40 build/$(1)/logs/$(2).log; exit 1; }
 	@test -f $$@
-build/$(1)/stamps/$(2): $(3) $(FLOW_COMMON) $(4) FORCE
+build/$(1)/stamps/$(2): $(3) $(FLOW_COMMON) $$(CONSTRAINTS_$(1)) $(4) FORCE
 	$$(content_stamp)
 endef
 
 # PARTITION
-$(eval $(call stage,ptf_lane,2_1_floorplan,flow/pnr/lane_floorplan.tcl,$(LANE_NETLIST) $(LANE_SDC)))
+$(eval $(call stage,ptf_lane,2_1_floorplan,flow/pnr/lane_floorplan.tcl,$(LANE_NETLIST)))
 $(eval $(call stage,ptf_lane,2_3_pins,flow/pnr/lane_pins.tcl,$(LANE)/2_1_floorplan.odb))
 $(eval $(call stage,ptf_lane,2_4_pdn,flow/pnr/lane_pdn.tcl,$(LANE)/2_3_pins.odb))
 $(eval $(call stage,ptf_lane,3_1_scan,flow/pnr/scan_swap.tcl,$(LANE)/2_4_pdn.odb))
@@ -58,26 +65,26 @@ $(eval $(call stage,ptf_lane,3_3_chains,flow/pnr/scan_stitch.py,$(LANE)/3_2_glob
 $(eval $(call stage,ptf_lane,3_4_place,flow/pnr/detail_place.tcl,$(LANE)/3_3_chains.odb))
 
 # TOP
-$(eval $(call stage,ptf_top,2_1_floorplan,flow/pnr/top_floorplan.tcl,$(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF)))
+$(eval $(call stage,ptf_top,2_1_floorplan,flow/pnr/top_floorplan.tcl,$(TOP_NETLIST) $(LANE_LEF)))
 $(eval $(call stage,ptf_top,2_2_macros,flow/pnr/top_macros.tcl,$(TOP)/2_1_floorplan.odb))
 $(eval $(call stage,ptf_top,2_3_pins,flow/pnr/top_pins.tcl,$(TOP)/2_2_macros.odb))
 $(eval $(call stage,ptf_top,2_4_pdn,flow/pnr/top_pdn.tcl,$(TOP)/2_3_pins.odb))
 $(eval $(call stage,ptf_top,3_1_scan,flow/pnr/scan_swap.tcl,$(TOP)/2_4_pdn.odb))
 $(eval $(call stage,ptf_top,3_2_global,flow/pnr/global_place.tcl,$(TOP)/3_1_scan.odb $(LANE_LIBS)))
 $(eval $(call stage,ptf_top,3_3_chains,flow/pnr/scan_stitch.py,$(TOP)/3_2_global.odb))
-$(eval $(call stage,ptf_top,3_4_place,flow/pnr/detail_place.tcl,$(TOP)/3_3_chains.odb))
+$(eval $(call stage,ptf_top,3_4_place,flow/pnr/detail_place.tcl,$(TOP)/3_3_chains.odb $(LANE_LIBS)))
 
 # REPORTS AND VIEWS
-REPORT_SDC_ptf_lane := $(LANE_FUNC_SDC)
-REPORT_SDC_ptf_top := $(TOP_FUNC_SDC)
+REPORT_INPUTS_ptf_lane := $(LANE_FUNC_SDC)
+REPORT_INPUTS_ptf_top := $(TOP_FUNC_SDC) $(LANE_LIBS)
 # $(1) level
 define reports
 build/$(1)/reports/place.json: build/$(1)/stamps/report_place
 	@echo "$(1): placement report"
-	@$$(RUN_$(1)) $(OPENROAD) -no_init -exit flow/pnr/report_place.tcl \
+	@$$(RUN_$(1)) $$(LOCK_$(1)) $(OPENROAD) -no_init -exit flow/pnr/report_place.tcl \
 		> build/$(1)/logs/report_place.log 2>&1 || { tail -n 40 build/$(1)/logs/report_place.log; exit 1; }
 	@test -f $$@
-build/$(1)/stamps/report_place: flow/pnr/report_place.tcl $(FLOW_COMMON) build/$(1)/3_4_place.odb $$(REPORT_SDC_$(1)) FORCE
+build/$(1)/stamps/report_place: flow/pnr/report_place.tcl $(FLOW_COMMON) build/$(1)/3_4_place.odb $$(REPORT_INPUTS_$(1)) FORCE
 	$$(content_stamp)
 endef
 $(eval $(call reports,ptf_lane))
@@ -85,7 +92,7 @@ $(eval $(call reports,ptf_top))
 
 $(LANE_LEF): $(LANE)/stamps/views
 	@echo "ptf_lane: abstract"
-	@$(RUN_ptf_lane) VIEW=lef $(OPENROAD) -no_init -exit flow/pnr/write_views.tcl \
+	@$(RUN_ptf_lane) VIEW=lef $(LOCK_ptf_lane) $(OPENROAD) -no_init -exit flow/pnr/write_views.tcl \
 		> $(LANE)/logs/views_lef.log 2>&1 || { tail -n 40 $(LANE)/logs/views_lef.log; exit 1; }
 	@test -f $@
 
@@ -93,7 +100,7 @@ $(LANE_LEF): $(LANE)/stamps/views
 $(LANE)/views/ptf_lane_%.lib: $(LANE)/stamps/views
 	@echo "ptf_lane: timing view $*"
 	@$(RUN_ptf_lane) VIEW=$* CORNER=$(shell echo $* | tr a-z A-Z) VIEW_SDC=$(LANE_FUNC_SDC) \
-		$(OPENROAD) -no_init -exit flow/pnr/write_views.tcl > $(LANE)/logs/views_$*.log 2>&1 \
+		$(LOCK_ptf_lane) $(OPENROAD) -no_init -exit flow/pnr/write_views.tcl > $(LANE)/logs/views_$*.log 2>&1 \
 		|| { tail -n 40 $(LANE)/logs/views_$*.log; exit 1; }
 	@test -f $@
 

@@ -236,10 +236,12 @@ def add_chain(chain, offset, source):
 for chain in chains_record["chains"]:
     add_chain(chain, 0, os.path.basename(args.chains))
 if top:
+    if len(lane_record["chains"]) != LANE_CHAINS:
+        problems.append(f"{os.path.basename(args.lane_chains)} holds {len(lane_record['chains'])} "
+                        f"chains, not {LANE_CHAINS}")
     for lane in range(LANES):
         for chain in lane_record["chains"]:
-            if port_index(chain["scan_in"], "scan_in") + lane * LANE_CHAINS not in expected:
-                add_chain(chain, lane * LANE_CHAINS, f"u_lane_{lane}")
+            add_chain(chain, lane * LANE_CHAINS, f"u_lane_{lane}")
 for problem in problems:
     print(f"FAIL {problem}")
 
@@ -271,7 +273,7 @@ with open(pattern_file, "w") as out:
 
 # TESTBENCH
 connections = []
-for direction, name, port_bits in ports:
+for direction, name, _ in ports:
     if name in ("test_clk", "scan_in", "scan_out"):
         connections.append(f"    .{name} ({name})")
     elif name in ("test_mode", "scan_en"):
@@ -396,7 +398,6 @@ def matching_delay(stimulus, response):
 
 
 passed = 0
-flops = 0
 for index in range(width):
     label = f"chain {index:2d}  {f'scan_in[{index}]':12s} -> {f'scan_out[{index}]':13s}"
     chain = expected.get(index)
@@ -440,7 +441,6 @@ for index in range(width):
     else:
         print(f"{summary}  pass")
         passed += 1
-        flops += length
 
 for index in sorted(set(expected) - set(range(width))):
     print(f"FAIL chain on scan_in[{index}] has no port in the netlist")
@@ -461,6 +461,7 @@ for index in sorted(expected):
         print(f"note: chain {index} ends on the synchronizer first stage {last}")
 
 total = len(set(expected) | set(range(width)))
+flops = sum(chain["length"] for chain in expected.values())
 ok = passed == total and not problems
 print(f"{level}: {passed} of {total} chains pass, {flops} flops, {cycles} shift cycles at 10 ns, "
       f"{time.time() - started:.0f} s")

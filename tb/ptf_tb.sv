@@ -389,6 +389,7 @@ module ptf_tb;
   int unsigned   next_index [8] = '{default: 0};
   real           release_time [8] = '{default: 0.0};
   int            started_subcarriers = 0;
+  int            release_slack = 0;      // held cycles that may lie between released markers
   int            data_errors = 0;
 
   function automatic void start_stream();
@@ -421,7 +422,7 @@ module ptf_tb;
       earliest = (release_time[lane] < earliest) ? release_time[lane] : earliest;
       latest = (release_time[lane] > latest) ? release_time[lane] : latest;
     end
-    if (latest - earliest > real'(DESKEW_TOLERANCE + 1) * longest_lane_period()) begin
+    if (latest - earliest > real'(DESKEW_TOLERANCE + 1 + release_slack) * longest_lane_period()) begin
       fail("IF-20", $sformatf("stream %0d released on markers sent %0.3f ns apart", stream_count, latest - earliest));
     end
   endfunction
@@ -1601,26 +1602,29 @@ module ptf_tb;
     wait_stream("IF-11", count, start_time_ns(48));
     traffic(FRAME_WORDS);
 
-    // Lane 5 moved 14 words late, then ENABLE goes to 0 and back
+    // Lane 5 moved 14 words early, then ENABLE goes to 0 and back. A lane that
+    // holds its marker while its valid is low stores nothing, so the markers
+    // of a release may then lie further apart in time than in words.
+    release_slack = 14;
     underrun_allowed = 1'b1;
-    hold_lanes(8'b0010_0000, 14);
+    hold_lanes(8'b1101_1111, 14);
     traffic(64);
     realign_expected = 1'b1;
     ahb_write(ADDRESS_CONTROL, 32'h0);
     expect_realign("IF-22", 1000.0);
     expect_register("IF-22", ADDRESS_STATUS, 32'h0, 32'h6);
     ahb_write(ADDRESS_CONTROL, 32'h1);
-    expect_deskew_failure("lane 5 late");
+    expect_deskew_failure("lane 5 early");
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h4);
     expect_irq(1'b1, "DESKEW_FAIL enabled");
     ahb_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_000B);
     expect_irq(1'b0, "DESKEW_FAIL not enabled");
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h0);
 
-    // Back within the tolerance, lane 5 four words late
+    // Back within the tolerance, lane 5 four words early
     underrun_allowed = 1'b0;
     count = stream_count;
-    hold_lanes(8'b1101_1111, 10);
+    hold_lanes(8'b0010_0000, 10);
     wait_stream("IF-21", count, start_time_ns(48));
     traffic(FRAME_WORDS);
   endtask

@@ -183,9 +183,9 @@ package ptf_tb_model;
     config_t     set;
     int          entry;
     int          turn;
-    logic [12:0] pilot [8] = '{13'd0, 13'd16, 13'd5, 13'd0, 13'd17, 13'd25, 13'd41, 13'd4095};
-    logic [4:0]  length [8] = '{5'd16, 5'd0, 5'd0, 5'd31, 5'd1, 5'd6, 5'd10, 5'd16};
-    logic [7:0]  phase [8] = '{8'd0, 8'd0, 8'd0, 8'd130, 8'd100, 8'd200, 8'd3, 8'd251};
+    logic [12:0] pilot [8] = '{13'd0, 13'd16, 13'd5, 13'd0, 13'd21, 13'd41, 13'd62, 13'd4095};
+    logic [4:0]  length [8] = '{5'd16, 5'd0, 5'd0, 5'd31, 5'd4, 5'd10, 5'd12, 5'd16};
+    logic [7:0]  phase [8] = '{8'd0, 8'd0, 8'd0, 8'd130, 8'd0, 8'd3, 8'd128, 8'd251};
     set = training_set(period, 0);
     turn = $urandom_range(0, 7);
     for (int lane = 0; lane < 8; lane++) begin

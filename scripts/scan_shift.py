@@ -1,4 +1,5 @@
 import argparse
+import fcntl
 import glob
 import hashlib
 import json
@@ -52,6 +53,8 @@ parser.add_argument("--netlist", help="netlist to use instead of writing one fro
 parser.add_argument("--lane-netlist")
 parser.add_argument("--work", required=True)
 parser.add_argument("--jobs", type=int, default=2)
+parser.add_argument("--lock", action="append", default=[],
+                    help="lock file of a level's flow, held while its database is read")
 args = parser.parse_args()
 level = args.level
 top = level == "ptf_top"
@@ -89,6 +92,17 @@ def read_chains(path, design):
     return record
 
 
+# The flow of each level takes the same locks, so the database and its chain record are read
+# from one run.
+locks = []
+for path in args.lock:
+    handle = os.open(path, os.O_RDONLY | os.O_CREAT)
+    fcntl.flock(handle, fcntl.LOCK_EX)
+    locks.append(handle)
+if time.time() - started > 1:
+    print(f"waited {time.time() - started:.0f} s for the flow's lock")
+    started = time.time()
+
 chains_record = read_chains(args.chains, level)
 lane_record = read_chains(args.lane_chains, "ptf_lane") if top else None
 
@@ -111,6 +125,8 @@ lane_netlist = None
 if top:
     lane_netlist = (os.path.abspath(args.lane_netlist) if args.lane_netlist
                     else write_netlist(args.lane_db, "ptf_lane"))
+for handle in locks:
+    os.close(handle)
 
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 

@@ -50,7 +50,9 @@
     {"port": "lane_rst_n_6", "active": "low", "sync": false},
     {"port": "lane_rst_n_7", "active": "low", "sync": false}
   ],
-  "bench": {"top": "ptf_tb", "files": ["tb/fakeram_256x128.sv", "tb/ptf_tb.sv"], "inc": [], "data": [], "seconds": 30, "plusargs": ["+test=workload"]},
+  "bench": {"top": "ptf_tb", "files": ["tb/fakeram_256x128.sv", "tb/ptf_tb_model.sv", "tb/ptf_tb.sv"], "inc": [], "data": [], "seconds": 20,
+            "plusargs": ["+test=workload", "+test=slow_lanes", "+test=training", "+test=line", "+test=lane_reset",
+                       "+test=apply", "+test=resets", "+test=deskew", "+test=drift", "+test=ahb"]},
   "spec": "doc/plan.rst",
   "model": "model/ptf_model.py",
   "macros": ["fakeram_256x128", "ptf_lane"],

@@ -36,12 +36,14 @@
       "rtl/ptf_top.sv",
       "rtl/ptf_transpose.sv",
       "tb/fakeram_256x128.sv",
+      "tb/ptf_tb_model.sv",
       "tb/ptf_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
-    "plusargs": ["+test=workload"],
+    "seconds": 20,
+    "plusargs": ["+test=workload", "+test=slow_lanes", "+test=training", "+test=line", "+test=lane_reset",
+      "+test=apply", "+test=resets", "+test=deskew", "+test=drift", "+test=ahb"],
     "instance": "dut.u_lane_0"
   },
   "spec": "doc/plan.rst",

@@ -320,7 +320,9 @@ Configuration sets
 
 MARKER_PERIOD, PILOT_N, TRAIN_N and SEED_N form the pending set, which software may write at any
 time. Writing CONTROL.APPLY copies the pending set into the applied set and sends the applied set to
-the core in one handshake, with STATUS.APPLY_BUSY set until the core has taken it (IF-40). The core
+the core in one handshake, with STATUS.APPLY_BUSY set until the core has taken it (IF-40).
+APPLY_BUSY is also 1 while the applied set is sent again after a core reset or hresetn, from the
+reset until the core has taken it. The core
 takes the whole set in one cycle, so all subcarriers change together, and realigns with it. The
 applied set does not change while a handshake is in progress.
 
@@ -343,7 +345,9 @@ Requests that meet
      - Remembered. When the handshake in progress ends, the pending set of that moment is applied and
        sent. Further applies before then merge into the one remembered (IF-42).
    * - APPLY written while the core is in reset
-     - APPLY_BUSY stays 1 until the core is out of reset and has taken the set.
+     - APPLY_BUSY is already 1, because the applied set waits to be sent again. The APPLY is
+       remembered as above: once the core is out of reset and has taken that set, the pending set
+       of that moment is applied and sent.
    * - Sticky event in the cycle of a W1C write to the same bit
      - The event wins: the bit stays 1.
    * - Sticky event in the cycle of a read of STICKY

@@ -100,7 +100,6 @@ module ptf_config_sync (
   logic core_has_set;
   logic send_default;
   logic apply_waiting;
-  logic apply_sending;
   logic start;
 
   ptf_sync u_acknowledge_sync (
@@ -122,21 +121,20 @@ module ptf_config_sync (
       request       <= 1'b0;
       send_default  <= 1'b1;
       apply_waiting <= 1'b0;
-      apply_sending <= 1'b0;
     end else begin
       apply_waiting <= apply | (apply_waiting & ~start);
       if (start) begin
         request       <= 1'b1;
         send_default  <= 1'b0;
-        apply_sending <= apply_waiting;
       end else if (request & acknowledge_sync) begin
         request       <= 1'b0;
-        apply_sending <= 1'b0;
       end
     end
   end
 
-  assign apply_busy = apply_waiting | apply_sending;
+  // Busy also covers the resend after either reset, so that an APPLY written then is
+  // remembered rather than copied under a handshake in progress.
+  assign apply_busy = apply_waiting | request | send_default | ~core_has_set;
 
   // APPLIED SET
   always_ff @(posedge hclk) begin

@@ -790,6 +790,58 @@ module ptf_tb;
     script.expect_applied(requirement, set);
   endfunction
 
+  // An APPLY that waits for the resent set: the applied copy moves from the
+  // old set to the new one while APPLY_BUSY is 1, and APPLY_BUSY stays 0 once
+  // it has fallen.
+  task automatic follow_apply(string requirement, config_t old_set, config_t new_set, real timeout_ns);
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic        moved;
+    real         deadline;
+
+    address = ADDRESS_APPLIED | seed_address(0);
+    old_value = {9'd0, old_set.lane[0].seed};
+    new_value = {9'd0, new_set.lane[0].seed};
+    if (old_value == new_value) begin
+      $fatal(1, "the two sets of an apply share the seed of lane 0");
+    end
+
+    // Busy
+    moved = 1'b0;
+    deadline = $realtime + timeout_ns;
+    read_status(status);
+    while (status[STATUS_APPLY_BUSY] && $realtime < deadline) begin
+      ahb_read(address, value);
+      if (value == new_value) begin
+        moved = 1'b1;
+      end else if (value != old_value || moved) begin
+        fail(requirement, $sformatf("applied register %03h reads %08h while busy, after %s", address, value,
+                                    moved ? "the new set" : "the old set"));
+      end
+      read_status(status);
+    end
+    if (status[STATUS_APPLY_BUSY]) begin
+      fail(requirement, $sformatf("APPLY_BUSY stays set %0.0f ns after the core reset", timeout_ns));
+      return;
+    end
+
+    // Done
+    for (int check = 0; check < 3; check++) begin
+      ahb_read(address, value);
+      if (value != new_value) begin
+        fail(requirement, $sformatf("applied register %03h reads %08h once APPLY_BUSY fell, expected %08h",
+                                    address, value, new_value));
+      end
+      read_status(status);
+      if (status[STATUS_APPLY_BUSY]) begin
+        fail(requirement, "APPLY_BUSY set again without an APPLY");
+      end
+    end
+  endtask
+
   function automatic void check_set(config_t set);
     if (!applied.uniform(set)) begin
       $fatal(1, "a set of the bench breaks IF-33");
@@ -797,15 +849,49 @@ module ptf_tb;
   endfunction
 
   // RESETS
-  task automatic core_reset_pulse(real length_ns);
-    realign_expected = 1'b1;
+  real core_reset_time = 0.0;
+
+  task automatic core_reset_enter();
     @(posedge core_clk);
     #(DRIVE_DELAY_NS);
     core_rst_n = 1'b0;
-    #(length_ns);
+    core_reset_time = $realtime;
+  endtask
+
+  task automatic core_reset_leave();
     @(posedge core_clk);
     #(DRIVE_DELAY_NS);
     core_rst_n = 1'b1;
+  endtask
+
+  // The read waits 24 ns after the pin fell: two core cycles for the core's
+  // synchronizer, then 8 hclk cycles for the reset to reach STATUS.
+  task automatic expect_busy_in_reset(string requirement);
+    logic [31:0] status;
+    if ($realtime < core_reset_time + 24.0) begin
+      #(core_reset_time + 24.0 - $realtime);
+    end
+    read_status(status);
+    if (core_rst_n) begin
+      $fatal(1, "the STATUS read of a core reset ended after the reset");
+    end
+    if (!status[STATUS_APPLY_BUSY]) begin
+      fail(requirement, $sformatf("STATUS %08h while the core is in reset, expected APPLY_BUSY", status));
+    end
+  endtask
+
+  task automatic hold_core_reset(real length_ns);
+    if ($realtime < core_reset_time + length_ns) begin
+      #(core_reset_time + length_ns - $realtime);
+    end
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    realign_expected = 1'b1;
+    core_reset_enter();
+    expect_busy_in_reset("IF-40");
+    hold_core_reset(length_ns);
+    core_reset_leave();
   endtask
 
   task automatic hreset_pulse(real length_ns);
@@ -1201,7 +1287,6 @@ module ptf_tb;
     config_t     next;
     config_t     last;
     int          count;
-    logic [31:0] status;
     int          writer_words [4] = '{0, 199, 200, 255};
     watchdog_ns = 60000.0;
     set_lane_periods(LANE_NOMINAL_NS);
@@ -1228,32 +1313,23 @@ module ptf_tb;
     end
     expect_applied("IF-40", set);
 
-    // Apply during a core reset
+    // Apply during a core reset, remembered until the core has taken the resent set
     next = training_set(48, 30);
     write_pending(next);
     realign_expected = 1'b1;
     count = stream_count;
-    @(posedge core_clk);
-    #(DRIVE_DELAY_NS);
-    core_rst_n = 1'b0;
-    #20.0;
+    core_reset_enter();
+    expect_busy_in_reset("IF-40");
     apply_pending(next);
-    read_status(status);
-    if (!status[STATUS_APPLY_BUSY]) begin
-      fail("IF-40", "APPLY_BUSY clear while the core is in reset");
-    end
-    #60.0;
-    read_status(status);
-    if (!status[STATUS_APPLY_BUSY]) begin
-      fail("IF-40", "APPLY_BUSY clear while the core is in reset");
-    end
-    @(posedge core_clk);
-    #(DRIVE_DELAY_NS);
-    core_rst_n = 1'b1;
-    wait_status("IF-40", 32'h1, 32'h0, 1000.0, "APPLY_BUSY stays set after the core reset");
+    expect_busy_in_reset("IF-40");
+    expect_applied("IF-40", set);
+    ahb_sync();
+    hold_core_reset(80.0);
+    core_reset_leave();
+    follow_apply("IF-40", set, next, 1000.0);
+    expect_applied("IF-40", next);
     wait_stream("IF-40", count, start_time_ns(48));
     traffic(FRAME_WORDS);
-    expect_applied("IF-40", next);
     set = next;
 
     // Half-written pending set when the core alone is reset
@@ -1276,29 +1352,28 @@ module ptf_tb;
     traffic(FRAME_WORDS);
     set = next;
 
-    // Applies while busy merge into one, taking the pending set of the moment the handshake ends
+    // Applies during a core reset merge into one, which takes the pending set
+    // of the moment the resent set is taken
     realign_expected = 1'b1;
     count = stream_count;
     next = training_set(48, 130);
     last = training_set(48, 222);
-    @(posedge core_clk);
-    #(DRIVE_DELAY_NS);
-    core_rst_n = 1'b0;
+    core_reset_enter();
     write_pending(next);
     ahb_write(ADDRESS_CONTROL, 32'h3);
     ahb_write(ADDRESS_CONTROL, 32'h3);
     write_pending(last);
     ahb_write(ADDRESS_CONTROL, 32'h3);
-    read_status(status);
-    if (!status[STATUS_APPLY_BUSY]) begin
-      fail("IF-42", "APPLY_BUSY clear while the core is in reset");
+    for (int lane = 0; lane < 8; lane += 3) begin
+      last.lane[lane].seed = 23'($urandom);
+      void'(ahb_post(1'b1, seed_address(lane), {9'd0, last.lane[lane].seed}));
     end
-    #20.0;
-    @(posedge core_clk);
-    #(DRIVE_DELAY_NS);
-    core_rst_n = 1'b1;
+    expect_busy_in_reset("IF-42");
+    expect_applied("IF-42", set);
+    ahb_sync();
+    core_reset_leave();
     set_applied(last);
-    wait_status("IF-42", 32'h1, 32'h0, 1000.0, "APPLY_BUSY stays set");
+    follow_apply("IF-42", set, last, 1000.0);
     expect_applied("IF-42", last);
     wait_stream("IF-42", count, start_time_ns(48));
     traffic(FRAME_WORDS);
@@ -1332,26 +1407,24 @@ module ptf_tb;
     start_traffic(next);
     traffic(FRAME_WORDS);
 
-    // A pending write while busy needs its own apply
+    // A pending write while busy needs its own apply. The core reset right
+    // after the APPLY keeps APPLY_BUSY at 1 while the pending set is written.
     realign_expected = 1'b1;
     count = stream_count;
     next = training_set(40, 10);
     last = training_set(40, 50);
-    @(posedge core_clk);
-    #(DRIVE_DELAY_NS);
-    core_rst_n = 1'b0;
     write_pending(next);
-    ahb_write(ADDRESS_CONTROL, 32'h3);
+    apply_pending(next);
+    core_reset_enter();
     write_pending(last);
+    expect_busy_in_reset("IF-40");
+    expect_applied("IF-40", next);
     ahb_sync();
-    #40.0;
-    @(posedge core_clk);
-    #(DRIVE_DELAY_NS);
-    core_rst_n = 1'b1;
-    set_applied(next);
-    wait_status("IF-40", 32'h1, 32'h0, 1000.0, "APPLY_BUSY stays set");
+    core_reset_leave();
+    wait_status("IF-40", 32'h1, 32'h0, 1000.0, "APPLY_BUSY stays set after the core reset");
     expect_applied("IF-40", next);
     expect_register("IF-40", train_address(5), train_register(last.lane[5]));
+    expect_register("IF-40", seed_address(5), {9'd0, last.lane[5].seed});
     wait_stream("IF-40", count, start_time_ns(40));
     traffic(FRAME_WORDS);
     expect_sticky("IF-57", 32'h00FF_0003, 32'h0);
@@ -1413,10 +1486,8 @@ module ptf_tb;
     count = stream_count;
     fork
       begin
-        @(posedge core_clk);
-        #(DRIVE_DELAY_NS);
-        core_rst_n = 1'b0;
-        #64.0;
+        core_reset_enter();
+        hold_core_reset(100.0);
         core_release_access();
       end
       begin
@@ -1436,6 +1507,7 @@ module ptf_tb;
         hresetn = 1'b0;
         #20.0;
         hreset_release_access();
+        expect_busy_in_reset("IF-41");
       end
     join
     set_applied(default_config());
@@ -1446,13 +1518,12 @@ module ptf_tb;
 
     // Core alone from a random state
     junk(200.0);
-    @(posedge core_clk);
-    #(DRIVE_DELAY_NS);
-    core_rst_n = 1'b0;
+    core_reset_enter();
     end_junk();
     realign_expected = 1'b1;
     clear_sticky();
-    #64.0;
+    expect_busy_in_reset("IF-40");
+    hold_core_reset(64.0);
     count = stream_count;
     core_release_access();
     wait_status("IF-40", 32'h1, 32'h0, 1000.0, "APPLY_BUSY stays set after the core reset");
@@ -1502,7 +1573,9 @@ module ptf_tb;
       core_cycles(2 * step);
       #(DRIVE_DELAY_NS);
       core_rst_n = 1'b0;
-      #64.0;
+      core_reset_time = $realtime;
+      expect_busy_in_reset("IF-40");
+      hold_core_reset(64.0);
       core_release_access();
       wait_status("IF-40", 32'h1, 32'h0, 1000.0, "APPLY_BUSY stays set after a core reset in the handshake");
       expect_register("IF-40", ADDRESS_APPLIED | seed_address(step % 8), {9'd0, set.lane[step % 8].seed});

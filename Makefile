@@ -35,7 +35,8 @@ CONSTRAINTS_ptf_lane := $(LANE_SDC) $(LANE_FUNC_SDC)
 CONSTRAINTS_ptf_top := $(TOP_SDC) $(TOP_FUNC_SDC)
 
 # Runs of one level wait for each other, so that two makes in one checkout never write the
-# same database at once.
+# same database at once. Reports and views only read the placed database and take locks of
+# their own.
 LOCK_ptf_lane = flock $(LANE)/.lock
 LOCK_ptf_top = flock $(TOP)/.lock
 
@@ -81,7 +82,7 @@ REPORT_INPUTS_ptf_top := $(TOP_FUNC_SDC) $(LANE_LIBS)
 define reports
 build/$(1)/reports/place.json: build/$(1)/stamps/report_place
 	@echo "$(1): placement report"
-	@$$(RUN_$(1)) $$(LOCK_$(1)) $(OPENROAD) -no_init -exit flow/pnr/report_place.tcl \
+	@$$(RUN_$(1)) flock build/$(1)/.report.lock $(OPENROAD) -no_init -exit flow/pnr/report_place.tcl \
 		> build/$(1)/logs/report_place.log 2>&1 || { tail -n 40 build/$(1)/logs/report_place.log; exit 1; }
 	@test -f $$@
 build/$(1)/stamps/report_place: flow/pnr/report_place.tcl $(FLOW_COMMON) build/$(1)/3_4_place.odb $$(REPORT_INPUTS_$(1)) FORCE
@@ -92,7 +93,7 @@ $(eval $(call reports,ptf_top))
 
 $(LANE_LEF): $(LANE)/stamps/views
 	@echo "ptf_lane: abstract"
-	@$(RUN_ptf_lane) VIEW=lef $(LOCK_ptf_lane) $(OPENROAD) -no_init -exit flow/pnr/write_views.tcl \
+	@$(RUN_ptf_lane) VIEW=lef flock $(LANE)/.views.lock $(OPENROAD) -no_init -exit flow/pnr/write_views.tcl \
 		> $(LANE)/logs/views_lef.log 2>&1 || { tail -n 40 $(LANE)/logs/views_lef.log; exit 1; }
 	@test -f $@
 
@@ -100,7 +101,7 @@ $(LANE_LEF): $(LANE)/stamps/views
 $(LANE)/views/ptf_lane_%.lib: $(LANE)/stamps/views
 	@echo "ptf_lane: timing view $*"
 	@$(RUN_ptf_lane) VIEW=$* CORNER=$(shell echo $* | tr a-z A-Z) VIEW_SDC=$(LANE_FUNC_SDC) \
-		$(LOCK_ptf_lane) $(OPENROAD) -no_init -exit flow/pnr/write_views.tcl > $(LANE)/logs/views_$*.log 2>&1 \
+		flock $(LANE)/.views.lock $(OPENROAD) -no_init -exit flow/pnr/write_views.tcl > $(LANE)/logs/views_$*.log 2>&1 \
 		|| { tail -n 40 $(LANE)/logs/views_$*.log; exit 1; }
 	@test -f $@
 

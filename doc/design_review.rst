@@ -6,8 +6,28 @@ covered ordinary operation, limits and mode changes, and the budgets. The second
 through the plan as fixed after the first. Decisions D1 to D6 and the derivations are in "Plan of
 ptf_top".
 
-A covering test is marked planned until its bench run or check passes in the committed tree. Bench
-runs are named by scenario.
+Each row names the bench runs (by test name) and checks that cover it. A bench verdict is that of
+``make bench`` at commit b3ee3e0, as the README records it, where test=apply had not yet been brought
+up to the revised APPLY_BUSY rule and so carries no verdict. Floorplan check verdicts are those of
+the placed runs at commit d0685db.
+
+The bench runs are:
+
+- workload: 1/16 overhead in mixed sets, skew at tolerance, +100 ppm, requests under the rule.
+- slow_lanes: -100 ppm, training blocks half a frame apart, skew at tolerance, two missing markers
+  in every lane.
+- training: block at phase 0 with one lane early by the tolerance, block at 240, then the early
+  lane at 0 and the others at 240.
+- line: requests in every cycle across each handover, fixed-duty underrun (9 in 10) and overrun
+  (1 in 2), then back to the rule.
+- lane_reset: each lane reset alone with the writer at w = 0, 100 and 255.
+- apply: apply points w = 0, 199, 200 and 255, core reset during an apply, half-written pending set,
+  merged applies, a new marker period while the lanes are out of lock.
+- resets: minimum lengths from a random start, each reset alone, core reset and hresetn swept over
+  the handshake, an access right after each reset.
+- deskew: a lane starting three marker periods late, a lane beyond the tolerance, missing markers.
+- drift: lanes at mixed ppm, which ends in DESKEW_FAIL and a realignment.
+- ahb: reset values, unmapped addresses, register access, W1C and interrupts.
 
 .. list-table::
    :header-rows: 1
@@ -24,17 +44,16 @@ runs are named by scenario.
        block at phase 0 and the others' at 240). Lane 0's deskew buffer is full and its elastic
        buffer has 2 to 3 spare entries, so about 10 words are dropped each frame.
      - serious
-     - Lane payload storage sized in the plan. First placed behind the shifter, now 56 words before
-       it (D1, after S1).
-     - Planned: training block at phase 0 with one lane early and block at the frame end. -100 ppm
-       with blocks half a frame apart.
+     - Lane payload storage sized in the plan. First placed behind the shifter, now 52 words before
+       it (D1, after S1), with DESKEW_DEPTH 8 and a 6-word tolerance.
+     - training passes. slow_lanes passes.
    * - R2
      - Lane at +100 ppm, Gray bus at 700 ps, two-flop synchronizers both ways. The full test sees
        a read pointer one round trip old, which ties up 5 to 6 of the 8 entries, not 3.
      - serious
      - The elastic buffer covers only the crossing. Stalls, the release exchange and bursts go to
        the lane storage. The round trip is derived in the plan.
-     - Planned: workload (skew at tolerance, +100 ppm, writer stalled at each half boundary).
+     - workload passes (skew at tolerance, +100 ppm, writer stalled at each half boundary).
    * - R3
      - Lanes at +100 ppm, core_clk nominal, line DSP at a fixed 5-in-6 request duty. Production
        exceeds reads by 8e-5 words a cycle and the earliest lane drops a word after about 60,000
@@ -43,8 +62,7 @@ runs are named by scenario.
      - serious
      - Request rule at the line port (IF-56). A request without a full half gets line_valid low at
        the fixed latency, moves no pointer and sets UNDERRUN (IF-55). Overflow sets OVERRUN (IF-58).
-     - Planned: workload. -100 ppm with blocks half a frame apart. Handover requests and
-       fixed-duty underrun/overrun.
+     - workload passes. slow_lanes passes. line passes.
    * - R4
      - lane_rst_n_3 pulses with the writer at w = 100 of half 0. Lane 3 restarts its frame at 0
        while the others stay at 100, so its pilots land 100 words from the others' from then on.
@@ -54,7 +72,7 @@ runs are named by scenario.
      - Each release starts a new frame in all lanes and the writer at w = 0 of an empty half. The
        partial half is dropped and the reader answers line_valid low until a full half is ready
        (IF-22, PL-5).
-     - Planned: lane resets at w = 0, 100, 255. Deskew failure, late lane and lock loss.
+     - lane_reset passes. deskew passes.
    * - R5
      - Software moves each lane's 8-word training block from w = 200 to w = 60 with eight AHB
        writes about 5 ns apart. Lanes updated before w = 200 skip this frame's block and the
@@ -64,8 +82,9 @@ runs are named by scenario.
      - serious
      - Pending set and one APPLY bit, one handshake for the whole set, reload after a core reset
        before any lane can align, APPLY_BUSY in STATUS (IF-40). The point at which the core takes
-       the set was changed later by D2.
-     - Planned: apply points and core reset during apply.
+       the set was changed later by D2. APPLY_BUSY now also covers the resend after a core reset or
+       hresetn, and an APPLY written then is remembered.
+     - apply. resets passes.
    * - R6
      - The 256th advance is registered at edge a and its words reach the SRAMs at a + 4. A request
        in cycle a + 1 also reaches the SRAMs at a + 4, so all eight single-port banks take a write
@@ -73,63 +92,70 @@ runs are named by scenario.
      - serious
      - A half is full when its 256th write has reached the SRAMs and returns to the writer at the
        reader's 256th request (PL-9). The start margin counts the pipeline difference.
-     - Planned: handover requests (requests in cycles a, a + 1 and a + 2, checked word by word).
+     - line passes (requests in every cycle across each handover, checked word by word).
    * - R7
      - The top's named registers come to about 4,100 flops, 1,200 to 1,330 a chain over 4 chains,
        against about 975 in a partition chain.
      - minor
-     - The top's chain count is set from its first synthesis so that all chains are within 10% of
-       each other (PL-62).
-     - Planned: layout check of chain lengths.
+     - The top's chain count is set from its synthesis so that all chains are within 10% of each
+       other (PL-62). The fix stands with a miss: the top's 5,846 flops fit no whole number of
+       chains within 10% of the lane chains of 2,479 to 2,480. Three chains of 1,948 to 1,949 are
+       21% short, two would be 18% long. The top keeps three, so the lane chains set the shift
+       time, and the miss is open in the sign-off pending list.
+     - Floorplan check, "chains across levels": fails (open).
    * - R8
      - An outline of 390 x 280 um is 1.393:1, not 1.4:1.
      - minor
-     - The outline is derived at 1.4:1, first estimate 420 x 300 um (PL-50).
-     - Planned: layout check of the outline ratio.
+     - The outline is derived at 1.4:1 from the lane stack (PL-50) and built at
+       485.856 x 347.040 um.
+     - Floorplan check, "outline": passes (1.40000:1).
    * - S1
      - With the insert queue behind the shifter, a 256-symbol training block right after release
        consumes no payload for 16 cycles while 12.5 words arrive on a lane that already holds its
        skew. The queue receives only training words in that time, so the payload is lost.
      - serious
-     - D1. Payload storage of 56 words before the shifter, insert queue of 4.
-     - Planned: training block at phase 0 with one lane early and block at the frame end.
+     - D1. Payload storage of 52 words before the shifter, insert queue of 4.
+     - training passes.
    * - S2
      - A new schedule is taken at the writer's w = 0 while the lanes' schedulers are already inside
        that frame by different amounts. The lanes switch at different frame words and insert
        unequal counts, which leaves a permanent offset between subcarriers.
      - serious
      - D2. A set is taken at once and causes a realignment.
-     - Planned: apply points and core reset during apply.
+     - apply (apply points).
    * - S3
      - A lane that locks early holds its marker while the others are still searching. Its storage
        overflows, and nothing can make it discard the marker.
      - serious
      - D3. dsk_restart discards the held marker and stored payload until all lanes are locked.
-     - Planned: deskew failure, late lane and lock loss.
+     - deskew passes (lane starting three marker periods late).
    * - S4
      - New marker settings wait for the writer's w = 0, which does not come while the lanes are out
        of lock, so they never take effect.
      - serious
      - D2. A set is taken at once and restarts the marker search.
-     - Planned: apply points and core reset during apply (an apply while out of lock).
+     - apply (new marker period while out of lock).
    * - S5
      - Moving the training block in live traffic makes a half complete up to 16 cycles later than
        the reader's start margin allows.
      - serious
      - D2. The realignment sets the start margin again. Within one alignment the frames complete one
        read-out period apart wherever the blocks sit.
-     - Planned: training block at phase 0 with one lane early and block at the frame end. Apply
-       points and core reset during apply.
+     - training passes. apply (apply points).
    * - S6
      - A core reset alone reloads the pending registers, so it can load a half-written set that
        software never applied, with unequal insert counts between lanes.
      - serious
      - D4. The reload carries only the applied set, which does not change during a handshake.
-     - Planned: apply points and core reset during apply. AHB registers.
+     - apply (half-written pending set). resets passes (core reset swept over the handshake).
+       ahb passes.
 
-Left open by the reviews and settled by the first placed runs:
+The reviews left three questions to the placed and routed runs:
 
-- whether 595 ps of core_clk insertion with 100 ps skew closes at SS with 5% OCV across the eight
-  partitions,
-- the congestion of the crossbar channel, where all eight lanes converge,
-- the SLVT share.
+- Whether 595 ps of core_clk insertion with 100 ps skew closes at SS with 5% OCV across the eight
+  partitions. No clock tree has been built yet, so this is still open.
+- The congestion of the crossbar channel, where all eight lanes converge. The global route made for
+  the placement report of the top shows no overflow at 12.8% usage, and the detailed route is still
+  to come.
+- The SLVT share. Synthesis maps to LVT and RVT only, and the share after repair has not been
+  measured.

@@ -2,9 +2,9 @@ Integration notes
 =================
 
 ptf_top is a hard macro with eight ptf_lane partitions and 16 fakeram_256x128 banks inside. Its
-outline is rectangular at 1.4:1. Signals use M1 to M7 and the power mesh uses M8 and M9, so no
-chip-level signal may cross the block. The ports and registers are specified in "Interface of
-ptf_top", and the sizes and margins in "Plan of ptf_top".
+outline is a rectangle of 485.856 x 347.040 um (1.4:1). Signals use M1 to M7 and the power mesh
+uses M8 and M9, so no chip-level signal may cross the block. The ports and registers are specified
+in "Interface of ptf_top", and the sizes and margins in "Plan of ptf_top".
 
 .. list-table::
    :header-rows: 1
@@ -12,12 +12,13 @@ ptf_top", and the sizes and margins in "Plan of ptf_top".
    * - Edge
      - Ports
    * - West, lane 0 at the north end
-     - lane_rclk_N, lane_rst_n_N, lane_valid_N, lane_data_N[127:0] for N = 0 to 7, in lane order
+     - lane_rclk_N, lane_rst_n_N, lane_valid_N, lane_data_N[127:0] for N = 0 to 7, in lane order,
+       each pin level with the partition pin that it feeds
    * - East
      - line_req, line_valid, line_data[1023:0], in the line-side pin order below
-   * - South
-     - hclk, hresetn, the AHB-Lite slave and ahb_irq, core_clk, core_rst_n, test_clk, test_mode,
-       scan_en, scan_in, scan_out
+   * - South, from west to east under the SRAM field
+     - scan_in and scan_out, test_clk, test_mode, scan_en, core_clk, core_rst_n, hclk, hresetn,
+       the AHB-Lite slave and ahb_irq
 
 Clocks
 ------
@@ -70,7 +71,8 @@ takes effect two cycles of its clock after the pin falls and ends two cycles aft
      - 64 ns
      - The core domain and the recovered-clock side of every lane. The register file keeps its
        contents.
-     - The core reloads the applied set and realigns.
+     - The applied set is sent again and the core realigns with it. APPLY_BUSY reads 1 from the
+       reset until the core has taken the set.
    * - lane_rst_n_N
      - 64 ns
      - Lane N on both sides of its elastic buffer.
@@ -78,7 +80,8 @@ takes effect two cycles of its clock after the pin falls and ends two cycles aft
    * - hresetn
      - 20 ns
      - The AHB slave and the register file, to the default set.
-     - The default set is sent to the core, which realigns.
+     - The default set is sent to the core, which realigns. APPLY_BUSY reads 1 until the core has
+       taken the set.
 
 At power-up, hold all three kinds of reset low with the clocks running for at least these lengths,
 then release them in any order. The first AHB transfer that the block takes has its address phase
@@ -139,8 +142,8 @@ at the first request that returns line_valid = 1.
 Line-side pin order
 ~~~~~~~~~~~~~~~~~~~
 
-The line pins lie on the east edge, spread evenly over the part of the edge beside the transpose.
-From north to south:
+The line pins lie on the east edge, spread evenly over the part of the edge beside the transpose,
+from 173.0 to 343.0 um above the south edge. From north to south:
 
 1. line_data[0] to line_data[511],
 2. line_req, then line_valid,
@@ -158,18 +161,29 @@ which software may write at any time. Nothing reaches the core until APPLY. The 
    most 256 (IF-33). I is 16 times TRAIN_LENGTH (at most 16), plus the pilot positions
    (k mod PILOT_PERIOD = 0 for slot k from 0 to 4095) that fall outside the training words.
 2. Write CONTROL = 0x3 (ENABLE and APPLY).
-3. Poll STATUS.APPLY_BUSY until it reads 0. The core has then taken the set.
+3. Poll STATUS.APPLY_BUSY until it reads 0. The core has then taken the set. Leave the pending
+   set alone until then (see below).
 4. The core realigns with the new set. STATUS.ALIGNED rises at the release and STATUS.STARTED when
    the reader serves requests. Until then the line sees line_valid low.
 5. If wanted, read the applied set back at 0x200 plus each register's offset.
+
+After power-up and after a core reset or hresetn, APPLY_BUSY reads 1 from the reset until the core
+has taken the set that is sent again (the applied set, or the default set after hresetn). Software
+may run the procedure at once, because an APPLY in that time is remembered as described below.
 
 A realignment takes at most five marker periods plus about 0.31 us, which is 6.5 us at
 MARKER_PERIOD 1024. The marker search needs up to three periods to lock, holding the next marker
 takes one more, and a failed first attempt adds another (a third attempt can be needed below a
 marker period of 32 words). The first frame and the start margin take the 0.31 us.
 
-An APPLY written while APPLY_BUSY is 1 is remembered, and the pending set of the moment the handshake
-ends is applied then. Writing ENABLE to 0 stops the framer, and writing it back to 1 realigns.
+An APPLY written while APPLY_BUSY is 1, including one written during a core reset or before the
+resend after a reset has ended, is remembered. When the handshake in progress ends, the pending set
+of that moment is applied and sent, and APPLY_BUSY stays 1 until the core has taken it. Further
+applies before then merge into the one remembered. Pending writes made between such an APPLY and
+the end of the handshake in progress therefore go in with it. When no APPLY is waiting, a pending
+write while APPLY_BUSY is 1 changes only the pending copy and needs an APPLY of its own.
+
+Writing ENABLE to 0 stops the framer, and writing it back to 1 realigns.
 
 Status and interrupts
 ---------------------
@@ -237,12 +251,23 @@ Scan
      - test_clk only, 100 MHz
 
 In shift all clock domains run on test_clk and all clock gates are transparent. scan_in[N] shifts
-through chain N to scan_out[N]. Lane L owns chains 4 L to 4 L + 3, and the top's chains follow from
-chain 32. The top's chain count is set after synthesis, so the width of scan_in and scan_out (35 at
-present) can change at that point.
+through chain N to scan_out[N]. Lane L owns chains 4 L to 4 L + 3, and the top's own chains are 32
+to 34, so scan_in and scan_out are 35 bits wide.
 
-ASAP7 scan flops have only an inverting output, so a chain inverts its data when it holds an odd
-number of flops. The chain lengths are in the README's results table.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops a chain
+   * - 0 to 31, four in each lane
+     - 2,479 or 2,480
+   * - 32 to 34, the top
+     - 1,948 or 1,949
+
+A full load takes 2,480 test_clk cycles, 24.8 us at 100 MHz. Where a chain changes clock domain it
+passes a lockup latch, which adds no shift cycle. ASAP7 scan flops have only an inverting output,
+so a chain inverts its data when it holds an odd number of flops. The length of each chain is in the
+chain record that comes with the netlist.
 
 Power
 -----
@@ -254,8 +279,8 @@ within 2% of the supply (0.5% in the partitions and 1.5% in the top), with each 
 Hand-off
 --------
 
-The Makefile builds the following views for hand-off. Timing figures that rest on the typical-only
-SRAM model are estimates.
+The hand-off is made of the following views. Timing figures that rest on the typical-only SRAM
+model are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -276,5 +301,7 @@ SRAM model are estimates.
      - ptf_top
    * - Line-side pin order with pin positions
      - ptf_top
+   * - Scan chain record, the order and length of each chain
+     - ptf_top and ptf_lane
    * - Gray-bus skew report of all eight lane instances at SS and FF
      - ptf_top

@@ -27,7 +27,7 @@ MIN_MARKER_PERIOD = 16
 DEFAULT_MARKER_PERIOD = 1024
 LOCK_MARKERS = 3
 LOSS_MISSES = 3
-DESKEW_DEPTH = 12
+DESKEW_DEPTH = 8
 SKEW_TOLERANCE = DESKEW_DEPTH - 2
 
 # REGISTER FIELD WIDTHS
@@ -437,22 +437,22 @@ def self_test():
     block = schedule(0, 0, 16)[0]
     expected = line_words([expand(words_to_symbols(payload[s][skip:]), block, 0xABCDE << 3 | s, 2) for s in range(8)])
 
-    lanes = [lane_stream(s, payload[s], period, skew=10 if s == 7 else 0) for s in range(8)]
+    lanes = [lane_stream(s, payload[s], period, skew=SKEW_TOLERANCE if s == 7 else 0) for s in range(8)]
     result = framer(lanes, period)
     kinds = [kind for _, kind, _ in result["events"]]
-    check("skew of 10 has no deskew failure", kinds.count("deskew_fail"), 0)
+    check("skew at the tolerance has no deskew failure", kinds.count("deskew_fail"), 0)
     check("lane 0 locks at its third marker", result["events"][0], (2 * period, "lock", 0))
-    check("release at the fourth marker of the late lane", [release.tick for release in result["releases"]], [3 * period + 10])
+    check("release at the fourth marker of the late lane", [release.tick for release in result["releases"]], [3 * period + SKEW_TOLERANCE])
     check("frames after the release", result["releases"][0].frames, [expected[:256], expected[256:]])
 
     for position in range(200, 400, 9):
         lanes[2].insert(position, None)
     check("idle lane cycles after the release", framer(lanes, period)["releases"][0].frames, [expected[:256], expected[256:]])
 
-    lanes = [lane_stream(s, payload[s], period, skew=11 if s == 7 else 0) for s in range(8)]
+    lanes = [lane_stream(s, payload[s], period, skew=SKEW_TOLERANCE + 1 if s == 7 else 0) for s in range(8)]
     kinds = [kind for _, kind, _ in framer(lanes, period)["events"]]
-    check("skew of 11 never aligns", kinds.count("release"), 0)
-    check("skew of 11 fails at every marker", kinds.count("deskew_fail") > 10, True)
+    check("skew beyond the tolerance never aligns", kinds.count("release"), 0)
+    check("skew beyond the tolerance fails at every marker", kinds.count("deskew_fail") > 10, True)
 
     lanes = [lane_stream(s, payload[s], period, phase=period - 5 if s == 0 else 0) for s in range(8)]
     result = framer(lanes, period)

@@ -149,11 +149,10 @@ eight lanes hold a marker, they are released in the same cycle and the markers a
 The first payload word after each held marker is the first payload word of the first frame of its
 subcarrier.
 
-The skew tolerance is DESKEW_DEPTH - 2 words. DESKEW_DEPTH is 8, so the tolerance is 6 words (7.23 ns at
-the nominal lane rate). If a lane stores more than that behind its marker before all lanes hold
-theirs, the attempt fails: the sticky DESKEW_FAIL bit is set and every lane discards its marker and
-waits for the next one (IF-21).
-With MARKER_PERIOD of at least 32 words, lanes whose skew is within the tolerance are aligned at the
+The skew tolerance is DESKEW_DEPTH - 2 words. DESKEW_DEPTH is 8, so the tolerance is 6 words
+(7.23 ns at the nominal lane rate). If a lane stores more than that behind its marker before all
+lanes hold theirs, the attempt fails: the sticky DESKEW_FAIL bit is set and every lane discards its
+marker and waits for the next one (IF-21). With MARKER_PERIOD of at least 32 words, lanes whose skew is within the tolerance are aligned at the
 first or second attempt. Shorter periods may need a third.
 
 All lanes realign, and the line sees line_valid low until a new full half is ready, after any of
@@ -322,9 +321,9 @@ MARKER_PERIOD, PILOT_N, TRAIN_N and SEED_N form the pending set, which software 
 time. Writing CONTROL.APPLY copies the pending set into the applied set and sends the applied set to
 the core in one handshake, with STATUS.APPLY_BUSY set until the core has taken it (IF-40).
 APPLY_BUSY is also 1 while the applied set is sent again after a core reset or hresetn, from the
-reset until the core has taken it. The core
-takes the whole set in one cycle, so all subcarriers change together, and realigns with it. The
-applied set does not change while a handshake is in progress.
+reset until the core has taken it. The core takes the whole set in one cycle, so all subcarriers
+change together, and realigns with it. The applied set does not change while a handshake is in
+progress.
 
 The applied set is also sent, unchanged, after a core reset alone, so that the core always runs with
 the set that software last applied (IF-40). After hresetn the applied set is the default set, and it

@@ -152,8 +152,9 @@ subcarrier.
 The skew tolerance is DESKEW_DEPTH - 2 words. DESKEW_DEPTH is 8, so the tolerance is 6 words
 (7.23 ns at the nominal lane rate). If a lane stores more than that behind its marker before all
 lanes hold theirs, the attempt fails: the sticky DESKEW_FAIL bit is set and every lane discards its
-marker and waits for the next one (IF-21). With MARKER_PERIOD of at least 32 words, lanes whose skew is within the tolerance are aligned at the
-first or second attempt. Shorter periods may need a third.
+marker and waits for the next one (IF-21). With MARKER_PERIOD of at least 32 words, lanes whose
+skew is within the tolerance are aligned at the first or second attempt. Shorter periods may need a
+third.
 
 All lanes realign, and the line sees line_valid low until a new full half is ready, after any of
 (IF-22): a lane losing lock, a lane reset, a core reset, a new applied set, CONTROL.ENABLE going to

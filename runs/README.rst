@@ -84,6 +84,15 @@ global route made only for the report. No run is routed yet, so there is no DRC 
      - not routed
      - 5,711
      - top_scan_ports.rst
+   * - ptf_top, next top netlist
+     - 3_4_place
+     - -14.7
+     - -25.4
+     - +26.3
+     - 0
+     - not routed
+     - 5,710
+     - none
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 
@@ -101,19 +110,19 @@ Present placement
      - 485.856 x 347.040
    * - Placed cells
      - 26,601
-     - 50,997
+     - 50,954
    * - Utilization
      - 57.5% of the core
      - 62.2% of the core, macros included
    * - core_clk WNS (ps)
      - +60.2
-     - -26.0 (scan_out[0]), +96.3 without scan ports
+     - -14.7 (a scan port), +66.6 without scan ports
    * - Global route usage
      - 33.9%
-     - 12.8%
+     - 12.7%
    * - Scan chains
      - 4 of 2,479 to 2,480 flops, 2 lockup latches
-     - 3 of 1,948 to 1,949 flops, 2 lockup latches
+     - 3 of 1,948 to 1,949 flops, 2 lockup latches (21% shorter than a lane chain)
 
 .. image:: ptf_lane_placed.png
    :width: 600

@@ -6,6 +6,12 @@ copy of the top floorplan (stage 2_4_pdn) in which tests/cases/misrotated_sram.t
 u_transpose/u_half0_bank2/u_ram from MY to R0. Turning the macro about its own origin also
 moves its box west by one SRAM width, so several rules break at once.
 
+The copy was written and checked with::
+
+    SOURCE=build/ptf_top/2_4_pdn.odb TARGET=build/pnr-work/top_misrotated.odb \
+        openroad -no_init -exit tests/cases/misrotated_sram.tcl
+    openroad -python -exit scripts/check_floorplan.py ptf_top build/pnr-work/top_misrotated.odb
+
 The check exited with status 1::
 
     FAIL macro orientation: even banks MY, odd banks R0, lanes R0; wrong: ['u_transpose/u_half0_bank2/u_ram R0']
@@ -13,7 +19,7 @@ The check exited with status 1::
     FAIL SRAM pin channels: each even bank's pins face its odd neighbour
     FAIL channel width: widest 18.720 um (beside u_transpose/u_half0_bank1/u_ram), limit 12.0
     FAIL macro keep-outs: 2.0 um halo around every macro, 981 intrusions
-    12 passed, 5 failed
+    13 passed, 5 failed
 
-On the unmodified floorplan the same check passed all 17 items. The fault was run once by
+On the unmodified floorplan the same check passed all 18 items. The fault was run once by
 hand and is not part of CI.

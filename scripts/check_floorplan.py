@@ -7,15 +7,17 @@ import tomllib
 
 import odb
 
-# Targets of the requirements (sections Targets and Floorplan) and of the interface
-# specification (section Test ports)
+# Targets from Requirements of the ibar-ptf block (sections Targets and Floorplan) and from
+# Interface of ptf_top (section Test ports)
 UTILIZATION = 0.58
-UTILIZATION_TOLERANCE = 0.03
 ASPECT = (7, 5)
 MAX_CHANNEL_UM = 12.0
-HALO_UM = 2.0
 LANE_CHAINS = 4
 CHAIN_SPREAD = 0.10
+
+# TOLERANCES
+UTILIZATION_TOLERANCE = 0.03  # repair buffers and taps come on top of the sized netlist
+HALO_UM = 2.0
 
 results = []
 

@@ -3,12 +3,11 @@ import re
 
 import pya
 
-# klayout -zz -r layout_image.py -rd level=LEVEL -rd def_file=DEF -rd png=PNG
-# Cells are drawn as boxes coloured by the module they belong to, macros as outlines.
 PALETTE = [0xe6194b, 0x3cb44b, 0x4363d8, 0xf58231, 0x911eb4, 0x42d4f4, 0xf032e6,
            0xbfef45, 0x9a6324, 0x469990, 0x800000, 0x000075, 0xa9a9a9]
 
 # MASTER SIZES
+# level, def_file and png are set by klayout's -rd options.
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef"
 lefs = [f"{platform}/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 if level == "ptf_top":
@@ -40,6 +39,7 @@ for entry in section.split(";"):
         components.append((name.replace("\\", ""), master, int(x) / scale, int(y) / scale, orient))
 
 # GROUPS
+# Cells are coloured by the module that they belong to, macros are drawn as outlines.
 def group(name, master):
     if master in blocks:
         return "macros"

@@ -1,6 +1,6 @@
-# Copy of a top floorplan with bank 2 of half 0 turned to R0, which the floorplan check must
-# reject: SOURCE=IN.odb TARGET=OUT.odb openroad -exit tests/cases/misrotated_sram.tcl
 read_db $::env(SOURCE)
+
+# Bank 2 of half 0 is turned to R0, which the floorplan check must reject.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128" &&
       [regexp -nocase {half\D*0\D.*bank\D*2(\D|$)} [$inst getName]]} {

@@ -1089,6 +1089,71 @@ module ptf_tb;
     expect_running("IF-54");
   endtask
 
+  // LANE STORAGE FULL
+  // Lanes 0 and 5 move ahead of the others one word a step until one of them
+  // overflows. Up to then nothing may be lost, also in the steps where their
+  // storage is full for a word or two and the elastic buffer takes the stall.
+  task automatic storage_sweep(int first_lead, int last_lead);
+    logic [31:0] sticky;
+    int          lead;
+    int          count;
+    int          clean_steps;
+
+    // A held lane paces the requests
+    token_lane = 3;
+    loss_allowed = 1'b1;
+    realign_allowed = 1'b1;
+    lost_words = 0;
+    duplicated_words = 0;
+    corrupt_words = 0;
+    clear_sticky();
+    count = stream_count;
+    lead = first_lead;
+    hold_lanes(8'b1101_1110, lead);
+
+    // One frame a step
+    clean_steps = 0;
+    forever begin
+      core_cycles(FRAME_WORDS + 64);
+      read_sticky(sticky);
+
+      // An overflow drops words but never repeats one
+      if (duplicated_words != 0) begin
+        fail("IF-53", $sformatf("lanes 0 and 5 %0d words ahead: %0d payload words repeated", lead, duplicated_words));
+        break;
+      end
+      if ((sticky & 32'h0021_0000) != 0) begin
+        break;
+      end
+      if (sticky != 0 || lost_words + duplicated_words + corrupt_words != 0 || stream_count != count || !stream_active) begin
+        fail("IF-58", $sformatf("lanes 0 and 5 %0d words ahead: STICKY %08h, %0d words lost, %0d repeated, %0d corrupt, stream %0d %s",
+                                lead, sticky, lost_words, duplicated_words, corrupt_words, stream_count,
+                                stream_active ? "running" : "stopped"));
+        break;
+      end
+      if (lead == last_lead) begin
+        fail("IF-58", $sformatf("lanes 0 and 5 %0d words ahead do not overflow", lead));
+        break;
+      end
+      clean_steps++;
+      hold_lanes(8'b1101_1110, 1);
+      lead++;
+    end
+    note($sformatf("lanes 0 and 5 overflow %0d words ahead, after %0d clean steps", lead, clean_steps));
+    if (clean_steps < 4) begin
+      fail("bench", $sformatf("the storage sweep starts %0d words ahead, too close to the overflow", first_lead));
+    end
+
+    // Skew restored
+    hold_lanes(8'b0010_0001, lead);
+    token_lane = 0;
+    core_cycles(2 * lead + 100);
+    quiet_checks();
+    lost_words = 0;
+    duplicated_words = 0;
+    corrupt_words = 0;
+  endtask
+
   // TRAINING BLOCKS AT FRAME START AND FRAME END
   task automatic test_training();
     config_t set;
@@ -1121,12 +1186,21 @@ module ptf_tb;
 
     expect_sticky("IF-57", STICKY_ERRORS, 32'h0);
     expect_running("IF-54");
+
+    // Lanes 0 and 5 ahead until their storage overflows
+    ahb_sync();
+    storage_sweep(22, 80);
+    start_traffic(set);
+    clear_sticky();
+    traffic(FRAME_WORDS);
+    expect_sticky("IF-57", STICKY_ERRORS, 32'h0);
   endtask
 
   // HANDOVER AND REQUEST RATES
   task automatic test_line();
     config_t     set;
     logic [31:0] sticky;
+    logic        seen;
     real         deadline;
     watchdog_ns = 40000.0;
     set_lane_periods(LANE_NOMINAL_NS);
@@ -1155,18 +1229,22 @@ module ptf_tb;
     request_mode = REQUEST_FIXED;
     request_numerator = 9;
     request_denominator = 10;
+    // STICKY is read back to back across the first underrun, so that some
+    // read falls in the event cycle. Once a read shows the bit, later reads must.
     deadline = $realtime + 5000.0;
-    while (underrun_answers == 0 && $realtime < deadline) begin
-      @(posedge core_clk);
+    seen = 1'b0;
+    while ((underrun_answers == 0 || $realtime < first_underrun_time + 8.0 * hclk_period_ns) && $realtime < deadline) begin
+      read_sticky(sticky);
+      if (seen && !sticky[0]) begin
+        fail("IF-55", "UNDERRUN reads 0 after it has read 1");
+      end
+      seen = seen | sticky[0];
     end
     if (underrun_answers == 0) begin
       fail("IF-55", "a 90% request duty found no underrun");
     end
 
     // The bit must be set within 8 hclk cycles of the event
-    if (first_underrun_time + 8.0 * hclk_period_ns > $realtime) begin
-      #(first_underrun_time + 8.0 * hclk_period_ns - $realtime);
-    end
     expect_sticky("IF-55", 32'h1, 32'h1);
     traffic(FRAME_WORDS);
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h1);

@@ -3,8 +3,8 @@ design = "designs/ptf_lane.json"
 
 [files]
 synth = "build/ptf_lane/synth/1_2_yosys.v"
-odb = "build/ptf_lane/6_final.odb"
-gds = "build/ptf_lane/6_final.gds"
+odb = "build/ptf_lane/pnr/6_final.odb"
+gds = "build/ptf_lane/pnr/6_final.gds"
 
 # MODES
 [[mode]]

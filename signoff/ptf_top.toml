@@ -3,12 +3,12 @@ design = "design.json"
 patience = 4
 
 [vars]
-lane_views = "build/ptf_lane/views"
+lane_views = "build/ptf_lane/pnr/views"
 
 [files]
 synth = "build/ptf_top/synth/1_2_yosys.v"
-odb = "build/ptf_top/6_final.odb"
-gds = "build/ptf_top/6_final.gds"
+odb = "build/ptf_top/pnr/6_final.odb"
+gds = "build/ptf_top/pnr/6_final.gds"
 
 # MODES
 [[mode]]

@@ -140,7 +140,7 @@ bench:
 
 early: lane-place $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ptf_lane.toml --early $(LANE)/3_4_place.odb -j $(NUM_CORES)
-	$(SIGNOFF) run signoff/ptf_top.toml --early $(TOP_NETLIST) -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/ptf_top.toml --early $(TOP_NETLIST) -D lane_views=$(LANE)/views -j $(NUM_CORES)
 
 model-check:
 	$(PYTHON) scripts/check_bench_model.py

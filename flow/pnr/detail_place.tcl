@@ -10,6 +10,10 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SUPPLIES
+global_connect
+check_supplies
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

@@ -20,5 +20,6 @@ add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 pdngen
+check_supplies
 
 write_stage 2_4_pdn

@@ -132,3 +132,25 @@ proc check_all_pins_placed {} {
     error "ports without a side: [lrange $missing 0 20]"
   }
 }
+
+# SUPPLIES
+# Every cell must have both supply pins on their nets, and every shape of each grid must
+# reach the others. A miss stops the stage.
+proc check_supplies {} {
+  set floating {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $floating]} {
+    error "[llength $floating] supply pins without a net: [lrange $floating 0 9]"
+  }
+  foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+      error "the $net grid is not connected"
+    }
+  }
+}

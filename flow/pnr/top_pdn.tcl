@@ -41,5 +41,6 @@ define_pdn_grid -name lane -macro -cells ptf_lane -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid lane -layers {M5 M6}
 pdngen
+check_supplies
 
 write_stage 2_4_pdn

@@ -89,11 +89,16 @@ package ptf_tb_model;
 
   // Symbols 0 to 3 carry the word index and symbol 4 the lane, so that any
   // 16 payload symbols taken in order from a word boundary name their word.
+  // The index is multiplied by an odd constant so that its upper bits toggle
+  // in short runs too, and the inverse constant recovers it.
+  localparam logic [31:0] INDEX_SPREAD = 32'h9E37_79B1;
+  localparam logic [31:0] INDEX_UNSPREAD = 32'h0E8B_2F51;
+
   function automatic logic [127:0] payload_word(int lane, int unsigned index);
     /* verilator no_inline_task */
     logic [127:0] word;
     logic [31:0] hash;
-    word[31:0] = index;
+    word[31:0] = index * INDEX_SPREAD;
     word[39:32] = {5'b00101, 3'(lane)};
     for (int symbol = 5; symbol < 16; symbol++) begin
       hash = mix32({3'(lane), index[24:0], 4'(symbol)});
@@ -110,7 +115,7 @@ package ptf_tb_model;
   function automatic logic decode_payload(logic [127:0] word, output int lane, output int unsigned index);
     /* verilator no_inline_task */
     lane = int'(word[34:32]);
-    index = word[31:0];
+    index = word[31:0] * INDEX_UNSPREAD;
     return word == payload_word(lane, index);
   endfunction
 

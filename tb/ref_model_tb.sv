@@ -21,7 +21,7 @@ module ref_model_tb;
     subcarrier = 0;
     frames = 1;
 
-    // Built alone: verilator --binary tb/ptf_tb_model.sv tb/ref_model_tb.sv --top-module ref_model_tb
+    // Built alone: verilator --binary -Wno-fatal tb/ptf_tb_model.sv tb/ref_model_tb.sv --top-module ref_model_tb
     void'($value$plusargs("pilot_period=%d", pilot_period));
     void'($value$plusargs("train_phase=%d", train_phase));
     void'($value$plusargs("train_length=%d", train_length));

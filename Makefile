@@ -1,5 +1,7 @@
 export FLOW_HOME ?= /opt/orfs/flow
 export NUM_CORES ?= 4
+# Simulation jobs of the sign-off command; the flow's thread count stays pinned by NUM_CORES.
+SIGNOFF_JOBS ?= $(NUM_CORES)
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 PYTHON ?= python3
@@ -135,8 +137,8 @@ check-floorplan: lane-place top-floorplan
 	fi
 
 bench:
-	$(SIGNOFF) run signoff/ptf_top.toml --only lock,design,bench --out build/signoff/bench/ptf_top -j $(NUM_CORES)
-	$(SIGNOFF) run signoff/ptf_lane.toml --only lock,design,bench --out build/signoff/bench/ptf_lane -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/ptf_top.toml --only lock,design,bench,mutants --out build/signoff/bench/ptf_top -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ptf_lane.toml --only lock,design,bench,mutants --out build/signoff/bench/ptf_lane -j $(SIGNOFF_JOBS)
 
 early: lane-place $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ptf_lane.toml --early $(LANE)/3_4_place.odb -j $(NUM_CORES)

@@ -1148,10 +1148,6 @@ module ptf_tb;
     hold_lanes(8'b0010_0001, lead);
     token_lane = 0;
     core_cycles(2 * lead + 100);
-    quiet_checks();
-    lost_words = 0;
-    duplicated_words = 0;
-    corrupt_words = 0;
   endtask
 
   // TRAINING BLOCKS AT FRAME START AND FRAME END
@@ -1191,6 +1187,7 @@ module ptf_tb;
     ahb_sync();
     storage_sweep(22, 80);
     start_traffic(set);
+    quiet_checks();
     clear_sticky();
     traffic(FRAME_WORDS);
     expect_sticky("IF-57", STICKY_ERRORS, 32'h0);
@@ -1201,6 +1198,7 @@ module ptf_tb;
     config_t     set;
     logic [31:0] sticky;
     logic        seen;
+    int          tickets [8];
     real         deadline;
     watchdog_ns = 40000.0;
     set_lane_periods(LANE_NOMINAL_NS);
@@ -1229,16 +1227,26 @@ module ptf_tb;
     request_mode = REQUEST_FIXED;
     request_numerator = 9;
     request_denominator = 10;
-    // STICKY is read back to back across the first underrun, so that some
-    // read falls in the event cycle. Once a read shows the bit, later reads must.
+
+    // STICKY is read every second hclk cycle across the first underrun, so
+    // that a read can fall in the event cycle. Once a read shows the bit,
+    // every later read must.
     deadline = $realtime + 5000.0;
     seen = 1'b0;
     while ((underrun_answers == 0 || $realtime < first_underrun_time + 8.0 * hclk_period_ns) && $realtime < deadline) begin
-      read_sticky(sticky);
-      if (seen && !sticky[0]) begin
-        fail("IF-55", "UNDERRUN reads 0 after it has read 1");
+      foreach (tickets[read]) begin
+        tickets[read] = ahb_post(1'b0, ADDRESS_STICKY, '0);
+        script.wanted[tickets[read]] = 1'b1;
       end
-      seen = seen | sticky[0];
+      ahb_sync();
+      foreach (tickets[read]) begin
+        sticky = ahb_results[tickets[read]];
+        ahb_results.delete(tickets[read]);
+        if (seen && !sticky[0]) begin
+          fail("IF-55", "UNDERRUN reads 0 after it has read 1");
+        end
+        seen = seen | sticky[0];
+      end
     end
     if (underrun_answers == 0) begin
       fail("IF-55", "a 90% request duty found no underrun");

@@ -1,0 +1,225 @@
+source [file dirname [info script]]/top_load.tcl
+read_top_stage $build/3_4_place.odb $repair_corners
+set_placement_padding -global -left $place_padding -right $place_padding
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# CLOCK MUXES
+# The placer leaves the core_clk mux among its sinks in the SRAM field, over 300 um from the
+# south pin. Each mux is sized up and held beside its pin, so that the tree starts there.
+set muxes {}
+foreach {port name} {core_clk u_core_clock_mux/u_mux hclk u_ahb_clock_mux/u_mux} {
+  set pin [[$block findBTerm $port] getBBox]
+  set mux [$block findInst $name]
+  $mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
+  set width [[$mux getMaster] getWidth]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, [$pin xMin] - $width / 2))}]
+  $mux setLocation $x [$core yMin]
+  lappend muxes $mux
+}
+detailed_placement
+foreach mux $muxes {
+  $mux setPlacementStatus FIRM
+}
+
+# CLOCK GATES
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+  }
+}
+
+# MACRO CLOCK PINS
+# The tree builder puts SRAMs and lanes on one macro tree, fed far from the registers. Their
+# clock pins are taken off the net here: the SRAMs go on the register tree and the lanes on a
+# trunk of their own once the tree stands.
+set sram_pins {}
+set lane_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $sram_master} {
+    set iterm [$inst findITerm clk]
+    lappend sram_pins $iterm
+    $iterm disconnect
+  } elseif {$master eq "ptf_lane"} {
+    set iterm [$inst findITerm core_clk]
+    lappend lane_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREE
+estimate_parasitics -placement
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_buffer $clock_leaf_buffer \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+foreach mux $muxes {
+  $mux setPlacementStatus PLACED
+}
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
+# nearest leaf of the ungated register tree. Its 25 fF pin on a shared leaf arrived 100 ps late.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_core_clock_regs [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+if {![llength $leaves]} {
+  error "no leaf buffer of the core_clock register tree"
+}
+foreach iterm $sram_pins {
+  set pin [$iterm getBBox]
+  set best ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect [[$best findITerm A] getNet]
+  insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [[$iterm getInst] getName]/clk \
+    -location [list [ord::dbu_to_microns [$pin xMin]] [ord::dbu_to_microns [$pin yMin]]] \
+    -buffer_name sram_clock -net_name sram_clock
+}
+
+# LANE TRUNK
+# A binary trunk of equal branches from the middle of the lane stack, so that the eight
+# core_clk pins see one arrival. A port buffer drives the trunk and the core_clk mux.
+set clock_net [[$block findBTerm core_clk] getNet]
+foreach iterm $lane_pins {
+  $iterm connect $clock_net
+}
+set pin [[$block findBTerm core_clk] getBBox]
+insert_buffer -buffer_cell $clock_root_buffer -net core_clk -buffer_name core_clock_port -net_name core_clock_port \
+  -location [list [ord::dbu_to_microns [$pin xMin]] [ord::dbu_to_microns [$core yMin]]]
+
+proc pin_names {iterms} {
+  set names {}
+  foreach iterm $iterms {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $names
+}
+
+# Buffers a group of pins from its centroid, then splits it in two by height.
+proc build_trunk {net iterms name cell} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + [ord::dbu_to_microns [$box xMax]] / [llength $iterms]}]
+    set y [expr {$y + [ord::dbu_to_microns [$box yMin]] / [llength $iterms]}]
+  }
+  insert_buffer -buffer_cell $cell -net $net -load_pins [pin_names $iterms] \
+    -location [list [expr {$x + 1.0}] $y] -buffer_name $name -net_name $name
+  set driven [[lindex $iterms 0] getNet]
+  set buffer [[[$driven getFirstOutput] getInst] getName]
+  set driven [$driven getName]
+  if {[llength $iterms] <= 2} {
+    return $buffer
+  }
+  set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  build_trunk $driven [lrange $sorted 0 [expr {$half - 1}]] ${name}_0 $::clock_trunk_buffer
+  build_trunk $driven [lrange $sorted $half end] ${name}_1 $::clock_trunk_buffer
+  return $buffer
+}
+set port_net [[[[$block findInst u_core_clock_mux/u_mux] findITerm A1] getNet] getName]
+set root [build_trunk $port_net $lane_pins lane_clock $clock_root_buffer]
+
+# The wire from the port to the middle of the lane stack is over 250 um, so it gets repeaters.
+lassign [[$block findInst $root] getLocation] root_x root_y
+set port_x [$pin xMin]
+set port_y [$core yMin]
+set length [ord::dbu_to_microns [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]]
+set repeaters [expr {int(ceil($length / $clock_repeater_distance)) - 1}]
+set load $root/A
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set fraction [expr {double($index) / ($repeaters + 1)}]
+  set x [ord::dbu_to_microns [expr {round($root_x + ($port_x - $root_x) * $fraction)}]]
+  set y [ord::dbu_to_microns [expr {round($root_y + ($port_y - $root_y) * $fraction)}]]
+  insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $load -location [list $x $y] \
+    -buffer_name lane_clock_repeater -net_name lane_clock_repeater
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $load]] -filter "direction == output"]
+  set load [get_full_name [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+}
+detailed_placement
+
+# PORT BUDGETS ON THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+cut_lockup_crossings
+
+# LANE BALANCE
+# The lanes' registers must meet the top's at SS. Delay buffers go ahead of the trunk or of the
+# core_clk mux, whichever side is early, until the mean arrivals agree within the tolerance.
+set trunk_input [get_pins $root/A]
+set mux_input [get_pins u_core_clock_mux/u_mux/A1]
+lassign [lane_insertion SS] low high
+set step 0.0
+set last_gap 0.0
+set last_count 0
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set top 0.0
+  set count 0
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set top [expr {$top + [dict get $times SS] * 1e12}]
+    incr count
+  }
+  set top [expr {$top / $count}]
+  set lanes [pin_arrivals [get_pins -of_objects [get_cells -filter "ref_name == ptf_lane"] -filter "name == core_clk"] core_clk SS]
+  set lane [expr {[tcl::mathop::+ {*}$lanes] / [llength $lanes] + ($low + $high) / 2.0}]
+  set gap [expr {$top - $lane}]
+  puts [format "lane balance, round %d: top registers %.1f ps, lane registers %.1f ps" $round $top $lane]
+  if {abs($gap) < $clock_balance_tolerance} {
+    break
+  }
+  if {$last_count} {
+    set step [expr {abs($last_gap - $gap) / $last_count}]
+  }
+  set added [expr {$step > 1.0 ? max(1, round(abs($gap) / $step)) : 1}]
+  set load [expr {$gap > 0 ? $trunk_input : $mux_input}]
+  set location [[[sta::sta_to_db_pin $load] getInst] getLocation]
+  for {set index 0} {$index < $added} {incr index} {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_full_name $load] \
+      -buffer_name clock_delay -net_name clock_delay \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+  }
+  set last_gap $gap
+  set last_count $added
+}
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+report_slacks "after the tree"
+report_clock_arrivals "after the tree"
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use $dont_use
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_slacks "after repair"
+report_clock_arrivals "after repair"
+report_cell_usage
+
+write_top_stage 4_1_cts

@@ -1,0 +1,31 @@
+source [file dirname [info script]]/top_load.tcl
+set ::clock_tree_built 1
+read_top_stage $pnr/4_1_cts.odb $repair_corners
+set_placement_padding -global -left $place_padding -right $place_padding
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+report_slacks "global route"
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -setup -setup_margin $setup_margin
+set_dont_use $dont_use
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_slacks "after repair"
+report_clock_arrivals "after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_cell_usage
+
+write_top_stage 5_1_grt

@@ -1,0 +1,27 @@
+# CLOCK TREE
+set clock_mux_cell AO22x2_ASAP7_75t_SL
+set clock_gate_cell ICGx2_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_leaf_buffer BUFx8_ASAP7_75t_SL
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
+set clock_repeater_distance 80
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_balance_tolerance 15
+set clock_balance_rounds 30
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set clock_buffer_distance 60
+set sram_master fakeram_256x128
+
+# TIMING REPAIR
+# Margins are in ps. Hold inside a lane reads a few ps worse in flat timing than at the top's
+# abstract, so the top keeps a larger hold margin than the lane.
+set setup_margin 10
+set hold_margin 10
+set repair_corners {SS FF}
+set hold_buffer_percent 30
+set hold_cells HB1xp67_ASAP7_75t_R
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

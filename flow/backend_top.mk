@@ -1,0 +1,65 @@
+# TOP BACK END
+# From the placed top to the routed database and the GDS with the lanes and SRAMs in it. The top
+# is timed against the lane views in TOP_LANE_VIEWS: the routed lane's by default, or the
+# placement views (build/ptf_lane/views) while the lane is not yet routed.
+TOP_PNR := $(TOP)/pnr
+TOP_LANE_VIEWS ?= $(LANE)/pnr/views
+TOP_SIGNOFF_OUT ?= build/signoff/ptf_top
+KLAYOUT ?= klayout
+TOP_LANE_LIBS = $(foreach corner,ss tt ff,$(TOP_LANE_VIEWS)/ptf_lane_$(corner).lib)
+TOP_BACKEND_COMMON := flow/backend/top_load.tcl flow/backend/top_settings.tcl flow/pnr/load.tcl flow/pnr/settings.tcl
+TOP_BACKEND_ENV = LEVEL=ptf_top BUILD=$(TOP) SDC=$(TOP_SDC) REPORT_SDC=$(TOP_FUNC_SDC) LANE_VIEWS=$(TOP_LANE_VIEWS)
+
+# $(1) stage, $(2) script, $(3) other inputs
+define top_backend_stage
+$(TOP_PNR)/$(1).odb: $(TOP_PNR)/stamps/$(1)
+	@mkdir -p $(TOP_PNR)/logs
+	@echo "ptf_top: $(1)"
+	@start=$$$$(date +%s); \
+	$$(TOP_BACKEND_ENV) $$(LOCK_ptf_top) $(OPENROAD) -no_init -exit $(2) > $(TOP_PNR)/logs/$(1).log 2>&1 \
+		|| { tail -n 40 $(TOP_PNR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(TOP_PNR)/logs/times.log
+	@test -f $$@
+$(TOP_PNR)/stamps/$(1): $(2) $(TOP_BACKEND_COMMON) $(3) FORCE
+	$$(content_stamp)
+endef
+
+$(eval $(call top_backend_stage,4_1_cts,flow/backend/top_cts.tcl,$(TOP)/3_4_place.odb $(TOP_SDC) $(TOP_LANE_LIBS)))
+$(eval $(call top_backend_stage,5_1_grt,flow/backend/top_global_route.tcl,$(TOP_PNR)/4_1_cts.odb $(TOP_LANE_LIBS)))
+$(eval $(call top_backend_stage,5_2_route,flow/backend/top_detail_route.tcl,$(TOP_PNR)/5_1_grt.odb))
+$(eval $(call top_backend_stage,5_3_fill,flow/backend/top_fill.tcl,$(TOP_PNR)/5_2_route.odb))
+$(eval $(call top_backend_stage,6_final,flow/backend/top_final.tcl,$(TOP_PNR)/5_3_fill.odb))
+
+# GDS
+# The lane's GDS comes from the chosen views, or from the lane's routed database beside them.
+TOP_LANE_GDS ?= $(firstword $(wildcard $(TOP_LANE_VIEWS)/ptf_lane.gds) $(LANE)/pnr/6_final.gds)
+
+$(TOP_PNR)/6_final.gds: $(TOP_PNR)/stamps/gds
+	@echo "ptf_top: GDS"
+	@start=$$(date +%s); \
+	$(LOCK_ptf_top) $(KLAYOUT) -zz -r flow/backend/top_merge_gds.py -rd def_file=$(TOP_PNR)/6_final.def \
+		-rd gds_file=$@ -rd lane_lef=$(TOP_LANE_VIEWS)/ptf_lane.lef -rd lane_gds=$(TOP_LANE_GDS) \
+		> $(TOP_PNR)/logs/6_gds.log 2>&1 || { tail -n 40 $(TOP_PNR)/logs/6_gds.log; exit 1; }; \
+	echo "6_gds $$(( $$(date +%s) - start )) s" >> $(TOP_PNR)/logs/times.log
+	@test -f $@
+$(TOP_PNR)/stamps/gds: flow/backend/top_merge_gds.py $(TOP_PNR)/6_final.odb $(TOP_LANE_GDS) FORCE
+	$(content_stamp)
+
+# REPORT
+$(TOP_PNR)/reports/final.json: $(TOP_PNR)/stamps/report
+	@echo "ptf_top: final report"
+	@$(TOP_BACKEND_ENV) flock $(TOP)/.report.lock $(OPENROAD) -no_init -exit flow/backend/top_report.tcl \
+		> $(TOP_PNR)/logs/report_final.log 2>&1 || { tail -n 40 $(TOP_PNR)/logs/report_final.log; exit 1; }
+	@test -f $@
+$(TOP_PNR)/stamps/report: flow/backend/top_report.tcl $(TOP_BACKEND_COMMON) $(TOP_PNR)/6_final.odb \
+		$(TOP_FUNC_SDC) $(TOP_LANE_LIBS) FORCE
+	$(content_stamp)
+
+# TARGETS
+.PHONY: top-cts top-route top-final top-signoff
+top-cts: $(TOP_PNR)/4_1_cts.odb
+top-route: $(TOP_PNR)/5_2_route.odb
+top-final: $(TOP_PNR)/6_final.odb $(TOP_PNR)/6_final.gds $(TOP_PNR)/reports/final.json
+
+top-signoff: top-final
+	$(SIGNOFF) run signoff/ptf_top.toml -D lane_views=$(TOP_LANE_VIEWS) --out $(TOP_SIGNOFF_OUT) -j $(NUM_CORES)

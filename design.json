@@ -36,7 +36,7 @@
     {"port": "lane_rclk_6", "period_ns": 1.20458, "target_ns": 1.20458},
     {"port": "lane_rclk_7", "period_ns": 1.20458, "target_ns": 1.20458},
     {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "test_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "test_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

@@ -18,7 +18,7 @@
   "clocks": [
     {"port": "core_clk", "period_ns": 0.941176, "target_ns": 0.941176},
     {"port": "lane_rclk", "period_ns": 1.20458, "target_ns": 1.20458},
-    {"port": "test_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "test_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_srst", "active": "high", "sync": true},
   "more_resets": [{"port": "lane_rst_n", "active": "low", "sync": false}],

@@ -21,6 +21,7 @@ module ptf_tb;
   logic           core_clk = 1'b0;
   logic           hclk = 1'b0;
   logic           test_clk = 1'b0;
+  localparam real TEST_PERIOD_NS = 10.0;
   logic           lane_clock [8] = '{default: 1'b0};
   logic           core_rst_n = 1'b0;
   logic           hresetn = 1'b0;
@@ -145,6 +146,16 @@ module ptf_tb;
       edge_time += hclk_period_ns / 2.0;
       #(edge_time - $realtime);
       hclk = ~hclk;
+    end
+  end
+
+  // The tester clock runs in every test with test_mode low, so a clock mux that lets it through
+  // in functional mode corrupts the traffic.
+  initial begin
+    wait (clocks_running);
+    forever begin
+      #(TEST_PERIOD_NS / 2.0);
+      test_clk = ~test_clk;
     end
   end
 

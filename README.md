@@ -18,25 +18,28 @@ requirements and the derivation of every size and margin).
 ## Targets and results
 
 Figures from placement are at the SS corner with parasitics estimated from placement and ideal
-clocks. The placement figures come from the runs recorded in runs/README.rst at commit d0685db,
-the bench figures from `make bench` at commit b3ee3e0.
+clocks, from the runs recorded in runs/README.rst (lane at commit d0685db, top at 3b67dba). The
+bench, coverage and mutant figures come from `signoff run --only lock,design,bench,coverage,mutants`
+at commit 007887f (runs/bench_mutants.rst).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period | 941.176 ps | lane WNS +60.2 ps, top WNS -26.0 ps (scan_out[0]), +96.3 ps without scan ports | placement, both levels |
+| core_clk period | 941.176 ps | lane WNS +60.2 ps; top WNS -14.7 ps (a scan port), +66.6 ps without scan ports | placement, both levels |
 | Placed timing before RTL freeze | within about 5% of the period (-47 ps) | met at both levels | placement |
 | Line duty at 1/16 overhead, +100 ppm | at least 83.0% | 83.252% | bench, test=workload |
-| Lost or duplicated words | 0 | 0 | bench, every run |
+| Lost or duplicated words | 0 | 0 in every run | bench, ten runs |
 | Line latency | 5 core cycles | 5 cycles, checked on every request | bench |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; lane 28 of 30 and 17 of 20 | bench |
+| Coverage | 90% of lines and branches | top 99.36% and 99.18%; lane 100% and 100% | bench |
 | ptf_lane cells | 46,000 (limit), 23,000 planned | 26,065 synthesized, 26,601 placed | synthesis, placement |
-| ptf_top own cells | 38,000 (limit), 19,000 planned | 33,710 synthesized, 50,997 placed | synthesis, placement |
-| Placed cells, all levels | about 203,000 planned | 263,805 (8 x 26,601 + 50,997) | placement |
+| ptf_top cells | 38,000 (limit), 19,000 planned | 33,724 synthesized, 50,954 placed | synthesis, placement |
+| Placed cells, all levels | about 203,000 planned | 263,762 (8 x 26,601 + 50,954) | placement |
 | Partition utilization | 58% | 57.5% | placement, ptf_lane |
 | Top outline | rectangular, 1.4:1 | 485.856 x 347.040 um, 1.40000:1 | floorplan check |
 | Top channels | at most 12 um | widest 12.000 um | floorplan check |
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met in settings and layout | floorplan check |
-| Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short) | placement, scan shift check |
-| Setup and hold, every mode and corner | no violation | not yet measured (no clock tree) | |
+| Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short); every chain shifts | placement, scan shift check |
+| Setup and hold, every mode and corner | no violation | not yet measured (clock trees are being built) | |
 | Clock insertion and skew | core_clk 595 ps / 100 ps, lane_rclk 350 ps / 80 ps | not yet measured | |
 | Gray-bus skew, all eight instances | 150 ps between bits, 700 ps from source | not yet measured | |
 | SLVT share | at most 32% of cells | synthesis maps LVT and RVT only; not yet measured after repair | |
@@ -50,8 +53,9 @@ Closed:
 - Specification, design review (doc/design_review.rst) and integration notes.
 - The whole RTL at full size (8 lanes, 16 SRAMs, 1024-bit line word) and a Python reference model
   checked against the bench's own model on every case in tests/cases.
-- The self-checking top-level testbench: ten runs of about 2 s each. Nine pass; test=apply checks
-  the revised APPLY_BUSY rule and is being brought up to it.
+- The self-checking top-level testbench: ten runs of 1 to 4 s each, all passing, with mutants
+  and coverage above their bars at both levels. The surviving mutants and the reason each stands
+  are in runs/bench_mutants.rst. A four-state reset check in Icarus (`make xcheck`) passes.
 - Constraints of both levels in modes func and shift; early sign-off runs pass every judged check.
 - Floorplan, pins, SRAM field, power grid, scan stitching and placement of both levels; the
   floorplan and scan check passes; the scan shift simulation passes every chain of both levels.
@@ -60,7 +64,6 @@ Open (listed in signoff/pending where a check measures them):
 
 - Clock trees, routing, GDS, hand-off views from the routed partition, and the whole `signoff run`
   of both levels.
-- Mutants and coverage in CI, once every bench run passes.
 - Top scan chains: no whole number of chains puts the top's 5,846 flops within 10% of the lane's
   2,480-flop chains (3 chains give 1,949, 2 give 2,923). We keep 3, so the lane chains set the
   shift time.
@@ -73,10 +76,10 @@ The project needs these tools on the path: `signoff` (the project's sign-off com
 SIGNOFF PASS counts as signed off), OpenROAD and OpenSTA, OpenROAD-flow-scripts (`FLOW_HOME`,
 platform asap7), Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the bench with
-`signoff run signoff/ptf_top.toml --only lock,design,bench`, the model cross-check, synthesis of
-both levels, the partition through placement, the top floorplan, `signoff run --early` on both
-levels and the floorplan and scan check. It takes about 10 minutes on 4 cores.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs
+`signoff run --only lock,design,bench,mutants` at both levels, the model cross-check, synthesis
+of both levels, the partition through placement, the top floorplan, `signoff run --early` on both
+levels and the floorplan and scan check.
 
 Other targets: `make synth`, `make lane-place`, `make top-place`, `make check-floorplan`,
 `make model-check`, `make xcheck` (four-state reset check in Icarus), `make scan-shift-lane`,

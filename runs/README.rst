@@ -129,3 +129,11 @@ Present placement
 
 Other records: floorplan_check_fault.rst shows the floorplan check failing on a mis-rotated
 SRAM.
+
+CI
+--
+
+make ci took 1,368 s from a clean clone with 4 threads: bench and mutants at both levels,
+the model check, synthesis of both levels, the lane through placement and views, the top
+floorplan, both early runs and the floorplan check. The mutants took 539 s at the top and
+225 s in the lane.

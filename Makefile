@@ -152,15 +152,15 @@ xcheck:
 
 ci: bench model-check synth lane-place top-floorplan early check-floorplan
 
-# Clock tree, routing and the final views have no stages yet, so this target runs what exists
-# and then stops with an error.
+# Every level to GDS with its sign-off run, then the project's own checks. Flat timing across
+# the levels has no script yet, so the target ends with an error once the rest has run.
 signoff:
-	-$(MAKE) lane-place top-place
-	-$(MAKE) check-floorplan
-	-$(SIGNOFF) run signoff/ptf_lane.toml -j $(NUM_CORES)
-	-$(SIGNOFF) run signoff/ptf_top.toml -j $(NUM_CORES)
-	@echo "signoff: the flow ends at detailed placement, with no clock tree, routing or GDS yet"
-	@exit 1
+	@failed=""; \
+	for target in lane-signoff top-signoff scan-shift-lane scan-shift-top xcheck check-floorplan; do \
+		$(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	echo "signoff: failed:$${failed:- none}; flat timing across the levels has no script yet"; \
+	exit 1
 
 clean-pnr:
 	rm -rf $(foreach level,$(LANE) $(TOP),$(addprefix $(level)/,*.odb *.def stamps logs reports scan_chains.json views))

@@ -29,13 +29,14 @@ set core_area [expr {$cell_area / $utilization}]
 # The height is chosen so that eight lanes stacked on the west side of the top, beside the
 # channel, the SRAM field and the east band, give a die of exactly top_aspect. The field
 # width is that of eight SRAM columns paired back to back around their pin channels.
-set sram_width 16.720
+set sram_width 16.720  ;# fakeram_256x128
 set field_width [expr {8 * $sram_width + 4 * $sram_pair_channel + 3 * $sram_back_gap}]
 set fixed_width [expr {$top_edge_band + $lane_channel + $field_width + $east_band + 2 * $lane_core_margin_x}]
 set fixed_height [expr {2 * $stack_margin + 7 * $lane_gap + 16 * $lane_core_margin_y}]
 set a [expr {8.0 * $top_aspect}]
 set b [expr {$top_aspect * $fixed_height - $fixed_width}]
 set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_area)) / (2.0 * $a)}]
+# An even number of rows puts VSS rails on both the north and south edges.
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $lane_core_margin_x}]

@@ -25,7 +25,7 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = (
     [f"{platform}/lef/asap7_tech_1x_201209.lef"]
     + [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in vts]
-    + [f"{platform}/lef/{sram}.lef", lane_lef])
+    + [f"{platform}/lef/{sram}.lef", os.path.abspath(lane_lef)])
 
 # DEF
 # Every cell but the vias is emptied and marked as a ghost, so that the GDS files read below
@@ -49,21 +49,28 @@ if vias == 0:
 
 # CELL AND LANE LAYOUTS
 # The lane's GDS holds its own copies of the standard cells, which are skipped in favour of
-# the platform's. The platform has no layout of the SRAM, which stays an empty cell.
+# the platform's. The platform has no layout of the SRAM, which stays an empty cell. An empty
+# lane_gds leaves the lanes empty too, for a look at the top's own layout before the lane is
+# routed.
 gds_options = pya.LoadLayoutOptions()
 gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for vt in vts:
     layout.read(f"{platform}/gds/asap7sc7p5t_28_{vt}_220121a.gds", gds_options)
-layout.read(lane_gds, gds_options)
+allowed = {sram}
+if lane_gds:
+    layout.read(lane_gds, gds_options)
+else:
+    print(f"WARNING: no lane GDS given, {lane} is left empty")
+    allowed.add(lane)
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
 merged.create_cell(top).copy_tree(design)
-empty = [cell.name for cell in merged.each_cell() if cell.is_empty() and cell.name != sram]
+empty = [cell.name for cell in merged.each_cell() if cell.is_empty() and cell.name not in allowed]
 if empty:
     fail(f"cells without a layout: {' '.join(sorted(empty)[:20])}")
-if merged.cell(lane) is None or merged.cell(lane).is_empty():
-    fail(f"{lane} has no layout in {lane_gds}")
+for cell in merged.each_cell():
+    cell.ghost_cell = False
 orphans = [cell.name for cell in merged.each_cell() if cell.name != top and cell.parent_cells() == 0]
 if orphans:
     fail(f"cells outside {top}: {' '.join(sorted(orphans)[:20])}")

@@ -7,8 +7,8 @@ through the plan as fixed after the first. Decisions D1 to D6 and the derivation
 ptf_top".
 
 Each row names the bench runs (by test name) and checks that cover it. A bench verdict is that of
-``make bench`` at commit b3ee3e0, as the README records it, where test=apply had not yet been brought
-up to the revised APPLY_BUSY rule and so carries no verdict. Floorplan check verdicts are those of
+``signoff run --only lock,design,bench,coverage,mutants`` at commit 007887f, in which all ten runs
+pass (runs/bench_mutants.rst). Floorplan check verdicts are those of
 the placed runs at commit d0685db.
 
 The bench runs are:
@@ -84,7 +84,7 @@ The bench runs are:
        before any lane can align, APPLY_BUSY in STATUS (IF-40). The point at which the core takes
        the set was changed later by D2. APPLY_BUSY now also covers the resend after a core reset or
        hresetn, and an APPLY written then is remembered.
-     - apply. resets passes.
+     - apply passes. resets passes.
    * - R6
      - The 256th advance is registered at edge a and its words reach the SRAMs at a + 4. A request
        in cycle a + 1 also reaches the SRAMs at a + 4, so all eight single-port banks take a write
@@ -122,7 +122,7 @@ The bench runs are:
        unequal counts, which leaves a permanent offset between subcarriers.
      - serious
      - D2. A set is taken at once and causes a realignment.
-     - apply (apply points).
+     - apply passes (apply points).
    * - S3
      - A lane that locks early holds its marker while the others are still searching. Its storage
        overflows, and nothing can make it discard the marker.
@@ -134,20 +134,20 @@ The bench runs are:
        of lock, so they never take effect.
      - serious
      - D2. A set is taken at once and restarts the marker search.
-     - apply (new marker period while out of lock).
+     - apply passes (new marker period while out of lock).
    * - S5
      - Moving the training block in live traffic makes a half complete up to 16 cycles later than
        the reader's start margin allows.
      - serious
      - D2. The realignment sets the start margin again. Within one alignment the frames complete one
        read-out period apart wherever the blocks sit.
-     - training passes. apply (apply points).
+     - training passes. apply passes (apply points).
    * - S6
      - A core reset alone reloads the pending registers, so it can load a half-written set that
        software never applied, with unequal insert counts between lanes.
      - serious
      - D4. The reload carries only the applied set, which does not change during a handshake.
-     - apply (half-written pending set). resets passes (core reset swept over the handshake).
+     - apply passes (half-written pending set). resets passes (core reset swept over the handshake).
        ahb passes.
 
 The reviews left three questions to the placed and routed runs:

@@ -1,0 +1,85 @@
+# PARTITION BACK END
+# From the placed partition to the routed database, its GDS and its hand-off views. The stages
+# are stamped on content like the placement stages, and each logs its run time.
+LANE_PNR := $(LANE)/pnr
+LANE_SIGNOFF_OUT ?= build/signoff/ptf_lane
+KLAYOUT ?= klayout
+BACKEND_COMMON := flow/backend/load.tcl flow/backend/settings.tcl flow/pnr/load.tcl flow/pnr/settings.tcl
+BACKEND_ENV = LEVEL=ptf_lane BUILD=$(LANE) SDC=$(LANE_SDC) REPORT_SDC=$(LANE_FUNC_SDC)
+
+# $(1) stage, $(2) script, $(3) other inputs
+define backend_stage
+$(LANE_PNR)/$(1).odb: $(LANE_PNR)/stamps/$(1)
+	@mkdir -p $(LANE_PNR)/logs
+	@echo "ptf_lane: $(1)"
+	@start=$$$$(date +%s); \
+	$$(BACKEND_ENV) $$(LOCK_ptf_lane) $(OPENROAD) -no_init -exit $(2) > $(LANE_PNR)/logs/$(1).log 2>&1 \
+		|| { tail -n 40 $(LANE_PNR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(LANE_PNR)/logs/times.log
+	@test -f $$@
+$(LANE_PNR)/stamps/$(1): $(2) $(BACKEND_COMMON) $(3) FORCE
+	$$(content_stamp)
+endef
+
+$(eval $(call backend_stage,4_1_cts,flow/backend/cts.tcl,$(LANE)/3_4_place.odb $(LANE_SDC)))
+$(eval $(call backend_stage,5_1_grt,flow/backend/global_route.tcl,$(LANE_PNR)/4_1_cts.odb))
+$(eval $(call backend_stage,5_2_route,flow/backend/detail_route.tcl,$(LANE_PNR)/5_1_grt.odb))
+$(eval $(call backend_stage,5_3_fill,flow/backend/fill.tcl,$(LANE_PNR)/5_2_route.odb))
+$(eval $(call backend_stage,6_final,flow/backend/final.tcl,$(LANE_PNR)/5_3_fill.odb))
+
+# GDS
+$(LANE_PNR)/6_final.gds: $(LANE_PNR)/stamps/gds
+	@echo "ptf_lane: GDS"
+	@start=$$(date +%s); \
+	$(LOCK_ptf_lane) $(KLAYOUT) -zz -r flow/backend/merge_gds.py -rd def_file=$(LANE_PNR)/6_final.def \
+		-rd gds_file=$@ -rd top=ptf_lane > $(LANE_PNR)/logs/6_gds.log 2>&1 \
+		|| { tail -n 40 $(LANE_PNR)/logs/6_gds.log; exit 1; }; \
+	echo "6_gds $$(( $$(date +%s) - start )) s" >> $(LANE_PNR)/logs/times.log
+	@test -f $@
+$(LANE_PNR)/stamps/gds: flow/backend/merge_gds.py $(LANE_PNR)/6_final.odb FORCE
+	$(content_stamp)
+
+# REPORT
+$(LANE_PNR)/reports/final.json: $(LANE_PNR)/stamps/report
+	@echo "ptf_lane: final report"
+	@$(BACKEND_ENV) $(LOCK_ptf_lane) $(OPENROAD) -no_init -exit flow/backend/report_final.tcl \
+		> $(LANE_PNR)/logs/report_final.log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/report_final.log; exit 1; }
+	@test -f $@
+$(LANE_PNR)/stamps/report: flow/backend/report_final.tcl $(BACKEND_COMMON) $(LANE_PNR)/6_final.odb \
+		$(LANE_FUNC_SDC) FORCE
+	$(content_stamp)
+
+# VIEWS
+# Each timing view is written in a session of its own.
+LANE_FINAL_VIEWS := $(LANE_PNR)/views/ptf_lane.lef $(LANE_PNR)/views/ptf_lane.gds \
+	$(foreach corner,ss tt ff,$(LANE_PNR)/views/ptf_lane_$(corner).lib)
+
+$(LANE_PNR)/views/ptf_lane.lef: $(LANE_PNR)/stamps/views
+	@echo "ptf_lane: final abstract"
+	@$(BACKEND_ENV) VIEW=lef $(LOCK_ptf_lane) $(OPENROAD) -no_init -exit flow/backend/views.tcl \
+		> $(LANE_PNR)/logs/views_lef.log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/views_lef.log; exit 1; }
+	@test -f $@
+
+$(LANE_PNR)/views/ptf_lane_%.lib: $(LANE_PNR)/stamps/views
+	@echo "ptf_lane: final timing view $*"
+	@$(BACKEND_ENV) VIEW=$* CORNER=$(shell echo $* | tr a-z A-Z) VIEW_SDC=$(LANE_FUNC_SDC) \
+		$(LOCK_ptf_lane) $(OPENROAD) -no_init -exit flow/backend/views.tcl > $(LANE_PNR)/logs/views_$*.log 2>&1 \
+		|| { tail -n 40 $(LANE_PNR)/logs/views_$*.log; exit 1; }
+	@test -f $@
+
+$(LANE_PNR)/views/ptf_lane.gds: $(LANE_PNR)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(LANE_PNR)/stamps/views: flow/backend/views.tcl $(BACKEND_COMMON) $(LANE_PNR)/6_final.odb $(LANE_FUNC_SDC) FORCE
+	$(content_stamp)
+
+# TARGETS
+.PHONY: lane-route lane-final lane-views-final lane-signoff
+lane-route: $(LANE_PNR)/5_2_route.odb
+lane-final: $(LANE_PNR)/6_final.odb $(LANE_PNR)/6_final.gds $(LANE_PNR)/reports/final.json
+lane-views-final: $(LANE_FINAL_VIEWS)
+
+# The top reads these views with 'signoff run signoff/ptf_top.toml -D lane_views=build/ptf_lane/pnr/views'.
+lane-signoff: lane-final lane-views-final
+	$(SIGNOFF) run signoff/ptf_lane.toml --out $(LANE_SIGNOFF_OUT) -j $(NUM_CORES)

@@ -1,0 +1,26 @@
+# CLOCK TREE
+set clock_mux_cell AO22x2_ASAP7_75t_SL
+set clock_gate_cell ICGx2_ASAP7_75t_SL
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set clock_leaf_buffer BUFx8_ASAP7_75t_SL
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set clock_buffer_distance 60
+
+# TIMING REPAIR
+# The margins are in ps, the SDC's unit. Hold inside the partition reads a few ps better than
+# in the top's flat timing.
+set setup_margin 10
+set hold_margin 6
+set repair_corners {SS FF}
+set hold_buffer_percent 40
+set hold_cells HB1xp67_ASAP7_75t_R
+set input_hold_cell HB4xp67_ASAP7_75t_R
+set input_hold_step 25
+
+# GLOBAL ROUTE
+set upper_layer_adjustment 0.10
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -67,7 +67,7 @@ foreach mux $muxes {
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
-# nearest leaf of the ungated register tree. Its 25 fF pin on a shared leaf arrived 100 ps late.
+# nearest leaf of the ungated register tree, so that its 25 fF pin does not slow a shared leaf.
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_*_core_clock_regs [$inst getName]]} {
@@ -154,6 +154,16 @@ for {set index 1} {$index <= $repeaters} {incr index} {
     -buffer_name lane_clock_repeater -net_name lane_clock_repeater
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $load]] -filter "direction == output"]
   set load [get_full_name [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+}
+
+# PORT BUFFERS
+# The tree builder skips a clock net with one sink, which leaves hclk on the mux pin and each
+# lane_rclk on its lane's pin. Each gets a buffer beside its port, in the west band for the
+# lane clocks.
+foreach port [port_names {hclk lane_rclk_*}] {
+  set box [[$block findBTerm $port] getBBox]
+  insert_buffer -buffer_cell $clock_port_buffer -net $port -buffer_name ${port}_port -net_name ${port}_port \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 detailed_placement
 

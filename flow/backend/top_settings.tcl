@@ -6,6 +6,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL
 set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
 set clock_repeater_distance 80
+set clock_port_buffer BUFx8_ASAP7_75t_SL
 set clock_delay_buffer BUFx4_ASAP7_75t_SL
 set clock_balance_tolerance 15
 set clock_balance_rounds 30

@@ -153,8 +153,25 @@ them on M2 and M3 (eolKeepOut, Short, Metal Spacing)::
     [INFO DRT-0199]   Number of violations = 17366.
     [INFO DRT-0267] cpu time = 02:03:16, elapsed time = 00:41:50, memory = 18804.39 (MB), peak = 20889.36 (MB)
 
-The route had not finished when this record was written, so there is no routed database, fill,
-GDS or sign-off run of the top yet.
+The second pass was down to 6,468 markers at 70% of the design, 37 minutes in. It was stopped
+there, so there is no routed database, fill, GDS or sign-off run of the top yet. The route stage
+itself had first stopped at once, because detailed_route no longer takes its layers as options::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The stage now sets them with set_routing_layers, as the other stages do.
+
+Port buffers
+------------
+
+The tree builder skipped hclk and the eight lane_rclk nets as nets with one sink::
+
+    [WARNING CTS-0041] Net "lane_rclk_0" has 1 sinks. Skipping...
+
+That left hclk on its mux pin and each lane_rclk port on its lane pin with no buffer. A BUFx8 now
+sits beside each of those ports. On a tree run up to the repair, lane_rclk_0 reached its lane at
+26.6 ps at SS, and the core_clk arrivals did not move. The route above was started before this
+change.
 
 Open
 ----
@@ -166,4 +183,5 @@ Open
   lanes' own part (422 to 487 ps) is the placed lane's estimate.
 - The top's own register tree spreads over about 130 ps at SS, and the SRAM pins come in later
   than the registers that write them, which costs the hold buffers above.
-- The places of the 17,366 detailed-route markers have not been read yet.
+- Detailed routing of the top takes over 40 minutes a pass on 3 threads, and the places of its
+  markers have not been read yet.

@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run below ends at detailed placement (stage 3_4_place). Timing is at SS with
-parasitics estimated from placement and ideal clocks, read with the func constraints and
-the scan lockup latches' arcs disabled, unless the row says otherwise. Overflow is that of a
-global route made only for the report. No run is routed yet, so there is no DRC count.
+The placement rows end at detailed placement (stage 3_4_place). Their timing is at SS with
+parasitics estimated from placement and ideal clocks, read with the func constraints and the scan
+lockup latches' arcs disabled, and their overflow is that of a global route made only for the
+report. The back-end rows (4_1_cts onwards) are read with the flow constraints on the built clock
+tree with estimated parasitics. No run has finished detailed routing yet, so no DRC count is final.
 
 .. image:: ptf_top_placed.png
    :width: 600
@@ -93,6 +94,42 @@ global route made only for the report. No run is routed yet, so there is no DRC 
      - not routed
      - 5,710
      - none
+   * - ptf_top, lane trunk, placed lane views (flow constraints)
+     - 4_1_cts
+     - +8.5
+     - 0
+     - -4.7
+     - not measured
+     - not routed
+     - 6,376
+     - 001-top-route.rst
+   * - ptf_top, same
+     - 5_1_grt
+     - +14.2
+     - 0
+     - -30.5
+     - 0
+     - not routed
+     - 6,457
+     - 001-top-route.rst
+   * - ptf_top, same
+     - 5_2_route, stopped in its second pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 17,366 markers after pass 1
+     - 6,457
+     - 001-top-route.rst
+   * - ptf_lane, own clock trees, repair at SS and FF (flow constraints)
+     - 5_1_grt
+     - +5.3
+     - not read
+     - +1.7 (FF)
+     - 0
+     - not routed
+     - not read
+     - commit 72c1fd7
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

@@ -11,7 +11,9 @@ AHB-Lite register file.
 ![ptf_top after placement](runs/ptf_top_placed.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at full size from
-committed files; clock trees, routing and the whole sign-off runs are the next work. The
+committed files. The back end has started: both levels have clock trees and route globally
+without overflow, and detailed routing, GDS, the hand-off views and the whole sign-off runs are
+the next work. The
 specification is doc/interface.rst (ports, registers, behaviour) and doc/plan.rst (numbered
 requirements and the derivation of every size and margin).
 
@@ -39,8 +41,8 @@ at commit 007887f (runs/bench_mutants.rst).
 | Top channels | at most 12 um | widest 12.000 um | floorplan check |
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met in settings and layout | floorplan check |
 | Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short); every chain shifts | placement, scan shift check |
-| Setup and hold, every mode and corner | no violation | not yet measured (clock trees are being built) | |
-| Clock insertion and skew | core_clk 595 ps / 100 ps, lane_rclk 350 ps / 80 ps | not yet measured | |
+| Setup and hold, every mode and corner | no violation | not yet measured on a routed database; after global route, flow constraints: lane SS setup +5.3 ps, FF hold +1.7 ps; top SS setup +14.2 ps, hold -30.5 ps | back end, 5_1_grt (runs/README.rst) |
+| Clock insertion and skew | core_clk 595 ps / 100 ps, lane_rclk 350 ps / 80 ps | top core_clk 806 ps / 147 ps at SS after global route, an estimate on the placed lane's views (runs/001-top-route.rst) | back end, 5_1_grt |
 | Gray-bus skew, all eight instances | 150 ps between bits, 700 ps from source | not yet measured | |
 | SLVT share | at most 32% of cells | synthesis maps LVT and RVT only; not yet measured after repair | |
 | Static IR drop | 0.5% partition, 1.5% top | not yet measured | |
@@ -62,8 +64,13 @@ Closed:
 
 Open (listed in signoff/pending where a check measures them):
 
-- Clock trees, routing, GDS, hand-off views from the routed partition, and the whole `signoff run`
-  of both levels.
+- Detailed routing, GDS, hand-off views from the routed partition, and the whole `signoff run`
+  of both levels. The top's first detailed route left 17,366 markers after its first pass and was
+  stopped; the lane's was still converging when these figures were taken.
+- The top's core_clk insertion (806 ps) and skew (147 ps) miss 595 ps and 100 ps on the placed
+  lane's views, whose insertion (422 to 487 ps) the routed lane (about 280 ps) will replace.
+- Flat timing across the hierarchy, the Gray-bus skew report, and the own checks of clock
+  insertion, SLVT share and the IR split have no scripts yet.
 - Top scan chains: no whole number of chains puts the top's 5,846 flops within 10% of the lane's
   2,480-flop chains (3 chains give 1,949, 2 give 2,923). We keep 3, so the lane chains set the
   shift time.

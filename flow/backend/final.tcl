@@ -1,0 +1,23 @@
+source [file dirname [info script]]/load.tcl
+read_db $pnr/5_3_fill.odb
+global_connect
+
+# DATABASE AND NETLIST
+write_backend_stage 6_final
+write_def $pnr/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $pnr/6_final.v
+
+# PARASITICS
+# The extraction drops the router's patches from the database in memory, so it runs after the
+# database and DEF are written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $pnr/6_final.spef

@@ -130,6 +130,15 @@ tree with estimated parasitics. No run has finished detailed routing yet, so no 
      - not routed
      - not read
      - commit 72c1fd7
+   * - ptf_lane, same
+     - 5_2_route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router violations (2,848 s)
+     - not read
+     - 002-lane-clock-tree.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

@@ -12,8 +12,8 @@ AHB-Lite register file.
 
 The design is **not signed off**. Both levels are synthesized and placed at full size from
 committed files. The back end has started: both levels have clock trees and route globally
-without overflow, and detailed routing, GDS, the hand-off views and the whole sign-off runs are
-the next work. The
+without overflow, and the lane is routed in detail with no router violations. The top's detailed
+routing, the GDS, the hand-off views and the whole sign-off runs are the next work. The
 specification is doc/interface.rst (ports, registers, behaviour) and doc/plan.rst (numbered
 requirements and the derivation of every size and margin).
 
@@ -46,7 +46,7 @@ at commit 007887f (runs/bench_mutants.rst).
 | Gray-bus skew, all eight instances | 150 ps between bits, 700 ps from source | not yet measured | |
 | SLVT share | at most 32% of cells | synthesis maps LVT and RVT only; not yet measured after repair | |
 | Static IR drop | 0.5% partition, 1.5% top | not yet measured | |
-| DRC and LVS | clean | not yet routed | |
+| DRC and LVS | clean | lane: 0 router violations after detailed route; DRC and LVS decks not yet run | back end, lane 5_2_route |
 
 ## What is closed and what is open
 
@@ -64,9 +64,10 @@ Closed:
 
 Open (listed in signoff/pending where a check measures them):
 
-- Detailed routing, GDS, hand-off views from the routed partition, and the whole `signoff run`
-  of both levels. The top's first detailed route left 17,366 markers after its first pass and was
-  stopped; the lane's was still converging when these figures were taken.
+- GDS, hand-off views from the routed partition, and the whole `signoff run` of both levels. The
+  lane's detailed route ended with no router violations (47 minutes on 4 threads); its fill,
+  final database and views come next. The top's first detailed route left 17,366 markers after
+  its first pass and was stopped, and must be run again on the routed lane's views.
 - The top's core_clk insertion (806 ps) and skew (147 ps) miss 595 ps and 100 ps on the placed
   lane's views, whose insertion (422 to 487 ps) the routed lane (about 280 ps) will replace.
 - Flat timing across the hierarchy, the Gray-bus skew report, and the own checks of clock

@@ -33,8 +33,10 @@ define content_stamp
 endef
 
 FLOW_COMMON := flow/pnr/load.tcl flow/pnr/settings.tcl
-CONSTRAINTS_ptf_lane := $(LANE_SDC) $(LANE_FUNC_SDC)
-CONSTRAINTS_ptf_top := $(TOP_SDC) $(TOP_FUNC_SDC)
+# The stages read the flow constraints alone; the mode constraints reach only reports and views,
+# whose stamps name them.
+CONSTRAINTS_ptf_lane := $(LANE_SDC)
+CONSTRAINTS_ptf_top := $(TOP_SDC)
 
 # Runs of one level wait for each other, so that two makes in one checkout never write the
 # same database at once. Reports and views only read the placed database and take locks of

@@ -92,3 +92,13 @@ set_false_path -hold -from [get_cells u_config_sync/applied_*] -to [get_cells u_
 set hclk_syncs [get_cells {u_config_sync/u_acknowledge_sync/* u_config_sync/u_config_valid_sync/* u_config_sync/u_status_sync/* u_config_sync/u_event_sync/*}]
 set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to $hclk_syncs
 set_false_path -hold -from [get_clocks core_clk] -to $hclk_syncs
+
+# LOCKUP LATCHES
+# Scan stitching puts a lockup latch where a chain passes from one clock to another. A latch
+# drives only the SI pin of the next element, and SI captures nothing while scan_en is 0, so in
+# this mode no path from a latch is real. The netlist before stitching has no latch.
+set lockups [get_cells -quiet *_lockup_*]
+if {[llength $lockups]} {
+  # The lockup latches feed only SI pins, which are unused with scan_en held at 0.
+  set_false_path -from $lockups
+}

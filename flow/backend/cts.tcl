@@ -63,6 +63,95 @@ foreach mux $muxes {
     -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
 }
 
+# LEAF SPLIT
+# The gated entries' leaves spread over wide sub-regions, and the routed wire of the widest
+# reached its far flops with a 69 ps edge at TT (limit 60). Each leaf whose sinks see more than
+# clock_sink_slew at SS gets a twin on the same input, and the two share its sinks by x.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow [sta::find_scenes_matching SS]
+set leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  foreach vertex [$pin vertices] {
+    if {[$vertex slew_scenes_string rise $slow max 0 1] > $clock_sink_slew} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      lappend leaves [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
+  }
+}
+foreach leaf [lsort -unique $leaves] {
+  set name [$leaf getName]
+  set input [[$leaf findITerm A] getNet]
+  set output [[$leaf findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list [lindex [$iterm getAvgXY] 1] $iterm]
+    }
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set split [odb::dbInst_create $block [$leaf getMaster] ${name}_split]
+  set net [odb::dbNet_create $block [$output getName]_split]
+  $net setSigType CLOCK
+  [$split findITerm A] connect $input
+  [$split findITerm Y] connect $net
+  foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $leaf $split] {
+    set x 0
+    set y 0
+    foreach sink $group {
+      lassign [[lindex $sink 1] getAvgXY] ok sx sy
+      incr x $sx
+      incr y $sy
+    }
+    $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $inst setPlacementStatus PLACED
+  }
+  foreach sink [lrange $sinks $half end] {
+    set iterm [lindex $sink 1]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+puts "leaf split: [llength [lsort -unique $leaves]] leaves"
+
+# SHIFT CLOCK
+# In shift mode both domains run on test_clk through their own muxes, and the crossings
+# between them are timed for hold. The lane tree is the shallower one, so test_clk gets clock
+# buffers ahead of the lane mux until the lane flops are clocked, on average at SS, no earlier
+# than the core flops.
+estimate_parasitics -placement
+set lane_mux [lindex $muxes 1]
+foreach pin [get_pins -of_objects [get_cells [$lane_mux getName]] -filter "direction == input"] {
+  foreach clock [get_property $pin clocks] {
+    if {[get_name $clock] eq "test_clk"} {
+      set shift_pin $pin
+    }
+  }
+}
+for {set added 0} {$added < 12} {incr added} {
+  set latencies [::clock_arrival::latencies]
+  set means {}
+  foreach domain {core_clk lane_rclk} {
+    set total 0.0
+    set count 0
+    foreach pin [dict keys [dict get $latencies $domain]] {
+      if {[dict exists $latencies test_clk $pin]} {
+        set total [expr {$total + [dict get $latencies test_clk $pin SS]}]
+        incr count
+      }
+    }
+    lappend means [expr {$total / $count}]
+  }
+  puts [format "shift clock: core side %.1f ps, lane side %.1f ps" {*}[lmap mean $means {expr {$mean * 1e12}}]]
+  if {[lindex $means 1] >= [lindex $means 0]} {
+    break
+  }
+  insert_buffer -buffer_cell $shift_clock_buffer -load_pins $shift_pin \
+    -buffer_name shift_clock_delay -net_name shift_clock_delay_net
+  estimate_parasitics -placement
+}
+
 detailed_placement
 
 # PORT BUDGETS ON THE TREE
@@ -87,7 +176,7 @@ for {set round 0} {$round < 8} {incr round} {
     set path [lindex [find_timing_paths -from $port -path_delay min -sort_by_slack] 0]
     if {$path ne "" && [get_property $path slack] < -$input_hold_step} {
       insert_buffer -buffer_cell $input_hold_cell -load_pins [get_property $path endpoint] \
-        -buffer_name input_hold -net_name input_hold
+        -buffer_name input_hold -net_name input_hold_net
       incr added
     }
   }

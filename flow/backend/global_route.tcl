@@ -3,6 +3,19 @@ set ::clock_tree_built 1
 read_backend_stage $pnr/4_1_cts.odb $repair_corners
 set_placement_padding -global -left $place_padding -right $place_padding
 
+# CLOCK TREE IN PLACE
+# Legalizing the hold cells moved clock buffers by up to 9 um, which undid the hold repair
+# (FF hold from +10 to -50 ps). Every driver of a clock net is held for this stage.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setPlacementStatus FIRM
+      }
+    }
+  }
+}
+
 # GLOBAL ROUTE
 # The partition is wide and short, so its buses run east to west on M2 and M4 alone. M4 and M5
 # are derated less than the lower layers, which cleared the overflow at the lane input pins.
@@ -11,21 +24,26 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# The margins cover what extraction adds to the global routes (slew limits were missed by up
+# to 35% and hold by 10 ps at FF without them). A second round repairs what the legalization
+# of the first round's cells moved.
 estimate_parasitics -global_routing
 report_slacks "global route"
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $dont_use
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+for {set round 1} {$round <= 2} {incr round} {
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use $dont_use
 
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_slacks "repair round $round"
+}
 
 # REPORTS
-estimate_parasitics -global_routing
-report_slacks "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_cell_usage
 

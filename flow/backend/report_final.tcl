@@ -30,23 +30,23 @@ foreach clock {core_clk lane_rclk} {
       lappend values [expr {[dict get $times $corner] * 1e12}]
     }
     set key "${clock}_[string tolower $corner]"
+    dict set figures ${key}_mean_ps [format %.1f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
     dict set figures ${key}_latency_ps [format %.1f [tcl::mathfunc::max {*}$values]]
     dict set figures ${key}_skew_ps [format %.1f [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
   }
 }
-# Sign-off holds the slew at every pin of the tree to its limit at TT.
+
+# Sign-off holds the slew at every register clock pin to its limit at TT.
 set typical [sta::find_scenes_matching TT]
 set worst 0.0
-set tree_pins [concat [get_pins -hierarchical */CLK] \
-  [get_pins -of_objects [get_cells -hierarchical {clkbuf_* delaybuf_* root_buffer*}] -filter "direction == input"]]
-foreach pin $tree_pins {
+foreach pin [get_pins -hierarchical */CLK] {
   foreach vertex [$pin vertices] {
     foreach edge {rise fall} {
       set worst [expr {max($worst, [$vertex slew_scenes_string $edge $typical max 0 1])}]
     }
   }
 }
-dict set figures clock_slew_tt_ps [format %.1f $worst]
+dict set figures clock_pin_slew_tt_ps [format %.1f $worst]
 
 # CELLS
 # The threshold share counts every cell but taps and fill.

@@ -7,12 +7,16 @@ set clock_leaf_buffer BUFx8_ASAP7_75t_SL
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_buffer_distance 60
+set clock_sink_slew 30
+set shift_clock_buffer BUFx4_ASAP7_75t_SL
 
 # TIMING REPAIR
 # The margins are in ps, the SDC's unit. Hold inside the partition reads a few ps better than
 # in the top's flat timing.
 set setup_margin 10
 set hold_margin 6
+set route_hold_margin 10
+set slew_margin 20
 set repair_corners {SS FF}
 set hold_buffer_percent 40
 set hold_cells HB1xp67_ASAP7_75t_R
@@ -23,4 +27,8 @@ set input_hold_step 25
 set upper_layer_adjustment 0.10
 
 # FILL
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour needs fill of its own implant.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

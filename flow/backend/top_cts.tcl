@@ -59,39 +59,11 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
+  -balance_levels \
   -dont_use_dummy_load \
   -repair_clock_nets
 foreach mux $muxes {
   $mux setPlacementStatus PLACED
-}
-
-# SRAMS ON THE REGISTER TREE
-# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
-# nearest leaf of the ungated register tree, so that its 25 fF pin does not slow a shared leaf.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_*_core_clock_regs [$inst getName]]} {
-    lappend leaves $inst
-  }
-}
-if {![llength $leaves]} {
-  error "no leaf buffer of the core_clock register tree"
-}
-foreach iterm $sram_pins {
-  set pin [$iterm getBBox]
-  set best ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  $iterm connect [[$best findITerm A] getNet]
-  insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [[$iterm getInst] getName]/clk \
-    -location [list [ord::dbu_to_microns [$pin xMin]] [ord::dbu_to_microns [$pin yMin]]] \
-    -buffer_name sram_clock -net_name sram_clock
 }
 
 # LANE TRUNK
@@ -172,6 +144,74 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 cut_lockup_crossings
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a buffer of its own beside its clock pin, so that its 25 fF pin does not slow a
+# shared leaf. The buffer is fed from the net of the ungated register tree that brings the pin
+# closest to the registers' mean arrival. The first choice takes the wire at a fixed rate, and
+# each later round corrects that estimate by the arrival measured at the pin.
+set feeds {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_*_core_clock_regs $name] && ![string match clkbuf_leaf_* $name]} {
+    lappend feeds [[$inst findITerm Y] getNet]
+  }
+}
+if {![llength $feeds]} {
+  error "no buffer of the core_clock register tree"
+}
+foreach iterm $sram_pins {
+  set pin [$iterm getBBox]
+  $iterm connect [lindex $feeds 0]
+  insert_buffer -buffer_cell $clock_sram_buffer -load_pins [[$iterm getInst] getName]/clk \
+    -location [list [ord::dbu_to_microns [$pin xMin]] [ord::dbu_to_microns [$pin yMin]]] \
+    -buffer_name sram_clock -net_name sram_clock
+  dict set sram_offsets $iterm $clock_sram_offset
+}
+proc feed_distance {net iterm} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  set pin [$iterm getBBox]
+  return [ord::dbu_to_microns [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]]
+}
+for {set round 0} {$round < $clock_sram_rounds} {incr round} {
+  estimate_parasitics -placement
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set mean 0.0
+  dict for {pin times} $registers {
+    set mean [expr {$mean + [dict get $times SS] * 1e12 / [dict size $registers]}]
+  }
+  set feed_arrivals {}
+  foreach net $feeds {
+    dict set feed_arrivals $net [pin_arrivals [get_pins [pin_names [list [$net getFirstOutput]]]] core_clk SS]
+  }
+  if {$round} {
+    set arrivals [pin_arrivals [get_pins [pin_names $sram_pins]] core_clk SS]
+    puts [format "SRAM clock, round %d: registers %.1f ps, SRAM pins %s ps" $round $mean [span $arrivals]]
+    if {[tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]] < $clock_balance_tolerance} {
+      break
+    }
+    foreach iterm $sram_pins arrival $arrivals {
+      set net [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+      set net [$net getNet]
+      dict set sram_offsets $iterm [expr {$arrival - [dict get $feed_arrivals $net] - \
+        $clock_sram_wire_rate * [feed_distance $net $iterm]}]
+    }
+  }
+  foreach iterm $sram_pins {
+    set best ""
+    foreach net $feeds {
+      set error [expr {abs([dict get $feed_arrivals $net] + [dict get $sram_offsets $iterm] + \
+        $clock_sram_wire_rate * [feed_distance $net $iterm] - $mean)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    set input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+    $input disconnect
+    $input connect $best
+  }
+}
 
 # LANE BALANCE
 # The lanes' registers must meet the top's at SS. Delay buffers go ahead of the trunk or of the

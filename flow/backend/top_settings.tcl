@@ -3,7 +3,7 @@ set clock_mux_cell AO22x2_ASAP7_75t_SL
 set clock_gate_cell ICGx2_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set clock_leaf_buffer BUFx8_ASAP7_75t_SL
+set clock_leaf_buffer BUFx12_ASAP7_75t_SL
 set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
 set clock_repeater_distance 80
 set clock_port_buffer BUFx8_ASAP7_75t_SL
@@ -13,6 +13,10 @@ set clock_balance_rounds 30
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_buffer_distance 60
+set clock_sram_buffer BUFx8_ASAP7_75t_SL
+set clock_sram_offset 40 ;# ps, buffer and pin
+set clock_sram_wire_rate 0.3 ;# ps per um
+set clock_sram_rounds 4
 set sram_master fakeram_256x128
 
 # TIMING REPAIR

@@ -100,3 +100,9 @@ scheme = "reset"
 from = ["core_reset", "u_lane_reset_sync.stage*"]
 modes = ["func"]
 reason = "each side of the elastic buffer takes the other side's reset through a two-flop reset synchronizer"
+
+# LANE BENCH
+[[extra_bench]]
+top = "ptf_lane_tb"
+files = ["tb/ptf_lane_tb.sv"]
+plusargs = ["+test=traffic", "+test=lock", "+test=deskew", "+test=full", "+test=overflow", "+test=resets"]

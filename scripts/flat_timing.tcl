@@ -1,0 +1,106 @@
+set level $env(FLAT_LEVEL)
+set mode $env(FLAT_MODE)
+set corner $env(FLAT_CORNER)
+set out $env(FLAT_OUT)
+set development $env(FLAT_DEVELOPMENT)
+file mkdir $out
+
+# LIBRARIES
+# One corner a session, because a second corner loaded beside it mixes the corners in generated
+# clocks and in the mean arrivals that the port budgets use.
+set platform $env(FLOW_HOME)/platforms/asap7
+define_corners $corner
+foreach vt {RVT LVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2[12]*.lib*]] {
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# NETLISTS
+read_verilog $env(FLAT_LANE_NETLIST)
+if {$level eq "ptf_top"} {
+  read_verilog $env(FLAT_TOP_NETLIST)
+}
+link_design $level
+
+if {$level eq "ptf_top"} {
+  set partitions {}
+  foreach cell [get_cells -filter "ref_name == ptf_lane"] {
+    lappend partitions [get_full_name $cell]
+  }
+  set partitions [lsort -dictionary $partitions]
+} else {
+  set partitions {""}
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc constraints/$level.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# The top's constraints time each lane as its view, so they hold none of the exceptions inside it.
+# Each lane takes the crossings and lockup latch section of its own func constraints, so that the
+# two never differ.
+if {$level eq "ptf_top" && $mode eq "func"} {
+  set file [open constraints/ptf_lane.func.sdc]
+  set text [read $file]
+  close $file
+  set start [string first "# CROSSINGS" $text]
+  if {$start < 0} {
+    error "no CROSSINGS section in constraints/ptf_lane.func.sdc"
+  }
+  foreach lane $partitions {
+    current_instance $lane
+    eval [string range $text $start end]
+  }
+  current_instance
+}
+
+# PARASITICS
+set top_spef -
+if {$level eq "ptf_lane"} {
+  read_spef $env(FLAT_LANE_SPEF)
+} else {
+  foreach lane $partitions {
+    read_spef -path $lane $env(FLAT_LANE_SPEF)
+  }
+  if {[file exists $env(FLAT_TOP_SPEF)]} {
+    set top_spef $env(FLAT_TOP_SPEF)
+    read_spef $top_spef
+  } elseif {!$development} {
+    error "no top parasitics at $env(FLAT_TOP_SPEF)"
+  }
+}
+
+# ANNOTATION
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+set file [open $out/annotation.rpt]
+set text [read $file]
+close $file
+regexp {Found (\d+) unannotated drivers} $text -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $text -> partly_annotated
+
+# SLACK
+set records [open $out/timing.tsv w]
+puts $records [join [list session $level $mode $corner $top_spef $development] \t]
+puts $records [join [list annotation $unannotated $partly_annotated] \t]
+foreach {check side} {setup max hold min} {
+  puts $records [join [list slack $check [sta::worst_slack -$side] [sta::total_negative_slack -$side]] \t]
+  foreach end [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    set start [[[$end path] start_path] pin]
+    puts $records [join [list endpoint $check [expr {[$end slack] * 1e12}] [get_full_name [$end pin]] [get_full_name $start]] \t]
+  }
+}
+close $records
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out/hold.rpt
+
+# FUNCTIONAL CLOCKS
+if {$mode eq "func"} {
+  source scripts/clock_report.tcl
+  source scripts/gray_skew.tcl
+}

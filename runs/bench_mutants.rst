@@ -55,3 +55,87 @@ Survivors that stand, with the reason we know of no port-level test for them:
 
 The lane survivors 23, 94 and 98 could be caught by a bench of the partition alone, which the
 project does not have.
+
+Bench of the lane partition
+---------------------------
+
+The lane has a testbench of its own, ptf_lane_tb, which is listed as an extra bench in the lane's
+sign-off configuration. It instantiates ptf_lane as dut and plays the top's deskew control and frame
+writer. Each host word carries its place in the stream, so every expanded word after a release is
+compared in full with the frame format of "Interface of ptf_top", built from the applied set and the
+host words that follow the held marker. A word that the lane serves before its payload was sent is
+an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - traffic
+     - Pilots every 21 slots, TRAIN_LENGTH 25 at phase 250, 8% idle host cycles, writer at 90%
+     - 600 expanded words over two frame boundaries, a payload word equal to the marker
+   * - lock
+     - Another lane's markers, a missing marker during the search, dsk_restart low before the lock,
+       two and then three missing markers, cfg_update with MARKER_PERIOD 7
+     - Lock at the third marker in a row, the held marker, one sts_lock_lost, a period below 16
+       acting as 16
+   * - deskew
+     - Host stopped 6 and then 7 words behind the held marker, dsk_restart, release at 6 words
+     - dsk_limit, the discard on dsk_restart, the words after the release
+   * - full
+     - Storage filled, then 64 steps of one advance and one host word, then one advance a cycle
+     - Full storage at each of its 50 entry positions without a loss, 150 advances in 160 cycles
+   * - overflow
+     - Writer stopped for 200 cycles after a release, then a held marker left unreleased
+     - One sts_overflow pulse for each word missing from the expanded words, no pulse before a
+       release
+   * - resets
+     - Lane reset and core reset during traffic, lane clock at -100 ppm
+     - Lock lost, no overflow for the discarded words, a new alignment
+
+The six runs take under 0.1 s each. Where the interface gives no cycle count, the bench reads it as
+follows:
+
+- With dsk_restart already low, "its next marker" is the first marker after the one that
+  completes the lock.
+- sts_lock_lost comes in the first cycle with sts_locked low.
+- A lane that is not released keeps exp_ready low.
+- No latency is given from the host port to the lock, nor from dsk_restart or dsk_release to
+  dsk_marker. The bench changes dsk_restart half a marker period from any marker, reads the lock
+  16 or more words after its marker, and allows 4 cycles for the outputs to follow dsk_restart and
+  dsk_release.
+
+The mutant figures of ``signoff run signoff/ptf_lane.toml --only design,bench,mutants -j 3``
+(mutant check 244 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Benches
+     - Mutants caught
+     - Control mutants caught
+   * - ptf_tb alone, the figure that counts at a release
+     - 28 of 30
+     - 17 of 20
+   * - ptf_tb and ptf_lane_tb
+     - 28 of 30
+     - 18 of 20
+
+The full run catches ptf_lane 109. With entry 5 written in every cycle in which it is the write
+position, the oldest word of a full storage is overwritten by the word waiting in front of it.
+
+Four lane survivors stand:
+
+- ptf_lane 11 moves each sts_overflow pulse one core cycle earlier. The overflow run shows that the
+  count is still exact, and no document gives the latency of the overflow crossing.
+- ptf_lane 23 and 98 take out ``match_valid & counting`` from the marker flag. The deskew buffer
+  reads the flag only together with the valid bit, which is the same registered match_valid, and
+  ``locked | (marker_run == 2'd2)`` already implies counting. No input changes a port.
+- ptf_lane 94 clears the flag at the word that completes a lock. That word reaches the deskew
+  buffer in the first cycle with sts_locked high, which the buffer spends discarding, because it
+  left on the low sts_locked of the cycle before. The lane therefore holds the next marker with or
+  without the flag, also when dsk_restart is low before the lock (lock run).
+
+The sign-off prover leaves 23, 94 and 98 undecided within its time limit, so they count as
+survivors although no bench can catch them.

@@ -344,7 +344,6 @@ module ptf_lane_tb;
   int     hold_expected_at = -1;        // stream place of the marker that the lane must hold
   int     lock_lost_pulses = 0;
   int     overflow_pulses = 0;
-  int     ready_run = 0;                // cycles in a row with exp_ready high
   logic   locked_before = 1'b0;
   logic   marker_before = 1'b0;
 
@@ -362,6 +361,7 @@ module ptf_lane_tb;
                      sent_count, lock_expected_at));
     end
 
+    // The pulse is taken to come in the first cycle with sts_locked low, as no offset is given.
     if (sts_lock_lost) begin
       lock_lost_pulses++;
       if (sts_locked || !locked_before) begin
@@ -390,11 +390,11 @@ module ptf_lane_tb;
       fail("marker still held while dsk_restart is high");
     end
 
+    // A lane that is not released has no frame, so it can promise no advance.
     if (!released && quiet_cycles >= 4 && exp_ready) begin
       fail("exp_ready high while the lane is not released");
     end
 
-    ready_run = exp_ready ? ready_run + 1 : 0;
     locked_before = sts_locked;
     marker_before = dsk_marker;
     restart_cycles = dsk_restart ? restart_cycles + 1 : 0;
@@ -404,7 +404,6 @@ module ptf_lane_tb;
   // DESKEW CONTROL AND WRITER
   // The bench plays the top's deskew control (dsk_restart while the lane is not locked) and its
   // frame writer, which advances only on the exp_ready of the cycle before.
-  bit   follow_lock = 1'b1;
   bit   writer_enable = 1'b0;
   int   writer_percent = 100;
   int   writer_credits = -1;            // single advances left, -1 for no limit
@@ -412,7 +411,7 @@ module ptf_lane_tb;
 
   always @(posedge core_clk) begin
     #(DRIVE_DELAY_NS);
-    if (follow_lock && !sts_locked && released) begin
+    if (!sts_locked && released) begin
       dsk_restart = 1'b1;
       released = 1'b0;
     end
@@ -508,7 +507,7 @@ module ptf_lane_tb;
     hold_expected_at = -1;
   endtask
 
-  task automatic release_lane();
+  task automatic wait_marker();
     int waited;
     waited = 0;
     while (!dsk_marker) begin
@@ -516,9 +515,13 @@ module ptf_lane_tb;
       waited++;
       if (waited > 5000) begin
         fail($sformatf("no marker held, marker %0d expected", hold_expected_at));
-        return;
+        finish_bench();
       end
     end
+  endtask
+
+  task automatic release_lane();
+    wait_marker();
 
     build_plan();
     frame_word = 0;
@@ -531,6 +534,7 @@ module ptf_lane_tb;
     cycles(1);
     dsk_release = 1'b0;
 
+    // no latency is given for the drop of the marker either
     cycles(4);
     if (dsk_marker) begin
       fail("dsk_marker still high four cycles after dsk_release");
@@ -570,7 +574,8 @@ module ptf_lane_tb;
 
   // TEST LOCK
   // A foreign lane's markers, then a missing marker that restarts the search. The lane locks on
-  // the third marker in a row with dsk_restart already low, and holds the marker after it.
+  // the third marker in a row with dsk_restart already low, and holds the marker after it. Lock
+  // and loss are read 16 or more words after the marker that causes them.
   task automatic test_lock();
     int origin;
     int lost_at;
@@ -790,7 +795,7 @@ module ptf_lane_tb;
     raise_restart();
     cycles(SETTLE_CYCLES);
     dsk_restart = 1'b0;
-    wait (dsk_marker);
+    wait_marker();
     cycles(300);
     expect_level("dsk_limit with the lane full", dsk_limit, 1'b1);
   endtask

@@ -4,6 +4,8 @@ export NUM_CORES ?= 4
 SIGNOFF_JOBS ?= $(NUM_CORES)
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+# A whole run with SIGNOFF_RECORD=--record renews the figures in runs/signoff.csv.
+SIGNOFF_RECORD ?=
 PYTHON ?= python3
 
 LANE := build/ptf_lane
@@ -18,7 +20,7 @@ LANE_LEF := $(LANE)/views/ptf_lane.lef
 LANE_LIBS := $(foreach corner,ss tt ff,$(LANE)/views/ptf_lane_$(corner).lib)
 
 .PHONY: all ci synth lane-place top-floorplan top-place views check-floorplan bench early \
-	signoff model-check xcheck images clean-pnr FORCE
+	signoff model-check xcheck images routed-images clean-pnr FORCE
 all: lane-place top-place check-floorplan
 
 include $(wildcard flow/*.mk)
@@ -124,6 +126,12 @@ images: lane-place top-place
 		-rd def_file=$(LANE)/3_4_place.def -rd png=runs/ptf_lane_placed.png
 	LANE_LEF=$(LANE_LEF) klayout -zz -r flow/pnr/layout_image.py -rd level=ptf_top \
 		-rd def_file=$(TOP)/3_4_place.def -rd png=runs/ptf_top_placed.png
+
+routed-images: lane-final top-final
+	klayout -zz -r flow/backend/routed_image.py -rd gds_file=$(LANE)/pnr/6_final.gds \
+		-rd png=runs/ptf_lane_routed.png -rd width=1600
+	klayout -zz -r flow/backend/routed_image.py -rd gds_file=$(TOP)/pnr/6_final.gds \
+		-rd png=runs/ptf_top_routed.png -rd width=1000
 
 # CHECKS
 # The top is checked at its placement when that is newer than its floorplan, else at the

@@ -82,4 +82,4 @@ lane-views-final: $(LANE_FINAL_VIEWS)
 
 # The top reads these views with 'signoff run signoff/ptf_top.toml -D lane_views=build/ptf_lane/pnr/views'.
 lane-signoff: lane-final lane-views-final
-	$(SIGNOFF) run signoff/ptf_lane.toml --out $(LANE_SIGNOFF_OUT) -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/ptf_lane.toml --out $(LANE_SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_RECORD)

@@ -62,4 +62,4 @@ top-route: $(TOP_PNR)/5_2_route.odb
 top-final: $(TOP_PNR)/6_final.odb $(TOP_PNR)/6_final.gds $(TOP_PNR)/reports/final.json
 
 top-signoff: top-final
-	$(SIGNOFF) run signoff/ptf_top.toml -D lane_views=$(TOP_LANE_VIEWS) --out $(TOP_SIGNOFF_OUT) -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/ptf_top.toml -D lane_views=$(TOP_LANE_VIEWS) --out $(TOP_SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_RECORD)

@@ -102,12 +102,12 @@ follows:
 - sts_lock_lost comes in the first cycle with sts_locked low.
 - A lane that is not released keeps exp_ready low.
 - No latency is given from the host port to the lock, nor from dsk_restart or dsk_release to
-  dsk_marker. The bench changes dsk_restart half a marker period from any marker, reads the lock
-  16 or more words after its marker, and allows 4 cycles for the outputs to follow dsk_restart and
-  dsk_release.
+  dsk_marker. Where the held marker is checked, the bench lowers dsk_restart half a marker period
+  from any marker. It reads the lock 16 or more words after its marker, and allows 4 cycles for the
+  outputs to follow dsk_restart and dsk_release.
 
 The mutant figures of ``signoff run signoff/ptf_lane.toml --only design,bench,mutants -j 3``
-(mutant check 244 s):
+(mutant check 243 s):
 
 .. list-table::
    :header-rows: 1

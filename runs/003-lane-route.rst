@@ -48,3 +48,21 @@ Second route
 An attempt with the tree's buffers every 25 um and smaller leaves (16 flops, 25 um) gave
 1,820 clock nets and failed global routing with 372 overflow on M4. Letting the clock use M2
 and M3 left 6 overflow and read -116 ps setup, so both were dropped.
+
+Second route, result
+--------------------
+
+The second global route read -40.9 ps of setup and -42.0 ps of hold at FF before repair, and
++11.1 ps and +10.0 ps after the two rounds (4,353 hold buffers). Detailed routing went from the
+first pass to no violation in 35 iterations, 2,444 s on 8 threads. The final report (func
+constraints, extracted parasitics) read::
+
+    setup SS +8.0 ps, TT +110.0 ps, FF +165.0 ps, TNS 0
+    hold SS +13.8 ps, TT +4.1 ps, FF -2.2 ps
+    core_clk at SS: mean 263.7 ps, latest 306.5 ps, spread 68.0 ps
+    lane_rclk at SS: mean 160.3 ps, latest 176.7 ps, spread 32.8 ps
+    worst clock pin slew at TT 41.3 ps
+    37,973 cells, SLVT 3.62%, LVT 43.90%
+
+The lane's cell count rose from 26,601 placed to 37,973 routed, most of it hold buffers on the
+crossings and scan paths and the input hold cells.

@@ -23,6 +23,23 @@ LANE_RCLK_SKEW_PS ?= 80
 GRAY_SKEW_PS ?= 150
 GRAY_DATA_PATH_PS ?= 700
 
+# PARASITICS
+# The lane's SPEF is joined to the top's at the lane pins, once for all sessions.
+FLAT_SPEF = $(if $(and $(filter ptf_top,$(FLAT_LEVEL)),$(FLAT_TOP_PARASITICS)),$(FLAT)/flat.spef)
+FLAT_PARASITICS = $(or $(FLAT_SPEF),$(FLAT_LANE_SPEF))
+
+$(FLAT)/flat.spef: $(FLAT)/stamps/spef
+	@echo "flat timing: joined parasitics"
+	@start=$$(date +%s); \
+	$(PYTHON) scripts/flat_spef.py $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) $@ > $(FLAT)/flat_spef.log 2>&1 \
+		|| { cat $(FLAT)/flat_spef.log; rm -f $@; exit 1; }; \
+	echo "flat.spef $$(( $$(date +%s) - start )) s" >> $(FLAT)/times.log
+	@test -f $@
+
+$(FLAT)/stamps/spef: scripts/flat_spef.py $(FLAT_TOP_PARASITICS) $(FLAT_LANE_SPEF) FORCE
+	$(content_stamp)
+
+# SESSIONS
 FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 FLAT_FUNC_SESSIONS := func_ss func_ff
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/clock_report.tcl scripts/gray_skew.tcl
@@ -35,7 +52,7 @@ $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/timing.tsv): $(FLAT)/%/tim
 	FLAT_LEVEL=$(FLAT_LEVEL) FLAT_MODE=$(firstword $(subst _, ,$*)) \
 		FLAT_CORNER=$(shell echo $(lastword $(subst _, ,$*)) | tr a-z A-Z) FLAT_OUT=$(dir $@) \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-		FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+		FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) FLAT_SPEF=$(FLAT_SPEF) \
 		FLAT_DEVELOPMENT=$(FLAT_DEVELOPMENT) \
 		$(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(dir $@)session.log 2>&1 \
 		|| { grep -v '^Warning' $(dir $@)session.log | tail -n 20; rm -f $(dir $@)*.tsv; exit 1; }; \
@@ -46,8 +63,7 @@ $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/timing.tsv): $(FLAT)/%/tim
 # change of either reruns every session.
 $(addprefix $(FLAT)/stamps/,$(FLAT_SESSIONS)): $(FLAT)/stamps/%: $(FLAT_SCRIPTS) constraints/ptf_top.func.sdc constraints/ptf_top.shift.sdc \
 		constraints/ptf_lane.func.sdc constraints/ptf_lane.shift.sdc \
-		$(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) \
-		$(if $(filter ptf_top,$(FLAT_LEVEL)),$(FLAT_TOP_NETLIST) $(FLAT_TOP_PARASITICS)) FORCE
+		$(FLAT_LANE_NETLIST) $(FLAT_PARASITICS) $(if $(filter ptf_top,$(FLAT_LEVEL)),$(FLAT_TOP_NETLIST)) FORCE
 	@mkdir -p $(dir $@)
 	@{ echo "level $(FLAT_LEVEL) development $(FLAT_DEVELOPMENT)"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

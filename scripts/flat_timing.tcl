@@ -58,19 +58,21 @@ if {$level eq "ptf_top" && $mode eq "func"} {
 }
 
 # PARASITICS
+# OpenSTA takes a net that crosses a lane pin from one SPEF only, and a lane SPEF read under its
+# instance path leaves the lane side of every such net without wire. The lanes therefore come
+# joined to the top at their pins in one SPEF (scripts/flat_spef.py).
 set top_spef -
 if {$level eq "ptf_lane"} {
   read_spef $env(FLAT_LANE_SPEF)
-} else {
+} elseif {$env(FLAT_SPEF) ne ""} {
+  read_spef $env(FLAT_SPEF)
+  set top_spef $env(FLAT_TOP_SPEF)
+} elseif {$development} {
   foreach lane $partitions {
     read_spef -path $lane $env(FLAT_LANE_SPEF)
   }
-  if {[file exists $env(FLAT_TOP_SPEF)]} {
-    set top_spef $env(FLAT_TOP_SPEF)
-    read_spef $top_spef
-  } elseif {!$development} {
-    error "no top parasitics at $env(FLAT_TOP_SPEF)"
-  }
+} else {
+  error "no joined parasitics, and no top SPEF at $env(FLAT_TOP_SPEF)"
 }
 
 # ANNOTATION

@@ -79,10 +79,11 @@ set_false_path -hold -from [get_cells u_lane_reset_sync/*] -to [get_cells u_lane
 
 # LOCKUP LATCHES
 # Scan stitching puts a lockup latch where a chain passes from one clock to another. A latch
-# drives only the SI pin of the next element, and SI captures nothing while scan_en is 0, so in
-# this mode no path from a latch is real. The netlist before stitching has no latch.
+# drives only the SI pin of the next element, which captures nothing while scan_en is 0, so its
+# path is bounded like the other crossings. The netlist before stitching has no latch.
 set lockups [get_cells -quiet *_lockup_*]
 if {[llength $lockups]} {
+  set_max_delay 700 -ignore_clock_latency -from $lockups
   # The lockup latches feed only SI pins, which are unused with scan_en held at 0.
-  set_false_path -from $lockups
+  set_false_path -hold -from $lockups
 }

@@ -24,9 +24,14 @@ set sram_master fakeram_256x128
 # abstract, so the top keeps a larger hold margin than the lane.
 set setup_margin 10
 set hold_margin 10
+set slew_margin 20
 set repair_corners {SS FF}
 set hold_buffer_percent 30
 set hold_cells HB1xp67_ASAP7_75t_R
 
 # FILL
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour needs fill of its own implant.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -67,6 +67,8 @@ def run(step, **settings):
     print(f"{step}: {time.time() - start:.0f} s, log {log}")
     if code != 0 or re.search(r"^\[ERROR|^Error:", text, re.M):
         fail(f"the {step} session stopped; see {log}")
+    if re.search(r"STA-1652\]", text):
+        fail(f"the SPEF of the {step} session names pins that the layout lacks; see {log}")
     # PSM-0071 to 0073: a feed covered no node and the solver chose its own.
     if re.search(r"PSM-007[123]\]", text):
         fail(f"a feed point of the {step} session lies on no node of the grid; see {log}")

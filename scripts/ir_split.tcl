@@ -27,8 +27,8 @@ proc vias_by_strap {net upper} {
 }
 
 # The solver drops, without a message, a feed box that covers none of its nodes. Its nodes on a
-# strap lie at the vias below, and up to 0.48 um off them on M5. So each feed box runs along
-# its strap from the feed point to the nearest via, and 0.3 um beyond both.
+# strap lie near the vias below, 0.48 um apart on M5 and not always at a via's centre. So each
+# feed box runs along its strap from the feed point to the nearest via, and 0.3 um beyond both.
 proc feed_boxes {straps points} {
   set boxes {}
   foreach point $points {

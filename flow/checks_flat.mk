@@ -61,7 +61,8 @@ $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/timing.tsv): $(FLAT)/%/tim
 
 # The stamp holds the level and the development switch beside the hashes of the inputs, so a
 # change of either reruns every session.
-$(addprefix $(FLAT)/stamps/,$(FLAT_SESSIONS)): $(FLAT)/stamps/%: $(FLAT_SCRIPTS) constraints/ptf_top.func.sdc constraints/ptf_top.shift.sdc \
+$(addprefix $(FLAT)/stamps/,$(FLAT_SESSIONS)): $(FLAT)/stamps/%: $(FLAT_SCRIPTS) \
+		constraints/ptf_top.func.sdc constraints/ptf_top.shift.sdc \
 		constraints/ptf_lane.func.sdc constraints/ptf_lane.shift.sdc \
 		$(FLAT_LANE_NETLIST) $(FLAT_PARASITICS) $(if $(filter ptf_top,$(FLAT_LEVEL)),$(FLAT_TOP_NETLIST)) FORCE
 	@mkdir -p $(dir $@)

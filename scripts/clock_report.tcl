@@ -17,7 +17,8 @@ proc group_of {pin partitions} {
   return $::level
 }
 
-set latencies [::clock_arrival::latencies]
+# The SRAMs are left out of the register list and get a group of their own.
+set latencies [::clock_arrival::latencies fakeram_256x128]
 set records [open $out/clock.tsv w]
 
 # CORE CLOCK

@@ -37,9 +37,10 @@ class Check:
             verdict = "PARTIAL"
         else:
             verdict = "PASS"
-        self.say(f"{self.name}: {verdict}" + (f" ({'; '.join(sorted(set(self.partial)))})" if self.partial and not self.misses else ""))
-        summary = {"check": self.name, "verdict": verdict, "misses": self.misses,
-                   "partial": sorted(set(self.partial)), "figures": self.figures}
+        partial = sorted(set(self.partial))
+        self.say(f"{self.name}: {verdict}" + (f" ({'; '.join(partial)})" if verdict == "PARTIAL" else ""))
+        summary = {"check": self.name, "verdict": verdict, "misses": self.misses, "partial": partial,
+                   "figures": self.figures}
         (self.folder / f"{self.name}.json").write_text(json.dumps(summary, indent=2) + "\n")
         (self.folder / f"{self.name}.rpt").write_text("\n".join(self.details) + "\n")
         print("\n".join(self.lines))
@@ -87,6 +88,7 @@ def timing(arguments):
     check = Check("timing", arguments.folder)
     rows = []
     worst = []
+    partitions = []
     for session in arguments.sessions:
         info = read_session(check, session)
         if info is None:
@@ -118,9 +120,21 @@ def timing(arguments):
                 worst.append((f"{info['mode']} {info['corner']} {kind}: WNS {slacks[kind][0]:.1f} ps, "
                               f"TNS {slacks[kind][1]:.1f} ps, below {arguments.slack_ps:g} ps",
                               [end for end in ends[:arguments.endpoints] if float(end[2]) < arguments.slack_ps]))
+        figures["partitions"] = {}
+        for record in records:
+            if record[0] == "partition":
+                figures["partitions"][record[1]] = {
+                    "setup_ps": round(float(record[2]), 1), "setup_endpoint": record[3],
+                    "hold_ps": round(float(record[4]), 1), "hold_endpoint": record[5]}
+                partitions.append([info["mode"], info["corner"], record[1], f"{float(record[2]):.1f}",
+                                   f"{float(record[4]):.1f}", record[5]])
         check.figures[session] = figures
     table(check, ["mode", "corner", "setup WNS (ps)", "setup TNS (ps)", "hold WNS (ps)", "hold TNS (ps)"], rows)
     check.say()
+    if partitions:
+        check.say("Worst endpoints inside each lane")
+        table(check, ["mode", "corner", "instance", "setup (ps)", "hold (ps)", "hold endpoint"], partitions)
+        check.say()
     for text, ends in worst:
         check.miss(text)
         for end in ends:
@@ -223,7 +237,8 @@ def gray(arguments):
             check.detail(f"skew {skew:.1f}")
             check.detail()
             summary.append([corner, instance, pointer, f"{delay:.1f}", f"{skew:.1f}"])
-            check.figures[f"{corner}_{instance}_{pointer}"] = {"skew_ps": round(skew, 1), "data_path_ps": round(delay, 1)}
+            check.figures[f"{corner}_{instance}_{pointer}"] = {"skew_ps": round(skew, 1),
+                                                               "data_path_ps": round(delay, 1)}
             if skew > arguments.skew_ps:
                 check.miss(f"{corner} {instance} {pointer}: bit skew {skew:.1f} ps over {arguments.skew_ps:g} ps")
     table(check, ["corner", "instance", "pointer", "longest data path (ps)", "skew (ps)"], summary)

@@ -42,7 +42,8 @@ def sections(block):
 
 
 def units(header):
-    return [line for line in header if line.split()[:1] in (["*T_UNIT"], ["*C_UNIT"], ["*R_UNIT"], ["*DIVIDER"], ["*DELIMITER"])]
+    keys = ("*T_UNIT", "*C_UNIT", "*R_UNIT", "*DIVIDER", "*DELIMITER")
+    return [line for line in header if line.split()[:1] and line.split()[0] in keys]
 
 
 parser = argparse.ArgumentParser()

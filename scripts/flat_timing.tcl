@@ -91,7 +91,21 @@ foreach {check side} {setup max hold min} {
   puts $records [join [list slack $check [sta::worst_slack -$side] [sta::total_negative_slack -$side]] \t]
   foreach end [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
     set start [[[$end path] start_path] pin]
-    puts $records [join [list endpoint $check [expr {[$end slack] * 1e12}] [get_full_name [$end pin]] [get_full_name $start]] \t]
+    set slack [expr {[$end slack] * 1e12}]
+    puts $records [join [list endpoint $check $slack [get_full_name [$end pin]] [get_full_name $start]] \t]
+  }
+}
+
+# LANE ENDPOINTS
+if {$level eq "ptf_top"} {
+  foreach lane $partitions {
+    set row [list partition $lane]
+    foreach side {max min} {
+      set ends [find_timing_paths -to [get_cells $lane/*] -path_delay $side -group_path_count 1 -sort_by_slack]
+      set end [lindex $ends 0]
+      lappend row [expr {[$end slack] * 1e12}] [get_full_name [$end pin]]
+    }
+    puts $records [join $row \t]
   }
 }
 close $records

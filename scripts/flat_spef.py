@@ -41,6 +41,11 @@ def sections(block):
     return found
 
 
+# Pin names are matched without escapes, which the two levels may write differently.
+def plain(name):
+    return name.replace("\\", "")
+
+
 def units(header):
     keys = ("*T_UNIT", "*C_UNIT", "*R_UNIT", "*DIVIDER", "*DELIMITER")
     return [line for line in header if line.split()[:1] and line.split()[0] in keys]
@@ -78,7 +83,7 @@ for block in lane_nets:
     if len(ports) > 1:
         sys.exit(f"flat_spef: lane net {lane_names[index]} reaches {len(ports)} ports")
     for port in ports:
-        port_nets[port] = index
+        port_nets[plain(port)] = index
 
 # Each lane pin becomes a junction node of the top net that reaches it, and the lane's own net
 # behind that pin continues from the junction under node numbers of its own.
@@ -95,23 +100,23 @@ for block in top_nets:
         if entry[0] == "*I" and int(index) in lanes:
             parts += 1
             copy = lanes[int(index)]
-            if pin not in port_nets:
+            if plain(pin) not in port_nets:
                 sys.exit(f"flat_spef: {arguments.lane_cell} has no net at its pin {pin}")
-            junctions[(copy, pin)] = (net, parts * step)
-            spliced[(copy, port_nets[pin])] = (net, parts * step)
+            junctions[(copy, plain(pin))] = (net, parts * step)
+            spliced[(copy, port_nets[plain(pin)])] = (net, parts * step)
 
 
 def top_node(token):
     index, _, suffix = token[1:].partition(":")
     if token.startswith("*") and suffix and int(index) in lanes:
-        net, offset = junctions[(lanes[int(index)], suffix)]
+        net, offset = junctions[(lanes[int(index)], plain(suffix))]
         return f"*{net}:{offset}"
     return token
 
 
 def lane_node(token, copy):
     if not token.startswith("*"):
-        net, offset = junctions.get((copy, token), (None, None))
+        net, offset = junctions.get((copy, plain(token)), (None, None))
         if net is None:
             lane = [index for index, number in lanes.items() if number == copy][0]
             return f"*{lane}:{token}"
@@ -165,7 +170,7 @@ with open(arguments.output, "w") as output:
                 connections.append(entry)
                 continue
             copy = lanes[int(index)]
-            part = lane_blocks[port_nets[pin]]
+            part = lane_blocks[port_nets[plain(pin)]]
             part_found = sections(part)
             total += float(part[0].split()[2])
             for lane_entry in part_found["*CONN"]:

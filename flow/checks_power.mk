@@ -8,6 +8,9 @@ FINAL_LANE_LIB ?= $(LANE)/pnr/views/ptf_lane_tt.lib
 FINAL_TOP_ODB ?= $(TOP)/pnr/6_final.odb
 # Empty for a placed top, whose wires are then estimated.
 FINAL_TOP_SPEF ?= $(TOP)/pnr/6_final.spef
+# Pin activity of each level's sign-off workload. Empty for an input activity of 0.1.
+LANE_ACTIVITY ?= $(LANE_SIGNOFF_OUT)/activity/activity.tcl
+TOP_ACTIVITY ?= $(TOP_SIGNOFF_OUT)/activity/activity.tcl
 # Extra options, such as a tighter limit (--total-limit 1.0 or --limit 20).
 IR_SPLIT_ARGS ?=
 VT_SHARE_ARGS ?=
@@ -18,7 +21,8 @@ ir-split:
 	NUM_CORES=$(NUM_CORES) $(PYTHON) scripts/ir_split.py --openroad $(OPENROAD) \
 		--lane-odb $(FINAL_LANE_ODB) --lane-spef $(FINAL_LANE_SPEF) --lane-sdc $(LANE_FUNC_SDC) \
 		--top-odb $(FINAL_TOP_ODB) --top-spef "$(FINAL_TOP_SPEF)" --top-sdc $(TOP_FUNC_SDC) \
-		--lane-lib $(FINAL_LANE_LIB) --out $(CHECKS_OUT)/ir_split $(IR_SPLIT_ARGS)
+		--lane-lib $(FINAL_LANE_LIB) --lane-activity "$(LANE_ACTIVITY)" --top-activity "$(TOP_ACTIVITY)" \
+		--out $(CHECKS_OUT)/ir_split $(IR_SPLIT_ARGS)
 
 vt-share:
 	$(OPENROAD) -python -exit scripts/vt_share.py $(FINAL_LANE_ODB) $(FINAL_TOP_ODB) \

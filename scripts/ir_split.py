@@ -19,6 +19,8 @@ parser.add_argument("--top-odb", required=True)
 parser.add_argument("--top-spef", default="", help="empty for a placed top, whose wires are estimated")
 parser.add_argument("--top-sdc", default="constraints/ptf_top.func.sdc")
 parser.add_argument("--lane-lib", required=True, help="typical timing view of the lane")
+parser.add_argument("--lane-activity", default="", help="pin activity script; empty for an input activity of 0.1")
+parser.add_argument("--top-activity", default="")
 parser.add_argument("--config", default="signoff/ptf_top.toml")
 parser.add_argument("--out", required=True)
 parser.add_argument("--total-limit", type=float, default=TOTAL_LIMIT_PCT)
@@ -36,8 +38,7 @@ def fail(message):
 # INPUTS
 inputs = [args.lane_odb, args.lane_spef, args.lane_sdc, args.top_odb, args.top_sdc, args.lane_lib, args.config,
           "signoff/ptf_lane.limits.toml", "signoff/ptf_top.limits.toml"]
-if args.top_spef:
-    inputs.append(args.top_spef)
+inputs += [path for path in (args.top_spef, args.lane_activity, args.top_activity) if path]
 for path in inputs:
     if not os.path.isfile(path):
         fail(f"{path} is missing")
@@ -83,17 +84,17 @@ def results(name):
 # SESSIONS
 run("feeds", top_odb=args.top_odb)
 run("lane", lane_odb=args.lane_odb, lane_spef=args.lane_spef, lane_sdc=args.lane_sdc,
-    feeds=os.path.join(args.out, "feeds.txt"))
+    activity=args.lane_activity, feeds=os.path.join(args.out, "feeds.txt"))
 lane_mw, lane_lines = results("lane.txt")
 run("top", top_odb=args.top_odb, top_spef=args.top_spef, top_sdc=args.top_sdc, lane_lib=args.lane_lib,
-    lane_mw=lane_mw, sram_mw=sram_mw, bumps=bumps)
+    activity=args.top_activity, lane_mw=lane_mw, sram_mw=sram_mw, bumps=bumps)
 top_mw, top_lines = results("top.txt")
 
 # SPLIT
 # Each lane is fed at its own feed points, so its drop adds to the top's drop at that lane.
 report = {"lane_power_mw": lane_mw, "top_cell_power_mw": top_mw, "sram_power_mw": sram_mw,
           "top_parasitics": "extracted" if args.top_spef else "estimated from placement",
-          "activity": "inputs at 0.1, propagated by OpenSTA, TT corner",
+          "activity": {"lane": args.lane_activity or "inputs at 0.1", "top": args.top_activity or "inputs at 0.1"},
           "limits_pct": {"partition": lane_limit, "top": top_limit, "together": args.total_limit}, "rails": {}}
 passed = True
 for net in ("VDD", "VSS"):

@@ -102,6 +102,16 @@ proc read_drops {file net} {
   return [list $worst $drops]
 }
 
+# The sign-off workload's pin activity where given, else a stated input activity.
+proc set_activity {} {
+  if {$::env(ACTIVITY) eq ""} {
+    set_power_activity -input -activity 0.1
+  } else {
+    namespace eval ::so {}
+    source $::env(ACTIVITY)
+  }
+}
+
 proc percent {drop} {
   return [format %.4f [expr {100.0 * $drop / $::supply}]]
 }
@@ -171,7 +181,7 @@ if {$step eq "lane"} {
   set_propagated_clock [all_clocks]
   read_spef $::env(LANE_SPEF)
   set_resistances
-  set_power_activity -input -activity 0.1
+  set_activity
   report_power > $out/lane_power.rpt
   set result [open $out/lane.txt w]
   puts $result "power_mw [format %.4f [expr {1e3 * [lindex [sta::design_power [sta::cmd_scene]] 3]}]]"
@@ -223,7 +233,7 @@ if {$step eq "top"} {
     set_propagated_clock [all_clocks]
     read_spef $::env(TOP_SPEF)
   }
-  set_power_activity -input -activity 0.1
+  set_activity
   report_power > $out/top_power.rpt
 
   set block [ord::get_db_block]

@@ -89,6 +89,7 @@ def timing(arguments):
     rows = []
     worst = []
     partitions = []
+    endpoints = []
     for session in arguments.sessions:
         info = read_session(check, session)
         if info is None:
@@ -116,6 +117,8 @@ def timing(arguments):
             ends = [record for record in records if record[0] == "endpoint" and record[1] == kind]
             figures["worst"][kind] = [{"slack_ps": round(float(end[2]), 1), "endpoint": end[3],
                                        "startpoint": end[4]} for end in ends]
+            endpoints += [[info["mode"], info["corner"], kind, f"{float(end[2]):.1f}", end[3], end[4]]
+                          for end in ends[:arguments.endpoints]]
             if slacks[kind][0] < arguments.slack_ps:
                 worst.append((f"{info['mode']} {info['corner']} {kind}: WNS {slacks[kind][0]:.1f} ps, "
                               f"TNS {slacks[kind][1]:.1f} ps, below {arguments.slack_ps:g} ps",
@@ -135,6 +138,9 @@ def timing(arguments):
         check.say("Worst endpoints inside each lane")
         table(check, ["mode", "corner", "instance", "setup (ps)", "hold (ps)", "hold endpoint"], partitions)
         check.say()
+    check.detail("Worst endpoints of each session")
+    table(check, ["mode", "corner", "check", "slack (ps)", "endpoint", "startpoint"], endpoints, True)
+    check.detail()
     for text, ends in worst:
         check.miss(text)
         for end in ends:

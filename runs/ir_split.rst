@@ -1,7 +1,7 @@
 IR split, SLVT share and floorplan check on the final databases
 ================================================================
 
-The static drop limit of 2% per rail is shared out as 0.5% inside the partition and 1.5% in
+The static drop limit of 2% per rail is split into 0.5% inside the partition and 1.5% in
 the top (Plan of ptf_top, section Power grid). The sign-off runs judge each level alone: the
 lane fed over the whole length of its M5 pins, and the top fed at the bumps. Neither adds the
 two levels. ``make ir-split`` does that per rail, and for each of the eight lane places:

@@ -1,6 +1,6 @@
 # POWER AND CELL CHECKS
-# The IR split, the SLVT share and the floorplan check on both levels' final databases. Each
-# reads what the back end has built and rebuilds nothing.
+# These targets have no prerequisites, so they judge whatever databases are built and never
+# start the back end.
 CHECKS_OUT ?= build/power-work
 FINAL_LANE_ODB ?= $(LANE)/pnr/6_final.odb
 FINAL_LANE_SPEF ?= $(LANE)/pnr/6_final.spef

@@ -131,14 +131,14 @@ since it has no sign-off workload run yet:
      - 2.0%
 
 After the tree every figure is within its limit, with 0.07 points left in the partition,
-0.09 in the top and 0.40 together. The worst sums are at u_lane_0, at the north end of the
-stack, where the top's drop at the lane is largest.
+0.09 in the top and 0.40 together. The worst sum is on VSS at u_lane_0, at the north end of
+the stack, where the top's drop at a lane is largest.
 
 In the placed top the clock mux at the root of core_clk reads 8.3%. It sits in the lane channel
 (251.7, 317.8), 3.6 um of M1 and M2 rail from the nearest VDD strap, and drives the core_clock
-net of 1,781 pins because the tree is not built yet. Once the tree is built the mux drives its
-root buffers only, and the worst top cell is a buffer in the pair channel of banks 0 and 1
-(287.4, 237.3). A cell between two M5 straps lies up to 2.7 um of rail from either, at about
+net of 1,781 pins because the tree is not built yet. After the tree the mux sits at the south
+edge (341.8, 1.4) and drives one BUFx12f, and the worst top cell is a BUFx5 in the pair channel
+of banks 0 and 1 (287.3, 237.3). A cell between two M5 straps lies up to 2.7 um of rail from either, at about
 28 ohm per um for M1 and M2 together, so any cell of high power placed there shows a local drop
 of several percent.
 

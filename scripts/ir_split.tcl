@@ -102,13 +102,30 @@ proc read_drops {file net} {
   return [list $worst $drops]
 }
 
-# The sign-off workload's pin activity where given, else a stated input activity.
+# The sign-off workload's pin activity where given, else a stated input activity. A workload
+# of another netlist matches few pins and leaves the rest at the default, so fewer than 95%
+# of the signal pins annotated stops the run.
 proc set_activity {} {
   if {$::env(ACTIVITY) eq ""} {
     set_power_activity -input -activity 0.1
-  } else {
-    namespace eval ::so {}
-    source $::env(ACTIVITY)
+    return
+  }
+  namespace eval ::so {}
+  source $::env(ACTIVITY)
+  set pins 0
+  set annotated 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
+      continue
+    }
+    incr pins
+    if {[lindex [get_property $pin activity] 2] eq "user"} {
+      incr annotated
+    }
+  }
+  puts "activity: $annotated of $pins pins from $::env(ACTIVITY)"
+  if {$annotated < 0.95 * $pins} {
+    error "$::env(ACTIVITY) annotates only $annotated of $pins pins"
   }
 }
 

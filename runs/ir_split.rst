@@ -18,12 +18,15 @@ two levels. ``make ir-split`` does that per rail, and for each of the eight lane
 Method
 ------
 
-- Power is OpenSTA's at TT (0.70 V) with the func constraints. Each level takes the pin
-  activity of its own sign-off workload (build/signoff/NAME/activity/activity.tcl) where that
-  exists, else an input activity of 0.1. A final database is read with its SPEF and propagated
-  clocks. A top without SPEF is read with estimated wires and ideal clocks, because a placed
-  top's clock nets have no tree yet. A SPEF that names pins missing from the layout (STA-1652)
-  stops the check, since the power would come out short.
+- Power is OpenSTA's at TT (0.70 V) with the func constraints. By default each level takes the
+  pin activity of its own sign-off workload (build/signoff/NAME/activity/activity.tcl), and an
+  input activity of 0.1 when LANE_ACTIVITY or TOP_ACTIVITY is set empty. A workload that
+  annotates fewer than 95% of the signal pins stops the check (the lane's workload on the top
+  annotated 642 of 152,507 pins).
+- A final database is read with its SPEF and propagated clocks. A top without SPEF is read with
+  estimated wires and ideal clocks, because a placed top's clock nets have no tree yet. A SPEF
+  that names pins missing from the layout (STA-1652) stops the check, since the power would
+  come out short.
 - Resistances are those of the platform's setRC.tcl for M1 to M7 and the cuts. The kit gives M8
   and M9 none, so they take M7's 0.401 ohm per square, as in sign-off. The flow's
   set_layer_rc values give them about a thousandth of that.

@@ -72,6 +72,19 @@ def read_session(check, session):
         check.partial.append("development run without top parasitics")
     if level != "ptf_top":
         check.partial.append(f"{level} alone, not the flat top")
+
+    # Every figure rests on the parasitics, so a net without them fails each check.
+    annotation = [record for record in records if record[0] == "annotation"]
+    if not annotation:
+        check.miss(f"{session}: no parasitic annotation count")
+        return None
+    unannotated, partly_annotated = (int(value) for value in annotation[0][1:3])
+    if (level != "ptf_top" or top_spef != "-") and (unannotated or partly_annotated):
+        check.miss(f"{session}: {unannotated} drivers without parasitics and {partly_annotated} partly "
+                   f"annotated (annotation.rpt)")
+        report = (check.folder / session / "annotation.rpt").read_text().splitlines()
+        drivers = [line.strip() for line in report if line.startswith(" ") and not line.startswith("  ")]
+        check.say("  first drivers: " + ", ".join(drivers[:3] + drivers[unannotated:unannotated + 3]))
     return {"level": level, "mode": mode, "corner": corner, "top_spef": top_spef}
 
 
@@ -97,14 +110,6 @@ def timing(arguments):
         records = read_records(check, session, "timing.tsv")
         if records is None:
             continue
-        annotation = [record for record in records if record[0] == "annotation"]
-        if not annotation:
-            check.miss(f"{session}: no parasitic annotation count")
-            continue
-        unannotated, partly_annotated = (int(value) for value in annotation[0][1:3])
-        if (info["level"] != "ptf_top" or info["top_spef"] != "-") and (unannotated or partly_annotated):
-            check.miss(f"{session}: {unannotated} drivers without parasitics and {partly_annotated} partly "
-                       f"annotated (annotation.rpt)")
         slacks = {record[1]: (float(record[2]), float(record[3])) for record in records if record[0] == "slack"}
         if set(slacks) != {"setup", "hold"}:
             check.miss(f"{session}: setup or hold slack missing")

@@ -94,8 +94,8 @@ The limits are make variables, so that a check can be tightened from the command
   widen it. The data path is the late arrival at D less the late arrival at the source flop's
   clock pin.
 
-Inputs of these runs
---------------------
+Inputs of the first run
+-----------------------
 
 The routed top does not exist yet, so every figure below is a development figure.
 
@@ -116,8 +116,8 @@ The routed top does not exist yet, so every figure below is a development figure
 We took the top from global route rather than from placement because the placed top has no
 clock tree, and its clock figures would mean nothing.
 
-Results on development inputs
------------------------------
+Results of the first run
+------------------------
 
 Flat timing (run times with two sessions in parallel):
 
@@ -225,8 +225,7 @@ Clock trees at SS (FF in brackets):
 core_clk fails its 100 ps skew at both corners. The routed lane's registers are clocked about
 150 ps before the top's, because the top's tree was balanced against the placement views, which
 give the lane 422 to 487 ps of core_clk insertion at SS. The routed lane's views give 227 to
-311 ps. The top's tree must be built again against the routed lane's views before the final run
-can pass.
+311 ps. The top's tree has since been built again against the routed lane's views (second run).
 
 Gray pointers, the same in all eight lanes while the top has no wires:
 
@@ -255,6 +254,30 @@ behind the top's core_clk tree as well as the lane's, and the 5% derates on that
 path widen the window between early and late arrival.
 
 The lane sessions alone take 22 to 28 s each.
+
+Second run with estimated top parasitics
+----------------------------------------
+
+The top's tree was built again at 19:10 against the routed lane's views. We wrote its netlist
+and a SPEF of placement-estimated parasitics (estimate_parasitics -placement -spef_file) from
+the global-route database of 19:30, converted the SPEF to the extractor's units and name map in
+a scratch script, and ran all three targets without the development switch. This run exercises
+the joined SPEF on a whole top (2,800 lane nets joined at the lane pins, none left over, 60 s to
+write).
+
+Every check fails on the parasitics, as it must:
+
+- 13 drivers have no parasitics. They are AHB input ports, for which the estimate writes no net.
+- 39 clock nets of the top are annotated only in part. Their drivers are the top's own trunk
+  and port buffers (core_clock_port*, lane_clock*, lane_clock_repeater*, sram_clock*,
+  clock_delay*, hclk_port*), each named like the net that it drives. OpenSTA reads an inner
+  node such as lane_clock_1_118194:2 as a pin of that buffer and drops it (STA-1652), which is
+  the clash that the first lane route had on its input hold cells.
+
+Because the core_clk trunk to the lane pins lost its wire, the lanes' registers read 346.0 to
+414.0 ps at SS, against 448.1 to 532.3 ps in the tree stage's own report. The clock and slack
+figures of this run are therefore not worth recording. The Gray pointers read as in the first
+run within 3 ps. Each session took 308 to 312 s in func mode and 165 to 169 s in shift mode.
 
 Failures on purpose
 -------------------
@@ -288,14 +311,21 @@ Each check was run once on a bad input or a tightened limit, to see it fail.
      - func SS session on the joined SPEF of a test top SPEF with ten nets
      - FAIL func_ss: 50121 drivers without parasitics and 0 partly annotated (annotation.rpt)
    * - all three
+     - make flat-timing clock-report gray-skew on the estimated top parasitics (second run)
+     - FAIL func_ss: 13 drivers without parasitics and 39 partly annotated (annotation.rpt)
+   * - all three
      - make flat-timing without the development switch while the top is not routed
      - make: \*\*\* No rule to make target 'build/ptf_top/pnr/6_final.spef'
 
 Open items
 ----------
 
-- No run has read the routed top yet. The joined SPEF has been read with a test top SPEF only,
-  so its first real run must show 0 unannotated drivers before its figures count.
+- No run has read the routed top yet. The joined SPEF has been read with a test SPEF and with
+  placement estimates only, so its first run on the extracted top must show 0 unannotated
+  drivers before its figures count.
+- The top's trunk and port buffers must be named apart from their nets, or their nets stay
+  partly annotated in OpenSTA, as the input hold nets of the first lane route were in sign-off's
+  parasitics check.
 - The first lane route named its input hold nets after their cells, and 11,458 coupling
   capacitors of its SPEF could not be placed (STA-1652). The second route has no such clash.
 - The shift sessions take test_clk from the top's shift constraints, which hold core_clk and the

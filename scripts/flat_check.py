@@ -82,9 +82,10 @@ def read_session(check, session):
     if (level != "ptf_top" or top_spef != "-") and (unannotated or partly_annotated):
         check.miss(f"{session}: {unannotated} drivers without parasitics and {partly_annotated} partly "
                    f"annotated (annotation.rpt)")
-        report = (check.folder / session / "annotation.rpt").read_text().splitlines()
-        drivers = [line.strip() for line in report if line.startswith(" ") and not line.startswith("  ")]
-        check.say("  first drivers: " + ", ".join(drivers[:3] + drivers[unannotated:unannotated + 3]))
+        report = (check.folder / session / "annotation.rpt").read_text().split("partially unannotated drivers.")
+        partly = [line.strip() for line in report[-1].splitlines() if line.startswith(" ") and not line.startswith("  ")]
+        drivers = [record[1] for record in records if record[0] == "unannotated"][:3] + partly[:3]
+        check.say("  first drivers: " + ", ".join(drivers))
     return {"level": level, "mode": mode, "corner": corner, "top_spef": top_spef}
 
 

@@ -80,13 +80,34 @@ report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set file [open $out/annotation.rpt]
 set text [read $file]
 close $file
-regexp {Found (\d+) unannotated drivers} $text -> unannotated
 regexp {Found (\d+) partially unannotated drivers} $text -> partly_annotated
+
+# An unused input port is listed as a driver without parasitics, but it has no wire to annotate.
+set lines [split $text \n]
+set unannotated {}
+foreach line [lrange $lines 1 [lsearch -glob $lines "Found * partially unannotated drivers."]] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    lappend unannotated $name
+    continue
+  }
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  if {[$edges has_next]} {
+    lappend unannotated $name
+  }
+  $edges finish
+}
 
 # SLACK
 set records [open $out/timing.tsv w]
 puts $records [join [list session $level $mode $corner $top_spef $development] \t]
-puts $records [join [list annotation $unannotated $partly_annotated] \t]
+puts $records [join [list annotation [llength $unannotated] $partly_annotated] \t]
+foreach name [lrange $unannotated 0 19] {
+  puts $records [join [list unannotated $name] \t]
+}
 foreach {check side} {setup max hold min} {
   puts $records [join [list slack $check [sta::worst_slack -$side] [sta::total_negative_slack -$side]] \t]
   foreach end [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {

@@ -52,7 +52,7 @@ foreach lane $partitions {
         error "[get_full_name $source] reaches [llength $ends] synchronizer inputs"
       }
       set capture [[lindex $ends 0] pin]
-      lassign [arrival_window $clock_pin $clock clock] clock_early clock_late
+      set clock_late [lindex [arrival_window $clock_pin $clock clock] 1]
       lassign [arrival_window $capture $clock data] data_early data_late
       puts $records [join [list bit [expr {$lane eq "" ? $level : $lane}] $pointer $bit $clock_late \
         [expr {$data_late - $clock_late}] $data_early $data_late \

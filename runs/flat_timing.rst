@@ -265,14 +265,15 @@ a scratch script, and ran all three targets without the development switch. This
 the joined SPEF on a whole top (2,800 lane nets joined at the lane pins, none left over, 60 s to
 write).
 
-Every check fails on the parasitics, as it must:
+Every check fails on the parasitics, as it must. 39 clock nets of the top are annotated only in
+part. Their drivers are the top's own trunk and port buffers (core_clock_port*, lane_clock*,
+lane_clock_repeater*, sram_clock*, clock_delay*, hclk_port*), each named like the net that it
+drives. OpenSTA reads an inner node such as lane_clock_1_118194:2 as a pin of that buffer and
+drops it (STA-1652), which is the clash that the first lane route had on its input hold cells.
 
-- 13 drivers have no parasitics. They are AHB input ports, for which the estimate writes no net.
-- 39 clock nets of the top are annotated only in part. Their drivers are the top's own trunk
-  and port buffers (core_clock_port*, lane_clock*, lane_clock_repeater*, sram_clock*,
-  clock_delay*, hclk_port*), each named like the net that it drives. OpenSTA reads an inner
-  node such as lane_clock_1_118194:2 as a pin of that buffer and drops it (STA-1652), which is
-  the clash that the first lane route had on its input hold cells.
+The 13 unused AHB input bits (ahb_haddr[1:0], ahb_hburst, ahb_hprot, ahb_hsize and ahb_htrans[0])
+have no net, and OpenSTA lists them as drivers without parasitics. The session leaves out a
+driver that reaches no pin, so they no longer count.
 
 Because the core_clk trunk to the lane pins lost its wire, the lanes' registers read 346.0 to
 414.0 ps at SS, against 448.1 to 532.3 ps in the tree stage's own report. The clock and slack
@@ -312,7 +313,7 @@ Each check was run once on a bad input or a tightened limit, to see it fail.
      - FAIL func_ss: 50121 drivers without parasitics and 0 partly annotated (annotation.rpt)
    * - all three
      - make flat-timing clock-report gray-skew on the estimated top parasitics (second run)
-     - FAIL func_ss: 13 drivers without parasitics and 39 partly annotated (annotation.rpt)
+     - FAIL func_ss: 0 drivers without parasitics and 39 partly annotated (annotation.rpt)
    * - all three
      - make flat-timing without the development switch while the top is not routed
      - make: \*\*\* No rule to make target 'build/ptf_top/pnr/6_final.spef'

@@ -105,8 +105,8 @@ The routed top does not exist yet, so every figure below is a development figure
    * - Input
      - Source
    * - Top netlist
-     - write_verilog from build/ptf_top/pnr/5_1_grt.odb (global route, with the top's clock
-       tree built against the placement lane views)
+     - write_verilog from build/ptf_top/pnr/5_1_grt.odb of 12:55 (global route, with the top's
+       clock tree built against the placement lane views)
    * - Top parasitics
      - none, top nets without wire
    * - Lane netlist and SPEF

@@ -181,6 +181,11 @@ what = "constant_output"
 names = ["ahb_hresp"]
 reason = "the slave always answers OKAY"
 
+[[allow]]
+what = "latch"
+names = ["scan_chain_*_lockup_*"]
+reason = "lockup latches where a scan chain passes between the core clock's tree and the AHB clock's"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -86,12 +86,13 @@ the top's vias raises the lane's drop by about 0.03 points:
 Results
 -------
 
-The lane is its second route (6_final.odb and 6_final.spef written at 18:36) with its sign-off
-activity. The top is not routed yet. It was read at two stages with an input activity of 0.1,
-since it has no sign-off workload run yet:
+The lane is its second route (6_final.odb and 6_final.spef of 18:36) with its sign-off
+activity. The top has no sign-off workload run yet, so it was read with an input activity of 0.1
+at three stages:
 
-- placed (3_4_place.odb, with the placement lane views), where its own cells drew 21.52 mW,
-- after its clock tree (4_1_cts.odb of 19:10, with the routed lane's views), 24.07 mW.
+- routed (6_final.odb and 6_final.spef of 20:23), where its own cells drew 26.12 mW,
+- after its clock tree (4_1_cts.odb of 19:10, estimated wires), 24.07 mW,
+- placed (3_4_place.odb, with the placement lane views), 21.52 mW.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +103,18 @@ since it has no sign-off workload run yet:
      - Top alone
      - Top at the lanes
      - Together, worst lane
+   * - 6_final
+     - VDD
+     - 0.431%
+     - 1.454% (u_transpose/place14596)
+     - 0.579% to 0.893%
+     - 1.297% (u_lane_2)
+   * - 6_final
+     - VSS
+     - 0.401%
+     - 1.358% (u_bank_crossbar/hold23450)
+     - 0.557% to 1.200%
+     - 1.602% (u_lane_0)
    * - 4_1_cts
      - VDD
      - 0.431%
@@ -133,27 +146,28 @@ since it has no sign-off workload run yet:
      -
      - 2.0%
 
-After the tree every figure is within its limit, with 0.07 points left in the partition,
-0.09 in the top and 0.40 together. The worst sum is on VSS at u_lane_0, at the north end of
-the stack, where the top's drop at a lane is largest.
+On the routed top every figure is within its limit, with 0.07 points left in the partition,
+0.05 in the top and 0.40 together. The worst sum is on VSS at u_lane_0, at the north end of the
+stack, where the top's drop at a lane is largest. The worst top cells are a BUFx5 in the pair
+channel of banks 0 and 1 (287.3, 237.3) and a hold buffer in the lane channel (251.7, 169.0).
 
 In the placed top the clock mux at the root of core_clk reads 8.3%. It sits in the lane channel
 (251.7, 317.8), 3.6 um of M1 and M2 rail from the nearest VDD strap, and drives the core_clock
 net of 1,781 pins because the tree is not built yet. After the tree the mux sits at the south
-edge (341.8, 1.4) and drives one BUFx12f, and the worst top cell is a BUFx5 in the pair channel
-of banks 0 and 1 (287.3, 237.3). A cell between two M5 straps lies up to 2.7 um of rail from either, at about
-28 ohm per um for M1 and M2 together, so any cell of high power placed there shows a local drop
-of several percent.
+edge (341.8, 1.4) and drives one BUFx12f. A cell between two M5 straps lies up to 2.7 um of rail
+from either, at about 28 ohm per um for M1 and M2 together, so any cell of high power placed
+there shows a local drop of several percent. The top's margin of 0.05 points rests on that.
 
 The placed top was run before the lane's sign-off activity was read, with each lane at its
-vectorless 12.94 mW, so only the top's own figures are given for it. The lane runs took about
-370 s (16 analyses), the top 167 s and the feed points 5 s, on 2 threads.
+vectorless 12.94 mW, so only the top's own figures are given for it. On 2 threads the lane
+session took about 365 s (16 analyses), the top 407 s routed and 167 s before routing, and the
+feed points 5 to 14 s.
 
 SLVT share
 ----------
 
-Taps, fill, decap and macros are left out. The lane is its second route, the top its database
-after the clock tree (4_1_cts).
+Taps, fill, decap and macros are left out. Both levels are their routed databases, as in the
+IR results.
 
 .. list-table::
    :header-rows: 1
@@ -171,17 +185,17 @@ after the clock tree (4_1_cts).
      - 19,926
      - 3.62%
    * - ptf_top
-     - 40,984
-     - 782
-     - 23,566
-     - 16,636
-     - 1.91%
+     - 42,669
+     - 789
+     - 23,628
+     - 18,252
+     - 1.85%
    * - All levels
-     - 344,768
-     - 11,790
-     - 156,934
-     - 176,044
-     - 3.42%
+     - 346,453
+     - 11,797
+     - 156,996
+     - 177,660
+     - 3.41%
 
 The lane's figures agree with its final report (37,973 cells, 3.62% SLVT). The limit is 32%.
 
@@ -196,8 +210,10 @@ cells and reads the lane's routed core as 100.0% full::
 Without fill and decap the routed lane fills 68.0% of its core, against 57.5% at placement. The
 clock tree and the back end's repair (4,353 hold buffers in the second route alone) add cells
 after placement, so the 58% target can only be judged at placement. Every other lane item passed
-on the final database. On the top, placed and after its clock tree, the check failed only on
-the known chain balance across levels.
+on the final database. On the routed top the check failed only on the known chain balance
+across levels, as it does at placement::
+
+    FAIL chains across levels: top chains [1949, 1948, 1948], lane chains about 2480
 
 Failing runs
 ------------
@@ -227,14 +243,15 @@ The floorplan check given the top's database as the lane's::
 
     FAIL database: build/power-work/top_3_4_place.odb does not hold ptf_lane
 
-Each exited with status 2 from make. With the top's final database missing, ``make vt-share``
-stops with ``FAIL SLVT share: build/ptf_top/pnr/6_final.odb is missing``.
+Each exited with status 2 from make. Before the top was routed, ``make vt-share`` stopped with
+``FAIL SLVT share: build/ptf_top/pnr/6_final.odb is missing``.
 
 Open
 ----
 
-- The top has not been routed, so no top figure is final. ``make ir-split``, ``vt-share`` and
-  ``floorplan-final`` read build/ptf_top/pnr/6_final.odb and its SPEF by default, and
-  ``ir-split`` the activity of the top's sign-off run.
+- The top's figures use an input activity of 0.1. Once the top's sign-off run has written its
+  workload activity, ``make ir-split`` reads it by default.
 - The top's drop at a lane is read at one node near the lane's centre. A pin nearer the lane's
   ends can sit a little lower.
+- The floorplan check counts fill in the lane's utilization, so ``make floorplan-final`` fails
+  on every routed lane until that item leaves fill out or is limited to placement.

@@ -15,6 +15,7 @@ TOP_NETLIST ?= $(TOP)/synth/1_2_yosys.v
 LANE_SDC ?= constraints/ptf_lane.flow.sdc
 TOP_SDC ?= constraints/ptf_top.flow.sdc
 LANE_FUNC_SDC ?= constraints/ptf_lane.func.sdc
+LANE_SHIFT_SDC ?= constraints/ptf_lane.shift.sdc
 TOP_FUNC_SDC ?= constraints/ptf_top.func.sdc
 LANE_LEF := $(LANE)/views/ptf_lane.lef
 LANE_LIBS := $(foreach corner,ss tt ff,$(LANE)/views/ptf_lane_$(corner).lib)
@@ -147,8 +148,8 @@ check-floorplan: lane-place top-floorplan
 	fi
 
 bench:
-	$(SIGNOFF) run signoff/ptf_top.toml --only lock,design,bench,mutants --out build/signoff/bench/ptf_top -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ptf_lane.toml --only lock,design,bench,mutants --out build/signoff/bench/ptf_lane -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ptf_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench/ptf_top -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ptf_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench/ptf_lane -j $(SIGNOFF_JOBS)
 
 early: lane-place $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ptf_lane.toml --early $(LANE)/3_4_place.odb -j $(NUM_CORES)
@@ -162,15 +163,17 @@ xcheck:
 
 ci: bench model-check synth lane-place top-floorplan early check-floorplan
 
-# Every level to GDS with its sign-off run, then the project's own checks. Flat timing across
-# the levels has no script yet, so the target ends with an error once the rest has run.
+# Every level to GDS with its sign-off run, then the project's own checks. Each target runs even
+# when an earlier one fails, and the list of failures ends the run.
+SIGNOFF_TARGETS := lane-signoff top-signoff scan-shift-lane scan-shift-top xcheck check-floorplan \
+	floorplan-final flat-timing clock-report gray-skew vt-share ir-split
 signoff:
 	@failed=""; \
-	for target in lane-signoff top-signoff scan-shift-lane scan-shift-top xcheck check-floorplan; do \
+	for target in $(SIGNOFF_TARGETS); do \
 		$(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
-	echo "signoff: failed:$${failed:- none}; flat timing across the levels has no script yet"; \
-	exit 1
+	echo "signoff: failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 clean-pnr:
 	rm -rf $(foreach level,$(LANE) $(TOP),$(addprefix $(level)/,*.odb *.def stamps logs reports scan_chains.json views))

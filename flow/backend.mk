@@ -21,11 +21,47 @@ $(LANE_PNR)/stamps/$(1): $(2) $(BACKEND_COMMON) $(3) FORCE
 	$$(content_stamp)
 endef
 
+# ECO ROUNDS
+# Each round extracts the database before it, lists the hold endpoints that shift mode misses in a
+# session of its own, and repairs on the extracted parasitics. $(1) round, $(2) input, $(3) output
+define eco_round
+$(LANE_PNR)/$(2).spef: $(LANE_PNR)/stamps/extract_$(2)
+	@echo "ptf_lane: extraction of $(2)"
+	@$$(BACKEND_ENV) ECO_ROUND=$(1) $(OPENROAD) -no_init -exit flow/backend/extract.tcl \
+		> $(LANE_PNR)/logs/extract_$(2).log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/extract_$(2).log; exit 1; }
+	@test -f $$@
+$(LANE_PNR)/stamps/extract_$(2): flow/backend/extract.tcl flow/backend/eco_settings.tcl $(BACKEND_COMMON) \
+		$(LANE_PNR)/$(2).odb FORCE
+	$$(content_stamp)
+
+$(LANE_PNR)/reports/shift_hold_$(2).txt: $(LANE_PNR)/stamps/eco_shift_$(2)
+	@echo "ptf_lane: shift mode hold endpoints of $(2)"
+	@$$(BACKEND_ENV) ECO_ROUND=$(1) SHIFT_SDC=$(LANE_SHIFT_SDC) $(OPENROAD) -no_init -exit flow/backend/eco_shift.tcl \
+		> $(LANE_PNR)/logs/eco_shift_$(2).log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/eco_shift_$(2).log; exit 1; }
+	@test -f $$@
+$(LANE_PNR)/stamps/eco_shift_$(2): flow/backend/eco_shift.tcl flow/backend/eco_settings.tcl $(BACKEND_COMMON) \
+		$(LANE_PNR)/$(2).odb $(LANE_PNR)/$(2).spef $(LANE_SHIFT_SDC) FORCE
+	$$(content_stamp)
+
+$(LANE_PNR)/$(3).odb: $(LANE_PNR)/stamps/$(3)
+	@echo "ptf_lane: $(3)"
+	@start=$$$$(date +%s); \
+	$$(BACKEND_ENV) ECO_ROUND=$(1) $$(LOCK_ptf_lane) $(OPENROAD) -no_init -exit flow/backend/eco.tcl \
+		> $(LANE_PNR)/logs/$(3).log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/$(3).log; exit 1; }; \
+	echo "$(3) $$$$(( $$$$(date +%s) - start )) s" >> $(LANE_PNR)/logs/times.log
+	@test -f $$@
+$(LANE_PNR)/stamps/$(3): flow/backend/eco.tcl flow/backend/eco_settings.tcl $(BACKEND_COMMON) $(LANE_PNR)/$(2).odb \
+		$(LANE_PNR)/$(2).spef $(LANE_PNR)/reports/shift_hold_$(2).txt $(LANE_FUNC_SDC) FORCE
+	$$(content_stamp)
+endef
+
 $(eval $(call backend_stage,4_1_cts,flow/backend/cts.tcl,$(LANE)/3_4_place.odb $(LANE_SDC)))
 $(eval $(call backend_stage,5_1_grt,flow/backend/global_route.tcl,$(LANE_PNR)/4_1_cts.odb))
 $(eval $(call backend_stage,5_2_route,flow/backend/detail_route.tcl,$(LANE_PNR)/5_1_grt.odb))
-$(eval $(call backend_stage,5_3_fill,flow/backend/fill.tcl,$(LANE_PNR)/5_2_route.odb))
-$(eval $(call backend_stage,6_final,flow/backend/final.tcl,$(LANE_PNR)/5_3_fill.odb))
+$(eval $(call eco_round,1,5_2_route,5_3_eco))
+$(eval $(call eco_round,2,5_3_eco,5_3_eco2))
+$(eval $(call backend_stage,5_4_fill,flow/backend/fill.tcl,$(LANE_PNR)/5_3_eco2.odb))
+$(eval $(call backend_stage,6_final,flow/backend/final.tcl,$(LANE_PNR)/5_4_fill.odb))
 
 # GDS
 $(LANE_PNR)/6_final.gds: $(LANE_PNR)/stamps/gds

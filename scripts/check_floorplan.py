@@ -301,7 +301,9 @@ if level == "ptf_lane":
     check("utilization setting", abs(target - UTILIZATION) < 1e-9,
           f"flow sizes the core at {target}, target {UTILIZATION}")
     if all(inst.isPlaced() for inst in standard):
-        area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in standard)
+        # Fill cells are left out, so that a routed database is judged like a placed one.
+        area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in standard
+                   if not inst.getMaster().getName().startswith("FILLER"))
         core_area = (core.xMax() - core.xMin()) * (core.yMax() - core.yMin())
         share = area / core_area
         check("utilization", abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE,

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-read_db $pnr/5_3_fill.odb
+read_db $pnr/5_4_fill.odb
 global_connect
 
 # DATABASE AND NETLIST

@@ -27,8 +27,21 @@ endef
 $(eval $(call top_backend_stage,4_1_cts,flow/backend/top_cts.tcl,$(TOP)/3_4_place.odb $(TOP_SDC) $(TOP_LANE_LIBS)))
 $(eval $(call top_backend_stage,5_1_grt,flow/backend/top_global_route.tcl,$(TOP_PNR)/4_1_cts.odb $(TOP_LANE_LIBS)))
 $(eval $(call top_backend_stage,5_2_route,flow/backend/top_detail_route.tcl,$(TOP_PNR)/5_1_grt.odb))
-$(eval $(call top_backend_stage,5_3_fill,flow/backend/top_fill.tcl,$(TOP_PNR)/5_2_route.odb))
-$(eval $(call top_backend_stage,6_final,flow/backend/top_final.tcl,$(TOP_PNR)/5_3_fill.odb))
+$(eval $(call top_backend_stage,5_3_eco,flow/backend/top_eco.tcl,flow/backend/top_net_names.tcl $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef \
+	$(TOP_LANE_LIBS)))
+$(eval $(call top_backend_stage,5_4_fill,flow/backend/top_fill.tcl,$(TOP_PNR)/5_3_eco.odb))
+$(eval $(call top_backend_stage,6_final,flow/backend/top_final.tcl,flow/backend/top_net_names.tcl $(TOP_PNR)/5_4_fill.odb))
+
+# ECO INPUT
+# The repair after routing reads the extracted parasitics of the routed database.
+$(TOP_PNR)/5_2_route.spef: $(TOP_PNR)/stamps/extract
+	@echo "ptf_top: extraction of 5_2_route"
+	@$(TOP_BACKEND_ENV) $(OPENROAD) -no_init -exit flow/backend/top_extract.tcl \
+		> $(TOP_PNR)/logs/extract.log 2>&1 || { tail -n 40 $(TOP_PNR)/logs/extract.log; exit 1; }
+	@test -f $@
+$(TOP_PNR)/stamps/extract: flow/backend/top_extract.tcl flow/backend/top_net_names.tcl $(TOP_BACKEND_COMMON) \
+		$(TOP_PNR)/5_2_route.odb FORCE
+	$(content_stamp)
 
 # GDS
 # The lane's GDS comes from the chosen views, or from the lane's routed database beside them.

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/top_load.tcl
-read_db $pnr/5_2_route.odb
+read_db $pnr/5_3_eco.odb
 
 # FILL
 # No decap cells, because placed after routing they can break spacing to the wires.
@@ -7,4 +7,4 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-write_top_stage 5_3_fill
+write_top_stage 5_4_fill

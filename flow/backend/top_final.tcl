@@ -1,20 +1,8 @@
 source [file dirname [info script]]/top_load.tcl
-read_db $pnr/5_3_fill.odb
+read_db $pnr/5_4_fill.odb
 global_connect
 
-# NET NAMES
-# The tree's trunk, port and SRAM buffers were inserted with nets of their own names. A netlist
-# reader takes a net and a cell of one name as a clash, so each such net is renamed.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL" && [$block findNet ${name}_net] eq "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "renamed $renamed nets that shared a cell's name"
+source [file dirname [info script]]/top_net_names.tcl
 
 # DATABASE AND NETLIST
 write_top_stage 6_final

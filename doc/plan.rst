@@ -874,3 +874,37 @@ start and end at the scan ports on the south edge. The miss stays open in the si
 (key scan_chain_balance), and the floorplan check reports it as "chains across levels". The chain
 lengths come from the placement runs named in Lane and top sizes and are tracked in the README's
 results table.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b3ee3e0. The runs to GDS at both levels and their sign-off runs
+called for no RTL change: every failure they found was in constraints, clock trees, repair or
+the grid. From here on an RTL change needs a reason from a report, a review or a failing test,
+and CI runs coverage with the bench and mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ptf_lane
+     - ptf_top
+   * - Die (um)
+     - 243.054 x 38.880
+     - 485.856 x 347.040 (1.4:1)
+   * - Core utilization
+     - 58% target, 57.5% placed
+     - 62.2% placed, macros included
+   * - Cells after synthesis
+     - 26,065 (9,918 flops)
+     - 33,724 (5,846 flops)
+   * - Cells after placement
+     - 26,601
+     - 50,954, taps included
+   * - Cells after routing, taps and fill aside
+     - 38,189
+     - 42,669
+
+The outline follows from the lane's synthesized area at 58% and the 1.4:1 outline, as derived in
+Floorplan. The routed counts are those of the first whole sign-off run of each level
+(runs/005-lane-eco.rst and runs/006-top-route.rst), and the README tracks later runs.

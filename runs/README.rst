@@ -4,10 +4,15 @@ Runs
 The placement rows end at detailed placement (stage 3_4_place). Their timing is at SS with
 parasitics estimated from placement and ideal clocks, read with the func constraints and the scan
 lockup latches' arcs disabled, and their overflow is that of a global route made only for the
-report. The back-end rows (4_1_cts onwards) are read with the flow constraints on the built clock
-tree with estimated parasitics. No run has finished detailed routing yet, so no DRC count is final.
+report. The back-end rows (4_1_cts and 5_1_grt) are read with the flow constraints on the built
+clock tree with estimated parasitics. Rows of routed databases give the final report's figures
+(func constraints, extracted parasitics) or those of a sign-off run where the row says so, and
+their DRC column is the router's count.
 
-.. image:: ptf_top_placed.png
+.. image:: ptf_top_routed.png
+   :width: 600
+
+.. image:: ptf_lane_routed.png
    :width: 600
 
 .. list-table::
@@ -139,6 +144,70 @@ tree with estimated parasitics. No run has finished detailed routing yet, so no 
      - 0 router violations (2,848 s)
      - not read
      - 002-lane-clock-tree.rst
+
+   * - ptf_lane, second route (leaf split, shift clock balance, margined repair)
+     - 6_final
+     - +8.0
+     - 0
+     - -2.2 (FF)
+     - 0
+     - 0 (2,444 s)
+     - 6,188
+     - 003-lane-route.rst
+   * - ptf_lane, same, whole sign-off run
+     - sign-off
+     - +22.2
+     - 0
+     - -41.2 (shift SS)
+     - 0
+     - deck clean on 36 of 100 windows
+     - 6,188
+     - 004-lane-signoff.rst
+   * - ptf_lane, ECO round 1, whole sign-off run
+     - 5_3_eco, sign-off
+     - +21.3
+     - 0
+     - -4.2 (FF)
+     - 0
+     - 0 (4,061 s)
+     - 6,205
+     - 005-lane-eco.rst
+   * - ptf_top, level-balanced tree, routed lane views
+     - 4_1_cts
+     - -43.1
+     - -150.1
+     - -58.8
+     - not measured
+     - not routed
+     - not read
+     - 006-top-route.rst
+   * - ptf_top, same
+     - 5_1_grt
+     - +10.4
+     - 0
+     - -0.9 (FF)
+     - 0
+     - not routed
+     - not read
+     - 006-top-route.rst
+   * - ptf_top, same
+     - 6_final
+     - +26.2
+     - 0
+     - -4.3 (FF)
+     - 0
+     - 0 (3,136 s)
+     - not read
+     - 006-top-route.rst
+   * - ptf_top, same, whole sign-off run
+     - sign-off
+     - +8.6
+     - 0
+     - -180.0 (shift SS)
+     - 0
+     - deck clean
+     - 5,866
+     - 006-top-route.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

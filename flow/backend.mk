@@ -23,7 +23,9 @@ endef
 
 # ECO ROUNDS
 # Each round extracts the database before it, lists the hold endpoints that shift mode misses in a
-# session of its own, and repairs on the extracted parasitics. $(1) round, $(2) input, $(3) output
+# session of its own, and repairs on the extracted parasitics. $(1) round, $(2) input, $(3) output.
+# A second round (20% slew and 10 ps hold margin, 784 hold cells) rerouted 17,352 nets and was
+# still at 10 violations after 36 router iterations, so the flow keeps one.
 define eco_round
 $(LANE_PNR)/$(2).spef: $(LANE_PNR)/stamps/extract_$(2)
 	@echo "ptf_lane: extraction of $(2)"
@@ -59,8 +61,7 @@ $(eval $(call backend_stage,4_1_cts,flow/backend/cts.tcl,$(LANE)/3_4_place.odb $
 $(eval $(call backend_stage,5_1_grt,flow/backend/global_route.tcl,$(LANE_PNR)/4_1_cts.odb))
 $(eval $(call backend_stage,5_2_route,flow/backend/detail_route.tcl,$(LANE_PNR)/5_1_grt.odb))
 $(eval $(call eco_round,1,5_2_route,5_3_eco))
-$(eval $(call eco_round,2,5_3_eco,5_3_eco2))
-$(eval $(call backend_stage,5_4_fill,flow/backend/fill.tcl,$(LANE_PNR)/5_3_eco2.odb))
+$(eval $(call backend_stage,5_4_fill,flow/backend/fill.tcl,$(LANE_PNR)/5_3_eco.odb))
 $(eval $(call backend_stage,6_final,flow/backend/final.tcl,$(LANE_PNR)/5_4_fill.odb))
 
 # GDS

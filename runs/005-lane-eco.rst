@@ -71,7 +71,10 @@ the first round had not touched, came over the limit after rerouting.
 Round 2
 -------
 
-The second round reads round 1's database with 20% slew margin and 10 ps hold margin. It added
+The second round read round 1's database with 20% slew margin and 10 ps hold margin. It added
 40 slew buffers, 784 hold buffers and delay cells on the shift endpoints within 10 ps, and
-rerouted 17,352 nets. Its detailed routing was still at about 50 violations after 17
-iterations when this record was written.
+rerouted 17,352 nets. Its detailed routing fell from 21,789 violations to 10, then stayed between
+10 and 30 for the rest of its 36 iterations (about 80 minutes), and it was stopped. The flow keeps
+the first round only, and the lane's final database, GDS and views are round 1's. The next
+attempt should pad the 12 scan paths and buffer the scan_en tree alone, so that far fewer nets
+are rerouted.

@@ -67,3 +67,62 @@ hold buffers.
 The first sign-off run of the top found that the tree's trunk, port and SRAM buffers had been
 inserted with nets of their own names, which netlist readers take as a clash. The final stage
 now renames each such net (39 nets).
+
+First sign-off run
+------------------
+
+``signoff run signoff/ptf_top.toml`` ran whole on this database with the lane views it was built
+on (commit f728a75, 8 jobs, 49 minutes). It passed 22 checks (DRC, LVS, routing, grid, power,
+crossings, gatesim on both netlists, equivalence, bench, coverage, mutants among them) and
+failed these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack, hold, shift
+     - -180.0 ps at SS, 409 endpoints: the configuration set crossing from hclk to core_clk
+       registers, where in shift mode the hclk flops were clocked 211 ps before the core_clk flops
+   * - slack, hold, func, FF
+     - -4.3 ps, 7 endpoints (read-rotation scan paths)
+   * - slack, output hold, shift
+     - -24.0 ps at FF on ahb_hreadyout
+   * - electrical, slew, SS
+     - 22 pins over 320 ps, worst 407.9 ps in the configuration synchronizer
+   * - clocks, slew, TT
+     - 190.5 ps against 60 ps on 242 read-rotation capture register clock pins
+   * - ir
+     - 2.93% on VDD and 3.31% on VSS against 1.5%, at 136.4 mW
+   * - macros, lef/ptf_lane
+     - the layout was made with the placed lane's abstract, whose obstructions differ from the
+       routed lane's
+   * - levels
+     - no PASS run of the lane on the GDS that the top read
+   * - structure
+     - the two lockup latches were not allowed in the configuration (now listed)
+   * - record
+     - no recorded row yet
+
+ECO
+---
+
+A scripted stage (5_3_eco) runs on the routed database before fill:
+
+- The nets that share a buffer's name are renamed before extraction, because the SPEF reader
+  dropped their inner nodes; with those nets partly annotated the first attempt read the lane
+  trunk too short and FF hold at -58 ps, and its hold repair stopped at its buffer limit.
+- test_clk gets BUFx4 buffers ahead of the hclk clock mux until, at SS, the hclk flops are
+  clocked on average no earlier than the core_clk flops in shift mode. Twelve buffers took the
+  hclk side from 426.8 ps to 650.9 ps against 638.2 ps on the core_clk side.
+- Slew is repaired with 20% margin (48 buffers, 79 cells resized) and func hold with 10 ps
+  (157 buffers). The flow constraints also time capture in test mode on test_clk, which neither
+  sign-off mode has; a first attempt repaired those paths too and asked for about 2,900 hold
+  cells, so test_clk paths are left out of this repair.
+- 5,417 nets of the changed cells and their neighbours were routed again, 7 router iterations to
+  0 violations, 3,311 s on 8 threads.
+
+The final report after the ECO, on the same lane views, reads SS setup +20.6 ps, SS hold
++30.1 ps and FF hold -9.2 ps, with 42,886 cells. The GDS was then merged again with the GDS of
+the lane's final views (after the lane's ECO), which the lane's sign-off run had judged, and the
+second sign-off run reads those views.

@@ -8,75 +8,96 @@ as 1024-bit time-domain words. The lane logic is hardened once as the partition 
 placed eight times in the top `ptf_top`, which holds the transpose, the line reader and an
 AHB-Lite register file.
 
-![ptf_top after placement](runs/ptf_top_placed.png)
+![ptf_top after routing](runs/ptf_top_routed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full size from
-committed files. The back end has started: both levels have clock trees and route globally
-without overflow, and the lane is routed in detail with no router violations. The top's detailed
-routing, the GDS, the hand-off views and the whole sign-off runs are the next work. The
+The design is **not signed off**. Both levels have been taken from committed files through
+synthesis, placement, clock trees, routing, an ECO stage, fill and GDS, and `signoff run` has
+run whole on both. Every check of the lane but hold (4.2 ps short at FF) and slew on a dozen pins
+passes. The top's first whole run failed on shift-mode hold, slew, clock-pin slew, static IR
+drop, the lane abstract it was floorplanned with and the lane's own verdict; its ECO stage has
+since taken the shift-mode hold and slew. The RTL is frozen at commit b3ee3e0. The
 specification is doc/interface.rst (ports, registers, behaviour) and doc/plan.rst (numbered
 requirements and the derivation of every size and margin).
 
 ## Targets and results
 
-Figures from placement are at the SS corner with parasitics estimated from placement and ideal
-clocks, from the runs recorded in runs/README.rst (lane at commit d0685db, top at 3b67dba). The
-bench, coverage and mutant figures come from `signoff run --only lock,design,bench,coverage,mutants`
-at commit 007887f (runs/bench_mutants.rst).
+Each figure names the run that made it. The runs are recorded in runs/ (runs/README.rst holds
+the table); the sign-off figures are also kept in runs/signoff.csv. Unless a row says otherwise,
+the lane figures are from the sign-off run of the lane after its ECO round
+(runs/005-lane-eco.rst, commit b3e721b) and the top figures from the first whole sign-off run of
+the routed top, before its ECO (runs/006-top-route.rst, commit f728a75).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period | 941.176 ps | lane WNS +60.2 ps; top WNS -14.7 ps (a scan port), +66.6 ps without scan ports | placement, both levels |
-| Placed timing before RTL freeze | within about 5% of the period (-47 ps) | met at both levels | placement |
+| core_clk period, setup | 941.176 ps, no violation at SS | lane +21.3 ps; top +8.6 ps | sign-off, slack |
+| Hold, every mode and corner | no violation | lane -4.2 ps at FF (12 endpoints, func and shift); top -4.3 ps at FF in func, -180 ps in shift (409 configuration-crossing endpoints) | sign-off, slack |
 | Line duty at 1/16 overhead, +100 ppm | at least 83.0% | 83.252% | bench, test=workload |
 | Lost or duplicated words | 0 | 0 in every run | bench, ten runs |
 | Line latency | 5 core cycles | 5 cycles, checked on every request | bench |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; lane 28 of 30 and 17 of 20 | bench |
-| Coverage | 90% of lines and branches | top 99.36% and 99.18%; lane 100% and 100% | bench |
-| ptf_lane cells | 46,000 (limit), 23,000 planned | 26,065 synthesized, 26,601 placed | synthesis, placement |
-| ptf_top cells | 38,000 (limit), 19,000 planned | 33,724 synthesized, 50,954 placed | synthesis, placement |
-| Placed cells, all levels | about 203,000 planned | 263,762 (8 x 26,601 + 50,954) | placement |
-| Partition utilization | 58% | 57.5% | placement, ptf_lane |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20; lane 28 of 30, 17 of 20 (18 of 20 with the lane's own bench) | sign-off, mutants (runs/bench_mutants.rst) |
+| Coverage | 90% of lines and branches | top 99.36% and 99.18%; lane 100% and 100% | sign-off, coverage |
+| ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 38,189 routed | synthesis, placement, sign-off |
+| ptf_top cells of its own | 38,000 after synthesis (limit), 19,000 planned | 33,724 synthesized, 42,669 routed (taps and macros aside) | synthesis, sign-off |
+| Cells, all levels | about 203,000 planned | 263,762 placed; 348,181 routed (8 x 38,189 + 42,669) | placement, sign-off |
+| Partition utilization | 58% | 57.5% placed; 68.1% routed, fill left out (hold cells) | floorplan check on 3_4_place; floorplan-final |
 | Top outline | rectangular, 1.4:1 | 485.856 x 347.040 um, 1.40000:1 | floorplan check |
 | Top channels | at most 12 um | widest 12.000 um | floorplan check |
-| Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met in settings and layout | floorplan check |
-| Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short); every chain shifts | placement, scan shift check |
-| Setup and hold, every mode and corner | no violation | not yet measured on a routed database; after global route, flow constraints: lane SS setup +5.3 ps, FF hold +1.7 ps; top SS setup +14.2 ps, hold -30.5 ps | back end, 5_1_grt (runs/README.rst) |
-| Clock insertion and skew | core_clk 595 ps / 100 ps, lane_rclk 350 ps / 80 ps | top core_clk 806 ps / 147 ps at SS after global route, an estimate on the placed lane's views (runs/001-top-route.rst) | back end, 5_1_grt |
-| Gray-bus skew, all eight instances | 150 ps between bits, 700 ps from source | not yet measured | |
-| SLVT share | at most 32% of cells | synthesis maps LVT and RVT only; not yet measured after repair | |
-| Static IR drop | 0.5% partition, 1.5% top | not yet measured | |
-| DRC and LVS | clean | lane: 0 router violations after detailed route; DRC and LVS decks not yet run | back end, lane 5_2_route |
+| Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met | floorplan check, routing |
+| core_clk insertion and skew | 595 ps and 100 ps, partitions included | 522.8 ps and 115.9 ps at SS, 379.1 ps and 94.9 ps at FF | clock-report, flat on the routed levels (runs/007-flat-final.rst, commits 7af0d87 and b3e721b) |
+| lane_rclk insertion and skew | 350 ps and 80 ps | 176.9 ps and 35.3 ps at SS in every instance | clock-report, same run |
+| Clock pin slew | 60 ps at TT | lane 41.3 ps; top 190.5 ps on 242 read-rotation capture pins | sign-off, clocks |
+| Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 106.6 ps between bits and 171.3 ps from source, at SS (runs/gray_skew_report.txt) | gray-skew, same run |
+| Flat timing across the levels | no violation | func SS setup -76.8 ps (scan_in ports into the lanes), func FF hold -9.2 ps, shift hold -152.1 ps at FF | flat-timing, same run |
+| SLVT share | at most 32% of cells | lane 3.62%, top 1.90%, all levels 3.41% of 348,398 cells | vt-share on the final databases, commit 7af0d87 and later |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.41%, top 2.93% VDD and 3.31% VSS. Own split at an input activity of 0.1: lane 0.43%, top 1.45%, together 1.60% | sign-off, ir; ir-split |
+| DRC and LVS | clean | both levels: 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean | sign-off, drc and lvs |
+| Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short); every chain shifts | floorplan check, scan shift check |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification, design review (doc/design_review.rst) and integration notes.
-- The whole RTL at full size (8 lanes, 16 SRAMs, 1024-bit line word) and a Python reference model
-  checked against the bench's own model on every case in tests/cases.
-- The self-checking top-level testbench: ten runs of 1 to 4 s each, all passing, with mutants
-  and coverage above their bars at both levels. The surviving mutants and the reason each stands
-  are in runs/bench_mutants.rst. A four-state reset check in Icarus (`make xcheck`) passes.
-- Constraints of both levels in modes func and shift; early sign-off runs pass every judged check.
-- Floorplan, pins, SRAM field, power grid, scan stitching and placement of both levels; the
-  floorplan and scan check passes; the scan shift simulation passes every chain of both levels.
+- The whole RTL at full size (8 lanes, 16 SRAMs, 1024-bit line word), frozen at b3ee3e0, and a
+  Python reference model checked against the bench's own model on every case in tests/cases.
+- The self-checking top-level testbench (ten runs) and a bench of the partition alone (six
+  runs), with mutants and coverage above their bars at both levels. The surviving mutants and
+  the reason each stands are in runs/bench_mutants.rst. A four-state reset check in Icarus
+  (`make xcheck`) passes.
+- Constraints of both levels in modes func and shift.
+- Floorplan, pins, SRAM field, power grid, scan stitching, placement, clock trees, global and
+  detailed routing, fill and GDS of both levels; hand-off views of the lane written one corner a
+  session from a constraint file without set_driving_cell.
+- A scripted ECO stage on the routed lane (extraction, a shift-mode hold session, slew and hold
+  repair, rerouting), and one on the routed top that also delays test_clk into the hclk tree so
+  that shift mode clocks both sides alike (runs/005-lane-eco.rst, runs/006-top-route.rst).
+- The scan shift simulation passes every chain of the routed lane after its ECO.
+- Own checks with make targets that fail when over: flat timing, clock insertion and skew and
+  the Gray-bus report in sta (`make flat-timing clock-report gray-skew`), the IR split and the
+  SLVT share (`make ir-split vt-share`), and the floorplan check on the final databases
+  (`make floorplan-final`). Each was seen to fail once on a bad input (runs/flat_timing.rst,
+  runs/ir_split.rst, runs/floorplan_check_fault.rst).
 
-Open (listed in signoff/pending where a check measures them):
+Open (listed in signoff/pending with their figures):
 
-- GDS, hand-off views from the routed partition, and the whole `signoff run` of both levels. The
-  lane's detailed route ended with no router violations (47 minutes on 4 threads); its fill,
-  final database and views come next. The top's first detailed route left 17,366 markers after
-  its first pass and was stopped, and must be run again on the routed lane's views.
-- The top's core_clk insertion (806 ps) and skew (147 ps) miss 595 ps and 100 ps on the placed
-  lane's views, whose insertion (422 to 487 ps) the routed lane (about 280 ps) will replace.
-- Flat timing across the hierarchy, the Gray-bus skew report, and the own checks of clock
-  insertion, SLVT share and the IR split have no scripts yet.
-- Top scan chains: no whole number of chains puts the top's 5,846 flops within 10% of the lane's
-  2,480-flop chains (3 chains give 1,949, 2 give 2,923). We keep 3, so the lane chains set the
-  shift time.
-- The lane is about 13% over the planned 23,000 cells at the smallest accepted DESKEW_DEPTH (8);
-  the payload storage that the training blocks need (52 words) sets its size.
+- `make signoff` has not yet run from a clean checkout. The figures above come from the stages
+  run in order in one build folder. The top was built on the lane views of the lane's second
+  route, before the lane's ECO; its GDS was merged again with the final lane's, and its second
+  sign-off run reads the final lane views.
+- Lane hold at FF (-4.2 ps) and slew at 12 clock-gate enable pins after the ECO round. A second,
+  wider round did not converge in routing and was dropped.
+- Top: static IR drop (2.93% and 3.31% against 1.5%), clock pin slew on the read rotation's
+  capture registers (190.5 ps against 60 ps), the top floorplanned with the placed lane's
+  abstract rather than the routed one, FF hold after the ECO (-9.2 ps in the final report), and
+  the core_clk skew across the top and the lanes (121.4 ps against 100 ps).
+- Flat timing across the levels fails: shift-mode hold into the lanes' reset synchronizers and
+  insert queues (up to -152.1 ps), which neither level sees alone, func setup on the scan input
+  ports into the lanes (-76.8 ps) and func hold at an SRAM address pin (-9.2 ps).
+- The partition is 68.1% full after routing against 58% (hold cells), and the cell count of all
+  levels (348,181) is well over the 203,000 planned, mostly hold and repair buffers and the
+  top's read rotation and crossbar.
+- Top scan chains: no whole number of chains puts the top's 5,846 flops within 10% of the
+  lane's 2,480-flop chains. We keep 3, so the lane chains set the shift time.
 
 ## Running it
 
@@ -85,25 +106,31 @@ SIGNOFF PASS counts as signed off), OpenROAD and OpenSTA, OpenROAD-flow-scripts 
 platform asap7), Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs
-`signoff run --only lock,design,bench,mutants` at both levels, the model cross-check, synthesis
-of both levels, the partition through placement, the top floorplan, `signoff run --early` on both
-levels and the floorplan and scan check.
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the model cross-check,
+synthesis of both levels, the partition through placement, the top floorplan, `signoff run
+--early` on both levels and the floorplan and scan check.
 
-Other targets: `make synth`, `make lane-place`, `make top-place`, `make check-floorplan`,
-`make model-check`, `make xcheck` (four-state reset check in Icarus), `make scan-shift-lane`,
-`make scan-shift-top` and `make signoff`.
+`make signoff` builds every level to GDS, runs `signoff run` on each, then the own checks
+(scan shift, four-state reset, floorplan on the placed and final databases, flat timing, clock
+report, Gray-bus report, SLVT share and IR split), and fails if any of them fails. A stage
+reruns only when the content of its inputs changes. `SIGNOFF_RECORD=--record` renews
+runs/signoff.csv.
+
+Other targets: `make synth`, `make lane-place`, `make top-place`, `make lane-final`,
+`make lane-views-final`, `make top-final`, `make check-floorplan`, `make model-check`,
+`make xcheck`, `make scan-shift-lane`, `make scan-shift-top` and `make routed-images`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module a file |
-| tb/ | the testbench, its model package and the SRAM simulation model |
+| tb/ | the testbenches, the bench's model package and the SRAM simulation model |
 | model/ | the Python reference model |
 | tests/cases/ | test inputs written for this project, with generated expected outputs |
-| constraints/ | SDC per level and mode |
-| flow/ | synthesis settings and the OpenROAD stage scripts |
+| constraints/ | SDC per level and mode, and the flow's own |
+| flow/ | synthesis settings, the OpenROAD stage scripts and the make fragments |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | scripts/ | the project's own checks |
 | doc/ | specification, plan, design review and integration notes |
-| runs/ | run table, run records and layout pictures |
+| runs/ | run table, run records, recorded sign-off figures and layout pictures |

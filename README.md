@@ -49,7 +49,7 @@ the routed top, before its ECO (runs/006-top-route.rst, commit f728a75).
 | Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 106.6 ps between bits and 171.3 ps from source, at SS (runs/gray_skew_report.txt) | gray-skew, same run |
 | Flat timing across the levels | no violation | func SS setup -76.8 ps (scan_in ports into the lanes), func FF hold -9.2 ps, shift hold -152.1 ps at FF | flat-timing, same run |
 | SLVT share | at most 32% of cells | lane 3.62%, top 1.90%, all levels 3.41% of 348,398 cells | vt-share on the final databases, commit 7af0d87 and later |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.41%, top 2.93% VDD and 3.31% VSS. Own split at an input activity of 0.1: lane 0.43%, top 1.45%, together 1.60% | sign-off, ir; ir-split |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.41%, top 2.93% VDD and 3.31% VSS at the workload's 136.4 mW. Own split on the final databases after both ECOs, the top at an input activity of 0.1 (26.1 mW of its own cells): lane 0.44%, top 1.45%, together 1.60%, so it passes only because its activity is lower than the workload's | sign-off, ir; ir-split (runs/ir_split.rst) |
 | DRC and LVS | clean | both levels: 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean | sign-off, drc and lvs |
 | Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short); every chain shifts | floorplan check, scan shift check |
 

@@ -71,7 +71,8 @@ Closed:
 - A scripted ECO stage on the routed lane (extraction, a shift-mode hold session, slew and hold
   repair, rerouting), and one on the routed top that also delays test_clk into the hclk tree so
   that shift mode clocks both sides alike (runs/005-lane-eco.rst, runs/006-top-route.rst).
-- The scan shift simulation passes every chain of the routed lane after its ECO.
+- The scan shift simulation passes every chain of the routed lane after its ECO (4 of 4) and of
+  the routed top after its ECO with the routed lanes (35 of 35, 85,189 flops).
 - Own checks with make targets that fail when over: flat timing, clock insertion and skew and
   the Gray-bus report in sta (`make flat-timing clock-report gray-skew`), the IR split and the
   SLVT share (`make ir-split vt-share`), and the floorplan check on the final databases

@@ -126,3 +126,14 @@ The final report after the ECO, on the same lane views, reads SS setup +20.6 ps,
 +30.1 ps and FF hold -9.2 ps, with 42,886 cells. The GDS was then merged again with the GDS of
 the lane's final views (after the lane's ECO), which the lane's sign-off run had judged, and the
 second sign-off run reads those views.
+
+Second sign-off run
+-------------------
+
+``signoff run signoff/ptf_top.toml --record`` on the database after the ECO, with the final lane
+views (commit 7af0d87, 8 jobs). Up to its slack check (2,002 s) electrical passed (every slew
+miss taken), the configuration crossing's shift-mode hold passed, and slack kept two misses:
+-9.2 ps at FF in func on one SRAM address pin, and -98.3 ps at SS in shift on hresetn into its
+reset synchronizer (30 to 48 endpoints by corner), which the 212 ps added ahead of the hclk tree
+made worse. IR read 2.97% on VDD and 3.32% on VSS. DRC, LVS, grid, power, gatesim, mutants,
+coverage and the bench passed again. The run's clock checks had not ended when this was written.

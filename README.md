@@ -15,7 +15,8 @@ synthesis, placement, clock trees, routing, an ECO stage, fill and GDS, and `sig
 run whole on both. Every check of the lane but hold (4.2 ps short at FF) and slew on a dozen pins
 passes. The top's first whole run failed on shift-mode hold, slew, clock-pin slew, static IR
 drop, the lane abstract it was floorplanned with and the lane's own verdict; its ECO stage has
-since taken the shift-mode hold and slew. The RTL is frozen at commit b3ee3e0. The
+since taken the configuration crossing's shift-mode hold and all slew misses, and left
+hresetn's shift-mode hold 98 ps short. The RTL is frozen at commit b3ee3e0. The
 specification is doc/interface.rst (ports, registers, behaviour) and doc/plan.rst (numbered
 requirements and the derivation of every size and margin).
 
@@ -30,7 +31,7 @@ the routed top, before its ECO (runs/006-top-route.rst, commit f728a75).
 | Target | Specified | Measured | Run |
 |---|---|---|---|
 | core_clk period, setup | 941.176 ps, no violation at SS | lane +21.3 ps; top +8.6 ps | sign-off, slack |
-| Hold, every mode and corner | no violation | lane -4.2 ps at FF (12 endpoints, func and shift); top -4.3 ps at FF in func, -180 ps in shift (409 configuration-crossing endpoints) | sign-off, slack |
+| Hold, every mode and corner | no violation | lane -4.2 ps at FF (12 endpoints, func and shift); top before its ECO -4.3 ps at FF in func and -180 ps in shift (409 configuration-crossing endpoints), after its ECO -9.2 ps at FF in func (1 endpoint) and -98.3 ps in shift (hresetn into its synchronizer, 30 to 48 endpoints) | sign-off, slack; the top after its ECO from its second run (commit 7af0d87, runs/006-top-route.rst) |
 | Line duty at 1/16 overhead, +100 ppm | at least 83.0% | 83.252% | bench, test=workload |
 | Lost or duplicated words | 0 | 0 in every run | bench, ten runs |
 | Line latency | 5 core cycles | 5 cycles, checked on every request | bench |
@@ -89,8 +90,9 @@ Open (listed in signoff/pending with their figures):
   wider round did not converge in routing and was dropped.
 - Top: static IR drop (2.93% and 3.31% against 1.5%), clock pin slew on the read rotation's
   capture registers (190.5 ps against 60 ps), the top floorplanned with the placed lane's
-  abstract rather than the routed one, FF hold after the ECO (-9.2 ps in the final report), and
-  the core_clk skew across the top and the lanes (121.4 ps against 100 ps).
+  abstract rather than the routed one, hold after the ECO (-9.2 ps at FF in func, -98.3 ps on
+  hresetn in shift), and the core_clk skew across the top and the lanes (115.9 ps against
+  100 ps). The top's second sign-off run had not ended its clock checks when this was written.
 - Flat timing across the levels fails: shift-mode hold into the lanes' reset synchronizers and
   insert queues (up to -152.1 ps), which neither level sees alone, func setup on the scan input
   ports into the lanes (-76.8 ps) and func hold at an SRAM address pin (-9.2 ps).

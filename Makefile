@@ -17,6 +17,7 @@ TOP_SDC ?= constraints/ptf_top.flow.sdc
 LANE_FUNC_SDC ?= constraints/ptf_lane.func.sdc
 LANE_SHIFT_SDC ?= constraints/ptf_lane.shift.sdc
 TOP_FUNC_SDC ?= constraints/ptf_top.func.sdc
+TOP_SHIFT_SDC ?= constraints/ptf_top.shift.sdc
 LANE_LEF := $(LANE)/views/ptf_lane.lef
 LANE_LIBS := $(foreach corner,ss tt ff,$(LANE)/views/ptf_lane_$(corner).lib)
 
@@ -112,7 +113,7 @@ $(LANE)/views/ptf_lane_%.lib: $(LANE)/stamps/views
 		|| { tail -n 40 $(LANE)/logs/views_$*.log; exit 1; }
 	@test -f $@
 
-$(LANE)/stamps/views: flow/pnr/write_views.tcl $(FLOW_COMMON) $(LANE)/3_4_place.odb $(LANE_FUNC_SDC) FORCE
+$(LANE)/stamps/views: flow/pnr/write_views.tcl flow/pnr/abstract.tcl $(FLOW_COMMON) $(LANE)/3_4_place.odb $(LANE_FUNC_SDC) FORCE
 	$(content_stamp)
 
 # LEVELS

@@ -5,7 +5,8 @@ file mkdir $views
 
 # ABSTRACT
 if {$::env(VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $views/ptf_lane.lef
+  source [file dirname [info script]]/../pnr/abstract.tcl
+  write_lane_abstract $views/ptf_lane.lef
   exit
 }
 

@@ -42,76 +42,76 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 # net under its 16 um pad at three points.
 [power]
 sources.VDD = [
-  ["M9", 26.680, 19.0], ["M9", 26.680, 25.0], ["M9", 26.680, 31.0],
-  ["M9", 26.680, 69.0], ["M9", 26.680, 75.0], ["M9", 26.680, 81.0],
-  ["M9", 26.680, 119.0], ["M9", 26.680, 125.0], ["M9", 26.680, 131.0],
-  ["M9", 26.680, 169.0], ["M9", 26.680, 175.0], ["M9", 26.680, 181.0],
-  ["M9", 26.680, 219.0], ["M9", 26.680, 225.0], ["M9", 26.680, 231.0],
-  ["M9", 26.680, 269.0], ["M9", 26.680, 275.0], ["M9", 26.680, 281.0],
-  ["M9", 26.680, 319.0], ["M9", 26.680, 325.0], ["M9", 26.680, 331.0],
-  ["M9", 69.880, 19.0], ["M9", 69.880, 25.0], ["M9", 69.880, 31.0],
-  ["M9", 69.880, 69.0], ["M9", 69.880, 75.0], ["M9", 69.880, 81.0],
-  ["M9", 69.880, 119.0], ["M9", 69.880, 125.0], ["M9", 69.880, 131.0],
-  ["M9", 69.880, 169.0], ["M9", 69.880, 175.0], ["M9", 69.880, 181.0],
-  ["M9", 69.880, 219.0], ["M9", 69.880, 225.0], ["M9", 69.880, 231.0],
-  ["M9", 69.880, 269.0], ["M9", 69.880, 275.0], ["M9", 69.880, 281.0],
-  ["M9", 69.880, 319.0], ["M9", 69.880, 325.0], ["M9", 69.880, 331.0],
-  ["M9", 134.680, 19.0], ["M9", 134.680, 25.0], ["M9", 134.680, 31.0],
-  ["M9", 134.680, 69.0], ["M9", 134.680, 75.0], ["M9", 134.680, 81.0],
-  ["M9", 134.680, 119.0], ["M9", 134.680, 125.0], ["M9", 134.680, 131.0],
-  ["M9", 134.680, 169.0], ["M9", 134.680, 175.0], ["M9", 134.680, 181.0],
-  ["M9", 134.680, 219.0], ["M9", 134.680, 225.0], ["M9", 134.680, 231.0],
-  ["M9", 134.680, 269.0], ["M9", 134.680, 275.0], ["M9", 134.680, 281.0],
-  ["M9", 134.680, 319.0], ["M9", 134.680, 325.0], ["M9", 134.680, 331.0],
-  ["M9", 177.880, 19.0], ["M9", 177.880, 25.0], ["M9", 177.880, 31.0],
-  ["M9", 177.880, 69.0], ["M9", 177.880, 75.0], ["M9", 177.880, 81.0],
-  ["M9", 177.880, 119.0], ["M9", 177.880, 125.0], ["M9", 177.880, 131.0],
-  ["M9", 177.880, 169.0], ["M9", 177.880, 175.0], ["M9", 177.880, 181.0],
-  ["M9", 177.880, 219.0], ["M9", 177.880, 225.0], ["M9", 177.880, 231.0],
-  ["M9", 177.880, 269.0], ["M9", 177.880, 275.0], ["M9", 177.880, 281.0],
-  ["M9", 177.880, 319.0], ["M9", 177.880, 325.0], ["M9", 177.880, 331.0],
-  ["M9", 221.080, 19.0], ["M9", 221.080, 25.0], ["M9", 221.080, 31.0],
-  ["M9", 221.080, 69.0], ["M9", 221.080, 75.0], ["M9", 221.080, 81.0],
-  ["M9", 221.080, 119.0], ["M9", 221.080, 125.0], ["M9", 221.080, 131.0],
-  ["M9", 221.080, 169.0], ["M9", 221.080, 175.0], ["M9", 221.080, 181.0],
-  ["M9", 221.080, 219.0], ["M9", 221.080, 225.0], ["M9", 221.080, 231.0],
-  ["M9", 221.080, 269.0], ["M9", 221.080, 275.0], ["M9", 221.080, 281.0],
-  ["M9", 221.080, 319.0], ["M9", 221.080, 325.0], ["M9", 221.080, 331.0],
-  ["M9", 264.280, 19.0], ["M9", 264.280, 25.0], ["M9", 264.280, 31.0],
-  ["M9", 264.280, 69.0], ["M9", 264.280, 75.0], ["M9", 264.280, 81.0],
-  ["M9", 264.280, 119.0], ["M9", 264.280, 125.0], ["M9", 264.280, 131.0],
-  ["M9", 264.280, 169.0], ["M9", 264.280, 175.0], ["M9", 264.280, 181.0],
-  ["M9", 264.280, 219.0], ["M9", 264.280, 225.0], ["M9", 264.280, 231.0],
-  ["M9", 264.280, 269.0], ["M9", 264.280, 275.0], ["M9", 264.280, 281.0],
-  ["M9", 264.280, 319.0], ["M9", 264.280, 325.0], ["M9", 264.280, 331.0],
-  ["M9", 329.080, 19.0], ["M9", 329.080, 25.0], ["M9", 329.080, 31.0],
-  ["M9", 329.080, 69.0], ["M9", 329.080, 75.0], ["M9", 329.080, 81.0],
-  ["M9", 329.080, 119.0], ["M9", 329.080, 125.0], ["M9", 329.080, 131.0],
-  ["M9", 329.080, 169.0], ["M9", 329.080, 175.0], ["M9", 329.080, 181.0],
-  ["M9", 329.080, 219.0], ["M9", 329.080, 225.0], ["M9", 329.080, 231.0],
-  ["M9", 329.080, 269.0], ["M9", 329.080, 275.0], ["M9", 329.080, 281.0],
-  ["M9", 329.080, 319.0], ["M9", 329.080, 325.0], ["M9", 329.080, 331.0],
-  ["M9", 372.280, 19.0], ["M9", 372.280, 25.0], ["M9", 372.280, 31.0],
-  ["M9", 372.280, 69.0], ["M9", 372.280, 75.0], ["M9", 372.280, 81.0],
-  ["M9", 372.280, 119.0], ["M9", 372.280, 125.0], ["M9", 372.280, 131.0],
-  ["M9", 372.280, 169.0], ["M9", 372.280, 175.0], ["M9", 372.280, 181.0],
-  ["M9", 372.280, 219.0], ["M9", 372.280, 225.0], ["M9", 372.280, 231.0],
-  ["M9", 372.280, 269.0], ["M9", 372.280, 275.0], ["M9", 372.280, 281.0],
-  ["M9", 372.280, 319.0], ["M9", 372.280, 325.0], ["M9", 372.280, 331.0],
-  ["M9", 415.480, 19.0], ["M9", 415.480, 25.0], ["M9", 415.480, 31.0],
-  ["M9", 415.480, 69.0], ["M9", 415.480, 75.0], ["M9", 415.480, 81.0],
-  ["M9", 415.480, 119.0], ["M9", 415.480, 125.0], ["M9", 415.480, 131.0],
-  ["M9", 415.480, 169.0], ["M9", 415.480, 175.0], ["M9", 415.480, 181.0],
-  ["M9", 415.480, 219.0], ["M9", 415.480, 225.0], ["M9", 415.480, 231.0],
-  ["M9", 415.480, 269.0], ["M9", 415.480, 275.0], ["M9", 415.480, 281.0],
-  ["M9", 415.480, 319.0], ["M9", 415.480, 325.0], ["M9", 415.480, 331.0],
-  ["M9", 480.280, 19.0], ["M9", 480.280, 25.0], ["M9", 480.280, 31.0],
-  ["M9", 480.280, 69.0], ["M9", 480.280, 75.0], ["M9", 480.280, 81.0],
-  ["M9", 480.280, 119.0], ["M9", 480.280, 125.0], ["M9", 480.280, 131.0],
-  ["M9", 480.280, 169.0], ["M9", 480.280, 175.0], ["M9", 480.280, 181.0],
-  ["M9", 480.280, 219.0], ["M9", 480.280, 225.0], ["M9", 480.280, 231.0],
-  ["M9", 480.280, 269.0], ["M9", 480.280, 275.0], ["M9", 480.280, 281.0],
-  ["M9", 480.280, 319.0], ["M9", 480.280, 325.0], ["M9", 480.280, 331.0],
+  ["M9", 27.680, 19.0], ["M9", 27.680, 25.0], ["M9", 27.680, 31.0],
+  ["M9", 27.680, 69.0], ["M9", 27.680, 75.0], ["M9", 27.680, 81.0],
+  ["M9", 27.680, 119.0], ["M9", 27.680, 125.0], ["M9", 27.680, 131.0],
+  ["M9", 27.680, 169.0], ["M9", 27.680, 175.0], ["M9", 27.680, 181.0],
+  ["M9", 27.680, 219.0], ["M9", 27.680, 225.0], ["M9", 27.680, 231.0],
+  ["M9", 27.680, 269.0], ["M9", 27.680, 275.0], ["M9", 27.680, 281.0],
+  ["M9", 27.680, 319.0], ["M9", 27.680, 325.0], ["M9", 27.680, 331.0],
+  ["M9", 70.880, 19.0], ["M9", 70.880, 25.0], ["M9", 70.880, 31.0],
+  ["M9", 70.880, 69.0], ["M9", 70.880, 75.0], ["M9", 70.880, 81.0],
+  ["M9", 70.880, 119.0], ["M9", 70.880, 125.0], ["M9", 70.880, 131.0],
+  ["M9", 70.880, 169.0], ["M9", 70.880, 175.0], ["M9", 70.880, 181.0],
+  ["M9", 70.880, 219.0], ["M9", 70.880, 225.0], ["M9", 70.880, 231.0],
+  ["M9", 70.880, 269.0], ["M9", 70.880, 275.0], ["M9", 70.880, 281.0],
+  ["M9", 70.880, 319.0], ["M9", 70.880, 325.0], ["M9", 70.880, 331.0],
+  ["M9", 135.680, 19.0], ["M9", 135.680, 25.0], ["M9", 135.680, 31.0],
+  ["M9", 135.680, 69.0], ["M9", 135.680, 75.0], ["M9", 135.680, 81.0],
+  ["M9", 135.680, 119.0], ["M9", 135.680, 125.0], ["M9", 135.680, 131.0],
+  ["M9", 135.680, 169.0], ["M9", 135.680, 175.0], ["M9", 135.680, 181.0],
+  ["M9", 135.680, 219.0], ["M9", 135.680, 225.0], ["M9", 135.680, 231.0],
+  ["M9", 135.680, 269.0], ["M9", 135.680, 275.0], ["M9", 135.680, 281.0],
+  ["M9", 135.680, 319.0], ["M9", 135.680, 325.0], ["M9", 135.680, 331.0],
+  ["M9", 178.880, 19.0], ["M9", 178.880, 25.0], ["M9", 178.880, 31.0],
+  ["M9", 178.880, 69.0], ["M9", 178.880, 75.0], ["M9", 178.880, 81.0],
+  ["M9", 178.880, 119.0], ["M9", 178.880, 125.0], ["M9", 178.880, 131.0],
+  ["M9", 178.880, 169.0], ["M9", 178.880, 175.0], ["M9", 178.880, 181.0],
+  ["M9", 178.880, 219.0], ["M9", 178.880, 225.0], ["M9", 178.880, 231.0],
+  ["M9", 178.880, 269.0], ["M9", 178.880, 275.0], ["M9", 178.880, 281.0],
+  ["M9", 178.880, 319.0], ["M9", 178.880, 325.0], ["M9", 178.880, 331.0],
+  ["M9", 222.080, 19.0], ["M9", 222.080, 25.0], ["M9", 222.080, 31.0],
+  ["M9", 222.080, 69.0], ["M9", 222.080, 75.0], ["M9", 222.080, 81.0],
+  ["M9", 222.080, 119.0], ["M9", 222.080, 125.0], ["M9", 222.080, 131.0],
+  ["M9", 222.080, 169.0], ["M9", 222.080, 175.0], ["M9", 222.080, 181.0],
+  ["M9", 222.080, 219.0], ["M9", 222.080, 225.0], ["M9", 222.080, 231.0],
+  ["M9", 222.080, 269.0], ["M9", 222.080, 275.0], ["M9", 222.080, 281.0],
+  ["M9", 222.080, 319.0], ["M9", 222.080, 325.0], ["M9", 222.080, 331.0],
+  ["M9", 265.280, 19.0], ["M9", 265.280, 25.0], ["M9", 265.280, 31.0],
+  ["M9", 265.280, 69.0], ["M9", 265.280, 75.0], ["M9", 265.280, 81.0],
+  ["M9", 265.280, 119.0], ["M9", 265.280, 125.0], ["M9", 265.280, 131.0],
+  ["M9", 265.280, 169.0], ["M9", 265.280, 175.0], ["M9", 265.280, 181.0],
+  ["M9", 265.280, 219.0], ["M9", 265.280, 225.0], ["M9", 265.280, 231.0],
+  ["M9", 265.280, 269.0], ["M9", 265.280, 275.0], ["M9", 265.280, 281.0],
+  ["M9", 265.280, 319.0], ["M9", 265.280, 325.0], ["M9", 265.280, 331.0],
+  ["M9", 330.080, 19.0], ["M9", 330.080, 25.0], ["M9", 330.080, 31.0],
+  ["M9", 330.080, 69.0], ["M9", 330.080, 75.0], ["M9", 330.080, 81.0],
+  ["M9", 330.080, 119.0], ["M9", 330.080, 125.0], ["M9", 330.080, 131.0],
+  ["M9", 330.080, 169.0], ["M9", 330.080, 175.0], ["M9", 330.080, 181.0],
+  ["M9", 330.080, 219.0], ["M9", 330.080, 225.0], ["M9", 330.080, 231.0],
+  ["M9", 330.080, 269.0], ["M9", 330.080, 275.0], ["M9", 330.080, 281.0],
+  ["M9", 330.080, 319.0], ["M9", 330.080, 325.0], ["M9", 330.080, 331.0],
+  ["M9", 373.280, 19.0], ["M9", 373.280, 25.0], ["M9", 373.280, 31.0],
+  ["M9", 373.280, 69.0], ["M9", 373.280, 75.0], ["M9", 373.280, 81.0],
+  ["M9", 373.280, 119.0], ["M9", 373.280, 125.0], ["M9", 373.280, 131.0],
+  ["M9", 373.280, 169.0], ["M9", 373.280, 175.0], ["M9", 373.280, 181.0],
+  ["M9", 373.280, 219.0], ["M9", 373.280, 225.0], ["M9", 373.280, 231.0],
+  ["M9", 373.280, 269.0], ["M9", 373.280, 275.0], ["M9", 373.280, 281.0],
+  ["M9", 373.280, 319.0], ["M9", 373.280, 325.0], ["M9", 373.280, 331.0],
+  ["M9", 416.480, 19.0], ["M9", 416.480, 25.0], ["M9", 416.480, 31.0],
+  ["M9", 416.480, 69.0], ["M9", 416.480, 75.0], ["M9", 416.480, 81.0],
+  ["M9", 416.480, 119.0], ["M9", 416.480, 125.0], ["M9", 416.480, 131.0],
+  ["M9", 416.480, 169.0], ["M9", 416.480, 175.0], ["M9", 416.480, 181.0],
+  ["M9", 416.480, 219.0], ["M9", 416.480, 225.0], ["M9", 416.480, 231.0],
+  ["M9", 416.480, 269.0], ["M9", 416.480, 275.0], ["M9", 416.480, 281.0],
+  ["M9", 416.480, 319.0], ["M9", 416.480, 325.0], ["M9", 416.480, 331.0],
+  ["M9", 481.280, 19.0], ["M9", 481.280, 25.0], ["M9", 481.280, 31.0],
+  ["M9", 481.280, 69.0], ["M9", 481.280, 75.0], ["M9", 481.280, 81.0],
+  ["M9", 481.280, 119.0], ["M9", 481.280, 125.0], ["M9", 481.280, 131.0],
+  ["M9", 481.280, 169.0], ["M9", 481.280, 175.0], ["M9", 481.280, 181.0],
+  ["M9", 481.280, 219.0], ["M9", 481.280, 225.0], ["M9", 481.280, 231.0],
+  ["M9", 481.280, 269.0], ["M9", 481.280, 275.0], ["M9", 481.280, 281.0],
+  ["M9", 481.280, 319.0], ["M9", 481.280, 325.0], ["M9", 481.280, 331.0],
 ]
 sources.VSS = [
   ["M9", 46.280, 44.0], ["M9", 46.280, 50.0], ["M9", 46.280, 56.0],

@@ -19,11 +19,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Most of the static drop sits in the rails and the M2 to M5 via stacks, so the M5 straps are
+# placed every 2.7, which halves the rail length between stacks.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+# M8 and M9 carry no signals, so they take the widest straps of the deck (2.0). The spacing of
+# 1.0 is the deck's rule beside wires of 1 um and wider (M8.S.8, M9.S.8). It puts the VDD straps
+# at 6.08 + n * 7.2 from the die edge, and the VDD bump points of the sign-off configuration must
+# lie on them.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 7.2 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 7.2 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -1,0 +1,97 @@
+source [file dirname [info script]]/load.tcl
+
+# ROUTE CLEAN-UP
+# An ECO's detailed route can stall on a few violations among the cells it crowded. The nets
+# named in its last report, and the nets of every cell within reach of a marker, are routed
+# again from scratch. No cell moves, so the access points that global routing stored still hold
+# and pin_access is not run again. With a clean report the database passes through unchanged.
+set input $::env(CLEAN_INPUT)
+set output $::env(CLEAN_OUTPUT)
+read_db $pnr/$input.odb
+set reach [ord::microns_to_dbu 1.0]
+set clean_attempts 20
+set_routing
+set block [ord::get_db_block]
+
+set nets [dict create]
+set boxes {}
+set channel [open $reports/${input}_drc.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        dict set nets $name 1
+      }
+    }
+  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    lappend boxes [list [expr {[ord::microns_to_dbu $x0] - $reach}] [expr {[ord::microns_to_dbu $y0] - $reach}] \
+      [expr {[ord::microns_to_dbu $x1] + $reach}] [expr {[ord::microns_to_dbu $y1] + $reach}]]
+  }
+}
+close $channel
+puts "clean-up: [llength $boxes] violations in the report of $input"
+if {![llength $boxes]} {
+  write_db $pnr/$output.odb
+  exit
+}
+
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach marker $boxes {
+    lassign $marker x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set nets [$net getName] 1
+        }
+      }
+      break
+    }
+  }
+}
+global_route -start_incremental
+set removed 0
+dict for {name -} $nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+puts "clean-up: $removed wires removed for rerouting"
+global_route -end_incremental
+
+# The router stops on a pin whose stored access point the old wires no longer match (DRT-1231).
+# That pin's net is routed again as well, and the route restarts.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt == $clean_attempts || ![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  set pin ""
+  set channel [open $::env(CLEAN_LOG)]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+    }
+  }
+  close $channel
+  set inst [$block findInst [file dirname $pin]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "no pin $pin to route again"
+  }
+  global_route -start_incremental
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  puts "clean-up: attempt $attempt stopped at $pin, its net [$net getName] is routed again"
+}
+if {![design_is_routed]} {
+  error "the clean-up route left unrouted nets"
+}
+write_db $pnr/$output.odb

@@ -27,9 +27,22 @@ endef
 $(eval $(call top_backend_stage,4_1_cts,flow/backend/top_cts.tcl,$(TOP)/3_4_place.odb $(TOP_SDC) $(TOP_LANE_LIBS)))
 $(eval $(call top_backend_stage,5_1_grt,flow/backend/top_global_route.tcl,$(TOP_PNR)/4_1_cts.odb $(TOP_LANE_LIBS)))
 $(eval $(call top_backend_stage,5_2_route,flow/backend/top_detail_route.tcl,$(TOP_PNR)/5_1_grt.odb))
-$(eval $(call top_backend_stage,5_3_eco,flow/backend/top_eco.tcl,flow/backend/top_net_names.tcl $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef \
-	$(TOP_LANE_LIBS)))
-$(eval $(call top_backend_stage,5_4_fill,flow/backend/top_fill.tcl,$(TOP_PNR)/5_3_eco.odb))
+$(eval $(call top_backend_stage,5_3_eco,flow/backend/top_eco.tcl,flow/backend/top_eco_settings.tcl flow/backend/top_net_names.tcl \
+	$(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef $(TOP_PNR)/reports/eco_lists_5_2_route.txt $(TOP_LANE_LIBS)))
+
+# ROUTE CLEAN-UP
+$(TOP_PNR)/5_3_clean.odb: $(TOP_PNR)/stamps/5_3_clean
+	@echo "ptf_top: 5_3_clean"
+	@start=$$(date +%s); \
+	$(TOP_BACKEND_ENV) CLEAN_INPUT=5_3_eco CLEAN_OUTPUT=5_3_clean CLEAN_LOG=$(TOP_PNR)/logs/5_3_clean.log $(LOCK_ptf_top) $(OPENROAD) -no_init -exit \
+		flow/backend/route_clean.tcl > $(TOP_PNR)/logs/5_3_clean.log 2>&1 || { tail -n 40 $(TOP_PNR)/logs/5_3_clean.log; exit 1; }; \
+	echo "5_3_clean $$(( $$(date +%s) - start )) s" >> $(TOP_PNR)/logs/times.log
+	@test -f $@
+$(TOP_PNR)/stamps/5_3_clean: flow/backend/route_clean.tcl flow/backend/load.tcl flow/backend/settings.tcl $(TOP_BACKEND_COMMON) \
+		$(TOP_PNR)/5_3_eco.odb FORCE
+	$(content_stamp)
+
+$(eval $(call top_backend_stage,5_4_fill,flow/backend/top_fill.tcl,$(TOP_PNR)/5_3_clean.odb))
 $(eval $(call top_backend_stage,6_final,flow/backend/top_final.tcl,flow/backend/top_net_names.tcl $(TOP_PNR)/5_4_fill.odb))
 
 # ECO INPUT
@@ -41,6 +54,27 @@ $(TOP_PNR)/5_2_route.spef: $(TOP_PNR)/stamps/extract
 	@test -f $@
 $(TOP_PNR)/stamps/extract: flow/backend/top_extract.tcl flow/backend/top_net_names.tcl $(TOP_BACKEND_COMMON) \
 		$(TOP_PNR)/5_2_route.odb FORCE
+	$(content_stamp)
+
+# ECO LISTS
+# Sessions of one sign-off mode and one corner each, two threads apiece and run side by side, list
+# the hold endpoints that the ECO pads.
+TOP_ECO_LIST_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+$(TOP_PNR)/reports/eco_lists_5_2_route.txt: $(TOP_PNR)/stamps/eco_lists
+	@echo "ptf_top: hold lists of 5_2_route, one session a mode and corner"
+	@pids=; for session in $(TOP_ECO_LIST_SESSIONS); do \
+		mode=$${session%_*}; corner=$${session#*_}; \
+		sdc=$$(if [ $$mode = func ]; then echo $(TOP_FUNC_SDC); else echo $(TOP_SHIFT_SDC); fi); \
+		$(TOP_BACKEND_ENV) NUM_CORES=2 LIST_MODE=$$mode LIST_CORNER=$$corner LIST_SDC=$$sdc \
+			$(OPENROAD) -no_init -exit flow/backend/top_eco_list.tcl > $(TOP_PNR)/logs/eco_list_$$session.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed = 1 ]; then tail -n 20 $(TOP_PNR)/logs/eco_list_*.log; exit 1; fi
+	@cat $(foreach session,$(TOP_ECO_LIST_SESSIONS),$(TOP_PNR)/reports/eco_list_5_2_route_$(session).txt) > $@
+$(TOP_PNR)/stamps/eco_lists: flow/backend/top_eco_list.tcl flow/backend/top_eco_settings.tcl flow/backend/top_net_names.tcl \
+		$(TOP_BACKEND_COMMON) $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+		$(TOP_LANE_LIBS) FORCE
 	$(content_stamp)
 
 # GDS

@@ -66,6 +66,146 @@ foreach mux $muxes {
   $mux setPlacementStatus PLACED
 }
 
+# LEAF BUFFERS BESIDE THEIR REGISTERS
+# A leaf buffer is put at a branch point of the tree, which in the SRAM field often lies on a
+# macro column, and the legalizer then moves it to whichever side is nearer. The capture
+# registers of the read rotation ended up 20 to 60 um of wire behind their buffer, across the
+# SRAM, at up to 220 ps of slew. Each leaf buffer is moved next to its registers before
+# legalization, and a leaf whose registers sit on both sides of a column gets a copy of its
+# buffer, fed from the same net, for the far side.
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc pin_names {iterms} {
+  set names {}
+  foreach iterm $iterms {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $names
+}
+
+# Splits the clock pins of a leaf wherever two neighbours in x are further apart than a gap.
+proc leaf_groups {iterms gap} {
+  set sorted [lsort -real -index 0 [lmap iterm $iterms {list [lindex [iterm_center $iterm] 0] $iterm}]]
+  set groups {}
+  set group {}
+  set last ""
+  foreach pair $sorted {
+    lassign $pair x iterm
+    if {$last ne "" && $x - $last > $gap} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $iterm
+    set last $x
+  }
+  lappend groups $group
+  return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+}
+
+# The clock pin nearest the centroid gives a spot on the registers' side of any macro.
+proc leaf_spot {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_center $iterm] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $iterms]}]
+    set y [expr {$y + $pin_y / [llength $iterms]}]
+  }
+  set best ""
+  foreach iterm $iterms {
+    lassign [iterm_center $iterm] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set spot [list $pin_x $pin_y]
+    }
+  }
+  return [list $x $y {*}$spot]
+}
+
+set leaves {}
+set branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set registers [lmap iterm $sinks {
+    expr {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+  }]
+  if {![llength $registers]} {
+    continue
+  }
+  if {[llength $registers] == [llength $sinks] && [string match clkbuf_* [[$driver getInst] getName]]} {
+    lappend leaves $net
+  } elseif {[llength $registers] < [llength $sinks]} {
+    dict set branches $net $registers
+  }
+}
+set moved 0
+set copies 0
+foreach net $leaves {
+  set buffer [[$net getFirstOutput] getInst]
+  set input [[$buffer findITerm A] getNet]
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set groups [leaf_groups $sinks $clock_leaf_gap]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  lassign [leaf_spot [lindex $groups 0]] x y spot_x spot_y
+  if {abs([ord::dbu_to_microns $buffer_x] - $x) + abs([ord::dbu_to_microns $buffer_y] - $y) > $clock_leaf_reach} {
+    $buffer setLocation [ord::microns_to_dbu $spot_x] [ord::microns_to_dbu $spot_y]
+    incr moved
+  }
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set name "[$buffer getName]_side[incr index]"
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set copy_net [odb::dbNet_create $block "[$net getName]_side$index"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [leaf_spot $group] x y spot_x spot_y
+    $copy setLocation [ord::microns_to_dbu $spot_x] [ord::microns_to_dbu $spot_y]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+
+# A register hung straight on a branch net can sit 100 um from its driver. Each such group gets a
+# leaf buffer of its own beside it, as deep as its neighbours behind the branch's leaf buffers.
+set branch_leaves 0
+dict for {net registers} $branches {
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  foreach group [leaf_groups $registers $clock_leaf_gap] {
+    lassign [leaf_spot $group] x y spot_x spot_y
+    if {abs([ord::dbu_to_microns $driver_x] - $x) + abs([ord::dbu_to_microns $driver_y] - $y) <= $clock_leaf_reach} {
+      continue
+    }
+    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [pin_names $group] -location [list $spot_x $spot_y] \
+      -buffer_name clkbuf_leaf_branch -net_name clknet_leaf_branch
+    [[lindex $group 0] getNet] setSigType CLOCK
+    incr branch_leaves
+  }
+}
+global_connect
+puts "leaf buffers: [llength $leaves] leaves, $moved moved beside their registers, $copies copies for a far side, $branch_leaves added on branch nets"
+
 # LANE TRUNK
 # A binary trunk of equal branches from the middle of the lane stack, so that the eight
 # core_clk pins see one arrival. A port buffer drives the trunk and the core_clk mux.
@@ -76,14 +216,6 @@ foreach iterm $lane_pins {
 set pin [[$block findBTerm core_clk] getBBox]
 insert_buffer -buffer_cell $clock_root_buffer -net core_clk -buffer_name core_clock_port -net_name core_clock_port \
   -location [list [ord::dbu_to_microns [$pin xMin]] [ord::dbu_to_microns [$core yMin]]]
-
-proc pin_names {iterms} {
-  set names {}
-  foreach iterm $iterms {
-    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return $names
-}
 
 # Buffers a group of pins from its centroid, then splits it in two by height.
 proc build_trunk {net iterms name cell} {

@@ -1,13 +1,13 @@
 source [file dirname [info script]]/top_load.tcl
+source [file dirname [info script]]/top_eco_settings.tcl
 
 # ROUTED DATABASE
-set corners {SS TT FF}
+# One corner, SS, where slew and setup are tightest; hold comes from the lists.
+set corners {SS}
 set ::clock_tree_built 1
 read_top_stage $pnr/5_2_route.odb $corners
 source [file dirname [info script]]/top_net_names.tcl
-foreach corner $corners {
-  read_spef -corner $corner $pnr/5_2_route.spef
-}
+read_spef -corner SS $pnr/5_2_route.spef
 report_slacks "routed"
 set block [ord::get_db_block]
 set before [dict create]
@@ -16,52 +16,55 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# SHIFT CLOCK
-# In shift mode both core_clk and hclk flops run on test_clk through their own muxes, and the
-# hclk side, with the shallower tree, was clocked about 180 ps early at SS, which broke hold on
-# the configuration crossing. test_clk gets buffers ahead of the hclk mux until the hclk flops
-# are clocked, on average at SS, no earlier than the core_clk flops.
-foreach pin [get_pins -of_objects [get_cells u_ahb_clock_mux/u_mux] -filter "direction == input"] {
-  foreach clock [get_property $pin clocks] {
-    if {[get_name $clock] eq "test_clk"} {
-      set shift_pin $pin
-    }
-  }
-}
-# The new buffers' short nets are left to the wire load model, and the rest stays extracted.
-set shift_clock_buffer BUFx4_ASAP7_75t_SL
-for {set added 0} {$added < 16} {incr added} {
-  set latencies [::clock_arrival::latencies]
-  set means {}
-  foreach domain {core_clk hclk} {
-    set total 0.0
-    set count 0
-    foreach pin [dict keys [dict get $latencies $domain]] {
-      if {[dict exists $latencies test_clk $pin SS]} {
-        set total [expr {$total + [dict get $latencies test_clk $pin SS]}]
-        incr count
-      }
-    }
-    lappend means [expr {$total / $count}]
-  }
-  puts [format "shift clock: core_clk side %.1f ps, hclk side %.1f ps" {*}[lmap mean $means {expr {$mean * 1e12}}]]
-  if {[lindex $means 1] >= [lindex $means 0]} {
-    break
-  }
-  insert_buffer -buffer_cell $shift_clock_buffer -load_pins [get_full_name $shift_pin] \
-    -buffer_name shift_clock_delay -net_name shift_clock_delay_net
-}
-
 # REPAIR
-# The flow constraints also time capture in test mode on test_clk, which neither sign-off mode
-# has, and which asked for about 2,900 hold cells. Shift-mode hold rests on the balance above, so
-# test_clk paths are left out of the hold repair.
-set_false_path -hold -from [get_clocks test_clk] -to [get_clocks test_clk]
+# Slew is repaired on the extracted parasitics. Hold is not left to repair_timing: with several
+# corners in one session its hold at FF reads about 10 ps better than sign-off's, and the flow
+# constraints also time capture in test mode on test_clk, which neither sign-off mode has (about
+# 2,900 hold cells at the top). So each endpoint that sessions of one corner and one sign-off
+# mode list (top_eco_list.tcl) gets delay cells for its worst session.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set hold [dict create]
+foreach {mode corner} $eco_list_sessions {
+  set file $reports/eco_list_5_2_route_${mode}_$corner.txt
+  set lines [split [string trim [read [set channel [open $file]]]] "\n"]
+  close $channel
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line kind pin value
+    if {$kind ne "hold"} {
+      error "unparsed line in $file: $line"
+    }
+    if {![dict exists $hold $pin] || $value < [dict get $hold $pin]} {
+      dict set hold $pin $value
+    }
+  }
+}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+set pads 0
+set skipped 0
+dict for {pin value} $hold {
+  if {![llength [get_pins -quiet $pin]]} {
+    puts [format "hold: %s left, a port, %.1f ps short" $pin [expr {$eco_hold_margin - $value}]]
+    incr skipped
+    continue
+  }
+  set count [expr {max(1, int(ceil(($eco_hold_margin - $value) / double($eco_hold_cell_ps))))}]
+  set setup [get_property [get_pins $pin] slack_max]
+  if {$setup ne "INF" && $setup < $eco_setup_floor + $count * $eco_setup_cell_ps} {
+    puts [format "hold: %s left, %.1f ps short, setup slack %.1f ps" $pin [expr {$eco_hold_margin - $value}] $setup]
+    incr skipped
+    continue
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $hold_cells -load_pins $pin -buffer_name listed_hold -net_name listed_hold_net
+    incr pads
+  }
+}
 set_dont_use $dont_use
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
+puts "hold: [dict size $hold] endpoints listed, $pads delay cells, $skipped endpoints left"
+estimate_parasitics -placement
 report_slacks "after repair"
 
 # LEGALIZE AND ROUTE
@@ -123,7 +126,7 @@ puts "eco: [dict size $touched] wires removed for rerouting"
 
 pin_access
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
   error "the ECO route left unrouted nets"
 }

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/top_load.tcl
-read_db $pnr/5_3_eco.odb
+read_db $pnr/5_3_clean.odb
 
 # FILL
 # No decap cells, because placed after routing they can break spacing to the wires.

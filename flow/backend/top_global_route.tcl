@@ -3,6 +3,44 @@ set ::clock_tree_built 1
 read_top_stage $pnr/4_1_cts.odb $repair_corners
 set_placement_padding -global -left $place_padding -right $place_padding
 
+# SHIFT CLOCK
+# In shift mode both core_clk and hclk flops run on test_clk through their own muxes, and the
+# hclk side, with the shallower tree, was clocked about 180 ps early at SS, which broke hold on
+# the configuration crossing. test_clk gets buffers ahead of the hclk mux until the hclk flops
+# are clocked, on average at SS, no earlier than the core_clk flops. This is done before global
+# routing, so that the buffers are routed with the rest and the ECO's lists see them.
+estimate_parasitics -placement
+foreach pin [get_pins -of_objects [get_cells u_ahb_clock_mux/u_mux] -filter "direction == input"] {
+  foreach clock [get_property $pin clocks] {
+    if {[get_name $clock] eq "test_clk"} {
+      set shift_pin $pin
+    }
+  }
+}
+set shift_clock_buffer BUFx4_ASAP7_75t_SL
+for {set added 0} {$added < 16} {incr added} {
+  set latencies [::clock_arrival::latencies]
+  set means {}
+  foreach domain {core_clk hclk} {
+    set total 0.0
+    set count 0
+    foreach pin [dict keys [dict get $latencies $domain]] {
+      if {[dict exists $latencies test_clk $pin SS]} {
+        set total [expr {$total + [dict get $latencies test_clk $pin SS]}]
+        incr count
+      }
+    }
+    lappend means [expr {$total / $count}]
+  }
+  puts [format "shift clock: core_clk side %.1f ps, hclk side %.1f ps" {*}[lmap mean $means {expr {$mean * 1e12}}]]
+  if {[lindex $means 1] >= [lindex $means 0]} {
+    break
+  }
+  insert_buffer -buffer_cell $shift_clock_buffer -load_pins [get_full_name $shift_pin] \
+    -buffer_name shift_clock_delay -net_name shift_clock_delay_net
+}
+detailed_placement
+
 # CLOCK TREE IN PLACE
 # Legalizing thousands of hold cells can move clock buffers and undo the hold repair, so every
 # driver of a clock net is held for this stage.

@@ -13,6 +13,8 @@ set clock_balance_rounds 30
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_buffer_distance 60
+set clock_leaf_gap 15 ;# um, wider than a channel, narrower than an SRAM column
+set clock_leaf_reach 8 ;# um
 set clock_sram_buffer BUFx8_ASAP7_75t_SL
 set clock_sram_offset 40 ;# ps, buffer and pin
 set clock_sram_wire_rate 0.3 ;# ps per um

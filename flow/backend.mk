@@ -57,67 +57,11 @@ $(LANE_PNR)/stamps/$(3): flow/backend/eco.tcl flow/backend/eco_settings.tcl $(BA
 	$$(content_stamp)
 endef
 
-# LISTED ECO
-# After the first round, sessions of one corner each (func and shift at SS, TT and FF, in
-# parallel) list the hold endpoints and slew pins within margin of sign-off's limits, and a
-# repair session pads and resizes only those. $(1) input, $(2) output.
-ECO_LIST_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
-define eco_listed
-$(LANE_PNR)/$(1).spef: $(LANE_PNR)/stamps/extract_$(1)
-	@echo "ptf_lane: extraction of $(1)"
-	@$$(BACKEND_ENV) EXTRACT_STAGE=$(1) $(OPENROAD) -no_init -exit flow/backend/extract.tcl \
-		> $(LANE_PNR)/logs/extract_$(1).log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/extract_$(1).log; exit 1; }
-	@test -f $$@
-$(LANE_PNR)/stamps/extract_$(1): flow/backend/extract.tcl flow/backend/eco_settings.tcl $(BACKEND_COMMON) \
-		$(LANE_PNR)/$(1).odb FORCE
-	$$(content_stamp)
-
-$(LANE_PNR)/reports/eco_lists_$(1).txt: $(LANE_PNR)/stamps/eco_lists_$(1)
-	@echo "ptf_lane: hold and slew lists of $(1), one session a mode and corner"
-	@pids=; for session in $(ECO_LIST_SESSIONS); do \
-		mode=$$$${session%_*}; corner=$$$${session#*_}; \
-		sdc=$$$$(if [ $$$$mode = func ]; then echo $(LANE_FUNC_SDC); else echo $(LANE_SHIFT_SDC); fi); \
-		$$(BACKEND_ENV) NUM_CORES=2 LIST_MODE=$$$$mode LIST_CORNER=$$$$corner LIST_SDC=$$$$sdc \
-			$(OPENROAD) -no_init -exit flow/backend/eco_list.tcl > $(LANE_PNR)/logs/eco_list_$(1)_$$$$session.log 2>&1 & \
-		pids="$$$$pids $$$$!"; \
-	done; \
-	failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
-	if [ $$$$failed = 1 ]; then tail -n 20 $(LANE_PNR)/logs/eco_list_$(1)_*.log; exit 1; fi
-	@cat $(foreach session,$(ECO_LIST_SESSIONS),$(LANE_PNR)/reports/eco_list_$(1)_$(session).txt) > $$@
-$(LANE_PNR)/stamps/eco_lists_$(1): flow/backend/eco_list.tcl flow/backend/eco_listed_settings.tcl $(BACKEND_COMMON) \
-		$(LANE_PNR)/$(1).odb $(LANE_PNR)/$(1).spef $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) FORCE
-	$$(content_stamp)
-
-$(LANE_PNR)/$(2).odb: $(LANE_PNR)/stamps/$(2)
-	@echo "ptf_lane: $(2)"
-	@start=$$$$(date +%s); \
-	$$(BACKEND_ENV) $$(LOCK_ptf_lane) $(OPENROAD) -no_init -exit flow/backend/eco_listed.tcl \
-		> $(LANE_PNR)/logs/$(2).log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/$(2).log; exit 1; }; \
-	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(LANE_PNR)/logs/times.log
-	@test -f $$@
-$(LANE_PNR)/stamps/$(2): flow/backend/eco_listed.tcl flow/backend/eco_listed_settings.tcl $(BACKEND_COMMON) \
-		$(LANE_PNR)/$(1).odb $(LANE_PNR)/$(1).spef $(LANE_PNR)/reports/eco_lists_$(1).txt FORCE
-	$$(content_stamp)
-endef
-
 $(eval $(call backend_stage,4_1_cts,flow/backend/cts.tcl,$(LANE)/3_4_place.odb $(LANE_SDC)))
 $(eval $(call backend_stage,5_1_grt,flow/backend/global_route.tcl,$(LANE_PNR)/4_1_cts.odb))
 $(eval $(call backend_stage,5_2_route,flow/backend/detail_route.tcl,$(LANE_PNR)/5_1_grt.odb))
 $(eval $(call eco_round,1,5_2_route,5_3_eco))
-$(eval $(call eco_listed,5_3_eco,5_3_eco2))
-
-# ROUTE CLEAN-UP
-$(LANE_PNR)/5_3_clean.odb: $(LANE_PNR)/stamps/5_3_clean
-	@echo "ptf_lane: 5_3_clean"
-	@start=$$(date +%s); \
-	$(BACKEND_ENV) CLEAN_INPUT=5_3_eco2 CLEAN_OUTPUT=5_3_clean CLEAN_LOG=$(LANE_PNR)/logs/5_3_clean.log $(LOCK_ptf_lane) $(OPENROAD) -no_init -exit \
-		flow/backend/route_clean.tcl > $(LANE_PNR)/logs/5_3_clean.log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/5_3_clean.log; exit 1; }; \
-	echo "5_3_clean $$(( $$(date +%s) - start )) s" >> $(LANE_PNR)/logs/times.log
-	@test -f $@
-$(LANE_PNR)/stamps/5_3_clean: flow/backend/route_clean.tcl $(BACKEND_COMMON) $(LANE_PNR)/5_3_eco2.odb FORCE
-	$(content_stamp)
-
-$(eval $(call backend_stage,5_4_fill,flow/backend/fill.tcl,$(LANE_PNR)/5_3_clean.odb))
+$(eval $(call backend_stage,5_4_fill,flow/backend/fill.tcl,$(LANE_PNR)/5_3_eco.odb))
 $(eval $(call backend_stage,6_final,flow/backend/final.tcl,$(LANE_PNR)/5_4_fill.odb))
 
 # GDS

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/load.tcl
-read_db $pnr/5_3_clean.odb
+read_db $pnr/5_3_eco.odb
 
 # FILL
 # Decap cells are left out, because placed after routing they can break spacing to the wires.

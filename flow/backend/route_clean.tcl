@@ -1,15 +1,17 @@
 source [file dirname [info script]]/load.tcl
 
 # ROUTE CLEAN-UP
-# An ECO's detailed route can stall on a few violations among the cells it crowded. The nets
-# named in its last report, and the nets of every cell within reach of a marker, are routed
-# again from scratch. No cell moves, so the access points that global routing stored still hold
-# and pin_access is not run again. With a clean report the database passes through unchanged.
+# An ECO's detailed route can stall on a few violations among the cells it crowded. The cells at
+# those markers are spread, and the nets named in the report and those of every cell within reach
+# of a marker or moved are routed again. pin_access is not run again, because new access points
+# for every cell make the router start over on thousands of old wires. With a clean report the
+# database passes through unchanged.
 set input $::env(CLEAN_INPUT)
 set output $::env(CLEAN_OUTPUT)
 read_db $pnr/$input.odb
 set reach [ord::microns_to_dbu 1.0]
 set clean_attempts 20
+set clean_iterations 40
 set_routing
 set block [ord::get_db_block]
 
@@ -35,6 +37,52 @@ if {![llength $boxes]} {
   exit
 }
 
+# The router repeats its result on the same cells, so the cells at the markers are shifted by two
+# sites and legalized again, which moves them and their neighbours. Clock drivers are held FIRM
+# again afterwards.
+set crowded {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  foreach marker $boxes {
+    lassign $marker x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      lappend crowded [$inst getName]
+      break
+    }
+  }
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+set step [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set held {}
+foreach name $crowded {
+  set inst [$block findInst $name]
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend held $inst
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $step}] $y
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+    incr moved
+    lappend boxes [list {*}[$inst getLocation] {*}[$inst getLocation]]
+  }
+}
+puts "clean-up: [llength $crowded] cells padded, $moved cells moved"
+
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach marker $boxes {
@@ -50,7 +98,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-global_route -start_incremental
 set removed 0
 dict for {name -} $nets {
   set net [$block findNet $name]
@@ -65,7 +112,7 @@ global_route -end_incremental
 # The router stops on a pin whose stored access point the old wires no longer match (DRT-1231).
 # That pin's net is routed again as well, and the route restarts.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter $clean_iterations -verbose 1} message]} {
     break
   }
   if {$attempt == $clean_attempts || ![regexp {DRT-1231} $message]} {

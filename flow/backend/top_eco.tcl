@@ -45,20 +45,27 @@ unset_dont_use $hold_cells
 set pads 0
 set skipped 0
 dict for {pin value} $hold {
-  if {![llength [get_pins -quiet $pin]]} {
-    puts [format "hold: %s left, a port, %.1f ps short" $pin [expr {$eco_hold_margin - $value}]]
-    incr skipped
-    continue
-  }
+  # An output port is padded at its driver, so the delay cells drive the port.
+  set port [get_ports -quiet $pin]
   set count [expr {max(1, int(ceil(($eco_hold_margin - $value) / double($eco_hold_cell_ps))))}]
-  set setup [get_property [get_pins $pin] slack_max]
+  if {[llength $port]} {
+    set path [lindex [find_timing_paths -to $port -path_delay max] 0]
+    set setup [expr {$path eq "" ? "INF" : [get_property $path slack]}]
+  } else {
+    set setup [get_property [get_pins $pin] slack_max]
+  }
   if {$setup ne "INF" && $setup < $eco_setup_floor + $count * $eco_setup_cell_ps} {
     puts [format "hold: %s left, %.1f ps short, setup slack %.1f ps" $pin [expr {$eco_hold_margin - $value}] $setup]
     incr skipped
     continue
   }
   for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $hold_cells -load_pins $pin -buffer_name listed_hold -net_name listed_hold_net
+    if {[llength $port]} {
+      insert_buffer -buffer_cell $hold_cells -net [[[$block findBTerm $pin] getNet] getName] \
+        -buffer_name listed_hold -net_name listed_hold_net
+    } else {
+      insert_buffer -buffer_cell $hold_cells -load_pins $pin -buffer_name listed_hold -net_name listed_hold_net
+    }
     incr pads
   }
 }

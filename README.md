@@ -12,13 +12,13 @@ AHB-Lite register file.
 
 The design is **not signed off**. Both levels have been taken from committed files through
 synthesis, placement, clock trees, routing, an ECO stage, fill and GDS, and `signoff run` has
-run whole on both. Every check of the lane but hold (4.2 ps short at FF) and slew on a dozen pins
-passes. The top's first whole run failed on shift-mode hold, slew, clock-pin slew, static IR
-drop, the lane abstract it was floorplanned with and the lane's own verdict; its ECO stage has
-since taken the configuration crossing's shift-mode hold and all slew misses, and left
-hresetn's shift-mode hold 98 ps short. The RTL is frozen at commit b3ee3e0. The
-specification is doc/interface.rst (ports, registers, behaviour) and doc/plan.rst (numbered
-requirements and the derivation of every size and margin).
+run whole on both. Every check of the lane but hold (4.2 ps short at FF) and slew on a dozen
+pins passes. The top was built again from its floorplan on a new power grid and a lane abstract
+that no longer changes between the placed and the routed lane, with its clock leaves moved
+beside their registers and its ECO padding the hold endpoints that single-corner sessions of
+both sign-off modes list; its sign-off run on that build is recorded in runs/009-top-rebuild.rst.
+The RTL is frozen at commit b3ee3e0. The specification is doc/interface.rst (ports, registers,
+behaviour) and doc/plan.rst (numbered requirements and the derivation of every size and margin).
 
 ## Targets and results
 
@@ -83,22 +83,24 @@ Closed:
 Open (listed in signoff/pending with their figures):
 
 - `make signoff` has not yet run from a clean checkout. The figures above come from the stages
-  run in order in one build folder. The top was built on the lane views of the lane's second
-  route, before the lane's ECO; its GDS was merged again with the final lane's, and its second
-  sign-off run reads the final lane views.
-- Lane hold at FF (-4.2 ps) and slew at 12 clock-gate enable pins after the ECO round. A second,
-  wider round did not converge in routing and was dropped.
-- Top: static IR drop (2.93% and 3.31% against 1.5%), clock pin slew on the read rotation's
-  capture registers (190.5 ps against 60 ps), the top floorplanned with the placed lane's
-  abstract rather than the routed one, hold after the ECO (-9.2 ps at FF in func, -98.3 ps on
-  hresetn in shift), and the core_clk skew across the top and the lanes (115.9 ps against
-  100 ps). The top's second sign-off run had not ended its clock checks when this was written.
-- Flat timing across the levels fails: shift-mode hold into the lanes' reset synchronizers and
-  insert queues (up to -152.1 ps), which neither level sees alone, func setup on the scan input
-  ports into the lanes (-76.8 ps) and func hold at an SRAM address pin (-9.2 ps).
+  run in order in one build folder. The top's timing stages read a copy of the lane's views
+  that is identical to the final views (runs/009-top-rebuild.rst).
+- Lane hold at FF (-4.2 ps) and slew at 12 clock-gate enable pins after the ECO round. A listed
+  second round (pads from single-corner lists, then a route clean-up) mended both but rerouted
+  the whole block, clock nets included, and left hold at -31.3 ps and 6 shorts in one congested
+  column of the deskew store; it was dropped (runs/008-lane-listed-eco.rst). Every ECO route in
+  this flow routes the whole block again, so the next fix must keep the clock wiring.
+- Top: the results of its rebuilt layout are in runs/009-top-rebuild.rst and below; the
+  core_clk skew across the top and the lanes (130.2 ps at global route, 115.9 ps flat on the
+  previous build, against 100 ps) is still open.
+- Flat timing across the levels fails on the previous build: shift-mode hold into the lanes'
+  reset synchronizers and insert queues (up to -152.1 ps), which neither level sees alone, func
+  setup on the scan input ports into the lanes (-76.8 ps) and func hold at an SRAM address pin
+  (-9.2 ps). The lane views are written from the func constraints only, so the top's shift mode
+  does not see the first.
 - The partition is 68.1% full after routing against 58% (hold cells), and the cell count of all
-  levels (348,181) is well over the 203,000 planned, mostly hold and repair buffers and the
-  top's read rotation and crossbar.
+  levels is well over the 203,000 planned, mostly hold and repair buffers and the top's read
+  rotation and crossbar.
 - Top scan chains: no whole number of chains puts the top's 5,846 flops within 10% of the
   lane's 2,480-flop chains. We keep 3, so the lane chains set the shift time.
 

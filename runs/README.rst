@@ -208,6 +208,42 @@ their DRC column is the router's count.
      - deck clean
      - 5,866
      - 006-top-route.rst
+   * - ptf_lane, listed round and route clean-up, sign-off stopped after its timing items
+     - 5_3_clean, sign-off
+     - met (figure not kept)
+     - 0
+     - -31.3 (FF)
+     - 0
+     - 7 (router), 6 shorts in lvs
+     - not read
+     - 008-lane-listed-eco.rst (dropped)
+   * - ptf_top, rebuilt (new grid, abstract, clock leaves)
+     - 4_1_cts
+     - -21.6
+     - -50.4
+     - -20.3 (FF)
+     - not measured
+     - not routed
+     - not read
+     - 009-top-rebuild.rst
+   * - ptf_top, same
+     - 5_1_grt
+     - +10.9
+     - 0
+     - -21.0 (FF)
+     - 0
+     - not routed
+     - not read
+     - 009-top-rebuild.rst
+   * - ptf_top, same, after the ECO
+     - 6_final
+     - +1.8
+     - 0
+     - -10.4 (FF)
+     - 0
+     - 0 (4,374 s route, 4,510 s ECO)
+     - not read
+     - 009-top-rebuild.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

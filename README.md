@@ -25,8 +25,10 @@ behaviour) and doc/plan.rst (numbered requirements and the derivation of every s
 Each figure names the run that made it. The runs are recorded in runs/ (runs/README.rst holds
 the table); the sign-off figures are also kept in runs/signoff.csv. Unless a row says otherwise,
 the lane figures are from the sign-off run of the lane after its ECO round
-(runs/005-lane-eco.rst, commit b3e721b) and the top figures from the first whole sign-off run of
-the routed top, before its ECO (runs/006-top-route.rst, commit f728a75).
+(runs/005-lane-eco.rst, commit b3e721b; run again at commit 3bdfa8f with the same figures) and
+the top figures from the whole sign-off run of the rebuilt top (runs/009-top-rebuild.rst, commit
+3bdfa8f). The flat figures come from the own checks on the final databases of both at commit
+3bdfa8f.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
@@ -38,18 +40,18 @@ the routed top, before its ECO (runs/006-top-route.rst, commit f728a75).
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 20 of 20; lane 28 of 30, 17 of 20 (18 of 20 with the lane's own bench) | sign-off, mutants (runs/bench_mutants.rst) |
 | Coverage | 90% of lines and branches | top 99.36% and 99.18%; lane 100% and 100% | sign-off, coverage |
 | ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 38,189 routed | synthesis, placement, sign-off |
-| ptf_top cells of its own | 38,000 after synthesis (limit), 19,000 planned | 33,724 synthesized, 42,669 routed (taps and macros aside) | synthesis, sign-off |
-| Cells, all levels | about 203,000 planned | 263,762 placed; 348,181 routed (8 x 38,189 + 42,669) | placement, sign-off |
+| ptf_top cells of its own | 38,000 after synthesis (limit), 19,000 planned | 33,724 synthesized, 43,571 routed (taps and macros aside) | synthesis, final report |
+| Cells, all levels | about 203,000 planned | 263,762 placed; 349,083 routed (8 x 38,189 + 43,571) | placement, vt-share |
 | Partition utilization | 58% | 57.5% placed; 68.1% routed, fill left out (hold cells) | floorplan check on 3_4_place; floorplan-final |
 | Top outline | rectangular, 1.4:1 | 485.856 x 347.040 um, 1.40000:1 | floorplan check |
 | Top channels | at most 12 um | widest 12.000 um | floorplan check |
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met | floorplan check, routing |
-| core_clk insertion and skew | 595 ps and 100 ps, partitions included | 522.8 ps and 115.9 ps at SS, 379.1 ps and 94.9 ps at FF | clock-report, flat on the routed levels (runs/007-flat-final.rst, commits 7af0d87 and b3e721b) |
+| core_clk insertion and skew | 595 ps and 100 ps, partitions included | 529.1 ps and 107.5 ps at SS, 383.7 ps and 104.3 ps at FF (the spread lies among the top's own registers) | clock-report, flat on the routed levels |
 | lane_rclk insertion and skew | 350 ps and 80 ps | 176.9 ps and 35.3 ps at SS in every instance | clock-report, same run |
 | Clock pin slew | 60 ps at TT | lane 41.3 ps; top 190.5 ps on 242 read-rotation capture pins | sign-off, clocks |
-| Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 106.6 ps between bits and 171.3 ps from source, at SS (runs/gray_skew_report.txt) | gray-skew, same run |
-| Flat timing across the levels | no violation | func SS setup -76.8 ps (scan_in ports into the lanes), func FF hold -9.2 ps, shift hold -152.1 ps at FF | flat-timing, same run |
-| SLVT share | at most 32% of cells | lane 3.62%, top 1.90%, all levels 3.41% of 348,398 cells | vt-share on the final databases, commit 7af0d87 and later |
+| Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 106.7 ps between bits and 171.3 ps from source, at SS (runs/gray_skew_report.txt) | gray-skew, same run |
+| Flat timing across the levels | no violation | func SS setup -83.2 ps (scan_in ports into the lanes; line_req -28.2 ps), func FF hold -10.4 ps (an SRAM address), shift hold -120.0 ps at FF (the lanes' reset synchronizers) | flat-timing, same run |
+| SLVT share | at most 32% of cells | lane 3.62%, top 1.96%, all levels 3.41% of 349,083 cells | vt-share on the final databases |
 | Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.41%, top 2.93% VDD and 3.31% VSS at the workload's 136.4 mW. Own split on the final databases after both ECOs, the top at an input activity of 0.1 (26.1 mW of its own cells): lane 0.44%, top 1.45%, together 1.60%, so it passes only because its activity is lower than the workload's | sign-off, ir; ir-split (runs/ir_split.rst) |
 | DRC and LVS | clean | both levels: 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean | sign-off, drc and lvs |
 | Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short); every chain shifts | floorplan check, scan shift check |

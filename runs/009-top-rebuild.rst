@@ -85,3 +85,44 @@ now padded at their driver, with their setup slack read from the worst path.
 The GDS was merged with the final lane's (build/ptf_lane/pnr/views/ptf_lane.gds). The timing
 stages ran with TOP_LANE_VIEWS pointing at a copy of the lane's round-1 views and the new
 abstract; the lane's final views, written again after record 008, are identical to them.
+
+Own checks on the final databases
+---------------------------------
+
+make flat-timing clock-report gray-skew vt-share floorplan-final, on the rebuilt top and the
+final lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Previous build (runs/007-flat-final.rst)
+     - Rebuilt top
+   * - core_clk, SS: insertion, skew
+     - 522.8 ps, 115.9 ps
+     - 529.1 ps, 107.5 ps (top registers 421.6 to 529.1 ps, SRAM pins 423.5 to 502.1 ps, lanes
+       455.3 to 528.2 ps)
+   * - core_clk, FF: insertion, skew
+     - 379.1 ps, 94.9 ps
+     - 383.7 ps, 104.3 ps
+   * - lane_rclk, SS
+     - 176.9 ps, 35.3 ps
+     - 176.9 ps, 35.3 ps
+   * - Gray pointers, SS
+     - 106.6 ps between bits, 171.3 ps data path
+     - 106.7 ps, 171.3 ps (PASS)
+   * - Flat func SS setup
+     - -76.8 ps
+     - -83.2 ps (scan_in into the lanes' queues and marker lock; line_req -28.2 ps)
+   * - Flat func FF hold
+     - -9.2 ps
+     - -10.4 ps (u_transpose/u_half1_bank3 addr_in[0]), then the lane's own -4.2 ps
+   * - Flat shift hold, SS / FF
+     - -152.1 ps at FF
+     - -71.4 ps / -120.0 ps, the lanes' reset synchronizers (lane_rst_n)
+   * - SLVT share, all levels
+     - 3.41%
+     - 3.41% of 349,083 cells
+   * - Floorplan on the final databases
+     - lane utilization 68.1%, chains across levels
+     - the same two failures

@@ -32,8 +32,8 @@ the top figures from the whole sign-off run of the rebuilt top (runs/009-top-reb
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup | 941.176 ps, no violation at SS | lane +21.3 ps; top +8.6 ps | sign-off, slack |
-| Hold, every mode and corner | no violation | lane -4.2 ps at FF (12 endpoints, func and shift); top before its ECO -4.3 ps at FF in func and -180 ps in shift (409 configuration-crossing endpoints), after its ECO -9.2 ps at FF in func (1 endpoint) and -98.3 ps in shift (hresetn into its synchronizer, 30 to 48 endpoints) | sign-off, slack; the top after its ECO from its second run (commit 7af0d87, runs/006-top-route.rst) |
+| core_clk period, setup | 941.176 ps, no violation at SS | lane +21.3 ps; top -6.4 ps (line_req, 1 endpoint) | sign-off, slack |
+| Hold, every mode and corner | no violation | lane -4.2 ps at FF (12 endpoints, func and shift); top -10.4 ps at FF in func (1 SRAM address) and, in shift, core_rst_n into its synchronizer -3.5 / -16.1 / -23.8 ps at SS / TT / FF; hresetn and the configuration crossing meet | sign-off, slack |
 | Line duty at 1/16 overhead, +100 ppm | at least 83.0% | 83.252% | bench, test=workload |
 | Lost or duplicated words | 0 | 0 in every run | bench, ten runs |
 | Line latency | 5 core cycles | 5 cycles, checked on every request | bench |
@@ -53,7 +53,7 @@ the top figures from the whole sign-off run of the rebuilt top (runs/009-top-reb
 | Flat timing across the levels | no violation | func SS setup -83.2 ps (scan_in ports into the lanes; line_req -28.2 ps), func FF hold -10.4 ps (an SRAM address), shift hold -120.0 ps at FF (the lanes' reset synchronizers) | flat-timing, same run |
 | SLVT share | at most 32% of cells | lane 3.62%, top 1.96%, all levels 3.41% of 349,083 cells | vt-share on the final databases |
 | Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.41%, top 2.93% VDD and 3.31% VSS at the workload's 136.4 mW. Own split on the final databases after both ECOs, the top at an input activity of 0.1 (26.1 mW of its own cells): lane 0.44%, top 1.45%, together 1.60%, so it passes only because its activity is lower than the workload's | sign-off, ir; ir-split (runs/ir_split.rst) |
-| DRC and LVS | clean | both levels: 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean | sign-off, drc and lvs |
+| DRC and LVS | clean | both levels: 0 router violations, DRC deck clean (the lane on 36 of 100 windows), LVS clean | sign-off, drc and lvs |
 | Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short); every chain shifts | floorplan check, scan shift check |
 
 ## What is closed and what is open
@@ -75,7 +75,7 @@ Closed:
   repair, rerouting), and one on the routed top that also delays test_clk into the hclk tree so
   that shift mode clocks both sides alike (runs/005-lane-eco.rst, runs/006-top-route.rst).
 - The scan shift simulation passes every chain of the routed lane after its ECO (4 of 4) and of
-  the routed top after its ECO with the routed lanes (35 of 35, 85,189 flops).
+  the rebuilt top after its ECO with the routed lanes (35 of 35, 85,189 flops).
 - Own checks with make targets that fail when over: flat timing, clock insertion and skew and
   the Gray-bus report in sta (`make flat-timing clock-report gray-skew`), the IR split and the
   SLVT share (`make ir-split vt-share`), and the floorplan check on the final databases

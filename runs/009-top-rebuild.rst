@@ -126,3 +126,31 @@ final lane:
    * - Floorplan on the final databases
      - lane utilization 68.1%, chains across levels
      - the same two failures
+
+Sign-off run
+------------
+
+``signoff run signoff/ptf_top.toml -D lane_views=build/ptf_lane/pnr/views --record`` on the
+rebuilt top (commit 3bdfa8f), after the lane's own run (OPEN, only its pending items fail):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, structure, bench, coverage, equiv, gatesim, rtl, mutants, lvs, power,
+       placement, grid, drc, parasitics, corners
+     - pass
+   * - macros
+     - lef/ptf_lane now passes (its pending row was removed)
+   * - ir
+     - pass: 1.15% VDD and 1.16% VSS (8.1 mV) against 1.5%, from 2.97% and 3.32%
+   * - slack
+     - setup SS -6.4 ps (line_req, 1 endpoint); hold FF -10.4 ps (one SRAM address); shift hold
+       on core_rst_n -3.5 / -16.1 / -23.8 ps at SS / TT / FF
+   * - electrical
+     - 2 pins over 320 ps at SS (330.0 and 326.3 ps)
+   * - crossings
+     - u_status_sync's first stage [8] feeds a lockup latch of the chain
+   * - clocks
+     - not finished when this record was written

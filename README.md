@@ -16,7 +16,8 @@ run whole on both. Every check of the lane but hold (4.2 ps short at FF) and sle
 pins passes. The top was built again from its floorplan on a new power grid and a lane abstract
 that no longer changes between the placed and the routed lane, with its clock leaves moved
 beside their registers and its ECO padding the hold endpoints that single-corner sessions of
-both sign-off modes list; its sign-off run on that build is recorded in runs/009-top-rebuild.rst.
+both sign-off modes list; its sign-off run on that build passes DRC, LVS, power, grid and the static drop, and fails on
+a few ps of setup and hold, two slew pins and one synchronizer stage (runs/009-top-rebuild.rst).
 The RTL is frozen at commit b3ee3e0. The specification is doc/interface.rst (ports, registers,
 behaviour) and doc/plan.rst (numbered requirements and the derivation of every size and margin).
 
@@ -48,11 +49,11 @@ the top figures from the whole sign-off run of the rebuilt top (runs/009-top-reb
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met | floorplan check, routing |
 | core_clk insertion and skew | 595 ps and 100 ps, partitions included | 529.1 ps and 107.5 ps at SS, 383.7 ps and 104.3 ps at FF (the spread lies among the top's own registers) | clock-report, flat on the routed levels |
 | lane_rclk insertion and skew | 350 ps and 80 ps | 176.9 ps and 35.3 ps at SS in every instance | clock-report, same run |
-| Clock pin slew | 60 ps at TT | lane 41.3 ps; top 190.5 ps on 242 read-rotation capture pins | sign-off, clocks |
+| Clock pin slew | 60 ps at TT | lane 41.3 ps; top: the rebuilt top's clocks check had not finished when this was written (190.5 ps on 242 read-rotation pins on the previous build) | sign-off, clocks |
 | Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 106.7 ps between bits and 171.3 ps from source, at SS (runs/gray_skew_report.txt) | gray-skew, same run |
 | Flat timing across the levels | no violation | func SS setup -83.2 ps (scan_in ports into the lanes; line_req -28.2 ps), func FF hold -10.4 ps (an SRAM address), shift hold -120.0 ps at FF (the lanes' reset synchronizers) | flat-timing, same run |
 | SLVT share | at most 32% of cells | lane 3.62%, top 1.96%, all levels 3.41% of 349,083 cells | vt-share on the final databases |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.41%, top 2.93% VDD and 3.31% VSS at the workload's 136.4 mW. Own split on the final databases after both ECOs, the top at an input activity of 0.1 (26.1 mW of its own cells): lane 0.44%, top 1.45%, together 1.60%, so it passes only because its activity is lower than the workload's | sign-off, ir; ir-split (runs/ir_split.rst) |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.41%, top 1.15% VDD and 1.16% VSS (8.1 mV) on the rebuilt grid. Own split on the final databases with the workload activity: lane 0.44% and 0.41%, top 1.08% and 1.05%, together 0.99% and 1.13% | sign-off, ir; ir-split |
 | DRC and LVS | clean | both levels: 0 router violations, DRC deck clean (the lane on 36 of 100 windows), LVS clean | sign-off, drc and lvs |
 | Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short); every chain shifts | floorplan check, scan shift check |
 

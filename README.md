@@ -77,6 +77,8 @@ Closed:
   that shift mode clocks both sides alike (runs/005-lane-eco.rst, runs/006-top-route.rst).
 - The scan shift simulation passes every chain of the routed lane after its ECO (4 of 4) and of
   the rebuilt top after its ECO with the routed lanes (35 of 35, 85,189 flops).
+- The top's static drop (1.15% and 1.16% against 1.5%) on its rebuilt grid, and a lane abstract
+  that is the same for the placed and the routed lane, both passing in the top's sign-off run.
 - Own checks with make targets that fail when over: flat timing, clock insertion and skew and
   the Gray-bus report in sta (`make flat-timing clock-report gray-skew`), the IR split and the
   SLVT share (`make ir-split vt-share`), and the floorplan check on the final databases

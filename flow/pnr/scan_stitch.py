@@ -238,6 +238,27 @@ for chain in chains:
         else:
             fail(f"chain ending in {chain[last].getName()} has no flop to end on")
 
+# Nor may a first stage be the last flop of its domain ahead of a lockup latch: the latch is
+# not a scan input, so the stage would feed more than its second stage in every mode. The
+# nearest earlier flop of the same run that is no first stage takes its place.
+for chain in chains:
+    for index in range(1, len(chain)):
+        before = chain[index - 1]
+        if domain[before.getName()] == domain[chain[index].getName()] or \
+                before.getName() not in first_stage:
+            continue
+        swap = None
+        for j in range(index - 2, -1, -1):
+            if domain[chain[j].getName()] != domain[before.getName()]:
+                break
+            if chain[j].getName() not in first_stage:
+                swap = j
+                break
+        if swap is None:
+            fail(f"{before.getName()} ends its domain's run ahead of a lockup latch, and the "
+                 f"run has no other flop to take its place")
+        chain[swap], chain[index - 1] = chain[index - 1], chain[swap]
+
 
 # STITCHING
 def new_net(name):

@@ -164,12 +164,17 @@ xcheck:
 
 ci: bench model-check synth lane-place top-floorplan early check-floorplan
 
-# Every level to GDS with its sign-off run, then the project's own checks. Each target runs even
-# when an earlier one fails, and the list of failures ends the run.
-SIGNOFF_TARGETS := lane-signoff top-signoff scan-shift-lane scan-shift-top xcheck check-floorplan \
+# Every level to GDS with its sign-off run, then the project's own checks. The levels are built
+# and signed off in one make, so that with -j2 the top's synthesis and placement run beside the
+# lane's back end, and the lane's sign-off run beside the top's; -k lets the other level go on
+# when one fails. Each check then runs even when an earlier one fails, and the list of failures
+# ends the run.
+SIGNOFF_LEVELS := lane-signoff top-signoff
+SIGNOFF_TARGETS := scan-shift-lane scan-shift-top xcheck check-floorplan \
 	floorplan-final flat-timing clock-report gray-skew vt-share ir-split
 signoff:
 	@failed=""; \
+	$(MAKE) -k $(SIGNOFF_LEVELS) || failed=" levels (see the SIGNOFF lines above)"; \
 	for target in $(SIGNOFF_TARGETS); do \
 		$(MAKE) $$target || failed="$$failed $$target"; \
 	done; \

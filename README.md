@@ -120,7 +120,8 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 synthesis of both levels, the partition through placement, the top floorplan, `signoff run
 --early` on both levels and the floorplan and scan check.
 
-`make signoff` builds every level to GDS, runs `signoff run` on each, then the own checks
+`make -j2 signoff NUM_CORES=8` builds every level to GDS, runs `signoff run` on each (with -j2
+the top's synthesis and placement run beside the lane's back end), then the own checks
 (scan shift, four-state reset, floorplan on the placed and final databases, flat timing, clock
 report, Gray-bus report, SLVT share and IR split), and fails if any of them fails. A stage
 reruns only when the content of its inputs changes. `SIGNOFF_RECORD=--record` renews

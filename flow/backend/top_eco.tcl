@@ -5,9 +5,7 @@ source [file dirname [info script]]/top_eco_settings.tcl
 # One corner, SS, where slew and setup are tightest; hold comes from the lists.
 set corners {SS}
 set ::clock_tree_built 1
-read_top_stage $pnr/5_2_route.odb $corners
-source [file dirname [info script]]/top_net_names.tcl
-read_spef -corner SS $pnr/5_2_route.spef
+read_top_stage $pnr/5_2_route.odb $corners "" $pnr/5_2_route.spef
 report_slacks "routed"
 set block [ord::get_db_block]
 set before [dict create]
@@ -45,7 +43,6 @@ unset_dont_use $hold_cells
 set pads 0
 set skipped 0
 dict for {pin value} $hold {
-  # An output port is padded at its driver, so the delay cells drive the port.
   set port [get_ports -quiet $pin]
   set count [expr {max(1, int(ceil(($eco_hold_margin - $value) / double($eco_hold_cell_ps))))}]
   if {[llength $port]} {
@@ -59,12 +56,23 @@ dict for {pin value} $hold {
     incr skipped
     continue
   }
+  # An output port is padded ahead of the buffer that drives it, so that the port keeps its
+  # strong driver: an HB1 delay cell driving the port's load left 330 ps of slew at SS.
+  set load_pin $pin
+  if {[llength $port]} {
+    set load_pin ""
+    foreach iterm [[[$block findBTerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set load_pin "[[$iterm getInst] getName]/A"
+      }
+    }
+  }
   for {set index 0} {$index < $count} {incr index} {
-    if {[llength $port]} {
+    if {$load_pin eq ""} {
       insert_buffer -buffer_cell $hold_cells -net [[[$block findBTerm $pin] getNet] getName] \
         -buffer_name listed_hold -net_name listed_hold_net
     } else {
-      insert_buffer -buffer_cell $hold_cells -load_pins $pin -buffer_name listed_hold -net_name listed_hold_net
+      insert_buffer -buffer_cell $hold_cells -load_pins $load_pin -buffer_name listed_hold -net_name listed_hold_net
     }
     incr pads
   }

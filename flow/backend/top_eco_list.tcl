@@ -7,9 +7,7 @@ source [file dirname [info script]]/top_eco_settings.tcl
 set mode $::env(LIST_MODE)
 set corner $::env(LIST_CORNER)
 set ::clock_tree_built 1
-read_top_stage $pnr/5_2_route.odb [list $corner] $::env(LIST_SDC)
-source [file dirname [info script]]/top_net_names.tcl
-read_spef -corner $corner $pnr/5_2_route.spef
+read_top_stage $pnr/5_2_route.odb [list $corner] $::env(LIST_SDC) $pnr/5_2_route.spef
 report_slacks "$mode mode, 5_2_route"
 
 set out [open $reports/eco_list_5_2_route_${mode}_$corner.txt w]

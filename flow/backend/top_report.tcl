@@ -3,10 +3,7 @@ source [file dirname [info script]]/top_load.tcl
 # Functional mode at every corner, on the extracted parasitics
 set corners {SS TT FF}
 set ::clock_tree_built 1
-read_top_stage $pnr/6_final.odb $corners $::env(REPORT_SDC)
-foreach corner $corners {
-  read_spef -corner $corner $pnr/6_final.spef
-}
+read_top_stage $pnr/6_final.odb $corners $::env(REPORT_SDC) $pnr/6_final.spef
 set figures [dict create]
 
 # TIMING

@@ -23,9 +23,16 @@ proc read_corner_libraries {corners} {
 # STAGES
 # Once the tree is built, at_mean_arrival in the SDC ties each port budget to a register clock
 # pin, so ::clock_tree_built must be set before the SDC is read.
-proc read_backend_stage {file corners {sdc ""}} {
+# With a SPEF, the parasitics are read ahead of the SDC, as sign-off reads them: at_mean_arrival
+# picks its reference register from the arrivals that the session holds when the SDC is read.
+proc read_backend_stage {file corners {sdc ""} {spef ""}} {
   read_db $file
   read_corner_libraries $corners
+  if {$spef ne ""} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+  }
   read_sdc [expr {$sdc eq "" ? $::env(SDC) : $sdc}]
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]

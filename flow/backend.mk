@@ -22,8 +22,10 @@ $(LANE_PNR)/stamps/$(1): $(2) $(BACKEND_COMMON) $(3) FORCE
 endef
 
 # ECO ROUNDS
-# Each round extracts the database before it, lists the hold endpoints that shift mode misses in a
-# session of its own, and repairs on the extracted parasitics. $(1) round, $(2) input, $(3) output.
+# Each round extracts the database before it, lists the hold endpoints of each sign-off mode and
+# corner in sessions of their own, and repairs on the extracted parasitics.
+# $(1) round, $(2) input, $(3) output.
+LANE_ECO_LIST_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 # A second round (20% slew and 10 ps hold margin, 784 hold cells) rerouted 17,352 nets and was
 # still at 10 violations after 36 router iterations, so the flow keeps one.
 define eco_round
@@ -36,13 +38,20 @@ $(LANE_PNR)/stamps/extract_$(2): flow/backend/extract.tcl flow/backend/eco_setti
 		$(LANE_PNR)/$(2).odb FORCE
 	$$(content_stamp)
 
-$(LANE_PNR)/reports/shift_hold_$(2).txt: $(LANE_PNR)/stamps/eco_shift_$(2)
-	@echo "ptf_lane: shift mode hold endpoints of $(2)"
-	@$$(BACKEND_ENV) ECO_ROUND=$(1) SHIFT_SDC=$(LANE_SHIFT_SDC) $(OPENROAD) -no_init -exit flow/backend/eco_shift.tcl \
-		> $(LANE_PNR)/logs/eco_shift_$(2).log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/eco_shift_$(2).log; exit 1; }
-	@test -f $$@
-$(LANE_PNR)/stamps/eco_shift_$(2): flow/backend/eco_shift.tcl flow/backend/eco_settings.tcl $(BACKEND_COMMON) \
-		$(LANE_PNR)/$(2).odb $(LANE_PNR)/$(2).spef $(LANE_SHIFT_SDC) FORCE
+$(LANE_PNR)/reports/eco_lists_$(2).txt: $(LANE_PNR)/stamps/eco_lists_$(2)
+	@echo "ptf_lane: hold lists of $(2), one session a mode and corner"
+	@pids=; for session in $(LANE_ECO_LIST_SESSIONS); do \
+		mode=$$$${session%_*}; corner=$$$${session#*_}; \
+		sdc=$$$$(if [ $$$$mode = func ]; then echo $(LANE_FUNC_SDC); else echo $(LANE_SHIFT_SDC); fi); \
+		$$(BACKEND_ENV) ECO_ROUND=$(1) NUM_CORES=2 LIST_MODE=$$$$mode LIST_CORNER=$$$$corner LIST_SDC=$$$$sdc \
+			$(OPENROAD) -no_init -exit flow/backend/eco_list.tcl > $(LANE_PNR)/logs/eco_list_$(2)_$$$$session.log 2>&1 & \
+		pids="$$$$pids $$$$!"; \
+	done; \
+	failed=0; for pid in $$$$pids; do wait $$$$pid || failed=1; done; \
+	if [ $$$$failed = 1 ]; then tail -n 20 $(LANE_PNR)/logs/eco_list_$(2)_*.log; exit 1; fi
+	@cat $(foreach session,$(LANE_ECO_LIST_SESSIONS),$(LANE_PNR)/reports/eco_list_$(2)_$(session).txt) > $$@
+$(LANE_PNR)/stamps/eco_lists_$(2): flow/backend/eco_list.tcl flow/backend/eco_common.tcl flow/backend/eco_settings.tcl \
+		$(BACKEND_COMMON) $(LANE_PNR)/$(2).odb $(LANE_PNR)/$(2).spef $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) FORCE
 	$$(content_stamp)
 
 $(LANE_PNR)/$(3).odb: $(LANE_PNR)/stamps/$(3)
@@ -52,8 +61,9 @@ $(LANE_PNR)/$(3).odb: $(LANE_PNR)/stamps/$(3)
 		> $(LANE_PNR)/logs/$(3).log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/$(3).log; exit 1; }; \
 	echo "$(3) $$$$(( $$$$(date +%s) - start )) s" >> $(LANE_PNR)/logs/times.log
 	@test -f $$@
-$(LANE_PNR)/stamps/$(3): flow/backend/eco.tcl flow/backend/eco_settings.tcl $(BACKEND_COMMON) $(LANE_PNR)/$(2).odb \
-		$(LANE_PNR)/$(2).spef $(LANE_PNR)/reports/shift_hold_$(2).txt $(LANE_FUNC_SDC) FORCE
+$(LANE_PNR)/stamps/$(3): flow/backend/eco.tcl flow/backend/eco_common.tcl flow/backend/eco_settings.tcl \
+		$(BACKEND_COMMON) $(LANE_PNR)/$(2).odb $(LANE_PNR)/$(2).spef $(LANE_PNR)/reports/eco_lists_$(2).txt \
+		$(LANE_FUNC_SDC) FORCE
 	$$(content_stamp)
 endef
 

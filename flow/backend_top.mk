@@ -27,7 +27,7 @@ endef
 $(eval $(call top_backend_stage,4_1_cts,flow/backend/top_cts.tcl,$(TOP)/3_4_place.odb $(TOP_SDC) $(TOP_LANE_LIBS)))
 $(eval $(call top_backend_stage,5_1_grt,flow/backend/top_global_route.tcl,$(TOP_PNR)/4_1_cts.odb $(TOP_LANE_LIBS)))
 $(eval $(call top_backend_stage,5_2_route,flow/backend/top_detail_route.tcl,$(TOP_PNR)/5_1_grt.odb))
-$(eval $(call top_backend_stage,5_3_eco,flow/backend/top_eco.tcl,flow/backend/top_eco_settings.tcl flow/backend/top_net_names.tcl \
+$(eval $(call top_backend_stage,5_3_eco,flow/backend/top_eco.tcl,flow/backend/top_eco_settings.tcl flow/backend/top_net_names.tcl flow/backend/eco_common.tcl \
 	$(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef $(TOP_PNR)/reports/eco_lists_5_2_route.txt $(TOP_LANE_LIBS)))
 
 # ROUTE CLEAN-UP
@@ -38,7 +38,7 @@ $(TOP_PNR)/5_3_clean.odb: $(TOP_PNR)/stamps/5_3_clean
 		flow/backend/route_clean.tcl > $(TOP_PNR)/logs/5_3_clean.log 2>&1 || { tail -n 40 $(TOP_PNR)/logs/5_3_clean.log; exit 1; }; \
 	echo "5_3_clean $$(( $$(date +%s) - start )) s" >> $(TOP_PNR)/logs/times.log
 	@test -f $@
-$(TOP_PNR)/stamps/5_3_clean: flow/backend/route_clean.tcl flow/backend/load.tcl flow/backend/settings.tcl $(TOP_BACKEND_COMMON) \
+$(TOP_PNR)/stamps/5_3_clean: flow/backend/route_clean.tcl flow/backend/eco_common.tcl flow/backend/load.tcl flow/backend/settings.tcl $(TOP_BACKEND_COMMON) \
 		$(TOP_PNR)/5_3_eco.odb FORCE
 	$(content_stamp)
 
@@ -72,7 +72,7 @@ $(TOP_PNR)/reports/eco_lists_5_2_route.txt: $(TOP_PNR)/stamps/eco_lists
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	if [ $$failed = 1 ]; then tail -n 20 $(TOP_PNR)/logs/eco_list_*.log; exit 1; fi
 	@cat $(foreach session,$(TOP_ECO_LIST_SESSIONS),$(TOP_PNR)/reports/eco_list_5_2_route_$(session).txt) > $@
-$(TOP_PNR)/stamps/eco_lists: flow/backend/top_eco_list.tcl flow/backend/top_eco_settings.tcl flow/backend/top_net_names.tcl \
+$(TOP_PNR)/stamps/eco_lists: flow/backend/top_eco_list.tcl flow/backend/top_eco_settings.tcl flow/backend/top_net_names.tcl flow/backend/eco_common.tcl \
 		$(TOP_BACKEND_COMMON) $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
 		$(TOP_LANE_LIBS) FORCE
 	$(content_stamp)

@@ -1,43 +1,37 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/eco_settings.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 # ROUTED DATABASE
 set corners {SS TT FF}
 set ::clock_tree_built 1
-read_backend_stage $pnr/$eco_input.odb $corners $::env(REPORT_SDC)
-foreach corner $corners {
-  read_spef -corner $corner $pnr/$eco_input.spef
-}
+read_backend_stage $pnr/$eco_input.odb $corners $::env(REPORT_SDC) $pnr/$eco_input.spef
 report_slacks "func mode, routed"
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+set before [instance_masters]
 
 # REPAIR
-# Extraction found slew over the limit on nets that global routing had estimated under it, and
-# hold a few ps short at FF. Both are repaired on the extracted parasitics.
+# Extraction finds slew over the limit on nets that global routing had estimated under it. The
+# func constraints hold scan_en and test_mode still, and a net under case analysis gets no slew, so
+# the scan-enable nets (351.8 ps at 12 clock-gate SE pins after the first ECO) are repaired with
+# the case analysis lifted.
 global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# Each shift-mode endpoint gets enough delay cells for its worst corner.
-set shift_pads 0
-foreach line [split [string trim [read [open $reports/shift_hold_$eco_input.txt]]] "\n"] {
-  if {[llength $line] != 2} {
-    continue
-  }
-  lassign $line endpoint slack
-  set count [expr {max(1, int(ceil(($eco_hold_margin - $slack) / $eco_hold_cell_ps)))}]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $hold_cells -load_pins $endpoint -buffer_name shift_hold -net_name shift_hold_net
-    incr shift_pads
-  }
+# Hold is not left to repair_timing, which times all three corners in one session and read FF
+# about 10 ps better than sign-off. Each endpoint that the sessions of one mode and one corner list
+# (eco_list.tcl) gets delay cells for its worst session.
+set lists {}
+foreach {mode corner} $eco_list_sessions {
+  lappend lists $reports/eco_list_${eco_input}_${mode}_$corner.txt
 }
-puts "shift mode: $shift_pads delay cells"
+set hold [read_hold_lists $lists]
+unset_dont_use $hold_cells
+lassign [pad_hold $hold $eco_hold_margin $eco_hold_cell_ps $eco_setup_floor $eco_setup_cell_ps \
+  $hold_cells listed_hold] pads skipped
 set_dont_use $dont_use
+puts "hold: [dict size $hold] endpoints listed, $pads delay cells, $skipped endpoints left"
 
 # Some of those endpoints are functional core_clk paths, so func setup is repaired again with
 # the delay cells kept.
@@ -46,73 +40,10 @@ repair_timing -setup -setup_margin 0 -skip_buffer_removal
 report_slacks "func mode, after repair"
 
 # LEGALIZE AND ROUTE
-# Unchanged cells are locked, so that only new and resized cells move.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# The router finds no access point on a pin whose old wire is crowded by a new neighbour
-# (DRT-1231), so the nets of every cell within a few sites of a new or resized cell are routed
-# again too.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed [$inst getBBox]
-  }
-}
-set reach [ord::microns_to_dbu $eco_reroute_reach]
-set rows [dict create]
-foreach box $changed {
-  dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-}
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  foreach y [list [$box yMin] [expr {[$box yMin] - [$box getDY]}] [expr {[$box yMin] + [$box getDY]}]] {
-    if {[dict exists $rows $y]} {
-      foreach span [dict get $rows $y] {
-        if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-          set near 1
-          break
-        }
-      }
-    }
-    if {$near} {
-      break
-    }
-  }
-  if {!$near} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      dict set touched [$net getName] 1
-    }
-  }
-}
-set touched [dict size $touched]
-puts "eco: $touched wires removed for rerouting"
-
+legalize_changes $before
 # The access points stored by global routing predate the new cells, and the router reuses them.
 pin_access
-global_route -end_incremental -congestion_report_file $reports/congestion_$eco_output.rpt
-detailed_route -output_drc $reports/${eco_output}_drc.rpt -verbose 1
-if {![design_is_routed]} {
-  error "the ECO route left unrouted nets"
-}
+route_keeping_clocks [clock_nets_near_changes $before $eco_clock_reach] $reports/congestion_$eco_output.rpt \
+  $reports/${eco_output}_drc.rpt $pnr/logs/$eco_output.log $eco_route_attempts
 
 write_backend_stage $eco_output

@@ -4,7 +4,18 @@
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_input [dict get {1 5_2_route} $eco_round]
 set eco_output [dict get {1 5_3_eco} $eco_round]
-set eco_slew_margin [dict get {1 10} $eco_round]
-set eco_hold_margin [dict get {1 5} $eco_round]
-set eco_hold_cell_ps 12  ;# one HB1xp67 at FF with a light load (11.6 to 14.8 ps)
-set eco_reroute_reach 2.0  ;# um on each side of a changed cell, and the rows above and below
+# Every signal net is routed again after the repair, which moved slew on the deskew store's nets
+# by up to 10% of the limit.
+set eco_slew_margin [dict get {1 20} $eco_round]
+# The route after the repair wires every net again, clock nets included (eco_common.tcl), which
+# moved hold at FF from the routed database to the final one by 9.1 ps at the 1st percentile and
+# 18.3 at the 0.1th; the 12 paths that then missed by up to 4.2 ps had 5.4 to 10.3 ps at the routed
+# database. The margin covers them.
+set eco_hold_margin [dict get {1 12} $eco_round]
+set eco_keep_clock_wires 0
+set eco_hold_cell_ps 12    ;# one HB1xp67 at FF with a light load (11.6 to 14.8 ps)
+set eco_setup_cell_ps 30   ;# the same cell at SS, with room to spare
+set eco_setup_floor 10     ;# ps of setup slack that a padded endpoint keeps at SS
+set eco_clock_reach 2.0    ;# um around a new or resized cell within which clock nets are routed again
+set eco_route_attempts 40  ;# detailed routes started again after DRT-1231
+set eco_list_sessions {func SS func TT func FF shift SS shift TT shift FF}

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_common.tcl
 
 # ROUTE CLEAN-UP
 # An ECO's detailed route can stall on a few violations among the cells it crowded. The cells at
@@ -12,6 +13,7 @@ read_db $pnr/$input.odb
 set reach [ord::microns_to_dbu 1.0]
 set clean_attempts 20
 set clean_iterations 40
+set eco_keep_clock_wires 0
 set_routing
 set block [ord::get_db_block]
 
@@ -107,38 +109,8 @@ dict for {name -} $nets {
   }
 }
 puts "clean-up: $removed wires removed for rerouting"
-global_route -end_incremental
-
-# The router stops on a pin whose stored access point the old wires no longer match (DRT-1231).
-# That pin's net is routed again as well, and the route restarts.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter $clean_iterations -verbose 1} message]} {
-    break
-  }
-  if {$attempt == $clean_attempts || ![regexp {DRT-1231} $message]} {
-    error $message
-  }
-  set pin ""
-  set channel [open $::env(CLEAN_LOG)]
-  foreach line [split [read $channel] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-    }
-  }
-  close $channel
-  set inst [$block findInst [file dirname $pin]]
-  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "no pin $pin to route again"
-  }
-  global_route -start_incremental
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  puts "clean-up: attempt $attempt stopped at $pin, its net [$net getName] is routed again"
-}
-if {![design_is_routed]} {
-  error "the clean-up route left unrouted nets"
-}
+# The clock nets keep their wires, and a pin whose stored access point the old wires no longer
+# match (DRT-1231) has its net routed again before the route restarts (eco_common.tcl).
+route_keeping_clocks {} $reports/congestion_$output.rpt $reports/${output}_drc.rpt $::env(CLEAN_LOG) $clean_attempts \
+  -droute_end_iter $clean_iterations
 write_db $pnr/$output.odb

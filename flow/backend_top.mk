@@ -8,7 +8,9 @@ TOP_SIGNOFF_OUT ?= build/signoff/ptf_top
 KLAYOUT ?= klayout
 TOP_LANE_LIBS = $(foreach corner,ss tt ff,$(TOP_LANE_VIEWS)/ptf_lane_$(corner).lib)
 TOP_BACKEND_COMMON := flow/backend/top_load.tcl flow/backend/top_settings.tcl flow/pnr/load.tcl flow/pnr/settings.tcl
-TOP_BACKEND_ENV = LEVEL=ptf_top BUILD=$(TOP) SDC=$(TOP_SDC) REPORT_SDC=$(TOP_FUNC_SDC) LANE_VIEWS=$(TOP_LANE_VIEWS)
+# The top's routing runs mostly alone, after the lane's back end, so it may take more threads.
+TOP_BACKEND_CORES ?= $(NUM_CORES)
+TOP_BACKEND_ENV = NUM_CORES=$(TOP_BACKEND_CORES) LEVEL=ptf_top BUILD=$(TOP) SDC=$(TOP_SDC) REPORT_SDC=$(TOP_FUNC_SDC) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
 # $(1) stage, $(2) script, $(3) other inputs
 define top_backend_stage

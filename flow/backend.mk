@@ -25,6 +25,9 @@ endef
 # Each round extracts the database before it, lists the hold endpoints of each sign-off mode and
 # corner in sessions of their own, and repairs on the extracted parasitics.
 # $(1) round, $(2) input, $(3) output.
+# The ECO's route of every net runs alone while the top waits for the lane's views, so it may take
+# more threads than the other stages.
+LANE_ECO_CORES ?= $(NUM_CORES)
 LANE_ECO_LIST_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 # A second round (20% slew and 10 ps hold margin, 784 hold cells) rerouted 17,352 nets and was
 # still at 10 violations after 36 router iterations, so the flow keeps one.
@@ -57,7 +60,7 @@ $(LANE_PNR)/stamps/eco_lists_$(2): flow/backend/eco_list.tcl flow/backend/eco_co
 $(LANE_PNR)/$(3).odb: $(LANE_PNR)/stamps/$(3)
 	@echo "ptf_lane: $(3)"
 	@start=$$$$(date +%s); \
-	$$(BACKEND_ENV) ECO_ROUND=$(1) $$(LOCK_ptf_lane) $(OPENROAD) -no_init -exit flow/backend/eco.tcl \
+	$$(BACKEND_ENV) NUM_CORES=$(LANE_ECO_CORES) ECO_ROUND=$(1) $$(LOCK_ptf_lane) $(OPENROAD) -no_init -exit flow/backend/eco.tcl \
 		> $(LANE_PNR)/logs/$(3).log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/$(3).log; exit 1; }; \
 	echo "$(3) $$$$(( $$$$(date +%s) - start )) s" >> $(LANE_PNR)/logs/times.log
 	@test -f $$@

@@ -120,12 +120,13 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 synthesis of both levels, the partition through placement, the top floorplan, `signoff run
 --early` on both levels and the floorplan and scan check.
 
-`make -j2 signoff NUM_CORES=8 TOP_BACKEND_CORES=12` builds every level to GDS, runs `signoff run` on each (with -j2
+`make -j2 signoff NUM_CORES=8 LANE_ECO_CORES=14 TOP_BACKEND_CORES=14` builds every level to GDS, runs `signoff run` on each (with -j2
 the top's synthesis and placement run beside the lane's back end), then the own checks
 (scan shift, four-state reset, floorplan on the placed and final databases, flat timing, clock
 report, Gray-bus report, SLVT share and IR split), and fails if any of them fails. A stage
 reruns only when the content of its inputs changes, and each stage's thread count is pinned
-(NUM_CORES, and TOP_BACKEND_CORES for the top's back end, which runs mostly alone), so that a
+(NUM_CORES; LANE_ECO_CORES for the lane's ECO and TOP_BACKEND_CORES for the top's back end,
+which run mostly alone), so that a
 rebuild repeats it. `SIGNOFF_RECORD=--record` renews runs/signoff.csv.
 
 Other targets: `make synth`, `make lane-place`, `make top-place`, `make lane-final`,

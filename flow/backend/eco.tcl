@@ -44,6 +44,6 @@ legalize_changes $before
 # The access points stored by global routing predate the new cells, and the router reuses them.
 pin_access
 route_keeping_clocks [clock_nets_near_changes $before $eco_clock_reach] $reports/congestion_$eco_output.rpt \
-  $reports/${eco_output}_drc.rpt $pnr/logs/$eco_output.log $eco_route_attempts
+  $reports/${eco_output}_drc.rpt $pnr/logs/$eco_output.log $eco_route_attempts -droute_end_iter $eco_route_end_iter
 
 write_backend_stage $eco_output

@@ -18,4 +18,10 @@ set eco_setup_cell_ps 30   ;# the same cell at SS, with room to spare
 set eco_setup_floor 10     ;# ps of setup slack that a padded endpoint keeps at SS
 set eco_clock_reach 2.0    ;# um around a new or resized cell within which clock nets are routed again
 set eco_route_attempts 40  ;# detailed routes started again after DRT-1231
+# The route of every net after the repair came down to 2 violations by its 33rd iteration and
+# stayed there, with its 43rd iteration over 13 minutes long (1,634 new or moved cells, 14
+# threads); an earlier round with 182 new cells stayed at 2 violations near x = 130.5 um in the
+# deskew store from its 36th. The route ends after 36 iterations, and what is left stands in the
+# router's report.
+set eco_route_end_iter 36
 set eco_list_sessions {func SS func TT func FF shift SS shift TT shift FF}

@@ -124,6 +124,25 @@ $(LANE_PNR)/views/ptf_lane.gds: $(LANE_PNR)/6_final.gds
 $(LANE_PNR)/stamps/views: flow/backend/views.tcl flow/pnr/abstract.tcl $(BACKEND_COMMON) $(LANE_PNR)/6_final.odb $(LANE_FUNC_SDC) FORCE
 	$(content_stamp)
 
+# TIMING VIEWS OF THE ROUTED DATABASE
+# Written from 5_2_route and its extraction, one corner a session like the final views, for the
+# top's clock tree, global and detailed routing, which then run beside the lane's ECO. They only
+# read the lane's routed database, so they take no lock and run beside the ECO too. The top's
+# ECO lists, its ECO and everything after read the final views.
+LANE_ROUTED_VIEWS := $(LANE_PNR)/views_5_2_route
+LANE_ROUTED_LIBS := $(foreach corner,ss tt ff,$(LANE_ROUTED_VIEWS)/ptf_lane_$(corner).lib)
+
+$(LANE_ROUTED_VIEWS)/ptf_lane_%.lib: $(LANE_PNR)/stamps/views_5_2_route
+	@echo "ptf_lane: timing view $* of 5_2_route"
+	@$(BACKEND_ENV) VIEW=$* CORNER=$(shell echo $* | tr a-z A-Z) VIEW_SDC=$(LANE_FUNC_SDC) VIEW_STAGE=5_2_route \
+		VIEW_DIR=$(LANE_ROUTED_VIEWS) $(OPENROAD) -no_init -exit flow/backend/views.tcl \
+		> $(LANE_PNR)/logs/views_5_2_route_$*.log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/views_5_2_route_$*.log; exit 1; }
+	@test -f $@
+
+$(LANE_PNR)/stamps/views_5_2_route: flow/backend/views.tcl $(BACKEND_COMMON) $(LANE_PNR)/5_2_route.odb \
+		$(LANE_PNR)/5_2_route.spef $(LANE_FUNC_SDC) FORCE
+	$(content_stamp)
+
 # TARGETS
 .PHONY: lane-route lane-final lane-views-final lane-signoff
 lane-route: $(LANE_PNR)/5_2_route.odb

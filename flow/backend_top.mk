@@ -7,18 +7,24 @@ TOP_LANE_VIEWS ?= $(LANE)/pnr/views
 TOP_SIGNOFF_OUT ?= build/signoff/ptf_top
 KLAYOUT ?= klayout
 TOP_LANE_LIBS = $(foreach corner,ss tt ff,$(TOP_LANE_VIEWS)/ptf_lane_$(corner).lib)
+# The clock tree, global and detailed routing and the extraction read the timing views of the
+# lane's routed database before its ECO, so that they run beside the lane's ECO; the ECO lists,
+# the ECO and every later stage read TOP_LANE_VIEWS.
+TOP_TREE_LANE_VIEWS ?= $(LANE)/pnr/views_5_2_route
+TOP_TREE_LANE_LIBS = $(foreach corner,ss tt ff,$(TOP_TREE_LANE_VIEWS)/ptf_lane_$(corner).lib)
+TOP_TREE_ENV = LANE_VIEWS=$(TOP_TREE_LANE_VIEWS)
 TOP_BACKEND_COMMON := flow/backend/top_load.tcl flow/backend/top_settings.tcl flow/pnr/load.tcl flow/pnr/settings.tcl
 # The top's routing runs mostly alone, after the lane's back end, so it may take more threads.
 TOP_BACKEND_CORES ?= $(NUM_CORES)
 TOP_BACKEND_ENV = NUM_CORES=$(TOP_BACKEND_CORES) LEVEL=ptf_top BUILD=$(TOP) SDC=$(TOP_SDC) REPORT_SDC=$(TOP_FUNC_SDC) LANE_VIEWS=$(TOP_LANE_VIEWS)
 
-# $(1) stage, $(2) script, $(3) other inputs
+# $(1) stage, $(2) script, $(3) other inputs, $(4) settings that override TOP_BACKEND_ENV
 define top_backend_stage
 $(TOP_PNR)/$(1).odb: $(TOP_PNR)/stamps/$(1)
 	@mkdir -p $(TOP_PNR)/logs
 	@echo "ptf_top: $(1)"
 	@start=$$$$(date +%s); \
-	$$(TOP_BACKEND_ENV) $$(LOCK_ptf_top) $(OPENROAD) -no_init -exit $(2) > $(TOP_PNR)/logs/$(1).log 2>&1 \
+	$$(TOP_BACKEND_ENV) $(4) $$(LOCK_ptf_top) $(OPENROAD) -no_init -exit $(2) > $(TOP_PNR)/logs/$(1).log 2>&1 \
 		|| { tail -n 40 $(TOP_PNR)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(TOP_PNR)/logs/times.log
 	@test -f $$@
@@ -26,9 +32,9 @@ $(TOP_PNR)/stamps/$(1): $(2) $(TOP_BACKEND_COMMON) $(3) FORCE
 	$$(content_stamp)
 endef
 
-$(eval $(call top_backend_stage,4_1_cts,flow/backend/top_cts.tcl,$(TOP)/3_4_place.odb $(TOP_SDC) $(TOP_LANE_LIBS)))
-$(eval $(call top_backend_stage,5_1_grt,flow/backend/top_global_route.tcl,$(TOP_PNR)/4_1_cts.odb $(TOP_LANE_LIBS)))
-$(eval $(call top_backend_stage,5_2_route,flow/backend/top_detail_route.tcl,$(TOP_PNR)/5_1_grt.odb))
+$(eval $(call top_backend_stage,4_1_cts,flow/backend/top_cts.tcl,$(TOP)/3_4_place.odb $(TOP_SDC) $(TOP_TREE_LANE_LIBS),$(TOP_TREE_ENV)))
+$(eval $(call top_backend_stage,5_1_grt,flow/backend/top_global_route.tcl,$(TOP_PNR)/4_1_cts.odb $(TOP_TREE_LANE_LIBS),$(TOP_TREE_ENV)))
+$(eval $(call top_backend_stage,5_2_route,flow/backend/top_detail_route.tcl,$(TOP_PNR)/5_1_grt.odb $(TOP_TREE_LANE_LIBS),$(TOP_TREE_ENV)))
 $(eval $(call top_backend_stage,5_3_eco,flow/backend/top_eco.tcl,flow/backend/top_eco_settings.tcl flow/backend/top_net_names.tcl flow/backend/eco_common.tcl \
 	$(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef $(TOP_PNR)/reports/eco_lists_5_2_route.txt $(TOP_LANE_LIBS)))
 
@@ -51,7 +57,7 @@ $(eval $(call top_backend_stage,6_final,flow/backend/top_final.tcl,flow/backend/
 # The repair after routing reads the extracted parasitics of the routed database.
 $(TOP_PNR)/5_2_route.spef: $(TOP_PNR)/stamps/extract
 	@echo "ptf_top: extraction of 5_2_route"
-	@$(TOP_BACKEND_ENV) $(OPENROAD) -no_init -exit flow/backend/top_extract.tcl \
+	@$(TOP_BACKEND_ENV) $(TOP_TREE_ENV) $(OPENROAD) -no_init -exit flow/backend/top_extract.tcl \
 		> $(TOP_PNR)/logs/extract.log 2>&1 || { tail -n 40 $(TOP_PNR)/logs/extract.log; exit 1; }
 	@test -f $@
 $(TOP_PNR)/stamps/extract: flow/backend/top_extract.tcl flow/backend/top_net_names.tcl $(TOP_BACKEND_COMMON) \

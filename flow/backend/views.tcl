@@ -1,6 +1,10 @@
 source [file dirname [info script]]/load.tcl
-read_db $pnr/6_final.odb
-set views $pnr/views
+# The hand-off views come from the final database. Timing views of the routed database before the
+# ECO (VIEW_STAGE=5_2_route, with its own VIEW_DIR) let the top build its clock tree and routing
+# while the lane's ECO runs.
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$pnr/views"}]
+read_db $pnr/$stage.odb
 file mkdir $views
 
 # ABSTRACT
@@ -30,5 +34,5 @@ close $out
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $pnr/6_final.spef
+read_spef $pnr/$stage.spef
 write_timing_model -library_name ptf_lane_$::env(VIEW) -cell_name ptf_lane $views/ptf_lane_$::env(VIEW).lib

@@ -120,14 +120,14 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 synthesis of both levels, the partition through placement, the top floorplan, `signoff run
 --early` on both levels and the floorplan and scan check.
 
-`make -j2 signoff NUM_CORES=8 LANE_ECO_CORES=14 TOP_BACKEND_CORES=14` builds every level to GDS, runs `signoff run` on each (with -j2
-the top's synthesis and placement run beside the lane's back end), then the own checks
+`make -j2 signoff NUM_CORES=8` builds every level to GDS, runs `signoff run` on each (with -j2
+the top's synthesis and placement run beside the lane's back end, and the top's clock tree and
+routing, on timing views of the lane's routed database, beside the lane's ECO), then the own checks
 (scan shift, four-state reset, floorplan on the placed and final databases, flat timing, clock
 report, Gray-bus report, SLVT share and IR split), and fails if any of them fails. A stage
 reruns only when the content of its inputs changes, and each stage's thread count is pinned
 (NUM_CORES; LANE_ECO_CORES for the lane's ECO and TOP_BACKEND_CORES for the top's back end,
-which run mostly alone), so that a
-rebuild repeats it. `SIGNOFF_RECORD=--record` renews runs/signoff.csv.
+both NUM_CORES unless given), so that a rebuild repeats it. `SIGNOFF_RECORD=--record` renews runs/signoff.csv.
 
 Other targets: `make synth`, `make lane-place`, `make top-place`, `make lane-final`,
 `make lane-views-final`, `make top-final`, `make check-floorplan`, `make model-check`,

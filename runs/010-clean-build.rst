@@ -116,9 +116,10 @@ Findings that shaped this build
 - The scan stitching let a chain run from a synchronizer's first stage into a lockup latch
   (u_config_sync/u_status_sync/stage[0][8], the top's crossings failure in record 009). A first
   stage no longer ends its domain's run ahead of a lockup latch: it swaps places with the nearest
-  earlier flop of the same run. On the top's global placement of the previous build, chain 32 then ended
-  its hclk run on u_config_sync/applied_pilot_period[32]. The top's sign-off run on a layout with
-  this stitching has not run.
+  earlier flop of the same run. In this build's stitched top (3_3_chains), chain 32's hclk run ends on
+  u_config_sync/applied_pilot_period[32] ahead of its lockup latch, and its core_clk run on a
+  crossbar capture register ahead of the other; no chain ends on a first stage. No sign-off run
+  has yet read a layout stitched so.
 
 Not run
 -------

@@ -244,6 +244,24 @@ their DRC column is the router's count.
      - 0 (4,374 s route, 4,510 s ECO)
      - not read
      - 009-top-rebuild.rst
+   * - ptf_lane, clean checkout (commit 314ab80), routed, func extracted
+     - 5_2_route
+     - +21.6
+     - 0
+     - -4.2 (FF); shift -45.8 (SS)
+     - not read
+     - 0 (20 iterations, 3,853 s)
+     - not read
+     - 010-clean-build.rst
+   * - ptf_lane, same, ECO with a 12 ps listed hold margin (1,555 delay cells)
+     - 5_3_eco, stopped in its route
+     - not routed
+     - not routed
+     - +6.0 (FF, estimated after repair)
+     - not read
+     - 2 after iterations 33 to 42
+     - not read
+     - 010-clean-build.rst (stopped)
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

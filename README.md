@@ -18,7 +18,10 @@ that no longer changes between the placed and the routed lane, with its clock le
 beside their registers and its ECO padding the hold endpoints that single-corner sessions of
 both sign-off modes list; its sign-off run on that build passes DRC, LVS, power, grid and the static drop, and fails on
 a few ps of setup and hold, two slew pins and one synchronizer stage (runs/009-top-rebuild.rst).
-The RTL is frozen at commit b3ee3e0. The specification is doc/interface.rst (ports, registers,
+A build from a clean checkout with the ECO scripts of this commit's
+flow (one hold list a mode and corner, parasitics read ahead of the constraints, wider hold
+margins) was stopped in the lane's ECO route, at 2 violations after 42 iterations, and has no
+sign-off figures yet (runs/010-clean-build.rst). The RTL is frozen at commit b3ee3e0. The specification is doc/interface.rst (ports, registers,
 behaviour) and doc/plan.rst (numbered requirements and the derivation of every size and margin).
 
 ## Targets and results
@@ -72,9 +75,11 @@ Closed:
 - Floorplan, pins, SRAM field, power grid, scan stitching, placement, clock trees, global and
   detailed routing, fill and GDS of both levels; hand-off views of the lane written one corner a
   session from a constraint file without set_driving_cell.
-- A scripted ECO stage on the routed lane (extraction, a shift-mode hold session, slew and hold
-  repair, rerouting), and one on the routed top that also delays test_clk into the hclk tree so
-  that shift mode clocks both sides alike (runs/005-lane-eco.rst, runs/006-top-route.rst).
+- A scripted ECO stage on each routed level: extraction, hold lists from sessions of one
+  sign-off mode and one corner with the parasitics read first, slew repair, delay cells for the
+  listed endpoints with a setup floor, legalization of the new cells only, and rerouting with a
+  restart on pins without an access point (runs/005-lane-eco.rst, runs/009-top-rebuild.rst,
+  runs/010-clean-build.rst). The top's shift-mode test_clk balance is built at global routing.
 - The scan shift simulation passes every chain of the routed lane after its ECO (4 of 4) and of
   the rebuilt top after its ECO with the routed lanes (35 of 35, 85,189 flops).
 - The top's static drop (1.15% and 1.16% against 1.5%) on its rebuilt grid, and a lane abstract
@@ -87,14 +92,25 @@ Closed:
 
 Open (listed in signoff/pending with their figures):
 
-- `make signoff` has not yet run from a clean checkout. The figures above come from the stages
-  run in order in one build folder. The top's timing stages read a copy of the lane's views
-  that is identical to the final views (runs/009-top-rebuild.rst).
-- Lane hold at FF (-4.2 ps) and slew at 12 clock-gate enable pins after the ECO round. A listed
-  second round (pads from single-corner lists, then a route clean-up) mended both but rerouted
-  the whole block, clock nets included, and left hold at -31.3 ps and 6 shorts in one congested
-  column of the deskew store; it was dropped (runs/008-lane-listed-eco.rst). Every ECO route in
-  this flow routes the whole block again, so the next fix must keep the clock wiring.
+- `make signoff` has not yet run to its end from a clean checkout. The figures above come from
+  the stages run in order in one build folder at commit 3bdfa8f, with the ECO scripts of that
+  time; the top's timing stages read a copy of the lane's views that is identical to the final
+  views (runs/009-top-rebuild.rst). A clean build with the present ECO scripts reached the lane's
+  ECO route and the top's placement and was stopped there: the lane ECO's 1,555 delay cells (a
+  12 ps margin) and a route of every net held 2 violations from the 33rd iteration to the 43rd
+  (runs/010-clean-build.rst). The route now ends after 36 iterations, and the top's clock tree
+  and routing run on the lane's routed views beside the lane's ECO; neither has yet run through a
+  whole build.
+- Every ECO route in this flow routes every net again (`global_route -end_incremental` removes
+  every wire), which moves hold by up to 40 ps and doubles each level's routing time; a serial
+  clean build takes over 7 hours. Keeping the clock wiring was tried and converged more slowly
+  (runs/010-clean-build.rst).
+- Lane hold at FF (-4.2 ps) and slew at 12 clock-gate enable pins after the ECO round of commit
+  3bdfa8f. A listed second round (pads from single-corner lists, then a route clean-up) mended
+  both but rerouted the whole block, clock nets included, and left hold at -31.3 ps and 6 shorts
+  in one congested column of the deskew store; it was dropped (runs/008-lane-listed-eco.rst).
+  The ECO of this commit lists hold at a 12 ps margin and repairs the scan-enable nets' slew
+  with the case analysis lifted; it has not yet reached sign-off.
 - Top: the results of its rebuilt layout are in runs/009-top-rebuild.rst and below; the
   core_clk skew across the top and the lanes (130.2 ps at global route, 115.9 ps flat on the
   previous build, against 100 ps) is still open.

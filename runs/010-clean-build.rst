@@ -7,7 +7,8 @@ two invocations of make: ``make -j2 lane-route top-place NUM_CORES=8`` at commit
 at commit 314ab80. The commits between the two changed only the ECO scripts, their settings and
 the make fragments, which no stage of the first invocation reads, so the second reran none of its
 stages. The build was stopped in the lane's ECO stage (5_3_eco), whose detailed route had been at
-2 violations from its 33rd iteration to its 43rd, the last over 13 minutes long. No sign-off
+2 violations from its 33rd iteration to its 43rd, the last over 13 minutes long; the top's clock
+tree and global route then ran on the lane's routed views. No sign-off
 figure of this record replaces one in the README; those stay with runs/009-top-rebuild.rst and
 the lane's record 005 (commit 3bdfa8f).
 
@@ -48,7 +49,32 @@ Stages reached
        without the scan ports), hold +28.3 ps, overflow 0
      - in the first invocation, beside the lane's back end
 
-The top's back end waits for the lane's final views and was not reached.
+After the lane's ECO was stopped, the top's back end was started on timing views of the lane's
+routed database (commit 35f89d9, ``make -j3 top-route NUM_CORES=8 TOP_BACKEND_CORES=14``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Run time
+   * - ptf_lane views of 5_2_route
+     - SS, TT and FF timing views, one session each
+     - about 75 s each
+   * - ptf_top 4_1_cts
+     - after repair SS setup -14.1 ps, FF hold -20.3 ps (flow constraints, estimated); core_clk
+       at SS: top registers 453.3 to 560.5 ps, lane registers 449.0 to 528.3 ps, SRAM pins 475.2
+       to 516.5 ps, skew 111.5 ps; at FF skew 90.9 ps
+     - 484 s, 14 threads
+   * - ptf_top 5_1_grt
+     - shift clock balanced with 8 buffers (hclk side 683.6 ps against core_clk side 679.1 ps at
+       SS); no overflow (14.3% usage); after two repair rounds SS setup +22.0 ps, FF hold -20.4 ps
+       (estimated); core_clk at SS 465.4 to 581.8 ps (skew 128.3 ps, lanes included), at FF skew
+       114.9 ps
+     - 1,970 s, beside a CI run of 4 threads
+   * - ptf_top 5_2_route
+     - started, and stopped with the build
+     -
 
 What the lane's ECO route shows
 -------------------------------
@@ -124,5 +150,6 @@ Findings that shaped this build
 Not run
 -------
 
-The lane's fill, final report, GDS, views and sign-off run, the whole of the top's back end and
-sign-off run, and the own checks of ``make signoff`` did not run in this build.
+The lane's fill, final report, GDS, final views and sign-off run, the top's back end from its
+detailed route on and its sign-off run, and the own checks of ``make signoff`` did not run in
+this build.

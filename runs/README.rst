@@ -262,6 +262,15 @@ their DRC column is the router's count.
      - 2 after iterations 33 to 42
      - not read
      - 010-clean-build.rst (stopped)
+   * - ptf_top, clean checkout (commit 35f89d9), on the lane's routed views
+     - 5_1_grt
+     - +22.0
+     - 0
+     - -20.4 (FF)
+     - 0
+     - not routed
+     - not read
+     - 010-clean-build.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 
@@ -302,7 +311,8 @@ SRAM.
 CI
 --
 
-make ci took 1,368 s from a clean clone with 4 threads: bench and mutants at both levels,
+make ci took 2,184 s from a clean clone at commit 8a48357 with 4 threads, beside the top's global
+route of record 010 on 14 threads, and 1,368 s alone on an earlier commit: bench and mutants at both levels,
 the model check, synthesis of both levels, the lane through placement and views, the top
-floorplan, both early runs and the floorplan check. The mutants took 539 s at the top and
-225 s in the lane.
+floorplan, both early runs and the floorplan check. In the earlier run the mutants took 539 s at
+the top and 225 s in the lane.

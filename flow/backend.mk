@@ -5,7 +5,12 @@ LANE_PNR := $(LANE)/pnr
 LANE_SIGNOFF_OUT ?= build/signoff/ptf_lane
 KLAYOUT ?= klayout
 BACKEND_COMMON := flow/backend/load.tcl flow/backend/settings.tcl flow/pnr/load.tcl flow/pnr/settings.tcl
-BACKEND_ENV = LEVEL=ptf_lane BUILD=$(LANE) SDC=$(LANE_SDC) REPORT_SDC=$(LANE_FUNC_SDC)
+# LANE_ECO = 0 leaves the ECO stage out: fill then reads the routed database, for a pass through
+# every later stage and both sign-off runs when the ECO's route of every net doesn't fit the time.
+# Its hold and slew misses are those of the routed database.
+LANE_ECO ?= 1
+LANE_FILL_INPUT := $(if $(filter 0,$(LANE_ECO)),5_2_route,5_3_eco)
+BACKEND_ENV = LEVEL=ptf_lane BUILD=$(LANE) SDC=$(LANE_SDC) REPORT_SDC=$(LANE_FUNC_SDC) FILL_INPUT=$(LANE_FILL_INPUT)
 
 # $(1) stage, $(2) script, $(3) other inputs
 define backend_stage
@@ -74,7 +79,7 @@ $(eval $(call backend_stage,4_1_cts,flow/backend/cts.tcl,$(LANE)/3_4_place.odb $
 $(eval $(call backend_stage,5_1_grt,flow/backend/global_route.tcl,$(LANE_PNR)/4_1_cts.odb))
 $(eval $(call backend_stage,5_2_route,flow/backend/detail_route.tcl,$(LANE_PNR)/5_1_grt.odb))
 $(eval $(call eco_round,1,5_2_route,5_3_eco))
-$(eval $(call backend_stage,5_4_fill,flow/backend/fill.tcl,$(LANE_PNR)/5_3_eco.odb))
+$(eval $(call backend_stage,5_4_fill,flow/backend/fill.tcl,$(LANE_PNR)/$(LANE_FILL_INPUT).odb))
 $(eval $(call backend_stage,6_final,flow/backend/final.tcl,$(LANE_PNR)/5_4_fill.odb))
 
 # GDS

@@ -16,7 +16,11 @@ TOP_TREE_ENV = LANE_VIEWS=$(TOP_TREE_LANE_VIEWS)
 TOP_BACKEND_COMMON := flow/backend/top_load.tcl flow/backend/top_settings.tcl flow/pnr/load.tcl flow/pnr/settings.tcl
 # The top's routing runs mostly alone, after the lane's back end, so it may take more threads.
 TOP_BACKEND_CORES ?= $(NUM_CORES)
-TOP_BACKEND_ENV = NUM_CORES=$(TOP_BACKEND_CORES) LEVEL=ptf_top BUILD=$(TOP) SDC=$(TOP_SDC) REPORT_SDC=$(TOP_FUNC_SDC) LANE_VIEWS=$(TOP_LANE_VIEWS)
+# TOP_ECO = 0 leaves the ECO and its clean-up out, as LANE_ECO does in the lane.
+TOP_ECO ?= 1
+TOP_FILL_INPUT := $(if $(filter 0,$(TOP_ECO)),5_2_route,5_3_clean)
+TOP_BACKEND_ENV = NUM_CORES=$(TOP_BACKEND_CORES) LEVEL=ptf_top BUILD=$(TOP) SDC=$(TOP_SDC) REPORT_SDC=$(TOP_FUNC_SDC) \
+	LANE_VIEWS=$(TOP_LANE_VIEWS) FILL_INPUT=$(TOP_FILL_INPUT)
 
 # $(1) stage, $(2) script, $(3) other inputs, $(4) settings that override TOP_BACKEND_ENV
 define top_backend_stage
@@ -50,7 +54,7 @@ $(TOP_PNR)/stamps/5_3_clean: flow/backend/route_clean.tcl flow/backend/eco_commo
 		$(TOP_PNR)/5_3_eco.odb FORCE
 	$(content_stamp)
 
-$(eval $(call top_backend_stage,5_4_fill,flow/backend/top_fill.tcl,$(TOP_PNR)/5_3_clean.odb))
+$(eval $(call top_backend_stage,5_4_fill,flow/backend/top_fill.tcl,$(TOP_PNR)/$(TOP_FILL_INPUT).odb))
 $(eval $(call top_backend_stage,6_final,flow/backend/top_final.tcl,flow/backend/top_net_names.tcl $(TOP_PNR)/5_4_fill.odb))
 
 # ECO INPUT

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/top_load.tcl
-read_db $pnr/5_3_clean.odb
+# The ECO's database, or the routed one where the ECO is left out (LANE_ECO, TOP_ECO).
+read_db $pnr/$::env(FILL_INPUT).odb
 
 # FILL
 # No decap cells, because placed after routing they can break spacing to the wires.

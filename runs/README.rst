@@ -271,6 +271,42 @@ their DRC column is the router's count.
      - not routed
      - not read
      - 010-clean-build.rst
+   * - ptf_top, same build (commit 7a7c35f), detailed route on the lane's routed views
+     - 5_2_route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (7 iterations, 9,834 s beside other routes)
+     - not read
+     - 011-pass-without-eco.rst
+   * - ptf_lane, same build, ECO routing only the nets near its 640 changes (commit not kept)
+     - 5_3_eco, stopped by its unrouted-net check
+     - not written
+     - not written
+     - +6.0 (FF, estimated after repair)
+     - not read
+     - 0 on the 20,923 nets routed; 17,902 nets left unwired
+     - not read
+     - 011-pass-without-eco.rst
+   * - ptf_lane, same build with its ECO left out (LANE_ECO=0, commit 414807f), sign-off
+     - 6_final
+     - +21.6
+     - 0
+     - -4.2 (FF, 18 endpoints); shift -40.5 (SS, lane_rst_n)
+     - not read
+     - 0; DRC deck clean
+     - 6,188
+     - 011-pass-without-eco.rst
+   * - ptf_top, same build with its ECO left out (TOP_ECO=0, commit 414807f), sign-off
+     - 6_final
+     - +1.6
+     - 0
+     - -17.5 (FF, 21 endpoints); shift -54.1 (FF, 280 endpoints)
+     - not read
+     - 0; DRC deck clean
+     - 5,843
+     - 011-pass-without-eco.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

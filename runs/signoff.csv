@@ -2,16 +2,32 @@ name,figure,value
 ptf_lane,bench_cycles,14446
 ptf_lane,bench_line_duty_pct,83.252
 ptf_lane,bench_lost_words,0
-ptf_lane,cell_area_um2,6204.83
+ptf_lane,cell_area_um2,6188.35
 ptf_lane,core_area_um2,9146.62
 ptf_lane,die_area_um2,9449.94
 ptf_lane,excepted_endpoints,284
 ptf_lane,exceptions,20
-ptf_lane,hold_slack_ns,-0.004203
+ptf_lane,hold_slack_ns,-0.040485
 ptf_lane,max_delays_ns,1.35
 ptf_lane,period_ns,0.941176
-ptf_lane,power_mw,12.3927
-ptf_lane,setup_slack_ns,0.021265
+ptf_lane,power_mw,12.3954
+ptf_lane,setup_slack_ns,0.021625
 ptf_lane,synth_cells,26065
 ptf_lane,timed_endpoints,40076
-ptf_lane,wire_length_um,249090
+ptf_lane,wire_length_um,248791
+ptf_top,bench_cycles,14446
+ptf_top,bench_line_duty_pct,83.252
+ptf_top,bench_lost_words,0
+ptf_top,cell_area_um2,5842.8
+ptf_top,core_area_um2,166767
+ptf_top,die_area_um2,168611
+ptf_top,excepted_endpoints,904
+ptf_top,exceptions,15
+ptf_top,hold_slack_ns,-0.054132
+ptf_top,max_delays_ns,0.7
+ptf_top,period_ns,0.941176
+ptf_top,power_mw,236.543
+ptf_top,setup_slack_ns,0.001576
+ptf_top,synth_cells,33700
+ptf_top,timed_endpoints,30612
+ptf_top,wire_length_um,1.05791e+06

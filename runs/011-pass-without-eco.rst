@@ -131,7 +131,10 @@ top's from record 009. Its verdicts:
   and crossings fail, but only because two pending rows had nothing under them any more:
   setup/func/SS (line_req, -6.4 ps on the previous build) and the configuration synchronizer's
   scan stitching (u_config_sync.acknowledge). Both rows are removed in the next commit. The
-  top's run was not made again with the new list.
+  whole top run was not made again with the new list. ``signoff run signoff/ptf_top.toml --only
+  slack,crossings -D lane_views=build/ptf_lane/pnr/views --out build/signoff/ptf_top_pending``
+  at commit b6e4cd5, on the same databases, read slack OPEN (every miss under a pending row) and
+  crossings PASS (SIGNOFF PARTIAL, as every --only run is).
 
 Top sign-off run:
 

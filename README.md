@@ -101,7 +101,9 @@ Open (listed in signoff/pending with their figures):
   folder of a clean clone (record 010), carried on from stage to stage across commits whose
   changes its stamps saw, and it left both ECO stages out. The lane's run is SIGNOFF OPEN. The
   top's run is SIGNOFF FAIL only on two pending rows with nothing failing under them (now
-  removed) and is otherwise OPEN; it was not run again with the new pending list.
+  removed) and is otherwise OPEN. The whole run was not made again with the new pending list;
+  a run of only its slack and crossings checks on the same databases read slack OPEN and
+  crossings PASS.
 - Both ECO stages. Each routes every net again after its repair, because
   `global_route -end_incremental` takes every net's wire off after a change. On the lane that
   takes about two hours and stops at a few violations: 2 after 36 iterations with 1,634 new

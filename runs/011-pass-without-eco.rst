@@ -203,3 +203,10 @@ Own checks of ``make signoff`` on the final databases
    * - vt-share
      - PASS: SLVT 3.62% of the lane's 37,973 cells, 2.02% of the top's 42,204, 3.43% of all
        345,988
+   * - ir-split
+     - PASS: VDD 0.436% in a partition, 1.068% at the top, 0.993% together; VSS 0.403%, 1.046%
+       and 1.131% (lane 12.39 mW, top cells 32.13 mW, 3.5 mW an SRAM)
+
+``make signoff`` ended with ``signoff: failed: levels check-floorplan floorplan-final
+flat-timing clock-report``. levels is the top's FAIL above, and the other four are the known
+pending keys scan_chain_balance, partition_utilization, flat_timing and clock_skew_core.

@@ -56,7 +56,7 @@ marked (009) are from the previous build with its ECO stages, at commit 3bdfa8f
 | Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 106.9 ps between bits and 135.8 ps from source, at SS (runs/gray_skew_report.txt) | gray-skew, same run |
 | Flat timing across the levels | no violation | func SS setup -68.3 ps (scan_in ports into the lanes; line_req -33.3 ps), func FF hold -17.5 ps (the top's own, then line_data ports at -10.6 ps), shift hold -220.7 ps at SS and -192.4 ps at FF (the lanes' reset synchronizers from lane_rst_n) | flat-timing, same run |
 | SLVT share | at most 32% of cells | lane 3.62%, top 2.02%, all levels 3.43% of 345,988 cells | vt-share on the final databases |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.40% VDD and 0.37% VSS, top 1.15% and 1.15% (8.0 mV). Own split (009): lane 0.44% and 0.41%, top 1.08% and 1.05%, together 0.99% and 1.13% | sign-off, ir; ir-split |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.40% VDD and 0.37% VSS, top 1.15% and 1.15% (8.0 mV). Own split with the workload activity: lane 0.44% and 0.40%, top 1.07% and 1.05%, together 0.99% and 1.13% | sign-off, ir; ir-split |
 | DRC and LVS | clean | both levels: 0 router violations, DRC deck clean (the lane on 36 of 100 windows, the top on 343 of 1,715), LVS clean | sign-off, drc and lvs |
 | Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short); every chain shifts (lane 4 of 4, top 35 of 35 with the lanes) | floorplan check, scan shift check |
 

@@ -14,6 +14,10 @@ LANE_NETLIST ?= $(LANE)/synth/1_2_yosys.v
 TOP_NETLIST ?= $(TOP)/synth/1_2_yosys.v
 LANE_SDC ?= constraints/ptf_lane.flow.sdc
 TOP_SDC ?= constraints/ptf_top.flow.sdc
+# From the clock tree on, the flow constraints with the func hold cuts narrowed to the functional
+# clocks, so that the hold repair sees the shift-mode paths under them.
+LANE_BACKEND_SDC ?= constraints/ptf_lane.backend.sdc
+TOP_BACKEND_SDC ?= constraints/ptf_top.backend.sdc
 LANE_FUNC_SDC ?= constraints/ptf_lane.func.sdc
 LANE_SHIFT_SDC ?= constraints/ptf_lane.shift.sdc
 TOP_FUNC_SDC ?= constraints/ptf_top.func.sdc

@@ -4,13 +4,14 @@
 LANE_PNR := $(LANE)/pnr
 LANE_SIGNOFF_OUT ?= build/signoff/ptf_lane
 KLAYOUT ?= klayout
-BACKEND_COMMON := flow/backend/load.tcl flow/backend/settings.tcl flow/pnr/load.tcl flow/pnr/settings.tcl
+BACKEND_COMMON := flow/backend/load.tcl flow/backend/settings.tcl flow/backend/repair.tcl flow/pnr/load.tcl flow/pnr/settings.tcl \
+	$(LANE_SDC) $(LANE_BACKEND_SDC)
 # LANE_ECO = 0 leaves the ECO stage out: fill then reads the routed database, for a pass through
 # every later stage and both sign-off runs when the ECO's route of every net doesn't fit the time.
 # Its hold and slew misses are those of the routed database.
 LANE_ECO ?= 1
 LANE_FILL_INPUT := $(if $(filter 0,$(LANE_ECO)),5_2_route,5_3_eco)
-BACKEND_ENV = LEVEL=ptf_lane BUILD=$(LANE) SDC=$(LANE_SDC) REPORT_SDC=$(LANE_FUNC_SDC) FILL_INPUT=$(LANE_FILL_INPUT)
+BACKEND_ENV = LEVEL=ptf_lane BUILD=$(LANE) SDC=$(LANE_BACKEND_SDC) REPORT_SDC=$(LANE_FUNC_SDC) FILL_INPUT=$(LANE_FILL_INPUT)
 
 # $(1) stage, $(2) script, $(3) other inputs
 define backend_stage

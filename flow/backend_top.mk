@@ -13,13 +13,14 @@ TOP_LANE_LIBS = $(foreach corner,ss tt ff,$(TOP_LANE_VIEWS)/ptf_lane_$(corner).l
 TOP_TREE_LANE_VIEWS ?= $(LANE)/pnr/views_5_2_route
 TOP_TREE_LANE_LIBS = $(foreach corner,ss tt ff,$(TOP_TREE_LANE_VIEWS)/ptf_lane_$(corner).lib)
 TOP_TREE_ENV = LANE_VIEWS=$(TOP_TREE_LANE_VIEWS)
-TOP_BACKEND_COMMON := flow/backend/top_load.tcl flow/backend/top_settings.tcl flow/pnr/load.tcl flow/pnr/settings.tcl
+TOP_BACKEND_COMMON := flow/backend/top_load.tcl flow/backend/top_settings.tcl flow/backend/repair.tcl flow/pnr/load.tcl \
+	flow/pnr/settings.tcl $(TOP_SDC) $(TOP_BACKEND_SDC)
 # The top's routing runs mostly alone, after the lane's back end, so it may take more threads.
 TOP_BACKEND_CORES ?= $(NUM_CORES)
 # TOP_ECO = 0 leaves the ECO and its clean-up out, as LANE_ECO does in the lane.
 TOP_ECO ?= 1
 TOP_FILL_INPUT := $(if $(filter 0,$(TOP_ECO)),5_2_route,5_3_clean)
-TOP_BACKEND_ENV = NUM_CORES=$(TOP_BACKEND_CORES) LEVEL=ptf_top BUILD=$(TOP) SDC=$(TOP_SDC) REPORT_SDC=$(TOP_FUNC_SDC) \
+TOP_BACKEND_ENV = NUM_CORES=$(TOP_BACKEND_CORES) LEVEL=ptf_top BUILD=$(TOP) SDC=$(TOP_BACKEND_SDC) REPORT_SDC=$(TOP_FUNC_SDC) \
 	LANE_VIEWS=$(TOP_LANE_VIEWS) FILL_INPUT=$(TOP_FILL_INPUT)
 
 # $(1) stage, $(2) script, $(3) other inputs, $(4) settings that override TOP_BACKEND_ENV

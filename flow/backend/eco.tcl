@@ -8,6 +8,19 @@ set ::clock_tree_built 1
 read_backend_stage $pnr/$eco_input.odb $corners $::env(REPORT_SDC) $pnr/$eco_input.spef
 report_slacks "func mode, routed"
 set before [instance_masters]
+set lists {}
+foreach {mode corner} $eco_list_sessions {
+  lappend lists $reports/eco_list_${eco_input}_${mode}_$corner.txt
+}
+set hold [read_hold_lists $lists]
+unset_case_analysis [get_ports {test_mode scan_en}]
+set needed [eco_needed $hold]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+if {!$needed} {
+  puts "eco: the routed database meets the limits, nothing is changed"
+  write_backend_stage $eco_output
+  exit
+}
 
 # REPAIR
 # Extraction finds slew over the limit on nets that global routing had estimated under it. The
@@ -22,11 +35,6 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 # Hold is not left to repair_timing, which times all three corners in one session and read FF
 # about 10 ps better than sign-off. Each endpoint that the sessions of one mode and one corner list
 # (eco_list.tcl) gets delay cells for its worst session.
-set lists {}
-foreach {mode corner} $eco_list_sessions {
-  lappend lists $reports/eco_list_${eco_input}_${mode}_$corner.txt
-}
-set hold [read_hold_lists $lists]
 unset_dont_use $hold_cells
 lassign [pad_hold $hold $eco_hold_margin $eco_hold_cell_ps $eco_setup_floor $eco_setup_cell_ps \
   $hold_cells listed_hold] pads skipped

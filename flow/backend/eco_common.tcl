@@ -26,6 +26,24 @@ proc read_hold_lists {files} {
   return $hold
 }
 
+# Whether the loaded routed database misses a limit that the ECO repairs: hold under 0 in a
+# listed session, or a pin over its slew or capacitance limit in the loaded session, which has
+# test_mode and scan_en free, as shift mode drives them. The repair and the route of every net after it take about two hours
+# on the lane and move hold by up to 40 ps, so a database that misses none of them is written on
+# as it is.
+proc eco_needed {hold} {
+  set misses 0
+  dict for {pin value} $hold {
+    if {$value < 0} {
+      incr misses
+    }
+  }
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts "eco: $misses listed hold endpoints under 0 ps, $slew slew and $cap capacitance violations"
+  return [expr {$misses + $slew + $cap > 0}]
+}
+
 # Writes the hold endpoints of the loaded mode and corner that are within the margin.
 proc write_hold_list {file margin} {
   set out [open $file w]

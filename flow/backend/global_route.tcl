@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/repair.tcl
 set ::clock_tree_built 1
 read_backend_stage $pnr/4_1_cts.odb $repair_corners
 set_placement_padding -global -left $place_padding -right $place_padding
@@ -24,23 +25,32 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
-# The margins cover what extraction adds to the global routes (slew limits were missed by up
-# to 35% and hold by 10 ps at FF without them). A second round repairs what the legalization
-# of the first round's cells moved.
+# The margins cover what extraction adds to the global routes. Slew on the routed lane came out
+# up to 39% over this stage's estimate (u_deskew/net2149, 304 ps here and 422 ps extracted) and
+# hold at FF up to 14.2 ps under it (18 deskew-entry scan paths at +10.0 ps here and -4.2 ps
+# extracted), so the route margins are wider than the clock tree's. The delay cells load the
+# nets that they join, and legalizing them moves their neighbours: with the slew repaired only
+# ahead of the first round, 14 pins stood over the limit at the end of this stage and 53 after
+# extraction. So each round repairs slew after its delay cells, and the rounds go on until
+# nothing is left to repair, at most four.
 estimate_parasitics -global_routing
 report_slacks "global route"
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-for {set round 1} {$round <= 2} {incr round} {
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+for {set round 1} {$round <= 4} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
   set_dont_use $dont_use
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
   estimate_parasitics -global_routing
   report_slacks "repair round $round"
+  if {[route_repair_done $route_hold_margin]} {
+    break
+  }
 }
 
 # REPORTS

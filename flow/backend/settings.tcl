@@ -11,12 +11,14 @@ set clock_sink_slew 30
 set shift_clock_buffer BUFx4_ASAP7_75t_SL
 
 # TIMING REPAIR
-# The margins are in ps, the SDC's unit. Hold inside the partition reads a few ps better than
-# in the top's flat timing.
+# The margins are in ps, the SDC's unit, and in percent of the limit for slew. Hold inside the
+# partition reads a few ps better than in the top's flat timing. The route margins are those of
+# the repair on the global routes (global_route.tcl says why they are wider).
 set setup_margin 10
 set hold_margin 6
-set route_hold_margin 10
+set route_hold_margin 20
 set slew_margin 20
+set route_slew_margin 30
 set repair_corners {SS FF}
 set hold_buffer_percent 40
 set hold_cells HB1xp67_ASAP7_75t_R

@@ -9,6 +9,17 @@ set ::clock_tree_built 1
 read_top_stage $pnr/5_2_route.odb $corners "" $pnr/5_2_route.spef
 report_slacks "routed"
 set before [instance_masters]
+set lists {}
+foreach {mode corner} $eco_list_sessions {
+  lappend lists $reports/eco_list_5_2_route_${mode}_$corner.txt
+}
+set hold [read_hold_lists $lists]
+# The flow constraints leave test_mode and scan_en free.
+if {![eco_needed $hold]} {
+  puts "eco: the routed database meets the limits, nothing is changed"
+  write_top_stage 5_3_eco
+  exit
+}
 global_route -start_incremental
 
 # REPAIR
@@ -18,11 +29,6 @@ global_route -start_incremental
 # 2,900 hold cells at the top). So each endpoint that sessions of one corner and one sign-off
 # mode list (top_eco_list.tcl) gets delay cells for its worst session.
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-set lists {}
-foreach {mode corner} $eco_list_sessions {
-  lappend lists $reports/eco_list_5_2_route_${mode}_$corner.txt
-}
-set hold [read_hold_lists $lists]
 unset_dont_use $hold_cells
 lassign [pad_hold $hold $eco_hold_margin $eco_hold_cell_ps $eco_setup_floor $eco_setup_cell_ps \
   $hold_cells listed_hold $eco_master_margins] pads skipped

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/top_load.tcl
+source [file dirname [info script]]/repair.tcl
 set ::clock_tree_built 1
 read_top_stage $pnr/4_1_cts.odb $repair_corners
 set_placement_padding -global -left $place_padding -right $place_padding
@@ -59,21 +60,29 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# Each round repairs slew after its delay cells, which load the nets that they join. Hold repair
+# gives up a round short of the margin (round 2 ended at -20.4 ps at FF, on u_frame_reader/request
+# and the read rotation's capture SI pins), so the rounds go on until nothing is left to repair,
+# at most four.
 estimate_parasitics -global_routing
 report_slacks "global route"
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
   repair_timing -setup -setup_margin $setup_margin
   set_dont_use $dont_use
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
   estimate_parasitics -global_routing
   report_slacks "repair round $round"
+  if {[route_repair_done $route_hold_margin]} {
+    break
+  }
 }
 
 # REPORTS

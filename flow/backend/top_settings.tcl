@@ -26,6 +26,9 @@ set sram_master fakeram_256x128
 # abstract, so the top keeps a larger hold margin than the lane.
 set setup_margin 10
 set hold_margin 10
+# The repair on the global routes times SS and FF in one session, where FF reads about 10 ps
+# better than alone, and it left 21 endpoints at FF under 0 after the detailed route.
+set route_hold_margin 20
 set slew_margin 20
 set repair_corners {SS FF}
 set hold_buffer_percent 30

@@ -307,6 +307,16 @@ their DRC column is the router's count.
      - 0; DRC deck clean
      - 5,843
      - 011-pass-without-eco.rst
+   * - ptf_lane and ptf_top, the same databases signed off again by one make signoff from start to
+       end at commit 0c0e9eb (no stage rebuilt)
+     - 6_final
+     - lane +21.6, top +1.6
+     - 0
+     - as record 011
+     - not read
+     - 0; DRC deck clean
+     - as record 011
+     - 012-signoff-one-commit.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

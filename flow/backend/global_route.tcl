@@ -26,13 +26,12 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 
 # REPAIR ON ROUTED PARASITICS
 # The margins cover what extraction adds to the global routes. Slew on the routed lane came out
-# up to 39% over this stage's estimate (u_deskew/net2149, 304 ps here and 422 ps extracted) and
-# hold at FF up to 14.2 ps under it (18 deskew-entry scan paths at +10.0 ps here and -4.2 ps
-# extracted), so the route margins are wider than the clock tree's. The delay cells load the
-# nets that they join, and legalizing them moves their neighbours: with the slew repaired only
-# ahead of the first round, 14 pins stood over the limit at the end of this stage and 53 after
-# extraction. So each round repairs slew after its delay cells, and the rounds go on until
-# nothing is left to repair, at most four.
+# up to 39% over this stage's estimate (u_deskew/net2149, 304 ps here and 422 ps extracted), so
+# the route's slew margin is wider than the clock tree's. The delay cells load the nets that they
+# join, and legalizing them moves their neighbours: with the slew repaired only ahead of the first
+# round, 14 pins stood over the limit at the end of this stage and 53 after extraction. So each
+# round repairs slew after its delay cells, and the rounds go on until nothing is left to repair,
+# at most four.
 estimate_parasitics -global_routing
 report_slacks "global route"
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin

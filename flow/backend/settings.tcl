@@ -16,7 +16,10 @@ set shift_clock_buffer BUFx4_ASAP7_75t_SL
 # the repair on the global routes (global_route.tcl says why they are wider).
 set setup_margin 10
 set hold_margin 6
-set route_hold_margin 20
+# A route hold margin of 20 ps took 4,100 more delay cells (8,248 endpoints under it) and moved
+# the placement so far in legalization that its wire length grew by 41%; 10 ps moved it by 4%.
+# The few paths that the detailed route takes under 0 are left to the ECO's threshold swaps.
+set route_hold_margin 10
 set slew_margin 20
 set route_slew_margin 30
 set repair_corners {SS FF}

@@ -26,9 +26,9 @@ set sram_master fakeram_256x128
 # abstract, so the top keeps a larger hold margin than the lane.
 set setup_margin 10
 set hold_margin 10
-# The repair on the global routes times SS and FF in one session, where FF reads about 10 ps
-# better than alone, and it left 21 endpoints at FF under 0 after the detailed route.
-set route_hold_margin 20
+# At 20 ps the repair on the global routes took 4,879 delay cells in its first round; the few
+# paths that the detailed route takes under 0 are left to the ECO's threshold swaps.
+set route_hold_margin 10
 set slew_margin 20
 set repair_corners {SS FF}
 set hold_buffer_percent 30

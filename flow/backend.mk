@@ -27,6 +27,35 @@ $(LANE_PNR)/stamps/$(1): $(2) $(BACKEND_COMMON) $(3) FORCE
 	$$(content_stamp)
 endef
 
+# EXTRACTION
+# $(1) stage.
+define extraction
+$(LANE_PNR)/$(1).spef: $(LANE_PNR)/stamps/extract_$(1)
+	@echo "ptf_lane: extraction of $(1)"
+	@$$(BACKEND_ENV) EXTRACT_INPUT=$(1) $(OPENROAD) -no_init -exit flow/backend/extract.tcl \
+		> $(LANE_PNR)/logs/extract_$(1).log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/extract_$(1).log; exit 1; }
+	@test -f $$@
+$(LANE_PNR)/stamps/extract_$(1): flow/backend/extract.tcl $(BACKEND_COMMON) $(LANE_PNR)/$(1).odb FORCE
+	$$(content_stamp)
+endef
+$(eval $(call extraction,5_2_route))
+$(eval $(call extraction,5_3_swap))
+
+# THRESHOLD SWAPS
+# Hold misses of a few ps and slew on the routed database are first mended by swapping cells to
+# their twins of another threshold, which leaves the wiring as it is (vt_swap.tcl). The ECO below
+# then works on the swapped database, and passes it on unchanged when nothing is left.
+$(LANE_PNR)/5_3_swap.odb: $(LANE_PNR)/stamps/5_3_swap
+	@echo "ptf_lane: 5_3_swap"
+	@start=$$(date +%s); \
+	$(BACKEND_ENV) SHIFT_SDC=$(LANE_SHIFT_SDC) OPENROAD=$(OPENROAD) $(LOCK_ptf_lane) bash flow/backend/vt_swap.sh \
+		> $(LANE_PNR)/logs/5_3_swap.log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/5_3_swap.log; exit 1; }; \
+	echo "5_3_swap $$(( $$(date +%s) - start )) s" >> $(LANE_PNR)/logs/times.log
+	@test -f $@
+$(LANE_PNR)/stamps/5_3_swap: flow/backend/vt_swap.sh flow/backend/vt_swap.tcl flow/backend/eco_settings.tcl \
+		$(BACKEND_COMMON) $(LANE_PNR)/5_2_route.odb $(LANE_PNR)/5_2_route.spef $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) FORCE
+	$(content_stamp)
+
 # ECO ROUNDS
 # Each round extracts the database before it, lists the hold endpoints of each sign-off mode and
 # corner in sessions of their own, and repairs on the extracted parasitics.
@@ -38,15 +67,6 @@ LANE_ECO_LIST_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 # A second round (20% slew and 10 ps hold margin, 784 hold cells) rerouted 17,352 nets and was
 # still at 10 violations after 36 router iterations, so the flow keeps one.
 define eco_round
-$(LANE_PNR)/$(2).spef: $(LANE_PNR)/stamps/extract_$(2)
-	@echo "ptf_lane: extraction of $(2)"
-	@$$(BACKEND_ENV) ECO_ROUND=$(1) $(OPENROAD) -no_init -exit flow/backend/extract.tcl \
-		> $(LANE_PNR)/logs/extract_$(2).log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/extract_$(2).log; exit 1; }
-	@test -f $$@
-$(LANE_PNR)/stamps/extract_$(2): flow/backend/extract.tcl flow/backend/eco_settings.tcl $(BACKEND_COMMON) \
-		$(LANE_PNR)/$(2).odb FORCE
-	$$(content_stamp)
-
 $(LANE_PNR)/reports/eco_lists_$(2).txt: $(LANE_PNR)/stamps/eco_lists_$(2)
 	@echo "ptf_lane: hold lists of $(2), one session a mode and corner"
 	@pids=; for session in $(LANE_ECO_LIST_SESSIONS); do \
@@ -79,7 +99,7 @@ endef
 $(eval $(call backend_stage,4_1_cts,flow/backend/cts.tcl,$(LANE)/3_4_place.odb $(LANE_SDC)))
 $(eval $(call backend_stage,5_1_grt,flow/backend/global_route.tcl,$(LANE_PNR)/4_1_cts.odb))
 $(eval $(call backend_stage,5_2_route,flow/backend/detail_route.tcl,$(LANE_PNR)/5_1_grt.odb))
-$(eval $(call eco_round,1,5_2_route,5_3_eco))
+$(eval $(call eco_round,1,5_3_swap,5_3_eco))
 $(eval $(call backend_stage,5_4_fill,flow/backend/fill.tcl,$(LANE_PNR)/$(LANE_FILL_INPUT).odb))
 $(eval $(call backend_stage,6_final,flow/backend/final.tcl,$(LANE_PNR)/5_4_fill.odb))
 

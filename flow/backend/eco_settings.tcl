@@ -2,7 +2,7 @@
 # Each round reads the database before it. Margins are in percent of the limit for slew and in
 # ps for hold.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set eco_input [dict get {1 5_2_route} $eco_round]
+set eco_input [dict get {1 5_3_swap} $eco_round]
 set eco_output [dict get {1 5_3_eco} $eco_round]
 # Every signal net is routed again after the repair, which moved slew on the deskew store's nets
 # by up to 10% of the limit.
@@ -25,3 +25,8 @@ set eco_route_attempts 40  ;# detailed routes started again after DRT-1231
 # router's report.
 set eco_route_end_iter 36
 set eco_list_sessions {func SS func TT func FF shift SS shift TT shift FF}
+# Threshold swaps (vt_swap.tcl): the hold margin that a swap aims at, and the setup slack at SS
+# that a cell must keep to be slowed. A swap to the slower twin adds up to about 10 ps at SS on
+# the cells of these paths.
+set vt_swap_hold_margin 3
+set vt_swap_setup_floor 25

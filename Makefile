@@ -152,9 +152,13 @@ check-floorplan: lane-place top-floorplan
 		$(OPENROAD) -python -exit scripts/check_floorplan.py ptf_top $(TOP)/2_4_pdn.odb; \
 	fi
 
-bench:
-	$(SIGNOFF) run signoff/ptf_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench/ptf_top -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ptf_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench/ptf_lane -j $(SIGNOFF_JOBS)
+# Each level's bench is a target of its own, so that with -j they run beside each other and beside
+# synthesis and placement.
+BENCH_TARGETS := bench-ptf_top bench-ptf_lane
+.PHONY: $(BENCH_TARGETS)
+bench: $(BENCH_TARGETS)
+$(BENCH_TARGETS): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench/$* -j $(SIGNOFF_JOBS)
 
 early: lane-place $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/ptf_lane.toml --early $(LANE)/3_4_place.odb -j $(NUM_CORES)

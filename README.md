@@ -137,8 +137,10 @@ The project needs these tools on the path: `signoff` (the project's sign-off com
 SIGNOFF PASS counts as signed off), OpenROAD and OpenSTA, OpenROAD-flow-scripts (`FLOW_HOME`,
 platform asap7), Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3.
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the model cross-check,
+The test command is `make ci`, which `.ci/run` calls on a clean checkout as
+`make -k -j3 --output-sync=target ci NUM_CORES=4`. It runs
+`signoff run --only lock,design,bench,coverage,mutants` at both levels (one target a level, so that
+the two benches run beside synthesis and placement), the model cross-check,
 synthesis of both levels, the partition through placement, the top floorplan, `signoff run
 --early` on both levels and the floorplan and scan check.
 

@@ -13,13 +13,14 @@ TOP_LANE_LIBS = $(foreach corner,ss tt ff,$(TOP_LANE_VIEWS)/ptf_lane_$(corner).l
 TOP_TREE_LANE_VIEWS ?= $(LANE)/pnr/views_5_2_route
 TOP_TREE_LANE_LIBS = $(foreach corner,ss tt ff,$(TOP_TREE_LANE_VIEWS)/ptf_lane_$(corner).lib)
 TOP_TREE_ENV = LANE_VIEWS=$(TOP_TREE_LANE_VIEWS)
-TOP_BACKEND_COMMON := flow/backend/top_load.tcl flow/backend/top_settings.tcl flow/backend/repair.tcl flow/pnr/load.tcl \
-	flow/pnr/settings.tcl $(TOP_SDC) $(TOP_BACKEND_SDC)
+TOP_BACKEND_COMMON := flow/backend/top_load.tcl flow/backend/top_settings.tcl flow/pnr/load.tcl flow/pnr/settings.tcl \
+	$(TOP_SDC) $(TOP_BACKEND_SDC)
 # The top's routing runs mostly alone, after the lane's back end, so it may take more threads.
 TOP_BACKEND_CORES ?= $(NUM_CORES)
-# TOP_ECO = 0 leaves the ECO and its clean-up out, as LANE_ECO does in the lane.
+# TOP_ECO = 0 leaves the threshold swaps, the ECO and its clean-up out, and TOP_ECO = swap keeps
+# the swaps alone, as LANE_ECO does in the lane.
 TOP_ECO ?= 1
-TOP_FILL_INPUT := $(if $(filter 0,$(TOP_ECO)),5_2_route,5_3_clean)
+TOP_FILL_INPUT := $(if $(filter 0,$(TOP_ECO)),5_2_route,$(if $(filter swap,$(TOP_ECO)),5_3_swap,5_3_clean))
 TOP_BACKEND_ENV = NUM_CORES=$(TOP_BACKEND_CORES) LEVEL=ptf_top BUILD=$(TOP) SDC=$(TOP_BACKEND_SDC) REPORT_SDC=$(TOP_FUNC_SDC) \
 	LANE_VIEWS=$(TOP_LANE_VIEWS) FILL_INPUT=$(TOP_FILL_INPUT)
 
@@ -38,10 +39,10 @@ $(TOP_PNR)/stamps/$(1): $(2) $(TOP_BACKEND_COMMON) $(3) FORCE
 endef
 
 $(eval $(call top_backend_stage,4_1_cts,flow/backend/top_cts.tcl,$(TOP)/3_4_place.odb $(TOP_SDC) $(TOP_TREE_LANE_LIBS),$(TOP_TREE_ENV)))
-$(eval $(call top_backend_stage,5_1_grt,flow/backend/top_global_route.tcl,$(TOP_PNR)/4_1_cts.odb $(TOP_TREE_LANE_LIBS),$(TOP_TREE_ENV)))
+$(eval $(call top_backend_stage,5_1_grt,flow/backend/top_global_route.tcl,$(TOP_PNR)/4_1_cts.odb flow/backend/repair.tcl $(TOP_TREE_LANE_LIBS),$(TOP_TREE_ENV)))
 $(eval $(call top_backend_stage,5_2_route,flow/backend/top_detail_route.tcl,$(TOP_PNR)/5_1_grt.odb $(TOP_TREE_LANE_LIBS),$(TOP_TREE_ENV)))
 $(eval $(call top_backend_stage,5_3_eco,flow/backend/top_eco.tcl,flow/backend/top_eco_settings.tcl flow/backend/top_net_names.tcl flow/backend/eco_common.tcl \
-	$(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef $(TOP_PNR)/reports/eco_lists_5_2_route.txt $(TOP_LANE_LIBS)))
+	$(TOP_PNR)/5_3_swap.odb $(TOP_PNR)/5_3_swap.spef $(TOP_PNR)/reports/eco_lists_5_3_swap.txt $(TOP_LANE_LIBS)))
 
 # ROUTE CLEAN-UP
 $(TOP_PNR)/5_3_clean.odb: $(TOP_PNR)/stamps/5_3_clean
@@ -58,23 +59,42 @@ $(TOP_PNR)/stamps/5_3_clean: flow/backend/route_clean.tcl flow/backend/eco_commo
 $(eval $(call top_backend_stage,5_4_fill,flow/backend/top_fill.tcl,$(TOP_PNR)/$(TOP_FILL_INPUT).odb))
 $(eval $(call top_backend_stage,6_final,flow/backend/top_final.tcl,flow/backend/top_net_names.tcl $(TOP_PNR)/5_4_fill.odb))
 
-# ECO INPUT
-# The repair after routing reads the extracted parasitics of the routed database.
-$(TOP_PNR)/5_2_route.spef: $(TOP_PNR)/stamps/extract
-	@echo "ptf_top: extraction of 5_2_route"
-	@$(TOP_BACKEND_ENV) $(TOP_TREE_ENV) $(OPENROAD) -no_init -exit flow/backend/top_extract.tcl \
-		> $(TOP_PNR)/logs/extract.log 2>&1 || { tail -n 40 $(TOP_PNR)/logs/extract.log; exit 1; }
+# EXTRACTION
+# $(1) stage. The routed database is extracted on the views that it was routed on.
+define top_extraction
+$(TOP_PNR)/$(1).spef: $(TOP_PNR)/stamps/extract_$(1)
+	@echo "ptf_top: extraction of $(1)"
+	@$$(TOP_BACKEND_ENV) $$(TOP_TREE_ENV) EXTRACT_INPUT=$(1) $(OPENROAD) -no_init -exit flow/backend/top_extract.tcl \
+		> $(TOP_PNR)/logs/extract_$(1).log 2>&1 || { tail -n 40 $(TOP_PNR)/logs/extract_$(1).log; exit 1; }
+	@test -f $$@
+$(TOP_PNR)/stamps/extract_$(1): flow/backend/top_extract.tcl flow/backend/top_net_names.tcl $(TOP_BACKEND_COMMON) \
+		$(TOP_PNR)/$(1).odb FORCE
+	$$(content_stamp)
+endef
+$(eval $(call top_extraction,5_2_route))
+$(eval $(call top_extraction,5_3_swap))
+
+# THRESHOLD SWAPS
+# As in the lane (vt_swap.tcl): the routed database's last hold and slew misses are mended by
+# threshold twins, which leave the wiring as it is, ahead of the ECO, on the lane's final views.
+$(TOP_PNR)/5_3_swap.odb: $(TOP_PNR)/stamps/5_3_swap
+	@echo "ptf_top: 5_3_swap"
+	@start=$$(date +%s); \
+	$(TOP_BACKEND_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) OPENROAD=$(OPENROAD) $(LOCK_ptf_top) bash flow/backend/vt_swap.sh \
+		> $(TOP_PNR)/logs/5_3_swap.log 2>&1 || { tail -n 40 $(TOP_PNR)/logs/5_3_swap.log; exit 1; }; \
+	echo "5_3_swap $$(( $$(date +%s) - start )) s" >> $(TOP_PNR)/logs/times.log
 	@test -f $@
-$(TOP_PNR)/stamps/extract: flow/backend/top_extract.tcl flow/backend/top_net_names.tcl $(TOP_BACKEND_COMMON) \
-		$(TOP_PNR)/5_2_route.odb FORCE
+$(TOP_PNR)/stamps/5_3_swap: flow/backend/vt_swap.sh flow/backend/vt_swap.tcl flow/backend/top_eco_settings.tcl \
+		flow/backend/top_net_names.tcl $(TOP_BACKEND_COMMON) $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef \
+		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_LANE_LIBS) FORCE
 	$(content_stamp)
 
 # ECO LISTS
 # Sessions of one sign-off mode and one corner each, two threads apiece and run side by side, list
 # the hold endpoints that the ECO pads.
 TOP_ECO_LIST_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
-$(TOP_PNR)/reports/eco_lists_5_2_route.txt: $(TOP_PNR)/stamps/eco_lists
-	@echo "ptf_top: hold lists of 5_2_route, one session a mode and corner"
+$(TOP_PNR)/reports/eco_lists_5_3_swap.txt: $(TOP_PNR)/stamps/eco_lists
+	@echo "ptf_top: hold lists of 5_3_swap, one session a mode and corner"
 	@pids=; for session in $(TOP_ECO_LIST_SESSIONS); do \
 		mode=$${session%_*}; corner=$${session#*_}; \
 		sdc=$$(if [ $$mode = func ]; then echo $(TOP_FUNC_SDC); else echo $(TOP_SHIFT_SDC); fi); \
@@ -84,9 +104,9 @@ $(TOP_PNR)/reports/eco_lists_5_2_route.txt: $(TOP_PNR)/stamps/eco_lists
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	if [ $$failed = 1 ]; then tail -n 20 $(TOP_PNR)/logs/eco_list_*.log; exit 1; fi
-	@cat $(foreach session,$(TOP_ECO_LIST_SESSIONS),$(TOP_PNR)/reports/eco_list_5_2_route_$(session).txt) > $@
+	@cat $(foreach session,$(TOP_ECO_LIST_SESSIONS),$(TOP_PNR)/reports/eco_list_5_3_swap_$(session).txt) > $@
 $(TOP_PNR)/stamps/eco_lists: flow/backend/top_eco_list.tcl flow/backend/top_eco_settings.tcl flow/backend/top_net_names.tcl flow/backend/eco_common.tcl \
-		$(TOP_BACKEND_COMMON) $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
+		$(TOP_BACKEND_COMMON) $(TOP_PNR)/5_3_swap.odb $(TOP_PNR)/5_3_swap.spef $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) \
 		$(TOP_LANE_LIBS) FORCE
 	$(content_stamp)
 

@@ -6,18 +6,21 @@ source [file dirname [info script]]/eco_common.tcl
 # One corner, SS, where slew and setup are tightest; hold comes from the lists.
 set corners {SS}
 set ::clock_tree_built 1
-read_top_stage $pnr/5_2_route.odb $corners "" $pnr/5_2_route.spef
+read_top_stage $pnr/$eco_input.odb $corners "" $pnr/$eco_input.spef
 report_slacks "routed"
 set before [instance_masters]
 set lists {}
 foreach {mode corner} $eco_list_sessions {
-  lappend lists $reports/eco_list_5_2_route_${mode}_$corner.txt
+  lappend lists $reports/eco_list_${eco_input}_${mode}_$corner.txt
 }
 set hold [read_hold_lists $lists]
 # The flow constraints leave test_mode and scan_en free.
 if {![eco_needed $hold]} {
   puts "eco: the routed database meets the limits, nothing is changed"
   write_top_stage 5_3_eco
+  # The clean-up reads the router's report of this stage: the wiring is the route's, whose
+  # report it takes.
+  file copy -force $reports/route_drc.rpt $reports/5_3_eco_drc.rpt
   exit
 }
 global_route -start_incremental

@@ -8,8 +8,8 @@ source [file dirname [info script]]/eco_common.tcl
 set mode $::env(LIST_MODE)
 set corner $::env(LIST_CORNER)
 set ::clock_tree_built 1
-read_top_stage $pnr/5_2_route.odb [list $corner] $::env(LIST_SDC) $pnr/5_2_route.spef
-report_slacks "$mode mode, 5_2_route"
+read_top_stage $pnr/$eco_input.odb [list $corner] $::env(LIST_SDC) $pnr/$eco_input.spef
+report_slacks "$mode mode, $eco_input"
 
-set count [write_hold_list $reports/eco_list_5_2_route_${mode}_$corner.txt $eco_list_margin]
+set count [write_hold_list $reports/eco_list_${eco_input}_${mode}_$corner.txt $eco_list_margin]
 puts "$mode $corner: $count hold endpoints within $eco_list_margin ps"

@@ -1,4 +1,6 @@
 # ECO
+# The ECO reads the routed database after its threshold swaps.
+set eco_input 5_3_swap
 # Margins are in ps for hold, and the sessions of the lists are one mode and one corner each.
 set eco_hold_margin 6
 # The route after the repair wires every net again (eco_common.tcl). From the routed database to
@@ -14,3 +16,6 @@ set eco_setup_floor 10     ;# ps of setup slack that a padded endpoint keeps at 
 set eco_list_sessions {func SS func TT func FF shift SS shift TT shift FF}
 set eco_clock_reach 2.0    ;# um around a new or resized cell within which clock nets are routed again
 set eco_route_attempts 40  ;# detailed routes started again after DRT-1231
+# Threshold swaps (vt_swap.tcl), as in the lane.
+set vt_swap_hold_margin 3
+set vt_swap_setup_floor 25

@@ -1,16 +1,17 @@
 #!/usr/bin/env bash
 # Runs the threshold swaps of vt_swap.tcl, one session a step: the slew and setup step at SS, then
-# one hold step for each sign-off mode and corner, fast corners first, then the write. Each
-# session's log is logs/vt_swap_STEP.log. Stops at the first session that fails.
+# one hold step for each sign-off mode and corner, fast corners first, the setup recheck at SS,
+# then the write. Each session's log is logs/vt_swap_STEP.log. Stops at the first session that
+# fails.
 set -euo pipefail
 pnr=$BUILD/pnr
 mkdir -p "$pnr/logs" "$pnr/reports"
 rm -f "$pnr/reports/vt_swaps.txt" "$pnr/reports/vt_swap_setup.txt"
-for step in setup func_FF shift_FF func_TT shift_TT func_SS shift_SS write; do
+for step in setup func_FF shift_FF func_TT shift_TT func_SS shift_SS recheck write; do
   SWAP_STEP=$step ${OPENROAD:-openroad} -no_init -exit flow/backend/vt_swap.tcl > "$pnr/logs/vt_swap_$step.log" 2>&1 || {
     tail -n 30 "$pnr/logs/vt_swap_$step.log"
     echo "vt_swap: step $step failed"
     exit 1
   }
-  grep -E "^(slew|hold|setup|func|shift|threshold)" "$pnr/logs/vt_swap_$step.log" | grep -v "left at" || true
+  grep -E "^(slew|hold|setup|func|shift|recheck|threshold)" "$pnr/logs/vt_swap_$step.log" | grep -v "left at" || true
 done

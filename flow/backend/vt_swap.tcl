@@ -1,5 +1,10 @@
-source [file dirname [info script]]/load.tcl
-source [file dirname [info script]]/eco_settings.tcl
+if {$::env(LEVEL) eq "ptf_top"} {
+  source [file dirname [info script]]/top_load.tcl
+  source [file dirname [info script]]/top_eco_settings.tcl
+} else {
+  source [file dirname [info script]]/load.tcl
+  source [file dirname [info script]]/eco_settings.tcl
+}
 
 # THRESHOLD SWAPS ON THE ROUTED DATABASE
 # A cell and its twins of the other thresholds differ only in their implant layers (the kit's
@@ -12,6 +17,8 @@ source [file dirname [info script]]/eco_settings.tcl
 #               swaps the driver of each pin over its slew limit to a faster twin
 #   MODE_CORNER one sign-off mode and corner: for each hold endpoint under the margin, swaps a
 #               cell of its worst path to a slower twin, while the cell keeps the setup floor
+#   recheck     func at SS: undoes the hold swaps on the worst path of each setup endpoint
+#               under 0
 #   write       writes the database with every swap
 # The swaps are kept in reports/vt_swaps.txt as 'swap INSTANCE MASTER REASON'.
 set step $::env(SWAP_STEP)
@@ -82,7 +89,18 @@ proc record_swap {channel inst master reason} {
 }
 
 read_db $pnr/5_2_route.odb
+set originals [dict create]
+foreach swap [read_swaps] {
+  set name [lindex $swap 0]
+  if {![dict exists $originals $name]} {
+    dict set originals $name [get_property [get_cells $name] ref_name]
+  }
+}
 apply_swaps [read_swaps]
+# The top's extraction names the nets as top_net_names.tcl leaves them.
+if {$::env(LEVEL) eq "ptf_top"} {
+  source [file dirname [info script]]/top_net_names.tcl
+}
 
 if {$step eq "write"} {
   write_db $pnr/5_3_swap.odb
@@ -90,7 +108,7 @@ if {$step eq "write"} {
   exit
 }
 
-if {$step eq "setup"} {
+if {$step eq "setup" || $step eq "recheck"} {
   set mode func
   set corner SS
 } else {
@@ -189,6 +207,38 @@ if {$step eq "setup"} {
     puts $out "[get_full_name $inst] $worst"
   }
   close $out
+  close $channel
+  exit
+}
+
+if {$step eq "recheck"} {
+  # SETUP AFTER THE SWAPS
+  # Each cell's setup floor was read before any swap, so several slowed cells on one path can
+  # take it under 0. Each setup endpoint under 0 at SS gets the cells of its worst path that were
+  # slowed for hold back to their own threshold.
+  set for_hold [swapped_for hold]
+  set reverted 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+    puts "recheck, pass $pass: [llength $paths] setup endpoints under 0 ps"
+    if {![llength $paths]} {
+      break
+    }
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set inst [get_cells -quiet -of_objects [get_property $point pin]]
+        if {![llength $inst]} {
+          continue
+        }
+        set name [get_full_name $inst]
+        if {[dict exists $for_hold $name] && [get_property $inst ref_name] ne [dict get $originals $name]} {
+          record_swap $channel $inst [dict get $originals $name] setup
+          incr reverted
+        }
+      }
+    }
+  }
+  puts [format "recheck: %d swaps undone, setup at SS %.1f ps" $reverted [sta::worst_slack -scene $corner -max]]
   close $channel
   exit
 }

@@ -357,8 +357,7 @@ SRAM.
 CI
 --
 
-make ci took 2,184 s from a clean clone at commit 8a48357 with 4 threads, beside the top's global
-route of record 010 on 14 threads, and 1,368 s alone on an earlier commit: bench and mutants at both levels,
-the model check, synthesis of both levels, the lane through placement and views, the top
-floorplan, both early runs and the floorplan check. In the earlier run the mutants took 539 s at
-the top and 225 s in the lane.
+make ci took 955 s from a clean clone at commit 2cdd277, run as .ci/run runs it (three jobs of four
+threads, an empty HOME), beside a lane route on 8 threads and other probes. Before that commit
+make ci ran serially: 2,184 s at commit 8a48357 beside the top's global route of record 010, and
+1,368 s alone on an earlier commit, the mutants taking 539 s at the top and 225 s in the lane.

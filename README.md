@@ -10,16 +10,22 @@ AHB-Lite register file.
 
 ![ptf_top after routing](runs/ptf_top_routed.png)
 
-The design is **not signed off**. `make -j2 signoff` has run once to its end, in the build folder of
-a clean clone carried on across commits, with both levels' ECO stages left out (`LANE_ECO=0 TOP_ECO=0`,
-runs/011-pass-without-eco.rst, commit 414807f). Both levels were routed to GDS, `signoff run` ran
-whole on each in both modes at SS, TT and FF, and the own checks ran. The lane's run ends
-SIGNOFF OPEN: all that fails is in signoff/pending, and it is hold and slew that the ECO stage
-repairs. The top's run fails on its own slack, slew and clock-slew misses, all listed, and on two
-pending rows under which nothing failed any more (setup on line_req and the configuration
-synchronizer's scan stitching). Those two rows are now removed; the top's run was not made again.
-The ECO stages route every net again, which takes about two hours on the lane and stalls at a few
-violations. A route that kept the wiring away from the changes was tried and dropped:
+The design is **not signed off**. `make -j2 signoff NUM_CORES=8 LANE_ECO=0 TOP_ECO=0` has run to
+its end twice on the same databases: first in the build folder of a clean clone carried on across
+commits (runs/011-pass-without-eco.rst, commit 414807f), then once from start to end at commit
+0c0e9eb, where every stage's stamp matched and only the sign-off runs and own checks ran
+(runs/012-signoff-one-commit.rst). Both levels were routed to GDS with their ECO stages left out,
+`signoff run` ran whole on each in both modes at SS, TT and FF, and both runs end SIGNOFF OPEN:
+everything that fails is in signoff/pending with its figure. The own checks fail only on pending
+rows (floorplan, flat timing, core_clk skew).
+
+The back end has changed since that pass, and no full build has run on the new flow yet
+(see Open): from the clock tree on, the repair times the shift-mode hold paths that the func hold
+cuts hid (constraints/ptf_*.backend.sdc); the repair on the global routes mends slew after its
+delay cells and goes on for up to four rounds; and the routed database's last misses are mended
+by threshold swaps that leave the wiring as it is (stage 5_3_swap), ahead of an ECO that now
+passes a database with no miss on unchanged instead of routing every net again. A route that kept
+the wiring away from an ECO's changes was tried and dropped in record 011:
 `global_route -end_incremental` takes every net's wire off after a change. The RTL is frozen at
 commit b3ee3e0. The specification is doc/interface.rst (ports, registers, behaviour) and
 doc/plan.rst (numbered requirements and the derivation of every size and margin).
@@ -30,7 +36,8 @@ Each figure names the run that made it. The runs are recorded in runs/ (runs/REA
 the table); the sign-off figures are also kept in runs/signoff.csv. Unless a row says otherwise,
 the figures are from the sign-off runs of `make -j2 signoff NUM_CORES=8 LANE_ECO=0 TOP_ECO=0` at
 commit 414807f (runs/011-pass-without-eco.rst): both levels built with their ECO stages left
-out, and the own checks that `make signoff` ran after them on the final databases. Figures
+out, and the own checks that `make signoff` ran after them on the final databases. The run of
+record 012 at commit 0c0e9eb signed off the same databases again with the same figures. Figures
 marked (009) are from the previous build with its ECO stages, at commit 3bdfa8f
 (runs/009-top-rebuild.rst), where this pass has no figure of its own yet.
 
@@ -79,10 +86,18 @@ Closed:
   sign-off mode and one corner with the parasitics read first, slew repair, delay cells for the
   listed endpoints with a setup floor, legalization of the new cells only, and rerouting with a
   restart on pins without an access point (runs/005-lane-eco.rst, runs/009-top-rebuild.rst,
-  runs/010-clean-build.rst). The top's shift-mode test_clk balance is built at global routing.
-- One pass of `make signoff` to its end, both levels routed to GDS and signed off in both modes
-  at SS, TT and FF, with every failure of the lane's run in signoff/pending (record 011, ECO
-  stages left out; see Open).
+  runs/010-clean-build.rst). It now passes a database with no listed hold miss and no slew or
+  capacitance violation on unchanged. The top's shift-mode test_clk balance is built at global
+  routing.
+- Threshold swaps on each routed level (stage 5_3_swap, flow/backend/vt_swap.tcl): one session a
+  sign-off mode and corner, cells of missing hold paths to their slower twin with a setup floor,
+  drivers over the slew limit to their faster twin, and a setup recheck at SS. The twins differ
+  only in implant layers, so the wiring stands. On the databases of record 011 (not yet in a
+  build): lane func FF hold from -4.2 to +3.0 ps with 120 swaps and SS setup +24.9 ps; top slew
+  from 32 to 4 pins and func FF hold from -17.5 to -5.4 ps with 549 swaps.
+- `make signoff` to its end at one commit, both levels routed to GDS and signed off in both modes
+  at SS, TT and FF, SIGNOFF OPEN at both, with every failure in signoff/pending (records 011 and
+  012, ECO stages left out; see Open).
 - The scan shift simulation passes every chain of the final lane (4 of 4) and of the final top
   with the lanes (35 of 35, 85,189 flops), in record 011's pass.
 - The top's static drop (1.15% and 1.15% against 1.5%) on its rebuilt grid, and a lane abstract
@@ -97,14 +112,16 @@ Closed:
 
 Open (listed in signoff/pending with their figures):
 
-- The pass of record 011 is the only `make signoff` that has run to its end. It ran in the build
-  folder of a clean clone (record 010), carried on from stage to stage across commits whose
-  changes its stamps saw, and it left both ECO stages out. The lane's run is SIGNOFF OPEN. The
-  top's run is SIGNOFF FAIL only on two pending rows with nothing failing under them (now
-  removed) and is otherwise OPEN. The whole run was not made again with the new pending list;
-  a run of only its slack and crossings checks on the same databases read slack OPEN and
-  crossings PASS.
-- Both ECO stages. Each routes every net again after its repair, because
+- No build from an empty folder has run `make signoff` to its end at one commit: record 012's run
+  at 0c0e9eb rebuilt nothing, since its folder (begun empty in record 010) already held every
+  stage at that commit's inputs. A full build takes longer than one working session here (the
+  lane to its route about 1 h 45 min, the top's route 1.2 to 2.7 h, the top's sign-off run about
+  2 h).
+- The back-end changes since record 012 (shift-mode hold in the repair, the global route's
+  repair rounds, the threshold swaps, the ECO that passes a clean database on) have not been
+  through a whole build. A lane probe on them is recorded in runs/013-backend-shift-hold.rst.
+- Both ECO stages, where the threshold swaps leave a miss. Each routes every net again after its
+  repair, because
   `global_route -end_incremental` takes every net's wire off after a change. On the lane that
   takes about two hours and stops at a few violations: 2 after 36 iterations with 1,634 new
   cells (record 010), 17 after 20 with 640 (record 011). It also moves hold by up to 40 ps, so
@@ -152,8 +169,9 @@ report, Gray-bus report, SLVT share and IR split), and fails if any of them fail
 reruns only when the content of its inputs changes, and each stage's thread count is pinned
 (NUM_CORES; LANE_ECO_CORES for the lane's ECO and TOP_BACKEND_CORES for the top's back end,
 both NUM_CORES unless given), so that a rebuild repeats it. `SIGNOFF_RECORD=--record` renews runs/signoff.csv.
-`LANE_ECO=0` and `TOP_ECO=0` leave a level's ECO stage out, so that fill reads the routed
-database; the one pass of record 011 ran so, as
+`LANE_ECO=0` and `TOP_ECO=0` leave a level's threshold swaps and ECO stage out, so that fill
+reads the routed database, and `LANE_ECO=swap` and `TOP_ECO=swap` keep the swaps and leave the ECO
+out; the passes of records 011 and 012 ran with both at 0, as
 `make -j2 signoff NUM_CORES=8 LANE_ECO=0 TOP_ECO=0 SIGNOFF_RECORD=--record`.
 
 Other targets: `make synth`, `make lane-place`, `make top-place`, `make lane-final`,

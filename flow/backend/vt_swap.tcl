@@ -194,11 +194,12 @@ if {$step eq "setup"} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 
   # SETUP SLACK
-  # Each cell's worst setup slack at SS in func, for the hold steps' setup floor.
+  # Each cell's worst setup slack at SS in func over all its pins, for the hold steps' setup floor:
+  # a flop's data pins carry its setup time as a capture flop, its outputs its launch paths.
   set out [open $setup_file w]
   foreach inst [get_cells -hierarchical *] {
     set worst INF
-    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach pin [get_pins -of_objects $inst] {
       set slack [get_property $pin slack_max]
       if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
         set worst $slack

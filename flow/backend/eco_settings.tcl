@@ -30,3 +30,5 @@ set eco_list_sessions {func SS func TT func FF shift SS shift TT shift FF}
 # the cells of these paths.
 set vt_swap_hold_margin 3
 set vt_swap_setup_floor 25
+# Setup endpoints under this slack at SS take faster twins on their worst path.
+set vt_swap_setup_margin 5

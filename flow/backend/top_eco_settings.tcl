@@ -19,3 +19,4 @@ set eco_route_attempts 40  ;# detailed routes started again after DRT-1231
 # Threshold swaps (vt_swap.tcl), as in the lane.
 set vt_swap_hold_margin 3
 set vt_swap_setup_floor 25
+set vt_swap_setup_margin 5

@@ -13,8 +13,9 @@ if {$::env(LEVEL) eq "ptf_top"} {
 # without the ECO's route of every net.
 #
 # One session a step, each reading the routed database, the swaps so far and the extraction:
-#   setup       func at SS, case analysis lifted: writes each cell's worst setup slack, and
-#               swaps the driver of each pin over its slew limit to a faster twin
+#   setup       func at SS: swaps the driver of each pin over its slew limit (case analysis
+#               lifted) and the cells of each setup path under the margin to a faster twin,
+#               then writes each cell's worst setup slack
 #   MODE_CORNER one sign-off mode and corner: for each hold endpoint under the margin, swaps a
 #               cell of its worst path to a slower twin, while the cell keeps the setup floor
 #   recheck     func at SS: undoes the hold swaps on the worst path of each setup endpoint
@@ -193,6 +194,38 @@ if {$step eq "setup"} {
   puts "slew: $swapped swaps, [llength [slew_violators]] pins left over the limit"
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 
+  # SETUP
+  # Each setup endpoint under the margin at SS takes the faster twin of every cell of its worst
+  # path that has one and is not on a clock net, one step a pass, three passes at most.
+  set swapped 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $vt_swap_setup_margin]
+    puts [format "setup, pass %d: %d endpoints under %.1f ps, worst %.1f ps" $pass [llength $paths] \
+      $vt_swap_setup_margin [sta::worst_slack -scene $corner -max]]
+    if {![llength $paths]} {
+      break
+    }
+    set cells [dict create]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set inst [get_cells -quiet -of_objects [get_property $point pin]]
+        if {[llength $inst]} {
+          dict set cells [get_full_name $inst] 1
+        }
+      }
+    }
+    foreach name [dict keys $cells] {
+      set inst [get_cells $name]
+      set faster [twin [get_property $inst ref_name] -1]
+      if {$faster ne "" && ![clock_cell $inst]} {
+        record_swap $channel $inst $faster speed
+        incr swapped
+      }
+    }
+  }
+  puts [format "setup: %d swaps, worst %.1f ps" $swapped [sta::worst_slack -scene $corner -max]]
+
   # SETUP SLACK
   # Each cell's worst setup slack at SS in func over all its pins, for the hold steps' setup floor:
   # a flop's data pins carry its setup time as a capture flop, its outputs its launch paths.
@@ -246,8 +279,8 @@ if {$step eq "recheck"} {
 
 # HOLD
 # Each endpoint under the margin swaps the cell of its worst path nearest the endpoint that has
-# a slower twin, is not on a clock net, was not swapped for slew and keeps the setup floor at SS,
-# until the endpoint meets the margin or has no such cell left.
+# a slower twin, is not on a clock net, was not swapped for slew or setup and keeps the setup
+# floor at SS, until the endpoint meets the margin or has no such cell left.
 set setup [dict create]
 set in [open $setup_file]
 foreach line [split [string trim [read $in]] "\n"] {
@@ -257,7 +290,7 @@ foreach line [split [string trim [read $in]] "\n"] {
   dict set setup [lindex $line 0] [lindex $line 1]
 }
 close $in
-set for_slew [swapped_for slew]
+set for_slew [dict merge [swapped_for slew] [swapped_for speed]]
 
 proc hold_endpoints {margin} {
   set ends {}

@@ -317,6 +317,24 @@ their DRC column is the router's count.
      - 0; DRC deck clean
      - as record 011
      - 012-signoff-one-commit.rst
+   * - ptf_lane probe on the new back end (route at 50d002b, swaps at a993423), sign-off
+     - 6_final
+     - +14.0
+     - 0
+     - +2.5 (FF); no hold miss in either mode
+     - not read
+     - 0; DRC deck clean
+     - not read
+     - 013-backend-shift-hold.rst
+   * - ptf_lane, repair rounds at half the margin (6af32a2), routed and extracted, no swaps
+     - 5_2_route
+     - -2.3
+     - -2.3
+     - -9.2 (FF)
+     - not read
+     - 0
+     - not read
+     - 013-backend-shift-hold.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

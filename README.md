@@ -24,7 +24,10 @@ The back end has changed since that pass, and no full build has run on the new f
 cuts hid (constraints/ptf_*.backend.sdc); the repair on the global routes mends slew after its
 delay cells and goes on for up to four rounds; and the routed database's last misses are mended
 by threshold swaps that leave the wiring as it is (stage 5_3_swap), ahead of an ECO that now
-passes a database with no miss on unchanged instead of routing every net again. A route that kept
+passes a database with no miss on unchanged instead of routing every net again. A lane built on
+these changes in a probe (runs/013-backend-shift-hold.rst) read no setup or hold miss in either
+mode at SS, TT or FF in its sign-off run, 24 other checks passing; slew stays over 320 ps on 9 pins
+of the deskew store. A route that kept
 the wiring away from an ECO's changes was tried and dropped in record 011:
 `global_route -end_incremental` takes every net's wire off after a change. The RTL is frozen at
 commit b3ee3e0. The specification is doc/interface.rst (ports, registers, behaviour) and

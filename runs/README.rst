@@ -376,6 +376,7 @@ CI
 --
 
 make ci took 955 s from a clean clone at commit 2cdd277, run as .ci/run runs it (three jobs of four
-threads, an empty HOME), beside a lane route on 8 threads and other probes. Before that commit
+threads, an empty HOME), beside a lane route on 8 threads and other probes, and 811 s at commit
+cdf2809 beside the placement of both levels. Before that commit
 make ci ran serially: 2,184 s at commit 8a48357 beside the top's global route of record 010, and
 1,368 s alone on an earlier commit, the mutants taking 539 s at the top and 225 s in the lane.

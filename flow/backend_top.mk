@@ -17,6 +17,8 @@ TOP_BACKEND_COMMON := flow/backend/top_load.tcl flow/backend/top_settings.tcl fl
 	$(TOP_SDC) $(TOP_BACKEND_SDC)
 # The top's routing runs mostly alone, after the lane's back end, so it may take more threads.
 TOP_BACKEND_CORES ?= $(NUM_CORES)
+# The top's sign-off run mostly runs alone too, after the lane's.
+TOP_SIGNOFF_JOBS ?= $(TOP_BACKEND_CORES)
 # TOP_ECO = 0 leaves the threshold swaps, the ECO and its clean-up out, and TOP_ECO = swap keeps
 # the swaps alone, as LANE_ECO does in the lane.
 TOP_ECO ?= 1
@@ -142,4 +144,4 @@ top-route: $(TOP_PNR)/5_2_route.odb
 top-final: $(TOP_PNR)/6_final.odb $(TOP_PNR)/6_final.gds $(TOP_PNR)/reports/final.json
 
 top-signoff: top-final
-	$(SIGNOFF) run signoff/ptf_top.toml -D lane_views=$(TOP_LANE_VIEWS) --out $(TOP_SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/ptf_top.toml -D lane_views=$(TOP_LANE_VIEWS) --out $(TOP_SIGNOFF_OUT) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_RECORD)

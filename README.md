@@ -171,7 +171,8 @@ routing, on timing views of the lane's routed database, beside the lane's ECO), 
 report, Gray-bus report, SLVT share and IR split), and fails if any of them fails. A stage
 reruns only when the content of its inputs changes, and each stage's thread count is pinned
 (NUM_CORES; LANE_ECO_CORES for the lane's ECO and TOP_BACKEND_CORES for the top's back end,
-both NUM_CORES unless given), so that a rebuild repeats it. `SIGNOFF_RECORD=--record` renews runs/signoff.csv.
+both NUM_CORES unless given; the top's `signoff run` takes TOP_SIGNOFF_JOBS, TOP_BACKEND_CORES
+unless given), so that a rebuild repeats it. `SIGNOFF_RECORD=--record` renews runs/signoff.csv.
 `LANE_ECO=0` and `TOP_ECO=0` leave a level's threshold swaps and ECO stage out, so that fill
 reads the routed database, and `LANE_ECO=swap` and `TOP_ECO=swap` keep the swaps and leave the ECO
 out; the passes of records 011 and 012 ran with both at 0, as

@@ -279,9 +279,12 @@ cut_lockup_crossings
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own beside its clock pin, so that its 25 fF pin does not slow a
-# shared leaf. The buffer is fed from the net of the ungated register tree that brings the pin
-# closest to the registers' mean arrival. The first choice takes the wire at a fixed rate, and
-# each later round corrects that estimate by the arrival measured at the pin.
+# shared leaf, and a second buffer beside the net of the ungated register tree that feeds it, so
+# that the feed sees one input pin and not the wire to the SRAM: with the wire on the feed, the
+# SRAMs put the ungated registers 37 ps later at SS, unevenly, in a probe on record 011's
+# placement. The feed is the net that brings the pin closest to the registers' mean arrival. The
+# first choice takes the wire at a fixed rate, and each later round corrects that estimate by the
+# arrival measured at the pin.
 set feeds {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -298,52 +301,181 @@ foreach iterm $sram_pins {
   insert_buffer -buffer_cell $clock_sram_buffer -load_pins [[$iterm getInst] getName]/clk \
     -location [list [ord::dbu_to_microns [$pin xMin]] [ord::dbu_to_microns [$pin yMin]]] \
     -buffer_name sram_clock -net_name sram_clock
+  set sram_buffer [[[$iterm getNet] getFirstOutput] getInst]
+  lassign [[[[lindex $feeds 0] getFirstOutput] getInst] getLocation] feed_x feed_y
+  insert_buffer -buffer_cell $clock_sram_buffer -load_pins [$sram_buffer getName]/A \
+    -location [list [ord::dbu_to_microns $feed_x] [ord::dbu_to_microns $feed_y]] \
+    -buffer_name sram_feed -net_name sram_feed
   dict set sram_offsets $iterm $clock_sram_offset
+}
+proc sram_feed_buffer {iterm} {
+  set sram_buffer [[[$iterm getNet] getFirstOutput] getInst]
+  return [[[[$sram_buffer findITerm A] getNet] getFirstOutput] getInst]
+}
+proc connect_sram_feed {iterm net} {
+  set buffer [sram_feed_buffer $iterm]
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
 }
 proc feed_distance {net iterm} {
   lassign [[[$net getFirstOutput] getInst] getLocation] x y
   set pin [$iterm getBBox]
   return [ord::dbu_to_microns [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]]
 }
-for {set round 0} {$round < $clock_sram_rounds} {incr round} {
-  estimate_parasitics -placement
-  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
-  set mean 0.0
-  dict for {pin times} $registers {
-    set mean [expr {$mean + [dict get $times SS] * 1e12 / [dict size $registers]}]
-  }
-  set feed_arrivals {}
-  foreach net $feeds {
-    dict set feed_arrivals $net [pin_arrivals [get_pins [pin_names [list [$net getFirstOutput]]]] core_clk SS]
-  }
-  if {$round} {
-    set arrivals [pin_arrivals [get_pins [pin_names $sram_pins]] core_clk SS]
-    puts [format "SRAM clock, round %d: registers %.1f ps, SRAM pins %s ps" $round $mean [span $arrivals]]
-    if {[tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]] < $clock_balance_tolerance} {
-      break
+proc sram_feed {iterm} {
+  return [[[sram_feed_buffer $iterm] findITerm A] getNet]
+}
+# The rounds measure each choice of feeds, and the last is measured too. Since a choice moves the
+# registers' mean by the load that it puts on the tree, a later choice can be worse than an
+# earlier one (in a probe, the last round's choice, unmeasured before this, put a pin 128 ps
+# late): the best choice measured is kept.
+proc sram_rounds {label} {
+  global feeds sram_pins sram_offsets clock_sram_rounds clock_balance_tolerance clock_sram_wire_rate
+  set best_round ""
+  for {set round 0} {$round <= $clock_sram_rounds} {incr round} {
+    estimate_parasitics -placement
+    set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+    set mean 0.0
+    dict for {pin times} $registers {
+      set mean [expr {$mean + [dict get $times SS] * 1e12 / [dict size $registers]}]
     }
-    foreach iterm $sram_pins arrival $arrivals {
-      set net [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
-      set net [$net getNet]
-      dict set sram_offsets $iterm [expr {$arrival - [dict get $feed_arrivals $net] - \
-        $clock_sram_wire_rate * [feed_distance $net $iterm]}]
-    }
-  }
-  foreach iterm $sram_pins {
-    set best ""
+    set feed_arrivals {}
     foreach net $feeds {
-      set error [expr {abs([dict get $feed_arrivals $net] + [dict get $sram_offsets $iterm] + \
-        $clock_sram_wire_rate * [feed_distance $net $iterm] - $mean)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $net
-        set best_error $error
+      dict set feed_arrivals $net [pin_arrivals [get_pins [pin_names [list [$net getFirstOutput]]]] core_clk SS]
+    }
+    if {$round} {
+      set arrivals [pin_arrivals [get_pins [pin_names $sram_pins]] core_clk SS]
+      set round_error [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]]
+      puts [format "SRAM clock, %s, round %d: registers %.1f ps, SRAM pins %s ps" $label $round $mean [span $arrivals]]
+      if {$best_round eq "" || $round_error < [lindex $best_round 0]} {
+        set best_round [list $round_error $round [lmap iterm $sram_pins {sram_feed $iterm}]]
+      }
+      if {$round_error < $clock_balance_tolerance || $round == $clock_sram_rounds} {
+        break
+      }
+      foreach iterm $sram_pins arrival $arrivals {
+        set net [sram_feed $iterm]
+        dict set sram_offsets $iterm [expr {$arrival - [dict get $feed_arrivals $net] - \
+          $clock_sram_wire_rate * [feed_distance $net $iterm]}]
       }
     }
-    set input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
-    $input disconnect
-    $input connect $best
+    foreach iterm $sram_pins {
+      set best ""
+      foreach net $feeds {
+        set error [expr {abs([dict get $feed_arrivals $net] + [dict get $sram_offsets $iterm] + \
+          $clock_sram_wire_rate * [feed_distance $net $iterm] - $mean)}]
+        if {$best eq "" || $error < $best_error} {
+          set best $net
+          set best_error $error
+        }
+      }
+      connect_sram_feed $iterm $best
+    }
+    detailed_placement
+  }
+  lassign $best_round best_error best_index best_feeds
+  if {$best_index != $round} {
+    foreach iterm $sram_pins net $best_feeds {
+      connect_sram_feed $iterm $net
+    }
+    detailed_placement
+  }
+  puts [format "SRAM clock, %s: feeds of round %d kept, SRAM pins within %.1f ps of the mean" $label $best_index $best_error]
+}
+sram_rounds first
+
+# GATED BRANCH BALANCE
+# The tree builder balances the clock gates' branches against the ungated registers coarsely. On
+# record 011's placement, before the feed buffers above, the 24 gated branches' registers ended
+# 12 to 55 ps ahead of the 1,740 ungated ones at SS (means 468 to 512 ps against 524 ps), which
+# put the top's register skew at 107 ps and left port registers up to 89 ps from the mean
+# arrival; with the feed buffers, 15 gates were still early by more than 7 ps. After the SRAMs are
+# hung on the tree, delay buffers go ahead of each early gate's clock pin until its registers'
+# mean arrival is within half a buffer of the ungated registers' mean; the SRAM feeds are then
+# chosen again for the new mean, and the lanes balanced after that. Together, in that probe, the
+# top's registers spanned 76 ps at SS after the tree (468.5 to 544.7 ps), against 107 ps.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+proc register_means {groups} {
+  estimate_parasitics -placement
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  set means {}
+  dict for {group pins} $groups {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [dict get $registers $pin SS] * 1e12}]
+    }
+    dict set means $group [expr {$sum / [llength $pins]}]
+  }
+  return $means
+}
+set gate_groups {}
+foreach pin [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]] {
+  dict lappend gate_groups [clock_gate_of [sta::sta_to_db_pin [get_pins $pin]]] $pin
+}
+if {![dict exists $gate_groups ""]} {
+  error "no ungated core_clk register"
+}
+set gate_steps {}
+set gate_buffers 0
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  set means [register_means $gate_groups]
+  set ungated [dict get $means ""]
+  set added 0
+  dict for {gate mean} $means {
+    if {$gate eq ""} {
+      continue
+    }
+    set gap [expr {$ungated - $mean}]
+    if {[dict exists $gate_steps $gate]} {
+      lassign [dict get $gate_steps $gate] last_gap count
+      set step [expr {max(1.0, ($last_gap - $gap) / $count)}]
+      set count [expr {int(round($gap / $step))}]
+    } else {
+      set count [expr {$gap > $clock_balance_tolerance / 2.0 ? 1 : 0}]
+    }
+    if {$count < 1} {
+      continue
+    }
+    dict set gate_steps $gate [list $gap $count]
+    set location [[$block findInst $gate] getLocation]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_full_name [get_pins $gate/CLK]] \
+        -buffer_name gate_delay -net_name gate_delay \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    }
+    incr added $count
+  }
+  puts [format "gated branch balance, round %d: ungated registers %.1f ps, gated means %s ps, %d buffers added" \
+    $round $ungated [span [lmap {gate mean} $means {expr {$gate eq "" ? [continue] : $mean}}]] $added]
+  incr gate_buffers $added
+  if {!$added} {
+    break
   }
 }
+detailed_placement
+puts "gated branch balance: $gate_buffers delay buffers ahead of [expr {[dict size $gate_groups] - 1}] clock gates"
+
+sram_rounds again
 
 # LANE BALANCE
 # The lanes' registers must meet the top's at SS. Delay buffers go ahead of the trunk or of the

@@ -63,10 +63,16 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 # Each round repairs slew after its delay cells, which load the nets that they join. Hold repair
 # gives up a round short of the margin (round 2 ended at -20.4 ps at FF, on u_frame_reader/request
 # and the read rotation's capture SI pins), so the rounds go on until nothing is left to repair,
-# at most four.
+# at most four. A round that leaves the worst hold no better by a picosecond ends them too: on a
+# probe of this stage, u_frame_reader/request held at -18.8 ps at FF in shift mode through two
+# such rounds, each adding nothing but route time.
 estimate_parasitics -global_routing
 report_slacks "global route"
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+proc worst_hold {} {
+  return [tcl::mathfunc::min {*}[lmap corner $::stage_corners {sta::worst_slack -scene $corner -min}]]
+}
+set last_hold [worst_hold]
 for {set round 1} {$round <= 4} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_cells
@@ -83,6 +89,12 @@ for {set round 1} {$round <= 4} {incr round} {
   if {[route_repair_done $route_hold_margin]} {
     break
   }
+  set hold [worst_hold]
+  if {$hold < $last_hold + 1.0} {
+    puts [format "repair rounds end: worst hold %.1f ps after %.1f ps" $hold $last_hold]
+    break
+  }
+  set last_hold $hold
 }
 
 # REPORTS

@@ -16,7 +16,7 @@ set clock_buffer_distance 60
 set clock_leaf_gap 15 ;# um, wider than a channel, narrower than an SRAM column
 set clock_leaf_reach 8 ;# um
 set clock_sram_buffer BUFx8_ASAP7_75t_SL
-set clock_sram_offset 40 ;# ps, buffer and pin
+set clock_sram_offset 60 ;# ps, two buffers and the pin
 set clock_sram_wire_rate 0.3 ;# ps per um
 set clock_sram_rounds 4
 set sram_master fakeram_256x128

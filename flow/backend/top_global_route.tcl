@@ -63,9 +63,11 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 # Each round repairs slew after its delay cells, which load the nets that they join. Hold repair
 # gives up a round short of the margin (round 2 ended at -20.4 ps at FF, on u_frame_reader/request
 # and the read rotation's capture SI pins), so the rounds go on until nothing is left to repair,
-# at most four. A round that leaves the worst hold no better by a picosecond ends them too: on a
-# probe of this stage, u_frame_reader/request held at -18.8 ps at FF in shift mode through two
-# such rounds, each adding nothing but route time.
+# at most four. A round that changes neither the worst hold, by half a picosecond, nor the count of
+# slew violations ends them too: on a probe of this stage, u_frame_reader/request held at -18.8 ps
+# at FF in shift mode through two such rounds, each adding nothing but route time. A round that
+# makes hold worse does not end them: on a later probe, the second round's slew repair took FF
+# hold from -0.2 to -14.8 ps.
 estimate_parasitics -global_routing
 report_slacks "global route"
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
@@ -73,6 +75,7 @@ proc worst_hold {} {
   return [tcl::mathfunc::min {*}[lmap corner $::stage_corners {sta::worst_slack -scene $corner -min}]]
 }
 set last_hold [worst_hold]
+set last_slew [sta::max_slew_violation_count]
 for {set round 1} {$round <= 4} {incr round} {
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_cells
@@ -90,11 +93,13 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
   set hold [worst_hold]
-  if {$hold < $last_hold + 1.0} {
-    puts [format "repair rounds end: worst hold %.1f ps after %.1f ps" $hold $last_hold]
+  set slew [sta::max_slew_violation_count]
+  if {abs($hold - $last_hold) < 0.5 && $slew == $last_slew} {
+    puts [format "repair rounds end: worst hold %.1f ps and %d slew violations, as after the round before" $hold $slew]
     break
   }
   set last_hold $hold
+  set last_slew $slew
 }
 
 # REPORTS

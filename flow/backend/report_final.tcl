@@ -3,10 +3,10 @@ source [file dirname [info script]]/load.tcl
 # Functional mode at every corner, on the extracted parasitics
 set corners {SS TT FF}
 set ::clock_tree_built 1
-read_backend_stage $pnr/6_final.odb $corners $::env(REPORT_SDC)
-foreach corner $corners {
-  read_spef -corner $corner $pnr/6_final.spef
-}
+# The SPEF is read ahead of the SDC, as sign-off reads it, so that at_mean_arrival picks its
+# reference register from the extracted arrivals: read after the SDC, the lane of the build at
+# commit e0879da read -1.5 ps at SS on dsk_restart, where sign-off read +23.6 ps.
+read_backend_stage $pnr/6_final.odb $corners $::env(REPORT_SDC) $pnr/6_final.spef
 set figures [dict create]
 
 # TIMING

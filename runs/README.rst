@@ -335,6 +335,36 @@ their DRC column is the router's count.
      - 0
      - not read
      - 013-backend-shift-hold.rst
+   * - ptf_lane, build from an empty folder on the current back end (e0879da, LANE_ECO=swap),
+       sign-off: SIGNOFF PASS
+     - 6_final
+     - +23.6
+     - 0
+     - +3.0 (FF); no hold miss in either mode
+     - not read
+     - 0; DRC deck clean
+     - 6,205
+     - 014-clean-build-new-backend.rst
+   * - ptf_top probe, gated branches balanced, SRAM feeds on the wire (4 threads, record 011's
+       placement and lane views)
+     - 5_1_grt
+     - -17.0
+     - -17.0
+     - -9.3 (FF)
+     - 0
+     - not routed
+     - not read
+     - 014-clean-build-new-backend.rst
+   * - ptf_top, same build (clock tree at 763c8c7: gated branches balanced, SRAM feed buffers;
+       repair rounds at e0879da, 12 threads)
+     - 5_1_grt
+     - +10.3
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not routed
+     - 6,440
+     - 014-clean-build-new-backend.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

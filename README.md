@@ -10,64 +10,67 @@ AHB-Lite register file.
 
 ![ptf_top after routing](runs/ptf_top_routed.png)
 
-The design is **not signed off**. `make -j2 signoff NUM_CORES=8 LANE_ECO=0 TOP_ECO=0` has run to
-its end twice on the same databases: first in the build folder of a clean clone carried on across
-commits (runs/011-pass-without-eco.rst, commit 414807f), then once from start to end at commit
-0c0e9eb, where every stage's stamp matched and only the sign-off runs and own checks ran
-(runs/012-signoff-one-commit.rst). Both levels were routed to GDS with their ECO stages left out,
-`signoff run` ran whole on each in both modes at SS, TT and FF, and both runs end SIGNOFF OPEN:
-everything that fails is in signoff/pending with its figure. The own checks fail only on pending
-rows (floorplan, flat timing, core_clk skew).
+The design is **not signed off**; the partition is. A build from an empty folder on the current
+back end (runs/014-clean-build-new-backend.rst) ran `make -j2 signoff NUM_CORES=8
+TOP_BACKEND_CORES=12 LANE_ECO=swap TOP_ECO=swap SIGNOFF_RECORD=--record`: the lane went through
+every stage to GDS and its own `signoff run` reads **SIGNOFF PASS ptf_lane** (26 checks passed, in
+both modes at SS, TT and FF; commit e0879da, whose lane stage inputs are those of every later
+commit). The top of that build reached detailed routing when the session that ran it ended, so
+`make signoff` has not yet run to its end on it, and the top has no sign-off run on the current
+back end. The last full pass of both levels is that of records 011 and 012 (commit 0c0e9eb, ECO
+stages left out, both levels SIGNOFF OPEN with every failure in signoff/pending); the top's figures
+below are still from it.
 
-The back end has changed since that pass, and no full build has run on the new flow yet
-(see Open): from the clock tree on, the repair times the shift-mode hold paths that the func hold
-cuts hid (constraints/ptf_*.backend.sdc); the repair on the global routes mends slew after its
-delay cells and goes on for up to four rounds; and the routed database's last misses are mended
-by threshold swaps that leave the wiring as it is (stage 5_3_swap), ahead of an ECO that now
-passes a database with no miss on unchanged instead of routing every net again. A lane built on
-these changes in a probe (runs/013-backend-shift-hold.rst) read no setup or hold miss in either
-mode at SS, TT or FF in its sign-off run, 24 other checks passing; slew stays over 320 ps on 9 pins
-of the deskew store. A route that kept
-the wiring away from an ECO's changes was tried and dropped in record 011:
-`global_route -end_incremental` takes every net's wire off after a change. The RTL is frozen at
-commit b3ee3e0. The specification is doc/interface.rst (ports, registers, behaviour) and
-doc/plan.rst (numbered requirements and the derivation of every size and margin).
+Since that pass: from the clock tree on, the repair times the shift-mode hold paths that the func
+hold cuts hid (constraints/ptf_*.backend.sdc); the repair on the global routes mends slew after
+its delay cells, over up to four rounds; the routed database's last misses are mended by threshold
+swaps that leave the wiring as it is (stage 5_3_swap); and the top's clock tree balances its clock
+gates' branches to its ungated registers and keeps the SRAMs' feed wires off the register tree. On
+the lane these changes removed every hold and slew miss. On the top, the clock tree stage read
+core_clk skew of 95.2 ps at SS and 75.3 ps at FF, but on the global routes some gated branches in
+the SRAM field came up to 80 ps later again (skew 151.7 ps at SS, insertion 607.1 ps, 9 clock
+buffer inputs over the slew limit), while hold at FF went from -18.8 to +10.0 ps and u_frame_reader/request
+no longer misses. The RTL is frozen at commit b3ee3e0. The specification is doc/interface.rst
+(ports, registers, behaviour) and doc/plan.rst (numbered requirements and the derivation of every
+size and margin).
 
 ## Targets and results
 
 Each figure names the run that made it. The runs are recorded in runs/ (runs/README.rst holds
-the table); the sign-off figures are also kept in runs/signoff.csv. Unless a row says otherwise,
-the figures are from the sign-off runs of `make -j2 signoff NUM_CORES=8 LANE_ECO=0 TOP_ECO=0` at
-commit 414807f (runs/011-pass-without-eco.rst): both levels built with their ECO stages left
-out, and the own checks that `make signoff` ran after them on the final databases. The run of
-record 012 at commit 0c0e9eb signed off the same databases again with the same figures. Figures
-marked (009) are from the previous build with its ECO stages, at commit 3bdfa8f
-(runs/009-top-rebuild.rst), where this pass has no figure of its own yet.
+the table); the sign-off figures are also kept in runs/signoff.csv, whose lane rows are from
+record 014's lane sign-off run and whose top rows are from record 011's. Lane figures marked (014)
+are from the lane of record 014's build from an empty folder (commit e0879da; runs/014-clean-build-new-backend.rst),
+signed off there. Unless a row says otherwise, the other figures are from the sign-off runs of
+`make -j2 signoff NUM_CORES=8 LANE_ECO=0 TOP_ECO=0` at commit 414807f
+(runs/011-pass-without-eco.rst): both levels built with their ECO stages left out, and the own
+checks that `make signoff` ran after them on the final databases; flat figures across the levels
+are all from that pass. The run of record 012 at commit 0c0e9eb signed off the same databases
+again with the same figures.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup | 941.176 ps, no violation at SS | lane +21.6 ps; top +1.6 ps | sign-off, slack |
-| Hold, every mode and corner | no violation | lane -4.2 ps at FF in func (18 endpoints, deskew-entry scan paths) and, in shift, lane_rst_n into its synchronizer -40.5 / -29.9 / -28.0 ps at SS / TT / FF; top -17.5 ps at FF in func (21 endpoints) and, in shift, -27.2 / -32.7 / -54.1 ps at SS / TT / FF (core_rst_n, the configuration crossing); the ECO stages, left out, pad these endpoints | sign-off, slack |
+| core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps (014); top +1.6 ps | sign-off, slack |
+| Hold, every mode and corner | no violation | lane no violation in either mode at SS, TT or FF, worst +3.0 ps at FF (014); top -17.5 ps at FF in func (21 endpoints) and, in shift, -27.2 / -32.7 / -54.1 ps at SS / TT / FF (core_rst_n, the configuration crossing); the ECO stages, left out, pad these endpoints | sign-off, slack |
 | Line duty at 1/16 overhead, +100 ppm | at least 83.0% | 83.252% | bench, test=workload |
 | Lost or duplicated words | 0 | 0 in every run | bench, ten runs |
 | Line latency | 5 core cycles | 5 cycles, checked on every request | bench |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; lane 28 of 30, 18 of 20 | sign-off, mutants (runs/bench_mutants.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; lane 28 of 30, 18 of 20 (014) | sign-off, mutants (runs/bench_mutants.rst) |
 | Coverage | 90% of lines and branches | top 99.36% and 99.18%; lane 100% and 100% | sign-off, coverage |
-| ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 37,973 routed | synthesis, placement, sign-off |
+| ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 38,083 routed (014) | synthesis, placement, final report |
 | ptf_top cells of its own | 38,000 after synthesis (limit), 19,000 planned | 33,700 synthesized, 42,204 routed (taps and macros aside) | synthesis, sign-off |
 | Cells, all levels | about 203,000 planned | 263,762 placed; 345,988 routed (8 x 37,973 + 42,204) | placement, sign-off |
-| Partition utilization | 58% | 57.5% placed; 68.0% routed, fill left out | floorplan check on 3_4_place; floorplan-final |
+| Partition utilization | 58% | 57.5% placed; 68.1% routed, fill left out (014) | floorplan check on 3_4_place; floorplan-final |
 | Top outline | rectangular, 1.4:1 | 485.856 x 347.040 um, 1.40000:1 | floorplan check |
 | Top channels | at most 12 um | widest 12.000 um | floorplan check |
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met | floorplan check, routing |
 | core_clk insertion and skew | 595 ps and 100 ps, partitions included | 529.9 ps and 107.3 ps at SS, 385.1 ps and 101.4 ps at FF (top registers 426.0 to 525.5 ps at SS, SRAM pins 422.6 to 463.0, lanes 454.7 to 529.9) | clock-report, flat on the final levels |
 | lane_rclk insertion and skew | 350 ps and 80 ps | 176.9 ps and 35.4 ps at SS, 118.3 ps and 25.7 ps at FF, in every instance | clock-report, same run |
-| Clock pin slew | 60 ps at TT | lane 40.5 ps; top 93.4 ps on 5 of 5,847 pins (u_bank_crossbar/g_write[6].data[13]) | sign-off, clocks |
+| Clock pin slew | 60 ps at TT | lane 47.4 ps (014); top 93.4 ps on 5 of 5,847 pins (u_bank_crossbar/g_write[6].data[13]) | sign-off, clocks |
 | Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 106.9 ps between bits and 135.8 ps from source, at SS (runs/gray_skew_report.txt) | gray-skew, same run |
 | Flat timing across the levels | no violation | func SS setup -68.3 ps (scan_in ports into the lanes; line_req -33.3 ps), func FF hold -17.5 ps (the top's own, then line_data ports at -10.6 ps), shift hold -220.7 ps at SS and -192.4 ps at FF (the lanes' reset synchronizers from lane_rst_n) | flat-timing, same run |
-| SLVT share | at most 32% of cells | lane 3.62%, top 2.02%, all levels 3.43% of 345,988 cells | vt-share on the final databases |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.40% VDD and 0.37% VSS, top 1.15% and 1.15% (8.0 mV). Own split with the workload activity: lane 0.44% and 0.40%, top 1.07% and 1.05%, together 0.99% and 1.13% | sign-off, ir; ir-split |
-| DRC and LVS | clean | both levels: 0 router violations, DRC deck clean (the lane on 36 of 100 windows, the top on 343 of 1,715), LVS clean | sign-off, drc and lvs |
+| SLVT share | at most 32% of cells | lane 3.69% (014, final report); top 2.02%, all levels 3.43% of 345,988 cells (011) | vt-share on the final databases |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.40% VDD and 0.37% VSS (014, 0.40% and 0.37% in 011 too), top 1.15% and 1.15% (8.0 mV). Own split with the workload activity: lane 0.44% and 0.40%, top 1.07% and 1.05%, together 0.99% and 1.13% | sign-off, ir; ir-split |
+| DRC and LVS | clean | lane (014): 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean; top (011): 0 router violations, DRC deck clean on 343 of 1,715 windows, LVS clean | sign-off, drc and lvs |
 | Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short); every chain shifts (lane 4 of 4, top 35 of 35 with the lanes) | floorplan check, scan shift check |
 
 ## What is closed and what is open
@@ -95,9 +98,13 @@ Closed:
 - Threshold swaps on each routed level (stage 5_3_swap, flow/backend/vt_swap.tcl): one session a
   sign-off mode and corner, cells of missing hold paths to their slower twin with a setup floor,
   drivers over the slew limit to their faster twin, and a setup recheck at SS. The twins differ
-  only in implant layers, so the wiring stands. On the databases of record 011 (not yet in a
-  build): lane func FF hold from -4.2 to +3.0 ps with 120 swaps and SS setup +24.9 ps; top slew
-  from 32 to 4 pins and func FF hold from -17.5 to -5.4 ps with 549 swaps.
+  only in implant layers, so the wiring stands. In record 014's build the lane's swaps (87 cells)
+  took it from 10 pins over the slew limit and -12.8 ps of setup at SS to none and +23.6 ps, with
+  every hold path at or above 0.
+- The partition ptf_lane, built from an empty folder through every stage to GDS on the current
+  back end and signed off: SIGNOFF PASS ptf_lane, 26 checks passed, both modes at SS, TT and FF
+  (record 014, commit e0879da). Its utilization after routing (68.1% against 58%) stays pending as
+  an own check.
 - `make signoff` to its end at one commit, both levels routed to GDS and signed off in both modes
   at SS, TT and FF, SIGNOFF OPEN at both, with every failure in signoff/pending (records 011 and
   012, ECO stages left out; see Open).
@@ -113,16 +120,19 @@ Closed:
   (`make floorplan-final`). Each was seen to fail once on a bad input (runs/flat_timing.rst,
   runs/ir_split.rst, runs/floorplan_check_fault.rst).
 
-Open (listed in signoff/pending with their figures):
+Open (each sign-off miss is listed in signoff/pending with its figure):
 
-- No build from an empty folder has run `make signoff` to its end at one commit: record 012's run
-  at 0c0e9eb rebuilt nothing, since its folder (begun empty in record 010) already held every
-  stage at that commit's inputs. A full build takes longer than one working session here (the
-  lane to its route about 1 h 45 min, the top's route 1.2 to 2.7 h, the top's sign-off run about
-  2 h).
-- The back-end changes since record 012 (shift-mode hold in the repair, the global route's
-  repair rounds, the threshold swaps, the ECO that passes a clean database on) have not been
-  through a whole build. A lane probe on them is recorded in runs/013-backend-shift-hold.rst.
+- `make signoff` has not run to its end on a build from an empty folder: record 014's build
+  signed off the lane, and its top was in detailed routing when the session that ran it ended.
+  Its stages are content-stamped, so a clone at the same flow content carries it on. A full build
+  takes longer than one working session here (the lane to its sign-off about 3 h at
+  8 threads, the top's detailed route about 2 h at 12, the top's sign-off run about 2 h).
+- The top on the current back end: its clock tree stage balances the gated branches to the
+  ungated registers on estimated parasitics (core_clk skew 95.2 ps at SS there), but on the
+  global routes some gated branches in the SRAM field arrive up to 80 ps later (skew 151.7 ps at
+  SS, insertion 607.1 ps against 595 ps), and one gated net, under u_read_rotation/g_capture[1],
+  reads 331 to 371 ps of slew at SS on 9 clock buffer inputs (record 014). Hold at FF on the global
+  routes is +10.0 ps and setup at SS +10.3 ps. Its sign-off figures are still record 011's.
 - Both ECO stages, where the threshold swaps leave a miss. Each routes every net again after its
   repair, because
   `global_route -end_incremental` takes every net's wire off after a change. On the lane that
@@ -131,25 +141,21 @@ Open (listed in signoff/pending with their figures):
   its margins are wide. A route that keeps the wiring away from the changes needs the held nets
   turned into special nets in a scratch DEF session, and that is not built. The router did not
   converge around wires that it had not laid itself (records 010 and 011).
-- Lane, with its ECO left out: hold at FF -4.2 ps (18 deskew-entry scan paths), shift-mode hold
-  on lane_rst_n into its reset synchronizer (-40.5 ps at SS), and slew on 53 pins at SS (worst
-  422.2 ps), the scan-enable and deskew nets that the ECO's repair mends.
-- Top, with its ECO left out: hold at FF -17.5 ps (21 endpoints), shift-mode hold up to
+- Top of record 011, with its ECO left out: hold at FF -17.5 ps (21 endpoints), shift-mode hold up to
   -54.1 ps at FF (280 endpoints, the configuration crossing and core_rst_n), slew on 32 pins at
   SS (worst 412.7 ps), and clock-pin slew of 93.4 ps at TT on 5 of 5,847 pins. The top's setup
   (+1.6 ps) and its synchronizer stitching now pass.
-- The lane's sign-off run is not PASS, so the top's levels check stays open.
 - core_clk skew across the top and the lanes: 107.3 ps at SS and 101.4 ps at FF in flat timing
-  against 100 ps. The top's own registers span 99.5 ps of it at SS.
-- Flat timing across the levels: func SS setup -68.3 ps on the scan input ports into the lanes
+  against 100 ps (record 011). The top's own registers span 99.5 ps of it at SS.
+- Flat timing across the levels (record 011): func SS setup -68.3 ps on the scan input ports into the lanes
   and -33.3 ps on line_req, func FF hold -17.5 ps, and shift hold down to -220.7 ps into the
   lanes' reset synchronizers. Neither level sees the last alone, since the lane views are
   written from the func constraints.
-- The partition is 67.95% full after routing against 58%, and the cell count of all levels is
+- The partition is 68.1% full after routing against 58% (record 014; 67.95% in record 011), and the cell count of all levels is
   well over the 203,000 planned, mostly hold and repair buffers and the top's read rotation and
   crossbar.
 - Top scan chains: no whole number of chains puts the top's 5,846 flops within 10% of the
-  lane's 2,480-flop chains. We keep 3, so the lane chains set the shift time.
+  lane's 2,480-flop chains. The top keeps 3, so the lane chains set the shift time.
 
 ## Running it
 

@@ -97,6 +97,12 @@ each, in the clock tree stage, removed every clock pin from the slew violators o
 of that stage's database, but the top's registers still spanned 474.2 to 590.8 ps at SS there, and
 the stage's own repair ended at SS setup -44.6 ps and FF hold -38.2 ps. It is not in the flow.
 
+A global route of the build's clock tree stage with the clock nets held to M5 to M7 (the clock
+tree stage estimates clock wires at M5's resistance; the flow routes them on M4 to M7) read top
+registers 476.5 to 591.8 ps at SS and skew 137.7 ps, against 476.5 to 603.0 ps and 149.1 ps with
+M4 to M7, and 324 ps of slew on the worst of the clock buffer inputs above, against 361 ps. Not in
+the flow either.
+
 The top in the build
 --------------------
 

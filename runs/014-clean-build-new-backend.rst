@@ -129,5 +129,22 @@ neither the worst hold nor the slew count:
 - core_clk after the rounds: top registers 471.4 to 607.1 ps at SS, lane registers 455.4 to
   547.8 ps, SRAM pins 475.1 to 528.1 ps, insertion 607.1 ps, skew 151.7 ps (FF: 127.6 ps).
 
-Its detailed route ran with 12 threads: 20,636 violations after the first iteration (38
-minutes, against 46 minutes and 20,190 violations at 8 threads in record 011). See the closing lines below for where it stood when the session ended.
+Its detailed route ran with 12 threads in 6,901 s to 0 violations: 20,636 after the first
+iteration (38 minutes, against 46 minutes and 20,190 violations at 8 threads in record 011).
+
+- Threshold swaps (424 s): 43 cells, 17 for slew and 26 for hold. 19 pins over the slew limit
+  before, 4 after: the input buffers input24, input25, input26 and input28 of four ports (366.6
+  to 385.2 ps), whose drivers are already the fastest twin. Setup +30.4 ps at SS before the hold
+  swaps and +29.1 ps after the recheck. In shift at FF, u_ahb_reset_sync/stage[0] (D) is left at
+  -2.4 ps, with no cell on its path that may take a slower twin.
+- Fill 26 s, final 57 s, then GDS and the final report (func, extracted, the flow's own
+  figures): setup +28.0 ps at SS, hold +22.8 / +12.0 / +3.1 ps at SS / TT / FF, 44,858 cells,
+  1.96% SLVT, 0 router violations; core_clk top registers 431.3 to 551.2 ps at SS, lane
+  registers 447.2 to 538.0 ps, SRAM pins 440.4 to 489.1 ps, insertion 551.2 ps, skew 119.8 ps at
+  SS, 113.6 ps at TT and 112.0 ps at FF. On the extracted routes the clock reads less than on the
+  global routes (insertion 607.1 ps, skew 151.7 ps there), and the clock buffer inputs under
+  u_read_rotation/g_capture[1] are no longer over the slew limit.
+
+The top's sign-off run began after the final report, with 12 jobs, and the working session ended
+during it: the top has no sign-off figure of its own from this build, and the own checks of
+``make signoff`` did not run.

@@ -9,6 +9,8 @@ clock tree with estimated parasitics. Rows of routed databases give the final re
 (func constraints, extracted parasitics) or those of a sign-off run where the row says so, and
 their DRC column is the router's count.
 
+The routed pictures are of the final GDS of both levels in record 014's build (commit e0879da).
+
 .. image:: ptf_top_routed.png
    :width: 600
 
@@ -364,6 +366,16 @@ their DRC column is the router's count.
      - 0
      - not routed
      - 6,440
+     - 014-clean-build-new-backend.rst
+   * - ptf_top, same build after its threshold swaps (TOP_ECO=swap), final report (func,
+       extracted; its sign-off run was cut short)
+     - 6_final
+     - +28.0
+     - 0
+     - +3.1 (FF); shift FF -2.4 after the swaps (u_ahb_reset_sync/stage[0])
+     - not read
+     - 0
+     - not read
      - 014-clean-build-new-backend.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.

@@ -8,16 +8,18 @@ as 1024-bit time-domain words. The lane logic is hardened once as the partition 
 placed eight times in the top `ptf_top`, which holds the transpose, the line reader and an
 AHB-Lite register file.
 
-![ptf_top after routing](runs/ptf_top_routed.png)
+![ptf_top after routing, record 014 (commit e0879da)](runs/ptf_top_routed.png)
 
 The design is **not signed off**; the partition is. A build from an empty folder on the current
 back end (runs/014-clean-build-new-backend.rst) ran `make -j2 signoff NUM_CORES=8
 TOP_BACKEND_CORES=12 LANE_ECO=swap TOP_ECO=swap SIGNOFF_RECORD=--record`: the lane went through
 every stage to GDS and its own `signoff run` reads **SIGNOFF PASS ptf_lane** (26 checks passed, in
 both modes at SS, TT and FF; commit e0879da, whose lane stage inputs are those of every later
-commit). The top of that build reached detailed routing when the session that ran it ended, so
-`make signoff` has not yet run to its end on it, and the top has no sign-off run on the current
-back end. The last full pass of both levels is that of records 011 and 012 (commit 0c0e9eb, ECO
+commit). The top of that build went through every stage to GDS too (its final report, func,
+extracted: setup +28.0 ps at SS, hold +3.1 ps at FF, 0 router violations, core_clk insertion
+551.2 ps and skew 119.8 ps at SS), but its sign-off run was cut short by the end of the session
+that ran it, so `make signoff` has not yet run to its end, and the top has no sign-off run on the
+current back end. The last full pass of both levels is that of records 011 and 012 (commit 0c0e9eb, ECO
 stages left out, both levels SIGNOFF OPEN with every failure in signoff/pending); the top's figures
 below are still from it.
 
@@ -28,9 +30,9 @@ swaps that leave the wiring as it is (stage 5_3_swap); and the top's clock tree 
 gates' branches to its ungated registers and keeps the SRAMs' feed wires off the register tree. On
 the lane these changes removed every hold and slew miss. On the top, the clock tree stage read
 core_clk skew of 95.2 ps at SS and 75.3 ps at FF, but on the global routes some gated branches in
-the SRAM field came up to 80 ps later again (skew 151.7 ps at SS, insertion 607.1 ps, 9 clock
-buffer inputs over the slew limit), while hold at FF went from -18.8 to +10.0 ps and u_frame_reader/request
-no longer misses. The RTL is frozen at commit b3ee3e0. The specification is doc/interface.rst
+the SRAM field came up to 80 ps later again, and 119.8 ps of skew at SS remains on the extracted
+final database; hold at FF on the global routes went from -18.8 to +10.0 ps, and
+u_frame_reader/request no longer misses. The RTL is frozen at commit b3ee3e0. The specification is doc/interface.rst
 (ports, registers, behaviour) and doc/plan.rst (numbered requirements and the derivation of every
 size and margin).
 
@@ -123,16 +125,17 @@ Closed:
 Open (each sign-off miss is listed in signoff/pending with its figure):
 
 - `make signoff` has not run to its end on a build from an empty folder: record 014's build
-  signed off the lane, and its top was in detailed routing when the session that ran it ended.
-  Its stages are content-stamped, so a clone at the same flow content carries it on. A full build
-  takes longer than one working session here (the lane to its sign-off about 3 h at
-  8 threads, the top's detailed route about 2 h at 12, the top's sign-off run about 2 h).
-- The top on the current back end: its clock tree stage balances the gated branches to the
-  ungated registers on estimated parasitics (core_clk skew 95.2 ps at SS there), but on the
-  global routes some gated branches in the SRAM field arrive up to 80 ps later (skew 151.7 ps at
-  SS, insertion 607.1 ps against 595 ps), and one gated net, under u_read_rotation/g_capture[1],
-  reads 331 to 371 ps of slew at SS on 9 clock buffer inputs (record 014). Hold at FF on the global
-  routes is +10.0 ps and setup at SS +10.3 ps. Its sign-off figures are still record 011's.
+  went through every stage of both levels to GDS and signed off the lane, and the top's sign-off
+  run was cut short by the end of the working session. The stages are content-stamped, so a clone
+  at the same flow content carries the build on from there. A full build takes longer than one
+  working session here (the lane to its sign-off about 3 h at 8 threads, the top's back end about
+  3 h at 12, the top's sign-off run about 2 h).
+- The top on the current back end (record 014, the flow's final report, not sign-off): core_clk
+  skew 119.8 ps at SS and 112.0 ps at FF against 100 ps (insertion 551.2 ps); its clock tree stage
+  balances the gated branches on estimated parasitics (95.2 ps there), and on the routes some
+  gated branches in the SRAM field arrive later. Slew over 320 ps on the input buffers of four
+  ports (up to 385.2 ps), and shift-mode hold at FF of -2.4 ps on u_ahb_reset_sync/stage[0].
+  Its pending rows and sign-off figures are still record 011's.
 - Both ECO stages, where the threshold swaps leave a miss. Each routes every net again after its
   repair, because
   `global_route -end_incremental` takes every net's wire off after a change. On the lane that

@@ -79,17 +79,25 @@ $(eval $(call top_extraction,5_3_swap))
 # THRESHOLD SWAPS
 # As in the lane (vt_swap.tcl): the routed database's last hold and slew misses are mended by
 # threshold twins, which leave the wiring as it is, ahead of the ECO, on the lane's final views.
+# TOP_CLOCK_BALANCE = 1 balances the core clock first by threshold twins of its buffers
+# (clock_balance.tcl). It is left out by default: on the build of records 014 and 015 it met the
+# core_clk skew but cost hold at FF on SRAM inputs that the swaps could not mend (record 015).
+TOP_CLOCK_BALANCE ?= 0
 $(TOP_PNR)/5_3_swap.odb: $(TOP_PNR)/stamps/5_3_swap
 	@echo "ptf_top: 5_3_swap"
 	@start=$$(date +%s); \
-	$(TOP_BACKEND_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) OPENROAD=$(OPENROAD) $(LOCK_ptf_top) bash flow/backend/vt_swap.sh \
+	$(TOP_BACKEND_ENV) SHIFT_SDC=$(TOP_SHIFT_SDC) CLOCK_BALANCE=$(TOP_CLOCK_BALANCE) OPENROAD=$(OPENROAD) \
+		$(LOCK_ptf_top) bash flow/backend/vt_swap.sh \
 		> $(TOP_PNR)/logs/5_3_swap.log 2>&1 || { tail -n 40 $(TOP_PNR)/logs/5_3_swap.log; exit 1; }; \
 	echo "5_3_swap $$(( $$(date +%s) - start )) s" >> $(TOP_PNR)/logs/times.log
 	@test -f $@
-$(TOP_PNR)/stamps/5_3_swap: flow/backend/vt_swap.sh flow/backend/vt_swap.tcl flow/backend/top_eco_settings.tcl \
+$(TOP_PNR)/stamps/5_3_swap: flow/backend/vt_swap.sh flow/backend/vt_swap.tcl flow/backend/clock_balance.tcl \
+		flow/backend/top_eco_settings.tcl \
 		flow/backend/top_net_names.tcl $(TOP_BACKEND_COMMON) $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef \
 		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_LANE_LIBS) FORCE
-	$(content_stamp)
+	@mkdir -p $(dir $@)
+	@{ echo "clock balance $(TOP_CLOCK_BALANCE)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ECO LISTS
 # Sessions of one sign-off mode and one corner each, two threads apiece and run side by side, list

@@ -1,17 +1,24 @@
 #!/usr/bin/env bash
 # Runs the threshold swaps of vt_swap.tcl, one session a step: the slew and setup step at SS, then
 # one hold step for each sign-off mode and corner, fast corners first, the setup recheck at SS,
-# then the write. Each session's log is logs/vt_swap_STEP.log. Stops at the first session that
-# fails.
+# then the write. At the top with CLOCK_BALANCE=1, the core clock balance of clock_balance.tcl
+# comes first, so that the hold steps mend what its swaps cost. Each session's log is
+# logs/vt_swap_STEP.log. Stops at the first session that fails.
 set -euo pipefail
 pnr=$BUILD/pnr
 mkdir -p "$pnr/logs" "$pnr/reports"
 rm -f "$pnr/reports/vt_swaps.txt" "$pnr/reports/vt_swap_setup.txt"
-for step in setup func_FF shift_FF func_TT shift_TT func_SS shift_SS recheck write; do
-  SWAP_STEP=$step ${OPENROAD:-openroad} -no_init -exit flow/backend/vt_swap.tcl > "$pnr/logs/vt_swap_$step.log" 2>&1 || {
+steps="setup func_FF shift_FF func_TT shift_TT func_SS shift_SS recheck write"
+if [ "$LEVEL" = ptf_top ] && [ "${CLOCK_BALANCE:-0}" = 1 ]; then
+  steps="clock clock_TT $steps"
+fi
+for step in $steps; do
+  script=flow/backend/vt_swap.tcl
+  case $step in clock*) script=flow/backend/clock_balance.tcl ;; esac
+  SWAP_STEP=$step ${OPENROAD:-openroad} -no_init -exit $script > "$pnr/logs/vt_swap_$step.log" 2>&1 || {
     tail -n 30 "$pnr/logs/vt_swap_$step.log"
     echo "vt_swap: step $step failed"
     exit 1
   }
-  grep -E "^(slew|hold|setup|func|shift|recheck|threshold)" "$pnr/logs/vt_swap_$step.log" | grep -v "left at" || true
+  grep -E "^(clock|slew|hold|setup|func|shift|recheck|threshold)" "$pnr/logs/vt_swap_$step.log" | grep -v "left at" || true
 done

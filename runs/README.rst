@@ -9,7 +9,8 @@ clock tree with estimated parasitics. Rows of routed databases give the final re
 (func constraints, extracted parasitics) or those of a sign-off run where the row says so, and
 their DRC column is the router's count.
 
-The routed pictures are of the final GDS of both levels in record 014's build (commit e0879da).
+The routed pictures are of the final GDS of both levels in record 014's build (commit e0879da),
+which record 015 signed off.
 
 .. image:: ptf_top_routed.png
    :width: 600
@@ -377,6 +378,46 @@ The routed pictures are of the final GDS of both levels in record 014's build (c
      - 0
      - not read
      - 014-clean-build-new-backend.rst
+   * - ptf_lane, same build, sign-off in ``make signoff`` at 12fe6c5 and again at 7cb238b:
+       SIGNOFF PASS both times
+     - 6_final
+     - +23.6
+     - 0
+     - +3.0 (FF); no hold miss in either mode
+     - not read
+     - 0; DRC deck clean
+     - 6,205
+     - 015-clean-build-signoff.rst
+   * - ptf_top, same build (TOP_ECO=swap), sign-off in ``make signoff`` at 7cb238b:
+       SIGNOFF OPEN, every miss pending
+     - 6_final
+     - +29.1
+     - 0
+     - -5.4 (shift, FF, 1 endpoint); no func miss
+     - not read
+     - 0; DRC deck clean
+     - 6,009
+     - 015-clean-build-signoff.rst
+   * - ptf_top probe, core clock balance by clock-buffer threshold swaps, no band (variant A),
+       final report (func, extracted)
+     - 6_final
+     - +14.7
+     - 0
+     - -10.6 (FF, SRAM write data)
+     - not read
+     - 0
+     - not read
+     - 015-clean-build-signoff.rst
+   * - ptf_top probe, the same with the committed bands (variant C, TOP_CLOCK_BALANCE=1), final
+       report (func, extracted)
+     - 6_final
+     - +16.1
+     - 0
+     - -12.2 (SS, scan inputs); -4.1 (FF)
+     - not read
+     - 0
+     - not read
+     - 015-clean-build-signoff.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

@@ -18,16 +18,16 @@ ptf_lane,wire_length_um,250501
 ptf_top,bench_cycles,14446
 ptf_top,bench_line_duty_pct,83.252
 ptf_top,bench_lost_words,0
-ptf_top,cell_area_um2,5842.8
+ptf_top,cell_area_um2,6008.91
 ptf_top,core_area_um2,166767
 ptf_top,die_area_um2,168611
 ptf_top,excepted_endpoints,904
 ptf_top,exceptions,15
-ptf_top,hold_slack_ns,-0.054132
+ptf_top,hold_slack_ns,-0.005374
 ptf_top,max_delays_ns,0.7
 ptf_top,period_ns,0.941176
-ptf_top,power_mw,236.543
-ptf_top,setup_slack_ns,0.001576
+ptf_top,power_mw,236.842
+ptf_top,setup_slack_ns,0.029124
 ptf_top,synth_cells,33700
 ptf_top,timed_endpoints,30612
-ptf_top,wire_length_um,1.05791e+06
+ptf_top,wire_length_um,1.06233e+06

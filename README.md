@@ -10,70 +10,66 @@ AHB-Lite register file.
 
 ![ptf_top after routing, record 014 (commit e0879da)](runs/ptf_top_routed.png)
 
-The design is **not signed off**; the partition is. A build from an empty folder on the current
-back end (runs/014-clean-build-new-backend.rst) ran `make -j2 signoff NUM_CORES=8
-TOP_BACKEND_CORES=12 LANE_ECO=swap TOP_ECO=swap SIGNOFF_RECORD=--record`: the lane went through
-every stage to GDS and its own `signoff run` reads **SIGNOFF PASS ptf_lane** (26 checks passed, in
-both modes at SS, TT and FF; commit e0879da, whose lane stage inputs are those of every later
-commit). The top of that build went through every stage to GDS too (its final report, func,
-extracted: setup +28.0 ps at SS, hold +3.1 ps at FF, 0 router violations, core_clk insertion
-551.2 ps and skew 119.8 ps at SS), but its sign-off run was cut short by the end of the session
-that ran it, so `make signoff` has not yet run to its end, and the top has no sign-off run on the
-current back end. The last full pass of both levels is that of records 011 and 012 (commit 0c0e9eb, ECO
-stages left out, both levels SIGNOFF OPEN with every failure in signoff/pending); the top's figures
-below are still from it.
+The design is **not signed off**; the partition is. `make -j2 signoff NUM_CORES=8
+TOP_BACKEND_CORES=12 LANE_ECO=swap TOP_ECO=swap SIGNOFF_RECORD=--record` ran to its end on a build
+from an empty folder on the current back end (records 014 and 015, commit 7cb238b): both levels
+routed to GDS, `signoff run` on each in both modes at SS, TT and FF, then the own checks. The lane
+reads **SIGNOFF PASS ptf_lane** (26 checks passed). The top reads **SIGNOFF OPEN ptf_top**: 26 checks
+pass and three stay open on misses that signoff/pending lists with their figures, namely hold in
+shift at FF (-5.4 ps on one scan input), slew at SS at the inputs of four port buffers (up to 385.2
+ps) and clock-pin slew at TT on 8 of 5,847 pins (95.9 ps). Of the own checks, core_clk skew
+(119.8 ps at SS and 112.0 ps at FF against 100 ps), flat timing across the levels, the routed
+lane's utilization and the top's chain lengths miss and are pending too, so `make signoff` ends
+failed and names them; the scan shift, reset, Gray-bus, SLVT and IR checks pass.
 
-Since that pass: from the clock tree on, the repair times the shift-mode hold paths that the func
-hold cuts hid (constraints/ptf_*.backend.sdc); the repair on the global routes mends slew after
-its delay cells, over up to four rounds; the routed database's last misses are mended by threshold
-swaps that leave the wiring as it is (stage 5_3_swap); and the top's clock tree balances its clock
-gates' branches to its ungated registers and keeps the SRAMs' feed wires off the register tree. On
-the lane these changes removed every hold and slew miss. On the top, the clock tree stage read
-core_clk skew of 95.2 ps at SS and 75.3 ps at FF, but on the global routes some gated branches in
-the SRAM field came up to 80 ps later again, and 119.8 ps of skew at SS remains on the extracted
-final database; hold at FF on the global routes went from -18.8 to +10.0 ps, and
-u_frame_reader/request no longer misses. The RTL is frozen at commit b3ee3e0. The specification is doc/interface.rst
+On the current back end, from the clock tree on, the repair times the shift-mode hold paths
+(constraints/ptf_*.backend.sdc); the repair on the global routes mends slew after its delay cells,
+over up to four rounds; the routed database's last misses are mended by threshold swaps that leave
+the wiring as it is (stage 5_3_swap); and the top's clock tree balances its clock gates' branches to
+its ungated registers and keeps the SRAMs' feed wires off the register tree. The top's clock tree
+stage read core_clk skew of 95.2 ps at SS, but on the routes some gated branches in the SRAM field
+come later, and 119.8 ps remains on the final database. A balance of the routed tree by threshold
+swaps of its clock buffers (TOP_CLOCK_BALANCE = 1, record 015) met the skew on a copy of the build
+(92.4 ps at SS and 97.2 ps at FF, flat) but left hold misses that only delay cells can mend, so
+`make signoff` leaves it out. The RTL is frozen at commit b3ee3e0. The specification is doc/interface.rst
 (ports, registers, behaviour) and doc/plan.rst (numbered requirements and the derivation of every
 size and margin).
 
 ## Targets and results
 
 Each figure names the run that made it. The runs are recorded in runs/ (runs/README.rst holds
-the table); the sign-off figures are also kept in runs/signoff.csv, whose lane rows are from
-record 014's lane sign-off run and whose top rows are from record 011's. Lane figures marked (014)
-are from the lane of record 014's build from an empty folder (commit e0879da; runs/014-clean-build-new-backend.rst),
-signed off there. Unless a row says otherwise, the other figures are from the sign-off runs of
-`make -j2 signoff NUM_CORES=8 LANE_ECO=0 TOP_ECO=0` at commit 414807f
-(runs/011-pass-without-eco.rst): both levels built with their ECO stages left out, and the own
-checks that `make signoff` ran after them on the final databases; flat figures across the levels
-are all from that pass. The run of record 012 at commit 0c0e9eb signed off the same databases
-again with the same figures.
+the table); the sign-off figures are also kept in runs/signoff.csv, written by the second sign-off
+run of record 015. Unless a row says otherwise, the figures are from that run: `make signoff` at
+commit 7cb238b on the build from an empty folder of record 014 (both levels' stages at commits
+e0879da and 763c8c7, runs/014-clean-build-new-backend.rst and runs/015-clean-build-signoff.rst),
+its two sign-off runs and the own checks that it ran after them on the final databases. Lane
+figures marked (014) are from that build's lane, as record 014 gives them.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps (014); top +1.6 ps | sign-off, slack |
-| Hold, every mode and corner | no violation | lane no violation in either mode at SS, TT or FF, worst +3.0 ps at FF (014); top -17.5 ps at FF in func (21 endpoints) and, in shift, -27.2 / -32.7 / -54.1 ps at SS / TT / FF (core_rst_n, the configuration crossing); the ECO stages, left out, pad these endpoints | sign-off, slack |
+| core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps; top +29.1 ps | sign-off, slack |
+| Hold, every mode and corner | no violation | lane no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
 | Line duty at 1/16 overhead, +100 ppm | at least 83.0% | 83.252% | bench, test=workload |
 | Lost or duplicated words | 0 | 0 in every run | bench, ten runs |
 | Line latency | 5 core cycles | 5 cycles, checked on every request | bench |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; lane 28 of 30, 18 of 20 (014) | sign-off, mutants (runs/bench_mutants.rst) |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; lane 28 of 30, 18 of 20 | sign-off, mutants (runs/bench_mutants.rst) |
 | Coverage | 90% of lines and branches | top 99.36% and 99.18%; lane 100% and 100% | sign-off, coverage |
-| ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 38,083 routed (014) | synthesis, placement, final report |
-| ptf_top cells of its own | 38,000 after synthesis (limit), 19,000 planned | 33,700 synthesized, 42,204 routed (taps and macros aside) | synthesis, sign-off |
-| Cells, all levels | about 203,000 planned | 263,762 placed; 345,988 routed (8 x 37,973 + 42,204) | placement, sign-off |
-| Partition utilization | 58% | 57.5% placed; 68.1% routed, fill left out (014) | floorplan check on 3_4_place; floorplan-final |
+| ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 38,083 routed | synthesis, placement, final report (014) |
+| ptf_top cells of its own | 38,000 after synthesis (limit), 19,000 planned | 33,700 synthesized, 44,858 routed (taps and macros aside) | synthesis, vt-share |
+| Cells, all levels | about 203,000 planned | 263,762 placed; 349,522 routed (8 x 38,083 + 44,858) | placement, vt-share |
+| Partition utilization | 58% | 57.5% placed; 68.1% routed, fill left out | floorplan check on 3_4_place; floorplan-final |
 | Top outline | rectangular, 1.4:1 | 485.856 x 347.040 um, 1.40000:1 | floorplan check |
 | Top channels | at most 12 um | widest 12.000 um | floorplan check |
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met | floorplan check, routing |
-| core_clk insertion and skew | 595 ps and 100 ps, partitions included | 529.9 ps and 107.3 ps at SS, 385.1 ps and 101.4 ps at FF (top registers 426.0 to 525.5 ps at SS, SRAM pins 422.6 to 463.0, lanes 454.7 to 529.9) | clock-report, flat on the final levels |
-| lane_rclk insertion and skew | 350 ps and 80 ps | 176.9 ps and 35.4 ps at SS, 118.3 ps and 25.7 ps at FF, in every instance | clock-report, same run |
-| Clock pin slew | 60 ps at TT | lane 47.4 ps (014); top 93.4 ps on 5 of 5,847 pins (u_bank_crossbar/g_write[6].data[13]) | sign-off, clocks |
-| Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 106.9 ps between bits and 135.8 ps from source, at SS (runs/gray_skew_report.txt) | gray-skew, same run |
-| Flat timing across the levels | no violation | func SS setup -68.3 ps (scan_in ports into the lanes; line_req -33.3 ps), func FF hold -17.5 ps (the top's own, then line_data ports at -10.6 ps), shift hold -220.7 ps at SS and -192.4 ps at FF (the lanes' reset synchronizers from lane_rst_n) | flat-timing, same run |
-| SLVT share | at most 32% of cells | lane 3.69% (014, final report); top 2.02%, all levels 3.43% of 345,988 cells (011) | vt-share on the final databases |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.40% VDD and 0.37% VSS (014, 0.40% and 0.37% in 011 too), top 1.15% and 1.15% (8.0 mV). Own split with the workload activity: lane 0.44% and 0.40%, top 1.07% and 1.05%, together 0.99% and 1.13% | sign-off, ir; ir-split |
-| DRC and LVS | clean | lane (014): 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean; top (011): 0 router violations, DRC deck clean on 343 of 1,715 windows, LVS clean | sign-off, drc and lvs |
-| Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short); every chain shifts (lane 4 of 4, top 35 of 35 with the lanes) | floorplan check, scan shift check |
+| core_clk insertion and skew | 595 ps and 100 ps, partitions included | 551.2 ps and 119.8 ps at SS, 398.2 ps and 112.0 ps at FF (top registers 431.3 to 551.2 ps at SS, SRAM pins 440.4 to 489.1, lanes 456.7 to 532.2) | clock-report, flat on the final levels |
+| lane_rclk insertion and skew | 350 ps and 80 ps | 175.3 ps and 34.5 ps at SS, 117.1 ps and 24.9 ps at FF, in every instance | clock-report |
+| Clock pin slew | 60 ps at TT | lane 47.4 ps (014, final report; sign-off passes); top 95.9 ps on 8 of 5,847 pins (u_bank_crossbar/g_write[4].address[6]) | sign-off, clocks |
+| Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 107.2 ps between bits and 203.0 ps from source, at SS (runs/gray_skew_report.txt) | gray-skew |
+| Flat timing across the levels | no violation | func SS setup -47.9 ps (scan_in ports into the lanes' scan inputs), func FF hold +3.0 ps, shift hold -139.1 ps at SS and -148.4 ps at FF (the lanes' reset synchronizers from lane_rst_n; lane_data ports -66.4 ps at FF) | flat-timing |
+| SLVT share | at most 32% of cells | lane 3.69% of 38,083 cells, top 1.96% of 44,858, all levels 3.47% of 349,522 | vt-share on the final databases |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.40% VDD and 0.37% VSS, top 1.22% and 1.08% (8.57 mV). Own split with the workload activity: partition 0.43% and 0.40%, top 1.14% and 0.97%, together 0.99% and 1.13% | sign-off, ir; ir-split |
+| DRC and LVS | clean | lane: 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean; top: 0 router violations, DRC deck clean on 343 of 1,715 windows, LVS clean | sign-off, drc and lvs |
+| Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short); every chain shifts (lane 4 of 4, top 35 of 35 with the lanes, 85,189 flops) | floorplan check, scan shift check |
 
 ## What is closed and what is open
 
@@ -105,17 +101,19 @@ Closed:
   every hold path at or above 0.
 - The partition ptf_lane, built from an empty folder through every stage to GDS on the current
   back end and signed off: SIGNOFF PASS ptf_lane, 26 checks passed, both modes at SS, TT and FF
-  (record 014, commit e0879da). Its utilization after routing (68.1% against 58%) stays pending as
+  (record 014, commit e0879da; again in record 015). Its utilization after routing (68.1% against 58%) stays pending as
   an own check.
-- `make signoff` to its end at one commit, both levels routed to GDS and signed off in both modes
-  at SS, TT and FF, SIGNOFF OPEN at both, with every failure in signoff/pending (records 011 and
-  012, ECO stages left out; see Open).
+- `make signoff` to its end on a build from an empty folder on the current back end (records 014
+  and 015, commit 7cb238b): both levels routed to GDS and signed off in both modes at SS, TT and
+  FF, SIGNOFF PASS ptf_lane and SIGNOFF OPEN ptf_top, with every miss in signoff/pending (see
+  Open). Records 011 and 012 had done the same on the earlier back end with the ECO stages left
+  out.
 - The scan shift simulation passes every chain of the final lane (4 of 4) and of the final top
-  with the lanes (35 of 35, 85,189 flops), in record 011's pass.
-- The top's static drop (1.15% and 1.15% against 1.5%) on its rebuilt grid, and a lane abstract
+  with the lanes (35 of 35, 85,189 flops), in record 015's run.
+- The top's static drop (1.22% VDD and 1.08% VSS against 1.5%, record 015) on its rebuilt grid, and a lane abstract
   that is the same for the placed and the routed lane, both passing in the top's sign-off run.
 - The top's scan stitching: no chain ends on a synchronizer's first stage, and the top's
-  crossings check passes on it (record 011).
+  crossings check passes on it (records 011 and 015).
 - Own checks with make targets that fail when over: flat timing, clock insertion and skew and
   the Gray-bus report in sta (`make flat-timing clock-report gray-skew`), the IR split and the
   SLVT share (`make ir-split vt-share`), and the floorplan check on the final databases
@@ -124,18 +122,27 @@ Closed:
 
 Open (each sign-off miss is listed in signoff/pending with its figure):
 
-- `make signoff` has not run to its end on a build from an empty folder: record 014's build
-  went through every stage of both levels to GDS and signed off the lane, and the top's sign-off
-  run was cut short by the end of the working session. The stages are content-stamped, so a clone
-  at the same flow content carries the build on from there. A full build takes longer than one
-  working session here (the lane to its sign-off about 3 h at 8 threads, the top's back end about
-  3 h at 12, the top's sign-off run about 2 h).
-- The top on the current back end (record 014, the flow's final report, not sign-off): core_clk
-  skew 119.8 ps at SS and 112.0 ps at FF against 100 ps (insertion 551.2 ps); its clock tree stage
-  balances the gated branches on estimated parasitics (95.2 ps there), and on the routes some
-  gated branches in the SRAM field arrive later. Slew over 320 ps on the input buffers of four
-  ports (up to 385.2 ps), and shift-mode hold at FF of -2.4 ps on u_ahb_reset_sync/stage[0].
-  Its pending rows and sign-off figures are still record 011's.
+- The top's three open sign-off checks (record 015): hold in shift at FF, -5.4 ps on
+  scan_in[33] into u_bank_crossbar/g_capture[7].word[12] (SI), a path of RVT hold buffers that no
+  threshold swap slows further; slew at SS on the inputs of the port buffers of ahb_hwdata[24],
+  [25], [26] and [28] (366.6 to 385.2 ps against 320 ps), which global placement drew about 140 um
+  from their ports; clock-pin slew at TT of up to 95.9 ps on 8 of 5,847 pins in
+  u_bank_crossbar/g_write. Port buffers held on their ports need the top's placement and every
+  later stage again.
+- core_clk skew across the top and the lanes: 119.8 ps at SS and 112.0 ps at FF in flat timing
+  against 100 ps (record 015); the top's own registers span all of it at SS (431.3 to 551.2 ps).
+  The clock tree stage balances the gated branches on estimated wires (95.2 ps there), and on the
+  routes some of them in the SRAM field come later. The balance of the routed tree by threshold
+  swaps of its clock buffers (flow/backend/clock_balance.tcl, TOP_CLOCK_BALANCE = 1, off by
+  default) met the skew on a copy of the build (96.1 ps at SS and 97.2 ps at FF, flat), but left
+  hold at FF at -10.6 ps on SRAM write data in its first variant and, in the committed one
+  (92.4 ps and 97.2 ps), hold at SS at -12.2 ps on scan inputs, which need delay cells (record
+  015). Not signed off.
+- Flat timing across the levels (record 015): func SS setup -47.9 ps on the scan input ports into
+  the lanes, and shift hold down to -148.4 ps at FF into the lanes' reset synchronizers from the
+  lane_rst_n ports (and -66.4 ps on lane_data ports at FF). Neither level sees the shift misses
+  alone, since the lane views are written from the func constraints; func hold at FF passes
+  (+3.0 ps).
 - Both ECO stages, where the threshold swaps leave a miss. Each routes every net again after its
   repair, because
   `global_route -end_incremental` takes every net's wire off after a change. On the lane that
@@ -144,17 +151,7 @@ Open (each sign-off miss is listed in signoff/pending with its figure):
   its margins are wide. A route that keeps the wiring away from the changes needs the held nets
   turned into special nets in a scratch DEF session, and that is not built. The router did not
   converge around wires that it had not laid itself (records 010 and 011).
-- Top of record 011, with its ECO left out: hold at FF -17.5 ps (21 endpoints), shift-mode hold up to
-  -54.1 ps at FF (280 endpoints, the configuration crossing and core_rst_n), slew on 32 pins at
-  SS (worst 412.7 ps), and clock-pin slew of 93.4 ps at TT on 5 of 5,847 pins. The top's setup
-  (+1.6 ps) and its synchronizer stitching now pass.
-- core_clk skew across the top and the lanes: 107.3 ps at SS and 101.4 ps at FF in flat timing
-  against 100 ps (record 011). The top's own registers span 99.5 ps of it at SS.
-- Flat timing across the levels (record 011): func SS setup -68.3 ps on the scan input ports into the lanes
-  and -33.3 ps on line_req, func FF hold -17.5 ps, and shift hold down to -220.7 ps into the
-  lanes' reset synchronizers. Neither level sees the last alone, since the lane views are
-  written from the func constraints.
-- The partition is 68.1% full after routing against 58% (record 014; 67.95% in record 011), and the cell count of all levels is
+- The partition is 68.1% full after routing against 58% (records 014 and 015; 67.95% in record 011), and the cell count of all levels is
   well over the 203,000 planned, mostly hold and repair buffers and the top's read rotation and
   crossbar.
 - Top scan chains: no whole number of chains puts the top's 5,846 flops within 10% of the
@@ -185,7 +182,11 @@ unless given), so that a rebuild repeats it. `SIGNOFF_RECORD=--record` renews ru
 `LANE_ECO=0` and `TOP_ECO=0` leave a level's threshold swaps and ECO stage out, so that fill
 reads the routed database, and `LANE_ECO=swap` and `TOP_ECO=swap` keep the swaps and leave the ECO
 out; the passes of records 011 and 012 ran with both at 0, as
-`make -j2 signoff NUM_CORES=8 LANE_ECO=0 TOP_ECO=0 SIGNOFF_RECORD=--record`.
+`make -j2 signoff NUM_CORES=8 LANE_ECO=0 TOP_ECO=0 SIGNOFF_RECORD=--record`, and the run of
+record 015 as `make -j2 signoff NUM_CORES=8 TOP_BACKEND_CORES=12 LANE_ECO=swap TOP_ECO=swap
+SIGNOFF_RECORD=--record`. `TOP_CLOCK_BALANCE=1` puts the core clock balance by threshold swaps of
+the top's clock buffers (flow/backend/clock_balance.tcl) ahead of the top's threshold swaps; it is
+off by default (record 015).
 
 Other targets: `make synth`, `make lane-place`, `make top-place`, `make lane-final`,
 `make lane-views-final`, `make top-final`, `make check-floorplan`, `make model-check`,

@@ -29,3 +29,7 @@ uncertainty_ns = [0.008, 0.3]
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+[[goal]]
+figure = "die_area_um2"
+max = 9450

@@ -91,3 +91,7 @@ min = 83.0
 [[goal]]
 figure = "bench_lost_words"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 168612

@@ -1,15 +1,19 @@
 Design review
 =============
 
-The plan went through two reviews, each working concrete cases through it. The first (R1 to R8)
+The plan went through three reviews, each working concrete cases through it. The first (R1 to R8)
 covered ordinary operation, limits and mode changes, and the budgets. The second (S1 to S6) worked
-through the plan as fixed after the first. Decisions D1 to D6 and the derivations are in "Plan of
-ptf_top".
+through the plan as fixed after the first. The third (T1 to T10) covered the change to five scan
+chains a partition and the top's core clock balance on the routes. Decisions D1 to D6 and the
+derivations are in "Plan of ptf_top".
 
 Each row names the bench runs (by test name) and checks that cover it. A bench verdict is that of
 ``signoff run --only lock,design,bench,coverage,mutants`` at commit 007887f, in which all ten runs
 pass (runs/bench_mutants.rst). Floorplan check verdicts are those of
-the placed runs at commit d0685db.
+the placed runs at commit d0685db. The third review's figures come from the build of the run record
+"Build from an empty folder on the new back end" and from its sign-off in "Sign-off of the build
+from an empty folder". Its rows name the checks and runs that are to cover each fix, and none of
+them has run on the changed plan.
 
 The bench runs are:
 
@@ -149,6 +153,174 @@ The bench runs are:
      - D4. The reload carries only the applied set, which does not change during a handshake.
      - apply passes (half-written pending set). resets passes (core reset swept over the handshake).
        ahb passes.
+   * - T1
+     - Five chains a partition widen the partition's scan ports to scan_in[4:0] and scan_out[4:0].
+       That changes the frozen RTL of ptf_lane and departs from the block's architecture, which
+       gives each partition four chains and the top 32 plus its own. The lane that reads SIGNOFF
+       PASS in "Sign-off of the build from an empty folder" then no longer matches the RTL, and its
+       abstract, Liberty views and GDS have four scan pins on each side where the new top connects
+       five. The plan's Modes and scan section states neither the departure nor that both levels
+       must be built again from synthesis, the lane through its own sign-off (over two hours of back
+       end alone in that build) before the top is placed.
+     - serious
+     - Record the change as a decision with its reason (no whole number of top chains comes within
+       10% of lane chains of 2,480 flops) and name the RTL change under RTL freeze. State that the
+       lane is signed off again before the top is placed, and that the scan_chain_balance row stays
+       pending until a build meets the rule. The plan should also say why the other way, four chains
+       with the miss kept as a known limit, was not taken.
+     - make signoff from an empty folder on the new RTL, with both sign-off runs, the floorplan
+       check (chain count, chains across levels) and the scan shift check.
+   * - T2
+     - In func the scan ports take 471 ps at both levels, so the top's run from its scan ports to a
+       lane's east edge has no share of the cycle. Lane 0's chain ends are 330 to 400 um from its
+       ports (x = 262 to 309 um on the south edge, lane 0's east edge at x = 249 um and y = 304 to
+       343 um). Flat timing of the build reads setup -47.9 ps at SS (TNS -205.4 ps) from scan_in[3]
+       into u_lane_0/u_queue/exp_data[120] (SI). The placement probe of "Top scan ports and chain
+       ends" read u_lane_0/scan_out[0] at 190.1 ps and the port at 468.0 ps against 441.9 ps
+       required, so the top's run took 278 ps. Five chains keep both budgets and add a fifth pair of
+       these runs in every lane.
+     - serious
+     - Split the func budget between the levels as the shift budget is split (3.0 ns at the top, 3.5
+       ns at the lane). The lane's scan ports get a func row of their own, for example 700 ps in and
+       out, which leaves the lane about 210 ps for chain ends that took 190 ps in the probe. The
+       top's run must then come within about 230 ps at SS by its repeaters, or the top's func scan
+       port delay drops by the rest, with the reason in the constraints. The lane is signed off
+       again for T1, so the budget can change with it.
+     - Flat timing in func at SS and FF, and the port budget checks of both sign-off runs.
+   * - T3
+     - Files that name four chains or 35 scan bits must change with the RTL. The testbenches ptf_tb
+       and ptf_xcheck_tb declare scan_out[34:0] and tie scan_in with 35'd0, and ptf_lane_tb uses 4
+       bits. The README's targets table (Scan chains, 35 of 35 chains, scan_in[33] in the hold row),
+       the sign-off pending list (scan_in[33] in the shift hold row becomes one of scan_in[40] to
+       scan_in[42], scan_in[3] in flat_timing, and scan_chain_balance must come off once a build
+       meets the rule), the scan shift check's note on chains 0 to 31 and row R7 above name the old
+       chains. The floorplan check and the scan shift check hold the lane chain count as a constant,
+       which must read 5. The plan also puts the lane_rclk flops in the first chain, but the
+       stitcher puts them on the chain whose band lies nearest them along the edge (chain 2 of 4 in
+       the build, 1,173 lane_rclk flops beside 1,307 core_clk flops). With five chains that chain
+       keeps 810 or 811 core_clk flops.
+     - minor
+     - Change them in the same commit as the RTL and write "one chain" in the plan. A lane's chains
+       then hold 1,984 flops in three chains and 1,983 flops, inverting, in two, matched to the
+       ports by position, so the Integration notes take lengths and inversion from the chain record.
+     - The bench and the four-state reset check on the new RTL (make ci), the scan shift check (43
+       of 43 chains, 1,984 cycles and its margin) and the floorplan check.
+   * - T4
+     - The south edge goes from 171 to 187 pins between x = 261.6 and 448.3 um. The pitch drops from
+       1.10 to 1.00 um and every south pin moves, core_clk from x = 341.772 um to about 350 um,
+       while the Integration notes give the chip the build's positions of core_clk, core_rst_n,
+       hclk, hresetn and test_clk. The chip's tester drives 43 chains of up to 1,984 flops, and the
+       block's Liberty views carry func only, so the chip cannot time any of the 86 scan pins in
+       shift.
+     - minor
+     - Let make handoff write the entry pins and the chain table (port, length, inversion, clock
+       domains) from the final databases and the chain records, as it writes the line-side pin
+       order, and give the chip the shift budgets (3.0 ns in and out from the mean test_clk arrival)
+       or a shift view.
+     - make handoff on the new build, read against the scan shift check's chain list.
+   * - T5
+     - The global routes and the extracted routes disagree by sink class. At SS the top's registers
+       read 471.4 to 607.1 ps on the build's global routes after the repair rounds and 431.3 to
+       551.2 ps in its final report (-40 to -56 ps). The SRAM pins read 475.1 to 528.1 ps and 440.4
+       to 489.1 ps (-35 to -39 ps), and the lanes' registers 455.4 to 547.8 ps and 447.2 to 538.0 ps
+       (-8 to -10 ps). The balance on the global routes slows each early branch until its earliest
+       sink reaches 607.1 - 90 = 517.1 ps. A lane so slowed ends at about 586 ps with its own 68.6
+       ps of skew, about 577 ps when extracted, while a top register brought to 517.1 ps reads 461
+       to 477 ps there. The extracted skew is then up to 116 ps while the global routes read 90 ps.
+       A lane held only by the guard (603.1 ps, tested before each step of 3 to 6 ps) comes to 593
+       ps or more against the 595 ps insertion limit of PL-43. The choice of clock layers does not
+       remove the difference. In a probe on the build that held the clocks to M5 to M7, the global
+       routes' skew went only from 149.1 to 137.7 ps, against 95.2 ps at the clock tree stage, and
+       no global route with the clocks on M6 and M7 alone has run.
+     - serious
+     - Measure each class's difference, or each leaf net's, between the global-route arrivals and
+       the extraction of one database, and take it off the arrivals before the balance on the global
+       routes. Otherwise leave the lanes out of that balance and balance them on the extracted
+       routes only. Guard the insertion at 595 ps less the class difference, not at the latest sink
+       on the global routes.
+     - A run record with each class's span on the global routes, after the detailed route and in the
+       final report, then the clock report at SS and FF against 100 ps and 595 ps.
+   * - T6
+     - Each swap delays the capture clock of every path into its sinks, which the repair rounds pay
+       on the global routes with a 10 ps margin (accepted at 5 ps). Into the SRAMs the launch (top
+       registers, -40 to -56 ps when extracted) moves more than the capture (SRAM pins, -35 to -39
+       ps), so write-data hold repaired on the global routes can lose up to 21 ps at SS, and about
+       15 ps at FF, on the extracted routes. The balance on the global routes also delays the SRAM
+       pins (475.1 to 528.1 ps against the 517.1 ps threshold) by up to 42 ps. The routed balance of
+       the build's sign-off record already left SRAM write data at -10.6 and -4.1 ps at FF (its
+       variants A and C). The swapped buffers sit below ptf_clock_mux, so they delay the same sinks
+       on test_clk in shift, while the balance reads core_clk in func only. The shift hold miss at
+       FF (-5.4 ps into u_bank_crossbar/g_capture[7].word[12] SI, already 72.3 ps later than its
+       reference register) loses a picosecond for each one that its leaf is delayed beyond its
+       reference, and the lanes' paths in shift are seen only by flat timing, which no repair step
+       reads.
+     - serious
+     - Judge the band and the guard in shift at FF as well as in func at SS and FF. Give the SRAM
+       inputs at the global-route repair a margin that covers the class difference (about 20 ps).
+       Accept a balance only on the final hold in both modes at SS, TT and FF, flat timing in shift
+       included.
+     - Sign-off hold in func and shift at SS, TT and FF, flat timing in shift, and a run record of
+       the hold at FF before and after each balance.
+   * - T7
+     - The ECO's route keeps the wiring of every net but those near a change, like the route of the
+       run record "Route of the nets near an ECO's changes, tried and dropped". There, with only the
+       clock wires kept, the lane's route stood at 76 violations after 20 iterations, and at 253
+       with every signal net kept. A route of the 631 nets near 13 markers with every other wire in
+       place had 10,110 violations after its first iteration. The ECO settings note that on a copy
+       of the balanced top, 1,044 delay cells left this route at 7,806 violations a fifth of the way
+       through its first pass. Each attempt that ends on a violation starts a whole detailed route
+       again, up to 40 times, and a full route of the top took 6,901 s. The freed nets include the
+       clock nets within 2 um of a change. A delay cell on a D pin is placed at its flop and
+       legalized nearby, so the leaf clock net of a padded endpoint is routed again after its hold
+       was listed, and in the lane a leaf's new wire moved its buffer from 72.6 to 84.0 ps. The
+       stage then writes its database without timing it again, with a hold margin of 4 ps. A net
+       freed after DRT-1231 or a violation gets guides over its pins' box on every layer from M1 to
+       M7, so a clock net can come back on M2 to M5 and a signal net on M1.
+     - serious
+     - Keep the clock nets out of the freed set and let a crowded clock pin come up through
+       DRT-1231. Time hold again after the route and pad once more where it moved. Limit the box
+       guides to the net's own layers (M2 to M7, clocks M6 and M7 with the via layers down to their
+       pins). Try the route on a copy of the routed top with the routed balance's delay cells before
+       it goes into the flow, with a time limit and the route of every net as the fallback.
+     - A run record of that ECO on the top (attempts, time, violations, clock wire entries and FF
+       hold before and after), then the sign-off routing, DRC and hold checks.
+   * - T8
+     - The tree misses the 60 ps clock pin slew at TT on 8 of 5,847 pins (95.9 ps at
+       u_bank_crossbar/g_write[4].address[6]) with every clock buffer SLVT, so undoing swaps cannot
+       meet it, and any slower twin above those pins makes it worse. The balance on the global
+       routes has no slew test. The TT step judges only the pins that a swapped buffer drives and
+       skips buffer inputs, although the highest candidate of a branch often drives buffers alone.
+       Neither step reads the 320 ps slew limit at SS, which 9 clock buffer inputs under
+       u_read_rotation/g_capture[1] already exceeded on the global routes (323.6 to 371.4 ps). A
+       swap undone after the route gives its sinks back a step of 3 to 6 ps after the repair rounds
+       paid hold for it, and no skew report at SS or FF follows.
+     - minor
+     - Load TT in the global-route stage and let the candidate test reject a twin that puts any pin
+       below it over 60 ps at TT or over the SS limit less the slew margin. Mend the 8 pins in the
+       tree (leaf size or split), and report skew at SS and FF after the TT step.
+     - Sign-off clock pin slew at TT and slew at SS, and the clock report.
+   * - T9
+     - The global-route stage reads its constraints before the balance, so each at_mean_arrival
+       budget is tied to a register that stood at the mean arrival then. The swaps move that
+       register by as much as its own branch is slowed, which need not match the move of the mean,
+       and the repair rounds that follow time the line, AHB and scan ports from that register. The
+       budgets must be resolved again whenever the clock arrivals change ahead of repair.
+     - minor
+     - Read the constraints again, with the tree marked as built, after the balance and before
+       repair_design, as each later stage does in its own session.
+     - The stage's port slacks with the constraints read again, and the port budget checks of the
+       top's sign-off.
+   * - T10
+     - The plan balances the routed database once more and pays its hold with the ECO, but make
+       leaves that balance out unless TOP_CLOCK_BALANCE is 1, and the build and its sign-off ran
+       with TOP_ECO=swap, which leaves the ECO out. The TT step, which the plan does not name, runs
+       in every build. Each balance also moves the mean arrival at the port registers, which the
+       Integration notes give the chip (468.9, 369.4 and 316.8 ps at SS, TT and FF).
+     - minor
+     - Make the plan's sequence the default of make signoff, or write in the plan the sequence that
+       is signed off, and name the TT step. Take the mean arrivals in the notes from the build that
+       signs off.
+     - make signoff from an empty folder with the default settings, and its run record.
 
 The reviews left three questions to the placed and routed runs:
 

@@ -368,9 +368,9 @@ Test ports (south)
 
 test_mode and scan_en are 0 in functional use. In scan shift both are 1: every clock domain runs on
 test_clk, every clock gate is transparent, and scan_in[N] shifts through its chain to scan_out[N].
-Chains 0 to 31 run through the partitions, four a lane (lane L owns chains 4 L to 4 L + 3); the
-top's own chains follow. ASAP7 scan flops have inverting outputs, so a chain inverts its data when
-it holds an odd number of flops.
+Chains 0 to 39 run through the partitions, five a lane (lane L owns chains 5 L to 5 L + 4), and
+the top's own chains 40 to 42 follow. ASAP7 scan flops have inverting outputs, so a chain inverts
+its data when it holds an odd number of flops.
 
 Partition ptf_lane
 ------------------
@@ -390,10 +390,10 @@ unless noted:
    * - core_clk, core_srst
      - in
      - Core clock and the top's synchronized core reset, active high, already registered.
-   * - test_clk, test_mode, scan_en, scan_in[3:0]
+   * - test_clk, test_mode, scan_en, scan_in[4:0]
      - in
      - Scan.
-   * - scan_out[3:0]
+   * - scan_out[4:0]
      - out
      - Scan.
    * - cfg_lane_id[2:0]

@@ -457,7 +457,7 @@ Sizes and scan
      - asserted
      - sign-off cell count
    * - PL-62
-     - Four scan chains in each partition. The top's chain count is set from synthesis so that
+     - Five scan chains in each partition. The top's chain count is set from synthesis so that
        all chains are within 10% of each other.
      - asserted
      - floorplan check (chain count, chain balance, chains across levels)
@@ -513,6 +513,12 @@ Deskew depth and skew tolerance
 
 The skew tolerance is DESKEW_DEPTH - 2 words, 6 words at DESKEW_DEPTH = 8, which is
 6 x 1204.70 ps = 7.23 ns at the nominal lane rate.
+
+At that tolerance no payload word may be lost or repeated with the lanes at either end of their
++/-100 ppm range. The bench runs both ends with the earliest and the latest lane 5.98 words apart.
+workload runs the lanes at +100 ppm and slow_lanes at -100 ppm. Each reports FIGURE lost_words
+(lost, repeated and corrupt words together, 0 in both) and fails on the first lost or repeated
+word.
 
 DESKEW_DEPTH was first planned at 12. The first mapped synthesis gave 26,800 cells a lane at that
 depth, about 250 cells for each word of lane storage. We took 8, the smallest accepted depth,
@@ -796,10 +802,86 @@ The pins are placed as follows:
 - The scan ports take the west end of the south edge, nearest the lanes. The test controls, core_clk
   and core_rst_n, hclk, hresetn and the AHB port follow to the east, all under the SRAM field.
 
-The lane stack sets the die height, but the SRAM field needs only 170 um of it. The 1.4:1 outline
-therefore leaves about 224.8 x 173.0 um (38,900 um², 23% of the die) south of the SRAM field and
-the east band. It holds only the AHB slave, the register file, the synchronizers and part of the
-crossbar, and most of it is empty in the placed top.
+Outline
+~~~~~~~
+
+The lane sets the outline on its own:
+
+- height, from the lane stack: 8 x 38.880 + 2 x 4 + 7 x 4 = 347.040 um,
+- width, from the 1.4:1 aspect: 1.4 x 347.040 = 485.856 um,
+- west to east: 6 + 243.054 + 12 + 187.760 + 37.042 = 485.856 um (band, lanes, channel, SRAM field,
+  east band).
+
+The SRAM field needs only 170 um of the height. South of it and of the east band the die keeps
+224.8 x 173.0 um (38,900 um², 23% of the die). We measured what that region holds on the final top
+of the build of record 014, which record 015 (Sign-off of the build from an empty folder) signed
+off, both on the routed picture in "Runs" and on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Area without logic
+     - Share of the die
+   * - Routed picture, 10-pixel blocks that show the bare M2 rails
+     - 22,200 um²
+     - 13.2%
+   * - Final database, 5 um bins without any cell
+     - 24,050 um²
+     - 14.3%
+   * - Final database, 5 um bins under 2% cell area
+     - 29,450 um²
+     - 17.5%
+
+The empty part is about the rectangle from x = 306 um to the east edge and from the south edge to
+y = 130 um (180 x 130 um). It holds 77 um² of cells, 0.3% of its area, mostly the buffers of the
+south-edge ports and hold and route buffers. The rest of the south region holds 2,840 um² of
+cells, 47% of the top's own: the bank crossbar (1,354 um²), the configuration synchronizer
+(868 um²), part of the read rotation (272 um²) and the AHB slave (208 um²). They sit west of
+x = 306 um and in a band under the SRAM field (y = 140 to 173 um).
+
+Nothing in this plan needs that space. The top's drop is 1.22% of its 1.5%, the channels and the
+bumps lie elsewhere, and the pending port buffers are a matter of placement, not of area. A smaller
+outline is therefore the first follow-on of the block. It shrinks only if the lane stack and the
+SRAM field are brought to about the same height, either by the field's shape or by the lane's
+aspect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - As built
+     - Field of 2 column pairs, 4 SRAMs high
+     - Lane of 62 rows
+   * - Lane (um)
+     - 243.054 x 38.880
+     - 243.054 x 38.880, as signed off
+     - 547.506 x 17.820 (30.7:1)
+   * - SRAM field (um)
+     - 187.760 x 170.0
+     - 92.880 x 342.0
+     - 187.760 x 170.0
+   * - Die (um)
+     - 485.856 x 347.040
+     - 390.976 x 350.000
+     - 790.308 x 178.560
+   * - Die area
+     - 168,611 um²
+     - 136,842 um² (-18.8%)
+     - 141,117 um² (-16.3%)
+   * - Aspect
+     - 1.40:1
+     - 1.12:1
+     - 4.43:1
+
+Both keep the port band, the 12 um channel and an east band of 37.042 um, and both give up the
+1.4:1 of PL-50. Both must also place the 2,840 um² now south of the field in the channel and the
+east band. With the field reshaped the east band runs 342 um beside it instead of 170, which
+doubles its room. The reshaped field changes PL-53 (four SRAMs a column), spreads the line pins over
+342 um and moves the south-edge pins under the channel and the east band. It keeps the signed-off
+lane, and needs the top's floorplan, placement and every later stage again, which the port buffers
+held on their ports need as well. The lane of 62 rows needs the partition built and signed off
+again, with a data path 547 um long.
 
 Power grid
 ~~~~~~~~~~
@@ -829,6 +911,15 @@ Clock trees
   350 ps from the partition pin with 80 ps skew.
 - hclk has a separate tree in the south region.
 - Each level muxes test_clk into its domains with ptf_clock_mux at the root of the tree.
+- The top's clock nets are routed on M6 and M7 alone, the two layers of least resistance
+  (about 12 ohm/um against 19 on M5 and 20 on M4), and the tree is built on estimates of those
+  layers, so that the balance made on the estimates holds on the routes.
+- The core clock is balanced again on the global routes, ahead of the hold repair, by threshold
+  swaps of clock buffers (a slower twin delays every sink below the buffer and leaves the wiring
+  as it is), so that the repair rounds' delay cells pay for the hold that it costs before the
+  detailed route. A second balance on the routed database is kept as an option: it leaves hold
+  misses that only new delay cells mend, and the detailed router does not route a few new cells
+  cleanly among wires that it has not laid itself, so no ECO route follows it.
 
 Until the routed lane exists, the top is placed against lane timing views written in a session that
 builds a clock tree on the placed lane and then drops it. The lane's insertion in those views is an
@@ -856,24 +947,43 @@ Modes and scan
      - 1
      - test_clk only
 
-Each partition has four chains, 32 in all. A lane chain holds 2,479 or 2,480 flops. Every chain
-starts and ends on a core_clk flop at the lane's east edge, and the lane_rclk flops sit as a block
-in the middle of the first chain, with a lockup latch where the chain changes domain.
+Each partition has five chains, 40 in all. A lane chain holds 1,983 or 1,984 flops (9,918 flops a
+lane). Every chain starts and ends on a core_clk flop at the lane's east edge, and the lane_rclk
+flops sit as a block in the middle of one chain, the one whose band along the edge lies nearest
+them, with a lockup latch where the chain changes domain.
 
-The top's chain count k is set from synthesis so that each top chain is within 10% of a partition
-chain. With F_top flops in the top and L flops in a partition chain, k must lie between
-F_top / (1.1 L) and 1.1 F_top / L. With F_top = 5,846 and L = 2,480 that range is 2.14 to 2.59, so
-no whole k meets the rule:
+The chain counts are set together so that every chain, at either level, is within 10% of every
+other. With F_top flops in the top, F_lane in a partition, c chains a partition and k of the top's
+own, a top chain holds F_top / k and a lane chain F_lane / c flops. The plan first had c = 4, which
+gives lane chains of 2,480 flops and allows k between F_top / (1.1 x 2,480) = 2.14 and
+1.1 F_top / 2,480 = 2.59 (F_top = 5,846). No whole k lies in that range: 3 chains of 1,949 were 21%
+shorter than a lane chain, and 2 chains of 2,923 would be 18% longer. That build kept c = 4 and
+k = 3 and left the miss open. We now take c = 5 and k = 3:
 
-- 3 chains hold 1,948 or 1,949 flops, 21% shorter than a lane chain,
-- 2 chains would hold 2,923 flops, 18% longer.
+.. list-table::
+   :header-rows: 1
 
-We keep 3 chains (scan_in[34:0] and scan_out[34:0]), so that the lane chains set the shift time at
-2,480 test_clk cycles. The top's chains also carry a lockup latch at each change of domain, and they
-start and end at the scan ports on the south edge. The miss stays open in the sign-off pending list
-(key scan_chain_balance), and the floorplan check reports it as "chains across levels". The chain
-lengths come from the placement runs named in Lane and top sizes and are tracked in the README's
-results table.
+   * - Chains
+     - Flops a chain
+     - Against the longest
+   * - 40 in the partitions (5 a lane)
+     - 1,983 or 1,984
+     - 0%
+   * - 3 of the top's own
+     - 1,948 or 1,949
+     - 1.8% shorter
+
+The scan ports are scan_in[42:0] and scan_out[42:0] at the top: bits 5n to 5n+4 pass through
+partition n, and bits 40 to 42 are the top's own chains. A partition has scan_in[4:0] and
+scan_out[4:0]. A full load takes 1,984 test_clk cycles (19.8 us at 100 MHz), 20% less than with four
+chains a partition, for eight more scan pins at the top. Splitting the top's flops into 32 short
+segments ahead of the 32 lane chains would also balance the chains (2,663 flops each) without new
+pins, but the partitions' scan_in pins would then be driven by top flops in the layout and by the
+ports in the RTL, which the equivalence of the final netlist with the synthesized one cannot accept.
+
+The top's chains also carry a lockup latch at each change of domain, and they start and end at the
+scan ports on the south edge. The chain lengths come from the placement runs and are tracked in the
+README's results table.
 
 RTL freeze
 ----------
@@ -882,6 +992,14 @@ The RTL is frozen at commit b3ee3e0. The runs to GDS at both levels and their si
 called for no RTL change: every failure they found was in constraints, clock trees, repair or
 the grid. From here on an RTL change needs a reason from a report, a review or a failing test,
 and CI runs coverage with the bench and mutants.
+
+One change followed, to the scan ports alone (Modes and scan): the partitions went from four
+chains to five and the top's scan_in and scan_out from 35 bits to 43, because no whole number of
+top chains came within 10% of four lane chains a partition, the miss that the sign-off pending
+list carried as scan_chain_balance. Keeping four chains and the miss was set aside, since the rule
+holds for every chain and five chains also cut the shift time by a fifth. The change moves the
+south edge's pins and the partition's east edge, so both levels are built again from synthesis,
+and the lane is signed off again before the top is placed on its views.
 
 .. list-table::
    :header-rows: 1

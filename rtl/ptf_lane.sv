@@ -16,8 +16,8 @@ module ptf_lane #(
   input  logic         test_clk,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out,
+  input  logic [4:0]   scan_in,
+  output logic [4:0]   scan_out,
 
   // CONFIGURATION AND STATUS
   input  logic [2:0]   cfg_lane_id,
@@ -63,7 +63,7 @@ module ptf_lane #(
   );
 
   // Chains are stitched after synthesis.
-  assign scan_out = 4'b0000;
+  assign scan_out = 5'b00000;
 
   // RESETS
 

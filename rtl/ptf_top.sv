@@ -62,8 +62,8 @@ module ptf_top (
   input  logic          test_clk,
   input  logic          test_mode,
   input  logic          scan_en,
-  input  logic [34:0]   scan_in,   // 32 through the lanes, 3 of the top's own
-  output logic [34:0]   scan_out
+  input  logic [42:0]   scan_in,   // 40 through the lanes, 3 of the top's own
+  output logic [42:0]   scan_out
 );
 
   // CLOCKS
@@ -140,8 +140,8 @@ module ptf_top (
     .test_clk          (test_clk),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[3:0]),
-    .scan_out          (scan_out[3:0]),
+    .scan_in           (scan_in[4:0]),
+    .scan_out          (scan_out[4:0]),
     .cfg_lane_id       (3'd0),
     .cfg_marker_period (cfg_marker_period),
     .cfg_pilot_period  (cfg_pilot_period[0]),
@@ -171,8 +171,8 @@ module ptf_top (
     .test_clk          (test_clk),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[7:4]),
-    .scan_out          (scan_out[7:4]),
+    .scan_in           (scan_in[9:5]),
+    .scan_out          (scan_out[9:5]),
     .cfg_lane_id       (3'd1),
     .cfg_marker_period (cfg_marker_period),
     .cfg_pilot_period  (cfg_pilot_period[1]),
@@ -202,8 +202,8 @@ module ptf_top (
     .test_clk          (test_clk),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[11:8]),
-    .scan_out          (scan_out[11:8]),
+    .scan_in           (scan_in[14:10]),
+    .scan_out          (scan_out[14:10]),
     .cfg_lane_id       (3'd2),
     .cfg_marker_period (cfg_marker_period),
     .cfg_pilot_period  (cfg_pilot_period[2]),
@@ -233,8 +233,8 @@ module ptf_top (
     .test_clk          (test_clk),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[15:12]),
-    .scan_out          (scan_out[15:12]),
+    .scan_in           (scan_in[19:15]),
+    .scan_out          (scan_out[19:15]),
     .cfg_lane_id       (3'd3),
     .cfg_marker_period (cfg_marker_period),
     .cfg_pilot_period  (cfg_pilot_period[3]),
@@ -264,8 +264,8 @@ module ptf_top (
     .test_clk          (test_clk),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[19:16]),
-    .scan_out          (scan_out[19:16]),
+    .scan_in           (scan_in[24:20]),
+    .scan_out          (scan_out[24:20]),
     .cfg_lane_id       (3'd4),
     .cfg_marker_period (cfg_marker_period),
     .cfg_pilot_period  (cfg_pilot_period[4]),
@@ -295,8 +295,8 @@ module ptf_top (
     .test_clk          (test_clk),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[23:20]),
-    .scan_out          (scan_out[23:20]),
+    .scan_in           (scan_in[29:25]),
+    .scan_out          (scan_out[29:25]),
     .cfg_lane_id       (3'd5),
     .cfg_marker_period (cfg_marker_period),
     .cfg_pilot_period  (cfg_pilot_period[5]),
@@ -326,8 +326,8 @@ module ptf_top (
     .test_clk          (test_clk),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[27:24]),
-    .scan_out          (scan_out[27:24]),
+    .scan_in           (scan_in[34:30]),
+    .scan_out          (scan_out[34:30]),
     .cfg_lane_id       (3'd6),
     .cfg_marker_period (cfg_marker_period),
     .cfg_pilot_period  (cfg_pilot_period[6]),
@@ -357,8 +357,8 @@ module ptf_top (
     .test_clk          (test_clk),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[31:28]),
-    .scan_out          (scan_out[31:28]),
+    .scan_in           (scan_in[39:35]),
+    .scan_out          (scan_out[39:35]),
     .cfg_lane_id       (3'd7),
     .cfg_marker_period (cfg_marker_period),
     .cfg_pilot_period  (cfg_pilot_period[7]),
@@ -379,7 +379,7 @@ module ptf_top (
   );
 
   // The top's own chains are stitched by the flow.
-  assign scan_out[34:32] = 3'b000;
+  assign scan_out[42:40] = 3'b000;
 
   // DESKEW
   logic enable;

@@ -15,7 +15,7 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 THRESHOLDS = ("RVT", "LVT", "SLVT")
 LANES = 8
-LANE_CHAINS = 4
+LANE_CHAINS = 5
 MARGIN = 128  # shift cycles beyond the longest chain
 TESTBENCH = "scan_shift_tb"
 
@@ -221,7 +221,7 @@ lane_models = cell_models(lane_cells, "ptf_lane") if top else []
 
 
 # CHAINS
-# Every scan port must carry exactly one recorded chain. At the top, chains 0 to 31 are the
+# Every scan port must carry exactly one recorded chain. At the top, chains 0 to 39 are the
 # lanes' own chains seen through the partitions' ports.
 def port_index(name, port):
     match = re.fullmatch(port + r"\[(\d+)\]", name)

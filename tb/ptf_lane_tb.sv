@@ -34,7 +34,7 @@ module ptf_lane_tb;
   logic         core_clk = 1'b0;
   logic         core_srst = 1'b1;
   logic         test_clk = 1'b0;
-  logic [3:0]   scan_out;
+  logic [4:0]   scan_out;
   logic [2:0]   cfg_lane_id = 3'd3;
   logic [15:0]  cfg_marker_period = 16'd64;
   logic [12:0]  cfg_pilot_period = '0;
@@ -63,7 +63,7 @@ module ptf_lane_tb;
     .test_clk          (test_clk),
     .test_mode         (1'b0),
     .scan_en           (1'b0),
-    .scan_in           (4'd0),
+    .scan_in           (5'd0),
     .scan_out          (scan_out),
     .cfg_lane_id       (cfg_lane_id),
     .cfg_marker_period (cfg_marker_period),

@@ -44,7 +44,7 @@ module ptf_tb;
   logic           ahb_hreadyout;
   logic           ahb_hresp;
   logic           ahb_irq;
-  logic [34:0]    scan_out;
+  logic [42:0]    scan_out;
   logic           ready_hold = 1'b0;    // another slave's wait state
 
   assign ahb_hready = ahb_hreadyout & ~ready_hold;
@@ -105,7 +105,7 @@ module ptf_tb;
     .test_clk      (test_clk),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (35'd0),
+    .scan_in       (43'd0),
     .scan_out      (scan_out)
   );
 
@@ -1098,6 +1098,7 @@ module ptf_tb;
     traffic(5 * FRAME_WORDS);
     expect_sticky("IF-57", STICKY_ERRORS, 32'h0);
     expect_running("IF-54");
+    $display("FIGURE lost_words %0d", lost_words + duplicated_words + corrupt_words);
   endtask
 
   // LANE STORAGE FULL

@@ -38,7 +38,7 @@ module ptf_xcheck_tb;
   wire           ahb_hreadyout;
   wire           ahb_hresp;
   wire           ahb_irq;
-  wire [34:0]    scan_out;
+  wire [42:0]    scan_out;
 
   assign ahb_hready = bus_live ? ahb_hreadyout : 1'b1;
 
@@ -81,7 +81,7 @@ module ptf_xcheck_tb;
     .test_clk (1'b0),
     .test_mode (1'b0),
     .scan_en (1'b0),
-    .scan_in (35'd0),
+    .scan_in (43'd0),
     .scan_out (scan_out)
   );
 

@@ -41,7 +41,7 @@ $(TOP_PNR)/stamps/$(1): $(2) $(TOP_BACKEND_COMMON) $(3) FORCE
 endef
 
 $(eval $(call top_backend_stage,4_1_cts,flow/backend/top_cts.tcl,$(TOP)/3_4_place.odb $(TOP_SDC) $(TOP_TREE_LANE_LIBS),$(TOP_TREE_ENV)))
-$(eval $(call top_backend_stage,5_1_grt,flow/backend/top_global_route.tcl,$(TOP_PNR)/4_1_cts.odb flow/backend/repair.tcl $(TOP_TREE_LANE_LIBS),$(TOP_TREE_ENV)))
+$(eval $(call top_backend_stage,5_1_grt,flow/backend/top_global_route.tcl,$(TOP_PNR)/4_1_cts.odb flow/backend/repair.tcl flow/backend/clock_swaps.tcl $(TOP_TREE_LANE_LIBS),$(TOP_TREE_ENV)))
 $(eval $(call top_backend_stage,5_2_route,flow/backend/top_detail_route.tcl,$(TOP_PNR)/5_1_grt.odb $(TOP_TREE_LANE_LIBS),$(TOP_TREE_ENV)))
 $(eval $(call top_backend_stage,5_3_eco,flow/backend/top_eco.tcl,flow/backend/top_eco_settings.tcl flow/backend/top_net_names.tcl flow/backend/eco_common.tcl \
 	$(TOP_PNR)/5_3_swap.odb $(TOP_PNR)/5_3_swap.spef $(TOP_PNR)/reports/eco_lists_5_3_swap.txt $(TOP_LANE_LIBS)))
@@ -79,9 +79,10 @@ $(eval $(call top_extraction,5_3_swap))
 # THRESHOLD SWAPS
 # As in the lane (vt_swap.tcl): the routed database's last hold and slew misses are mended by
 # threshold twins, which leave the wiring as it is, ahead of the ECO, on the lane's final views.
-# TOP_CLOCK_BALANCE = 1 balances the core clock first by threshold twins of its buffers
-# (clock_balance.tcl). It is left out by default: on the build of records 014 and 015 it met the
-# core_clk skew but cost hold at FF on SRAM inputs that the swaps could not mend (record 015).
+# TOP_CLOCK_BALANCE = 1 balances the core clock once more on the routes by threshold twins of its
+# buffers (clock_balance.tcl), as the global-route stage does. It is left out by default: on the
+# build of records 014 and 015, balanced there alone, it met the core_clk skew but cost hold at FF
+# on SRAM inputs that the swaps could not mend (record 015).
 TOP_CLOCK_BALANCE ?= 0
 $(TOP_PNR)/5_3_swap.odb: $(TOP_PNR)/stamps/5_3_swap
 	@echo "ptf_top: 5_3_swap"
@@ -91,7 +92,7 @@ $(TOP_PNR)/5_3_swap.odb: $(TOP_PNR)/stamps/5_3_swap
 		> $(TOP_PNR)/logs/5_3_swap.log 2>&1 || { tail -n 40 $(TOP_PNR)/logs/5_3_swap.log; exit 1; }; \
 	echo "5_3_swap $$(( $$(date +%s) - start )) s" >> $(TOP_PNR)/logs/times.log
 	@test -f $@
-$(TOP_PNR)/stamps/5_3_swap: flow/backend/vt_swap.sh flow/backend/vt_swap.tcl flow/backend/clock_balance.tcl \
+$(TOP_PNR)/stamps/5_3_swap: flow/backend/vt_swap.sh flow/backend/vt_swap.tcl flow/backend/clock_balance.tcl flow/backend/clock_swaps.tcl \
 		flow/backend/top_eco_settings.tcl \
 		flow/backend/top_net_names.tcl $(TOP_BACKEND_COMMON) $(TOP_PNR)/5_2_route.odb $(TOP_PNR)/5_2_route.spef \
 		$(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_LANE_LIBS) FORCE

@@ -1,44 +1,19 @@
 source [file dirname [info script]]/top_load.tcl
 source [file dirname [info script]]/top_eco_settings.tcl
 
-# CORE CLOCK BALANCE ON THE ROUTED TOP, BY THRESHOLD SWAPS OF CLOCK BUFFERS
-# The tree is balanced at the clock tree stage on estimated wires. On the routes the SRAM field's
-# gated branches come later than estimated, and core_clk skew across the top's registers, the SRAM
-# pins and the lanes' registers came out at 119.8 ps at SS against 100 ps. The clock buffers are
-# SLVT, and a buffer and its LVT and RVT twins differ only in their implant layers, so a swap to a
-# slower twin delays every sink below the buffer and leaves the wiring as routed.
-#
-# Steps, one session each, the first ahead of vt_swap.tcl's steps (vt_swap.sh):
-#   clock     func at SS and FF: each pass finds the clock buffers whose sinks include one earlier
-#             than the latest sink less clock_balance_skew at either corner, while the buffer's
-#             own latest sink stays clock_balance_guard under the latest sink and none of its
-#             sinks stands more than a band over that threshold, at both corners; the highest
-#             such buffer of each branch takes its next slower twin. The band keeps sinks that are
-#             in time from being delayed with the early ones, since each ps of delay at a capture
-#             pin is a ps of hold lost on the paths into it; it widens through
-#             clock_balance_bands each time no buffer qualifies. Passes end when none qualifies
-#             at the widest band or after clock_balance_passes.
+source [file dirname [info script]]/clock_swaps.tcl
+
+# CORE CLOCK BALANCE ON THE ROUTED TOP
+# The balance of the global-route stage (clock_swaps.tcl) is made once more on the routed
+# database, whose wiring it leaves as routed. Steps, one session each, ahead of vt_swap.tcl's
+# steps (vt_swap.sh):
+#   clock     func at SS and FF, the balance itself.
 #   clock_TT  func at TT: a swapped buffer that drives a register, clock gate, SRAM or lane clock
 #             pin over clock_balance_slew_ps goes back to its own threshold.
-# Sinks are the top's register clock pins, the SRAMs' clock pins and the lanes' core_clk pins,
-# the last with the earliest and the latest clock tree path of the lane's timing view added.
 # Swaps are written to reports/vt_swaps.txt with the reason clock, as vt_swap.tcl writes its own.
 set step $::env(SWAP_STEP)
 set swap_file $reports/vt_swaps.txt
 set ::clock_tree_built 1
-set vt_order {SL L R}
-
-proc twin_slower {master} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base vt]} {
-    return ""
-  }
-  set index [expr {[lsearch -exact $::vt_order $vt] + 1}]
-  if {$index >= [llength $::vt_order]} {
-    return ""
-  }
-  set name $base[lindex $::vt_order $index]
-  return [expr {[[ord::get_db] findMaster $name] eq "NULL" ? "" : $name}]
-}
 
 proc read_swaps {} {
   set swaps {}
@@ -85,65 +60,27 @@ proc record_swap {inst master reason} {
   replace_cell $inst [lindex [get_lib_cells */$master] 0]
 }
 
-# THE TREE ABOVE EACH SINK
-# From a sink up through buffers, clock gates and the clock mux to the port: the buffers on the
-# way, named as the timer names them, nearest first.
-proc driver_cell {pin} {
-  set net [get_nets -quiet -of_objects $pin]
-  if {![llength $net]} {
-    return ""
-  }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  return [expr {[llength $driver] ? [get_cells -of_objects $driver] : ""}]
-}
-proc clock_input {inst} {
-  set inputs [get_pins -quiet -of_objects $inst -filter "direction == input"]
-  foreach pin $inputs {
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-      return $pin
-    }
-  }
-  foreach pin $inputs {
-    if {[get_property $pin lib_pin_name] in {A CLK}} {
-      return $pin
-    }
-  }
-  return ""
-}
-proc buffers_above {pin} {
-  set names {}
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set inst [driver_cell $pin]
-    if {$inst eq ""} {
-      break
-    }
-    if {[regexp {^BUF} [get_property $inst ref_name]]} {
-      set name [get_full_name $inst]
-      set ::cell_of($name) $inst
-      lappend names $name
-    }
-    set pin [clock_input $inst]
-    if {$pin eq ""} {
-      break
-    }
-  }
-  return $names
-}
-
-set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == ptf_lane"] -filter "name == core_clk"]
-set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master"] -filter "name == clk"]
+clock_sinks
 
 if {$step eq "clock_TT"} {
   # CLOCK PIN SLEW AT TT
-  set reverted 0
-  foreach swap [read_swaps] {
-    lassign $swap name master reason
-    if {$reason ne "clock"} {
+  # The tree's buffers are SLVT, so a clock buffer of another flavour was swapped here or on the
+  # global routes, and goes back to its SLVT twin.
+  foreach inst [get_cells -filter "ref_name =~ BUF*"] {
+    set name [get_full_name $inst]
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $output]
+    if {![llength $net] || [[sta::sta_to_db_net $net] getSigType] ne "CLOCK" || [dict exists $originals $name]} {
       continue
     }
+    if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [get_property $inst ref_name] -> base]} {
+      dict set originals $name ${base}SL
+    }
+  }
+  set reverted 0
+  dict for {name original} $originals {
     set inst [get_cells $name]
-    if {[get_property $inst ref_name] eq [dict get $originals $name]} {
+    if {[get_property $inst ref_name] eq $original || ![regexp {^BUF} $original]} {
       continue
     }
     set output [get_pins -of_objects $inst -filter "direction == output"]
@@ -159,8 +96,8 @@ if {$step eq "clock_TT"} {
       }
     }
     if {$worst > $clock_balance_slew_ps} {
-      record_swap $inst [dict get $originals $name] clockslew
-      puts [format "clock_TT: %s back to %s, clock pin slew %.1f ps" $name [dict get $originals $name] $worst]
+      record_swap $inst $original clockslew
+      puts [format "clock_TT: %s back to %s, clock pin slew %.1f ps" $name $original $worst]
       incr reverted
     }
   }
@@ -170,128 +107,7 @@ if {$step eq "clock_TT"} {
   exit
 }
 
-# ARRIVALS
-# Each sink's earliest and latest arrival at each corner, in ps.
-foreach corner $corners {
-  set lane_offset($corner) [lane_insertion $corner]
-}
-proc sink_arrivals {} {
-  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
-  set arrivals [dict create]
-  foreach corner $::corners {
-    dict for {pin times} $registers {
-      set time [expr {[dict get $times $corner] * 1e12}]
-      dict set arrivals [get_full_name $pin] $corner [list $time $time]
-    }
-    foreach pin $::sram_pins {
-      set time [lindex [pin_arrivals [list $pin] core_clk $corner] 0]
-      dict set arrivals [get_full_name $pin] $corner [list $time $time]
-    }
-    lassign $::lane_offset($corner) low high
-    foreach pin $::lane_pins {
-      set time [lindex [pin_arrivals [list $pin] core_clk $corner] 0]
-      dict set arrivals [get_full_name $pin] $corner [list [expr {$time + $low}] [expr {$time + $high}]]
-    }
-  }
-  return $arrivals
-}
-
-set arrivals [sink_arrivals]
-set below [dict create]
-set above [dict create]
-foreach name [dict keys $arrivals] {
-  set pin [get_pins $name]
-  set chain [buffers_above $pin]
-  dict set above $name $chain
-  foreach buffer $chain {
-    dict lappend below $buffer $name
-  }
-}
-puts "clock: [dict size $arrivals] sinks, [dict size $below] clock buffers above them"
-report_clock_arrivals "clock, before"
-
-set swaps 0
-set bands $clock_balance_bands
-set band [lindex $bands 0]
-for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
-  if {$pass > 0} {
-    set arrivals [sink_arrivals]
-  }
-  foreach corner $corners {
-    set early($corner) INF
-    set late($corner) -INF
-    dict for {name times} $arrivals {
-      lassign [dict get $times $corner] low high
-      set early($corner) [expr {min($early($corner), $low)}]
-      set late($corner) [expr {max($late($corner), $high)}]
-    }
-    puts [format "clock, pass %d, %s: sinks %.1f to %.1f ps, skew %.1f ps" $pass $corner \
-      $early($corner) $late($corner) [expr {$late($corner) - $early($corner)}]]
-  }
-  set candidates [dict create]
-  dict for {buffer names} $below {
-    set fits 1
-    set has_early 0
-    foreach corner $corners {
-      set low INF
-      set high -INF
-      set high_low -INF
-      foreach name $names {
-        lassign [dict get $arrivals $name $corner] a b
-        set low [expr {min($low, $a)}]
-        set high [expr {max($high, $b)}]
-        set high_low [expr {max($high_low, $a)}]
-      }
-      # A lane's sink spans its view's earliest and latest clock tree path: the guard takes the
-      # latest, the band the earliest, since that is the one that the threshold judges.
-      if {$high > $late($corner) - $clock_balance_guard
-          || $high_low > $late($corner) - $clock_balance_skew + $band} {
-        set fits 0
-      }
-      if {$low < $late($corner) - $clock_balance_skew} {
-        set has_early 1
-      }
-    }
-    if {$fits && $has_early && [twin_slower [get_property $::cell_of($buffer) ref_name]] ne ""} {
-      dict set candidates $buffer 1
-    }
-  }
-  # The highest candidate of each branch: one whose buffers above hold no other candidate.
-  set chosen {}
-  dict for {buffer _} $candidates {
-    set chain [dict get $above [lindex [dict get $below $buffer] 0]]
-    set index [lsearch -exact $chain $buffer]
-    if {$index < 0} {
-      error "clock buffer $buffer is not above its own sink"
-    }
-    set highest 1
-    foreach higher [lrange $chain [expr {$index + 1}] end] {
-      if {[dict exists $candidates $higher]} {
-        set highest 0
-        break
-      }
-    }
-    if {$highest} {
-      lappend chosen $buffer
-    }
-  }
-  if {![llength $chosen]} {
-    set bands [lrange $bands 1 end]
-    if {![llength $bands]} {
-      puts "clock, pass $pass: no clock buffer qualifies"
-      break
-    }
-    set band [lindex $bands 0]
-    puts "clock, pass $pass: no clock buffer qualifies, band widened to $band ps"
-    continue
-  }
-  foreach buffer $chosen {
-    set inst $::cell_of($buffer)
-    record_swap $inst [twin_slower [get_property $inst ref_name]] clock
-    incr swaps
-  }
-  puts "clock, pass $pass: [llength $chosen] swaps"
-}
+set swaps [balance_clock {apply {{inst master} {record_swap $inst $master clock}}}]
 report_clock_arrivals "clock, after"
 foreach corner $corners {
   puts [format "clock, %s: setup %.1f ps, hold %.1f ps after the clock swaps" $corner \

@@ -16,20 +16,6 @@ set eco_setup_floor 10     ;# ps of setup slack that a padded endpoint keeps at 
 set eco_list_sessions {func SS func TT func FF shift SS shift TT shift FF}
 set eco_clock_reach 2.0    ;# um around a new or resized cell within which clock nets are routed again
 set eco_route_attempts 40  ;# detailed routes started again after DRT-1231
-# Core clock balance by threshold swaps of clock buffers (clock_balance.tcl), in ps. The target
-# skew lies under the plan's 100 ps: the lanes' sinks are taken with their view's clock tree paths,
-# which spanned 447.2 to 538.0 ps at SS where flat timing read 456.7 to 532.2. The guard keeps a
-# slowed branch under the latest sink: on the routed top, one threshold step of the buffer ahead of
-# the register tree moved its earliest sink by 3.3 ps (SLVT to LVT) and 6.0 ps (LVT to RVT) at SS.
-# The bands are the most that a slowed branch's sinks may stand over the target's threshold, in
-# turn: with a band of 20 ps alone the balance stopped at 103.9 ps at FF, and with none it left
-# hold at FF at -10.6 ps on SRAM inputs in the final report.
-# Clock pins are held to sign-off's 60 ps at TT.
-set clock_balance_skew 90
-set clock_balance_guard 4
-set clock_balance_bands {20 40 1e9}
-set clock_balance_passes 20
-set clock_balance_slew_ps 60
 # Threshold swaps (vt_swap.tcl), as in the lane.
 set vt_swap_hold_margin 3
 set vt_swap_setup_floor 25

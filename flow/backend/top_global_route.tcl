@@ -1,5 +1,6 @@
 source [file dirname [info script]]/top_load.tcl
 source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/clock_swaps.tcl
 set ::clock_tree_built 1
 read_top_stage $pnr/4_1_cts.odb $repair_corners
 set_placement_padding -global -left $place_padding -right $place_padding
@@ -70,6 +71,24 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 # hold from -0.2 to -14.8 ps.
 estimate_parasitics -global_routing
 report_slacks "global route"
+
+# CORE CLOCK BALANCE ON THE ROUTES
+# The tree stage balances on estimated wires, and on the global routes of record 014 the SRAM
+# field's gated branches came up to 80 ps later than estimated. The balance is made again here on
+# the routes, by threshold swaps of clock buffers, ahead of the repair rounds, so that their delay
+# cells pay for the hold that it costs before the detailed route.
+set corners $repair_corners
+clock_sinks
+set clock_swaps [balance_clock {apply {{inst master} {replace_cell $inst [lindex [get_lib_cells */$master] 0]}}}]
+puts "clock balance on the global routes: $clock_swaps swaps"
+# The port budgets count from the mean arrival, which the swaps move, so the constraints are read
+# again.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+cut_lockup_crossings
+report_clock_arrivals "after the clock balance"
+report_slacks "after the clock balance"
+
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 proc worst_hold {} {
   return [tcl::mathfunc::min {*}[lmap corner $::stage_corners {sta::worst_slack -scene $corner -min}]]

@@ -16,7 +16,7 @@ set test [at_mean_arrival test_clk]
 
 set shift_inputs [get_ports {lane_valid lane_data[*] core_srst cfg_* dsk_restart dsk_release exp_advance scan_en scan_in[*]}]
 set_input_delay {*}$test -max 3500 -add_delay $shift_inputs
-set_input_delay {*}$test -min 0 -add_delay $shift_inputs
+set_input_delay {*}$test -min -20 -add_delay $shift_inputs
 
 set_output_delay {*}$test -max 3500 -add_delay [all_outputs]
-set_output_delay {*}$test -min 0 -add_delay [all_outputs]
+set_output_delay {*}$test -min -20 -add_delay [all_outputs]

@@ -35,4 +35,11 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $pnr/$stage.spef
-write_timing_model -library_name ptf_lane_$::env(VIEW) -cell_name ptf_lane $views/ptf_lane_$::env(VIEW).lib
+set view $views/ptf_lane_$::env(VIEW).lib
+write_timing_model -library_name ptf_lane_$::env(VIEW) -cell_name ptf_lane $view
+
+# INPUT SLEW LIMIT
+# The model gives the lane's input pins no slew limit, so neither the top's repair nor its sign-off
+# saw the top's wires into them: on the build of record 015 the cfg pins of u_lane_0 took up to
+# 628 ps and its test_clk pin 667 ps at SS.
+limit_input_slew $view $view_max_transition

@@ -139,6 +139,23 @@ proc check_all_pins_placed {} {
   }
 }
 
+# TIMING VIEWS
+# write_timing_model gives a block's input pins no slew limit. Each is held to the limit of the
+# kit's cells, which the block's first cell behind the pin has.
+proc limit_input_slew {file limit} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $limit;" text]
+  if {!$count} {
+    error "no input pin in $file"
+  }
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "views: $count input pins of [file tail $file] held to $limit ps"
+}
+
 # SUPPLIES
 # Every cell must have both supply pins on their nets, and every shape of each grid must
 # reach the others. A miss stops the stage.

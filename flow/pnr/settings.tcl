@@ -32,6 +32,9 @@ set place_density(ptf_lane) 0.68
 set place_density(ptf_top) 0.60
 set place_padding 1
 
+# VIEWS
+set view_max_transition 320 ;# ps, the kit's limit at every corner
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer(ptf_lane) M5

@@ -39,3 +39,4 @@ estimate_parasitics -placement
 report_clock_min_period
 write_timing_model -library_name ptf_lane_$::env(VIEW) -cell_name ptf_lane \
   $views/ptf_lane_$::env(VIEW).lib
+limit_input_slew $views/ptf_lane_$::env(VIEW).lib $view_max_transition

@@ -7,7 +7,7 @@ buffer_ports
 # TOP PORT BUFFERS ON THEIR PORTS
 # Global placement drew the input buffers of ahb_hwdata[23] to [28] about 140 um inward, and their
 # long port wires broke the slew limit on the routed top. Every port buffer of the top is therefore
-# put in the free sites nearest its pin and fixed there before global placement, so that the wire
+# put in the free sites nearest its pin and fixed there for global placement, so that the wire
 # from the pin is short and the placer works around it.
 # Rows are kept by level (one level a row height), each level a list of row segments.
 proc row_levels {} {
@@ -59,15 +59,18 @@ proc busy_intervals {base height count} {
   return $busy
 }
 
-# The free x nearest target on one level for a cell of the given width, or "" within reach.
+# The free x nearest target on one level for a cell of the given width, or "" within reach. The
+# back end pads every cell by place_padding sites on each side, so a fixed cell keeps twice that
+# from its neighbours.
 proc free_spot {segments busy target width reach} {
   set best ""
   foreach segment $segments {
     lassign $segment row_x0 row_x1 site
+    set gap [expr {2 * $::place_padding * $site}]
     set candidates [list [expr {max($row_x0, min($row_x1 - $width, $target))}]]
     foreach interval $busy {
       lassign $interval x0 x1
-      lappend candidates $x1 [expr {$x0 - $width}]
+      lappend candidates [expr {$x1 + $gap}] [expr {$x0 - $width - $gap}]
     }
     foreach x $candidates {
       set x [expr {$row_x0 + (($x - $row_x0 + $site - 1) / $site) * $site}]
@@ -77,7 +80,7 @@ proc free_spot {segments busy target width reach} {
       set clear 1
       foreach interval $busy {
         lassign $interval x0 x1
-        if {$x < $x1 && $x + $width > $x0} {
+        if {$x < $x1 + $gap && $x + $width + $gap > $x0} {
           set clear 0
           break
         }
@@ -154,6 +157,14 @@ if {$level eq "ptf_top"} {
 global_placement -timing_driven -routability_driven \
   -density $place_density($level) \
   -pad_left $place_padding -pad_right $place_padding
+
+# The port buffers are released once placed, since repair may size them up and legalization must
+# then move them by a site or two.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

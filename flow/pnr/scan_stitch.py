@@ -9,6 +9,7 @@ BUFFER = "BUFx2_ASAP7_75t_R"
 LOCKUP = "DLLx1_ASAP7_75t_R"
 TEST_PORTS = {"test_clk", "test_mode", "scan_en"}
 COLUMN_WIDTH = 3.0  # um, width of one pass of the serpentine
+GATE_WINDOW = 24.0  # um, the columns inside which each clock gate's flops are kept together
 
 
 def fail(message):
@@ -77,6 +78,32 @@ for flop in flops:
     if len(clocks) != 1:
         fail(f"{flop.getName()} has no single functional clock: {sorted(clocks)}")
     domain[flop.getName()] = clocks.pop()
+
+
+# CLOCK GATES
+# The clock gate whose output reaches a flop's clock pin, through buffers, or "" for an ungated
+# flop. The routed lane of record 014 padded 9,934 scan pairs for hold where the chain passed
+# from one gate's flops to another's: the two clock paths then share nothing below the gates, and
+# the derates on the rest cost more than the hold time, while pairs behind one leaf needed no
+# cell. Keeping each gate's flops together over the whole band cut such pairs from 8,001 to 440
+# on that lane's placement but made the scan wiring 8.5 times as long (112.5 mm); within windows
+# of 24 um they came to 2,254, with 60.7 mm of scan wiring against 13.2.
+def clock_gate(net, depth=0):
+    source = driver(net) if net is not None else None
+    while source is not None and depth < 40:
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            return inst.getName()
+        if not re.match(r"(BUF|INV|HB)", master):
+            return ""
+        net = inst.findITerm("A").getNet()
+        source = driver(net) if net is not None else None
+        depth += 1
+    return ""
+
+
+gate = {flop.getName(): clock_gate(flop.findITerm("CLK").getNet()) for flop in flops}
 
 
 # SYNCHRONIZER FIRST STAGES
@@ -171,17 +198,33 @@ def edge_coordinates(point):
 
 
 def walk(members, outward):
-    # serpentine of narrow columns, away from the edge or back towards it
+    # serpentine of narrow columns, away from the edge or back towards it, taken in windows of
+    # a few columns, inside which each clock gate's flops follow each other in their serpentine
+    # order, the gates in the order of their first flop on the way out and of their last on the
+    # way back, so that the walk still starts and ends at the edge
     columns = {}
     width = int(COLUMN_WIDTH * dbu)
     for inst in members:
         away, along = edge_coordinates(center(inst))
         columns.setdefault(away // width, []).append((along, away, inst))
-    ordered = []
-    for turn, key in enumerate(sorted(columns, reverse=not outward)):
-        ordered += [item[2] for item in sorted(columns[key], key=lambda item: item[:2],
-                                               reverse=(turn % 2 == 1))]
-    return ordered
+    keys = sorted(columns, reverse=not outward)
+    window = max(1, round(GATE_WINDOW / COLUMN_WIDTH))
+    walked = []
+    turn = 0
+    for start in range(0, len(keys), window):
+        ordered = []
+        for key in keys[start:start + window]:
+            ordered += [item[2] for item in sorted(columns[key], key=lambda item: item[:2],
+                                                   reverse=(turn % 2 == 1))]
+            turn += 1
+        rank = {}
+        for position, inst in enumerate(ordered):
+            if outward:
+                rank.setdefault(gate[inst.getName()], position)
+            else:
+                rank[gate[inst.getName()]] = position
+        walked += sorted(ordered, key=lambda inst: rank[gate[inst.getName()]])
+    return walked
 
 
 by_domain = {}

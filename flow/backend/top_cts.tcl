@@ -32,9 +32,10 @@ foreach inst [$block getInsts] {
 # MACRO CLOCK PINS
 # The tree builder puts SRAMs and lanes on one macro tree, fed far from the registers. Their
 # clock pins are taken off the net here: the SRAMs go on the register tree and the lanes on a
-# trunk of their own once the tree stands.
+# trunk of their own once the tree stands, for core_clk and for test_clk.
 set sram_pins {}
 set lane_pins {}
+set lane_test_pins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq $sram_master} {
@@ -44,6 +45,9 @@ foreach inst [$block getInsts] {
   } elseif {$master eq "ptf_lane"} {
     set iterm [$inst findITerm core_clk]
     lappend lane_pins $iterm
+    $iterm disconnect
+    set iterm [$inst findITerm test_clk]
+    lappend lane_test_pins $iterm
     $iterm disconnect
   }
 }
@@ -244,21 +248,39 @@ set port_net [[[[$block findInst u_core_clock_mux/u_mux] findITerm A1] getNet] g
 set root [build_trunk $port_net $lane_pins lane_clock $clock_root_buffer]
 
 # The wire from the port to the middle of the lane stack is over 250 um, so it gets repeaters.
-lassign [[$block findInst $root] getLocation] root_x root_y
-set port_x [$pin xMin]
-set port_y [$core yMin]
-set length [ord::dbu_to_microns [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]]
-set repeaters [expr {int(ceil($length / $clock_repeater_distance)) - 1}]
-set load $root/A
-for {set index 1} {$index <= $repeaters} {incr index} {
-  set fraction [expr {double($index) / ($repeaters + 1)}]
-  set x [ord::dbu_to_microns [expr {round($root_x + ($port_x - $root_x) * $fraction)}]]
-  set y [ord::dbu_to_microns [expr {round($root_y + ($port_y - $root_y) * $fraction)}]]
-  insert_buffer -buffer_cell $clock_trunk_buffer -load_pins $load -location [list $x $y] \
-    -buffer_name lane_clock_repeater -net_name lane_clock_repeater
-  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $load]] -filter "direction == output"]
-  set load [get_full_name [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+proc trunk_repeaters {root port_x port_y name} {
+  lassign [[[ord::get_db_block] findInst $root] getLocation] root_x root_y
+  set length [ord::dbu_to_microns [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]]
+  set repeaters [expr {int(ceil($length / $::clock_repeater_distance)) - 1}]
+  set load $root/A
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    set x [ord::dbu_to_microns [expr {round($root_x + ($port_x - $root_x) * $fraction)}]]
+    set y [ord::dbu_to_microns [expr {round($root_y + ($port_y - $root_y) * $fraction)}]]
+    insert_buffer -buffer_cell $::clock_trunk_buffer -load_pins $load -location [list $x $y] \
+      -buffer_name ${name}_repeater -net_name ${name}_repeater
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $load]] -filter "direction == output"]
+    set load [get_full_name [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
+  }
 }
+trunk_repeaters $root [$pin xMin] [$core yMin] lane_clock
+
+# LANE TEST CLOCK TRUNK
+# Left to the tree builder, the lanes' test_clk pins shared one net with the clock muxes, 203 um
+# wide: on the build of record 015 u_lane_0's pin saw 667 ps of slew and the lanes' pins spread
+# over 155 ps, which flat timing read as shift hold misses of up to 66.4 ps at FF on lane_data.
+# They get a trunk like core_clk's, from a buffer beside the test_clk port that also drives the
+# clock muxes.
+set test_net [[$block findBTerm test_clk] getNet]
+foreach iterm $lane_test_pins {
+  $iterm connect $test_net
+}
+set test_pin [[$block findBTerm test_clk] getBBox]
+insert_buffer -buffer_cell $clock_root_buffer -net [$test_net getName] -buffer_name test_clock_port \
+  -net_name test_clock_port -location [list [ord::dbu_to_microns [$test_pin xMin]] [ord::dbu_to_microns [$core yMin]]]
+set test_port_net [[[lindex $lane_test_pins 0] getNet] getName]
+set test_root [build_trunk $test_port_net $lane_test_pins lane_test_clock $clock_root_buffer]
+trunk_repeaters $test_root [$test_pin xMin] [$core yMin] lane_test_clock
 
 # PORT BUFFERS
 # The tree builder skips a clock net with one sink, which leaves hclk on the mux pin and each
@@ -478,44 +500,53 @@ puts "gated branch balance: $gate_buffers delay buffers ahead of [expr {[dict si
 sram_rounds again
 
 # LANE BALANCE
-# The lanes' registers must meet the top's at SS. Delay buffers go ahead of the trunk or of the
-# core_clk mux, whichever side is early, until the mean arrivals agree within the tolerance.
-set trunk_input [get_pins $root/A]
-set mux_input [get_pins u_core_clock_mux/u_mux/A1]
-lassign [lane_insertion SS] low high
-set step 0.0
-set last_gap 0.0
-set last_count 0
-for {set round 0} {$round < $clock_balance_rounds} {incr round} {
-  estimate_parasitics -placement
-  set top 0.0
-  set count 0
-  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-    set top [expr {$top + [dict get $times SS] * 1e12}]
-    incr count
+# The lanes' registers must meet the top's at SS, for core_clk in func and for test_clk in shift.
+# Delay buffers go ahead of the trunk or of the clock muxes, whichever side is early, until the
+# mean arrivals agree within the tolerance. The lane views are written in func and carry no
+# test_clk path, so the lanes' test_clk registers are taken to follow their pin by the core_clk
+# tree path: test_clk enters that tree through the lane's own clock mux.
+proc balance_lanes {clock lane_pin trunk_input top_inputs} {
+  lassign [lane_insertion SS] low high
+  set step 0.0
+  set last_gap 0.0
+  set last_count 0
+  for {set round 0} {$round < $::clock_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set top 0.0
+    set count 0
+    dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+      set top [expr {$top + [dict get $times SS] * 1e12}]
+      incr count
+    }
+    set top [expr {$top / $count}]
+    set lanes [pin_arrivals [get_pins -of_objects [get_cells -filter "ref_name == ptf_lane"] -filter "name == $lane_pin"] $clock SS]
+    set lane [expr {[tcl::mathop::+ {*}$lanes] / [llength $lanes] + ($low + $high) / 2.0}]
+    set gap [expr {$top - $lane}]
+    puts [format "lane balance, %s, round %d: top registers %.1f ps, lane registers %.1f ps, lane pins %s ps" \
+      $clock $round $top $lane [span $lanes]]
+    if {abs($gap) < $::clock_balance_tolerance} {
+      break
+    }
+    if {$last_count} {
+      set step [expr {abs($last_gap - $gap) / $last_count}]
+    }
+    set added [expr {$step > 1.0 ? max(1, round(abs($gap) / $step)) : 1}]
+    # Each clock mux input sits on a net of its own, so each takes its own delay buffers.
+    foreach load [expr {$gap > 0 ? [list $trunk_input] : $top_inputs}] {
+      set location [[[sta::sta_to_db_pin $load] getInst] getLocation]
+      for {set index 0} {$index < $added} {incr index} {
+        insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [get_full_name $load] \
+          -buffer_name clock_delay -net_name clock_delay \
+          -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+      }
+    }
+    set last_gap $gap
+    set last_count $added
   }
-  set top [expr {$top / $count}]
-  set lanes [pin_arrivals [get_pins -of_objects [get_cells -filter "ref_name == ptf_lane"] -filter "name == core_clk"] core_clk SS]
-  set lane [expr {[tcl::mathop::+ {*}$lanes] / [llength $lanes] + ($low + $high) / 2.0}]
-  set gap [expr {$top - $lane}]
-  puts [format "lane balance, round %d: top registers %.1f ps, lane registers %.1f ps" $round $top $lane]
-  if {abs($gap) < $clock_balance_tolerance} {
-    break
-  }
-  if {$last_count} {
-    set step [expr {abs($last_gap - $gap) / $last_count}]
-  }
-  set added [expr {$step > 1.0 ? max(1, round(abs($gap) / $step)) : 1}]
-  set load [expr {$gap > 0 ? $trunk_input : $mux_input}]
-  set location [[[sta::sta_to_db_pin $load] getInst] getLocation]
-  for {set index 0} {$index < $added} {incr index} {
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_full_name $load] \
-      -buffer_name clock_delay -net_name clock_delay \
-      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
-  }
-  set last_gap $gap
-  set last_count $added
 }
+balance_lanes core_clk core_clk [get_pins $root/A] [list [get_pins u_core_clock_mux/u_mux/A1]]
+balance_lanes test_clk test_clk [get_pins $test_root/A] \
+  [list [get_pins u_core_clock_mux/u_mux/B1] [get_pins u_ahb_clock_mux/u_mux/B1]]
 detailed_placement
 
 # TIMING REPAIR

@@ -406,10 +406,10 @@ Floorplan, clocking and power
      - Kind
      - Check
    * - PL-50
-     - Partitions placed at 58% utilization. Top outline rectangular at 1.4:1. Top channels at most
-       12 um wide.
+     - Partitions placed at 58% utilization, and at most 65% once routed, fill left out. Top
+       outline rectangular at 1.4:1. Top channels at most 12 um wide.
      - asserted
-     - floorplan check (utilization, outline, channel width)
+     - floorplan check (utilization, outline, channel width), on the final database too
    * - PL-51
      - Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry power only.
      - asserted
@@ -730,6 +730,14 @@ lane at about 26,000 cells after synthesis. The README's results table tracks th
      - 203,000
      - 8 x 26,065 + 33,710 = 242,230
      - 8 x 26,601 + 50,997 = 263,805
+
+The 58% of PL-50 sizes the partition's core from its placed netlist. The back end then adds the
+clock tree, hold cells and repair buffers, so the routed partition has its own bound of 65%, fill
+left out. On record 014's build the lane grew from 57.5% placed to 68.1% routed, 656 um² of the
+971 um² added being hold cells on scan paths between two clock gates. With the chains kept by
+clock gate the lane's clock tree stage came to 61.7% (5,644.5 um² of cells, taps aside, in a 9,146 um² core,
+record 016) against 64.7%, which leaves about 3 points for the repair on the global routes. The
+lane routed clean at 68.1%, so the bound also keeps M2 to M5 routable.
 
 The lane figures are those of synthesis at DESKEW_DEPTH 8 and of the placement run "ptf_lane, chains
 end at the east edge". The top figures are those of its synthesis and of the placement run "ptf_top,

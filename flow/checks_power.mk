@@ -31,9 +31,9 @@ vt-share:
 # Both levels are checked even when the first fails.
 floorplan-final:
 	@failed=""; \
-	$(OPENROAD) -python -exit scripts/check_floorplan.py ptf_lane $(FINAL_LANE_ODB) \
+	$(OPENROAD) -python -exit scripts/check_floorplan.py ptf_lane $(FINAL_LANE_ODB) --final \
 		--chains $(LANE)/scan_chains.json || failed="$$failed ptf_lane"; \
-	$(OPENROAD) -python -exit scripts/check_floorplan.py ptf_top $(FINAL_TOP_ODB) \
+	$(OPENROAD) -python -exit scripts/check_floorplan.py ptf_top $(FINAL_TOP_ODB) --final \
 		--chains $(TOP)/scan_chains.json --lane-chains $(LANE)/scan_chains.json \
 		|| failed="$$failed ptf_top"; \
 	test -z "$$failed" || { echo "floorplan-final: failed:$$failed"; exit 1; }

@@ -10,6 +10,7 @@ import odb
 # Targets from Requirements of the ibar-ptf block (sections Targets and Floorplan) and from
 # Interface of ptf_top (section Test ports)
 UTILIZATION = 0.58
+FINAL_UTILIZATION = 0.65
 ASPECT = (7, 5)
 MAX_CHANNEL_UM = 12.0
 LANE_CHAINS = 5
@@ -42,6 +43,7 @@ parser.add_argument("--chains")
 parser.add_argument("--lane-chains")
 parser.add_argument("--settings", default="flow/pnr/settings.tcl")
 parser.add_argument("--limits", default=None)
+parser.add_argument("--final", action="store_true", help="a routed database: utilization against its own bound")
 args = parser.parse_args()
 level = args.level
 limits_file = args.limits or f"signoff/{level}.limits.toml"
@@ -306,9 +308,13 @@ if level == "ptf_lane":
                    if not inst.getMaster().getName().startswith("FILLER"))
         core_area = (core.xMax() - core.xMin()) * (core.yMax() - core.yMin())
         share = area / core_area
-        check("utilization", abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE,
-              f"{100 * share:.1f}% of the core, target {100 * UTILIZATION:.0f} +/- "
-              f"{100 * UTILIZATION_TOLERANCE:.0f}%")
+        if args.final:
+            check("utilization", share <= FINAL_UTILIZATION,
+                  f"{100 * share:.1f}% of the core routed, at most {100 * FINAL_UTILIZATION:.0f}%")
+        else:
+            check("utilization", abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                  f"{100 * share:.1f}% of the core, target {100 * UTILIZATION:.0f} +/- "
+                  f"{100 * UTILIZATION_TOLERANCE:.0f}%")
     else:
         check("utilization", False, "cells are not placed")
 

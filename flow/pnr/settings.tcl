@@ -33,7 +33,8 @@ set place_density(ptf_top) 0.60
 set place_padding 1
 
 # VIEWS
-set view_max_transition 320 ;# ps, the kit's limit at every corner
+# The slew limit of a timing view's input pins, in ps: the kit's at every corner.
+set view_max_transition 320
 
 # ROUTING
 set min_routing_layer M2

@@ -419,10 +419,72 @@ which record 015 signed off.
      - not read
      - 015-clean-build-signoff.rst
 
+   * - ptf_top probe, port buffers held beside their pins through global placement (record
+       014's netlist, flow constraints)
+     - 3_4_place
+     - -126.0
+     - -242.0
+     - not read
+     - not read
+     - not routed
+     - not read
+     - 016-closure-probes.rst
+   * - ptf_top probe, ECO route keeping every other net's wiring, 64 delay cells on record 015's
+       balanced top
+     - 5_3_eco, stopped in iteration 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - 7,806 violations a fifth of the way (1,044-cell attempt)
+     - not read
+     - 016-closure-probes.rst
+   * - ptf_top probe, clocks on M6 and M7, SRAM feeds within 60 um, after the tree's repair
+     - 4_1_cts
+     - -23.9
+     - -62.1
+     - +1.1 (FF)
+     - not read
+     - not routed
+     - not read
+     - 016-closure-probes.rst
+   * - ptf_top probe, clocks on M6 and M7, test_clk trunk, ports held, func scan port cut, after
+       the tree's repair (skew 84.5 ps at SS, 73.3 ps at FF)
+     - 4_1_cts
+     - +11.4
+     - 0
+     - +7.8 (FF)
+     - not read
+     - not routed
+     - not read
+     - 016-closure-probes.rst
+   * - ptf_lane probe, chains kept by clock gate (record 014's placement stitched again), after
+       the tree's repair
+     - 4_1_cts
+     - +13.2
+     - 0
+     - +5.9 (FF)
+     - not read
+     - not routed
+     - 5,644.5, taps aside (5,918.5 in record 014)
+     - 016-closure-probes.rst
+   * - ptf_lane, five chains (commit 7216b04 with the constraints then), 4 threads
+     - 3_4_place
+     - +48.1
+     - 0
+     - not read
+     - not read
+     - not routed
+     - not read
+     - 016-closure-probes.rst
+
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 
 Present placement
 -----------------
+
+The placement of record 014's build; the five-chain netlist has been placed for the lane only
+(record 016).
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,17 @@ ps) and clock-pin slew at TT on 8 of 5,847 pins (95.9 ps). Of the own checks, co
 lane's utilization and the top's chain lengths miss and are pending too, so `make signoff` ends
 failed and names them; the scan shift, reset, Gray-bus, SLVT and IR checks pass.
 
-On the current back end, from the clock tree on, the repair times the shift-mode hold paths
+Since that run the closure work of record 016 changed the RTL's scan ports (five chains a
+partition, so that every chain at both levels is within 10%), the constraints (the reset pins
+timed in shift as in func, the scan ports cut from core_clk in func, the lane's shift budgets
+counted from the top's test_clk trunk) and the back end (port buffers held beside their pins
+through global placement, the top's clocks on M6 and M7 with the core clock balanced again on the
+global routes, a test_clk trunk to the lanes, scan chains kept by clock gate, input slew limits in
+the lanes' views). Those changes have been judged at placement and at the clock tree stage on
+probes of record 014's build only: no build of the current commit has been routed or signed off,
+so every measured figure below is still record 015's unless its row names record 016.
+
+On the back end of record 015, from the clock tree on, the repair times the shift-mode hold paths
 (constraints/ptf_*.backend.sdc); the repair on the global routes mends slew after its delay cells,
 over up to four rounds; the routed database's last misses are mended by threshold swaps that leave
 the wiring as it is (stage 5_3_swap); and the top's clock tree balances its clock gates' branches to
@@ -31,7 +41,7 @@ stage read core_clk skew of 95.2 ps at SS, but on the routes some gated branches
 come later, and 119.8 ps remains on the final database. A balance of the routed tree by threshold
 swaps of its clock buffers (TOP_CLOCK_BALANCE = 1, record 015) met the skew on a copy of the build
 (92.4 ps at SS and 97.2 ps at FF, flat) but left hold misses that only delay cells can mend, so
-`make signoff` leaves it out. The RTL is frozen at commit b3ee3e0. The specification is doc/interface.rst
+`make signoff` leaves it out. The RTL is frozen at commit b3ee3e0, its scan ports apart, which commit 7216b04 widened for five chains a partition. The specification is doc/interface.rst
 (ports, registers, behaviour) and doc/plan.rst (numbered requirements and the derivation of every
 size and margin).
 
@@ -50,14 +60,14 @@ figures marked (014) are from that build's lane, as record 014 gives them.
 | core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps; top +29.1 ps | sign-off, slack |
 | Hold, every mode and corner | no violation | lane no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
 | Line duty at 1/16 overhead, +100 ppm | at least 83.0% | 83.252% | bench, test=workload |
-| Lost or duplicated words | 0 | 0 in every run | bench, ten runs |
+| Lost or duplicated words at the skew tolerance | 0 at +100 ppm and at -100 ppm | 0 at +100 ppm (workload) and 0 at -100 ppm (slow_lanes, FIGURE lost_words since record 016); no run loses or repeats a word | bench (record 016 for -100 ppm) |
 | Line latency | 5 core cycles | 5 cycles, checked on every request | bench |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; lane 28 of 30, 18 of 20 | sign-off, mutants (runs/bench_mutants.rst) |
 | Coverage | 90% of lines and branches | top 99.36% and 99.18%; lane 100% and 100% | sign-off, coverage |
 | ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 38,083 routed | synthesis, placement, final report (014) |
 | ptf_top cells of its own | 38,000 after synthesis (limit), 19,000 planned | 33,700 synthesized, 44,858 routed (taps and macros aside) | synthesis, vt-share |
 | Cells, all levels | about 203,000 planned | 263,762 placed; 349,522 routed (8 x 38,083 + 44,858) | placement, vt-share |
-| Partition utilization | 58% | 57.5% placed; 68.1% routed, fill left out | floorplan check on 3_4_place; floorplan-final |
+| Partition utilization | 58% placed, at most 65% routed | 57.5% placed; 68.1% routed, fill left out (61.7% after the clock tree stage with the chains kept by clock gate, taps aside, record 016) | floorplan check on 3_4_place; floorplan-final |
 | Top outline | rectangular, 1.4:1 | 485.856 x 347.040 um, 1.40000:1 | floorplan check |
 | Top channels | at most 12 um | widest 12.000 um | floorplan check |
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met | floorplan check, routing |
@@ -69,14 +79,15 @@ figures marked (014) are from that build's lane, as record 014 gives them.
 | SLVT share | at most 32% of cells | lane 3.69% of 38,083 cells, top 1.96% of 44,858, all levels 3.47% of 349,522 | vt-share on the final databases |
 | Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.40% VDD and 0.37% VSS, top 1.22% and 1.08% (8.57 mV). Own split with the workload activity: partition 0.43% and 0.40%, top 1.14% and 0.97%, together 0.99% and 1.13% | sign-off, ir; ir-split |
 | DRC and LVS | clean | lane: 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean; top: 0 router violations, DRC deck clean on 343 of 1,715 windows, LVS clean | sign-off, drc and lvs |
-| Scan chains | 4 a partition, top chains within 10% | lane 4 of 2,479 to 2,480; top 3 of 1,948 to 1,949 (21% short); every chain shifts (lane 4 of 4, top 35 of 35 with the lanes, 85,189 flops) | floorplan check, scan shift check |
+| Scan chains | 5 a partition (4 until commit 7216b04), every chain within 10% | record 015: lane 4 of 2,479 to 2,480, top 3 of 1,948 to 1,949 (21% short), every chain shifts (lane 4 of 4, top 35 of 35 with the lanes, 85,189 flops); five chains: lane 5 of 1,983 to 1,984 at placement (record 016) | floorplan check, scan shift check |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification, design review (doc/design_review.rst) and integration notes.
-- The whole RTL at full size (8 lanes, 16 SRAMs, 1024-bit line word), frozen at b3ee3e0, and a
+- The whole RTL at full size (8 lanes, 16 SRAMs, 1024-bit line word), frozen at b3ee3e0 but for the
+  scan port widths (commit 7216b04), and a
   Python reference model checked against the bench's own model on every case in tests/cases.
 - The self-checking top-level testbench (ten runs) and a bench of the partition alone (six
   runs), with mutants and coverage above their bars at both levels. The surviving mutants and
@@ -114,6 +125,11 @@ Closed:
   that is the same for the placed and the routed lane, both passing in the top's sign-off run.
 - The top's scan stitching: no chain ends on a synchronizer's first stage, and the top's
   crossings check passes on it (records 011 and 015).
+- `make handoff` writes every view of both levels into build/handoff with a manifest, reads each
+  back with its consumer and times the top's Liberty at its ports against the top's own timing.
+  On record 015's build every read-back and the line pin order pass, and the port comparison fails
+  (record 016): the views carry no derates and one late delay table an output, which the
+  integration notes describe.
 - Own checks with make targets that fail when over: flat timing, clock insertion and skew and
   the Gray-bus report in sta (`make flat-timing clock-report gray-skew`), the IR split and the
   SLVT share (`make ir-split vt-share`), and the floorplan check on the final databases
@@ -148,14 +164,20 @@ Open (each sign-off miss is listed in signoff/pending with its figure):
   `global_route -end_incremental` takes every net's wire off after a change. On the lane that
   takes about two hours and stops at a few violations: 2 after 36 iterations with 1,634 new
   cells (record 010), 17 after 20 with 640 (record 011). It also moves hold by up to 40 ps, so
-  its margins are wide. A route that keeps the wiring away from the changes needs the held nets
-  turned into special nets in a scratch DEF session, and that is not built. The router did not
-  converge around wires that it had not laid itself (records 010 and 011).
+  its margins are wide. Three routes that kept the other nets' wiring did not converge (records
+  010, 011 and 016, the last with 64 delay cells on the top), so the flow now meets the clock
+  balance's hold before the detailed route instead, on the global routes; that is not yet through
+  a routed build.
+- The lanes' timing views are optimistic against flat timing (record 016): write_timing_model
+  drops the derates, takes its constraints at an ideal input slew and gives each output one late
+  table. The top's sign-off across the lane boundary is therefore an estimate, and flat timing is
+  its measure.
 - The partition is 68.1% full after routing against 58% (records 014 and 015; 67.95% in record 011), and the cell count of all levels is
   well over the 203,000 planned, mostly hold and repair buffers and the top's read rotation and
   crossbar.
-- Top scan chains: no whole number of chains puts the top's 5,846 flops within 10% of the
-  lane's 2,480-flop chains. The top keeps 3, so the lane chains set the shift time.
+- Scan chain balance: on record 015's build the top's chains were 21% shorter than the lane's.
+  Five chains a partition meet the rule at placement (1,983 to 1,984 flops a lane chain, 1,948 to
+  1,949 a top chain); no build of both levels has them yet.
 
 ## Running it
 
@@ -187,6 +209,9 @@ record 015 as `make -j2 signoff NUM_CORES=8 TOP_BACKEND_CORES=12 LANE_ECO=swap T
 SIGNOFF_RECORD=--record`. `TOP_CLOCK_BALANCE=1` puts the core clock balance by threshold swaps of
 the top's clock buffers (flow/backend/clock_balance.tcl) ahead of the top's threshold swaps; it is
 off by default (record 015).
+
+`make handoff`, after a complete build, writes the views that chip integration takes into
+build/handoff (see the integration notes, section Hand-off).
 
 Other targets: `make synth`, `make lane-place`, `make top-place`, `make lane-final`,
 `make lane-views-final`, `make top-final`, `make check-floorplan`, `make model-check`,

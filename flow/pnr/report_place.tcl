@@ -66,7 +66,7 @@ dict set figures utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macr
 # CONGESTION
 # Global routing is used only as an estimate here and is not kept.
 tee -variable routing -file $reports/place_congestion.log \
-  {global_route -verbose -allow_congestion -congestion_report_file $reports/place_congestion.rpt}
+  [list global_route -verbose -allow_congestion -congestion_report_file $reports/place_congestion.rpt]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $routing \
     -> usage horizontal vertical overflow]} {
   error "no congestion summary in the global route report"

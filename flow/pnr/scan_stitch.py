@@ -9,7 +9,7 @@ BUFFER = "BUFx2_ASAP7_75t_R"
 LOCKUP = "DLLx1_ASAP7_75t_R"
 TEST_PORTS = {"test_clk", "test_mode", "scan_en"}
 COLUMN_WIDTH = 3.0  # um, width of one pass of the serpentine
-GATE_WINDOW = 24.0  # um, the columns inside which each clock gate's flops are kept together
+GATE_WINDOW = 12.0  # um, the columns inside which each clock gate's flops are kept together
 
 
 def fail(message):
@@ -86,8 +86,10 @@ for flop in flops:
 # from one gate's flops to another's: the two clock paths then share nothing below the gates, and
 # the derates on the rest cost more than the hold time, while pairs behind one leaf needed no
 # cell. Keeping each gate's flops together over the whole band cut such pairs from 8,001 to 440
-# on that lane's placement but made the scan wiring 8.5 times as long (112.5 mm); within windows
-# of 24 um they came to 2,254, with 60.7 mm of scan wiring against 13.2.
+# on that lane's placement but made the scan wiring 8.5 times as long (112.5 mm). Within windows
+# of 24 um they came to 2,254 with 60.7 mm of scan wiring, and the lane's global route then
+# overflowed; within 12 um windows they come to 3,470 with 40.0 mm, against 13.2 mm, and the
+# placement's global route stays clean (39.6% used against 34.3%).
 def clock_gate(net, depth=0):
     source = driver(net) if net is not None else None
     while source is not None and depth < 40:

@@ -39,18 +39,12 @@ set_output_delay {*}$core -max 450 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # SCAN PORTS
-# Every scan chain starts and ends on a core_clk flop, so the scan ports take half a core cycle.
-# With scan_en at 0 no SI pin captures, and scan_out is the output of a chain's last flop, which
-# nothing reads, so in func the scan ports are not timed on core_clk; shift times them on test_clk.
-# Sign-off proves that SI is unobservable there: its equivalence check holds scan_en at 0 and
-# finds the final netlist equal to the synthesized one, which has no scan path.
+# Every scan chain starts and ends on a core_clk flop, so the scan ports take half a core cycle here.
 set_input_delay {*}$core -max 471 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks core_clk]
 
 set_output_delay {*}$core -max 471 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-set_false_path -from [get_clocks core_clk] -to [get_ports {scan_out[*]}]
 
 # RESET PIN
 # lane_rst_n is asynchronous and only feeds its reset synchronizer. The input delay of 0 gives the timer a launch,

@@ -59,17 +59,22 @@ set_output_delay {*}$ahb -min 0 [get_ports -filter "direction == output" ahb_*]
 
 # SCAN PORTS
 # Every scan chain starts and ends on a core_clk flop, so the scan ports take half a core cycle.
-# With scan_en at 0 no SI pin captures, and scan_out is the output of a chain's last flop, which
-# nothing reads, so in func the scan ports are not timed on core_clk; shift times them on test_clk.
-# Sign-off proves that SI is unobservable there: its equivalence check holds scan_en at 0 and
-# finds the final netlist equal to the synthesized one, which has no scan path.
 set_input_delay {*}$core -max 471 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks core_clk]
 
 set_output_delay {*}$core -max 471 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-set_false_path -from [get_clocks core_clk] -to [get_ports {scan_out[*]}]
+
+# With scan_en at 0 no SI pin captures, and scan_out is the output of a chain's last flop, which
+# nothing reads, so in func a scan port's setup may take two core cycles. Sign-off proves that SI
+# is unobservable there: its equivalence check holds scan_en at 0 and finds the final netlist equal
+# to the synthesized one, which has no scan path. Shift times the scan ports in one test_clk cycle.
+# Two core cycles for setup from scan_in, hold on the launch edge.
+set_multicycle_path 2 -setup -from [get_ports {scan_in[*]}] -to [get_clocks core_clk]
+set_multicycle_path 1 -hold -from [get_ports {scan_in[*]}] -to [get_clocks core_clk]
+# Two core cycles for setup to scan_out, hold on the launch edge.
+set_multicycle_path 2 -setup -from [get_clocks core_clk] -to [get_ports {scan_out[*]}]
+set_multicycle_path 1 -hold -from [get_clocks core_clk] -to [get_ports {scan_out[*]}]
 
 # RESET PINS
 # The reset pins are asynchronous and only feed reset synchronizers, here or in the partitions.

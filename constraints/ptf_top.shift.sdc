@@ -30,20 +30,9 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set test [at_mean_arrival test_clk]
 
-set shift_inputs [get_ports -filter "direction == input" {lane_valid_* lane_data_* line_req ahb_* scan_in[*]}]
+set shift_inputs [get_ports -filter "direction == input" {lane_rst_n_* lane_valid_* lane_data_* line_req hresetn ahb_* core_rst_n scan_in[*]}]
 set_input_delay {*}$test -max 3000 $shift_inputs
 set_input_delay {*}$test -min 0 $shift_inputs
 
 set_output_delay {*}$test -max 3000 [all_outputs]
 set_output_delay {*}$test -min 0 [all_outputs]
-
-# RESET PINS
-# As in func, the reset pins are asynchronous and each feeds only the D pin of its synchronizer's
-# first stage, here or in a partition. The scan test holds them inactive through shift, and a
-# change that the first stage takes one test_clk edge early or late only moves the reset by a
-# cycle, which an asynchronous reset allows. So they keep the func bound, latency aside, from a
-# launch on test_clk, and their hold check is cut, alike at both levels.
-set reset_ports [get_ports {core_rst_n hresetn lane_rst_n_*}]
-set_input_delay {*}$test 0 $reset_ports
-set_max_delay 700 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports

@@ -615,31 +615,29 @@ set_multicycle_path. The exceptions, with the reason that each file gives:
      - set_max_delay 700 -ignore_clock_latency and set_false_path -hold from the lockup latches
      - A lockup latch drives only the SI pin of the next element, which captures nothing while
        scan_en is 0, so its path is bounded like the crossings.
-   * - ptf_top func, ptf_lane func
-     - set_false_path from scan_in[*] to core_clk and from core_clk to scan_out[*]
+   * - ptf_top func
+     - set_multicycle_path 2 -setup (1 -hold) from scan_in[*] to core_clk and from core_clk to
+       scan_out[*]
      - With scan_en at 0 no SI pin captures and scan_out is the output of a chain's last flop,
        which nothing reads. Sign-off's equivalence check, with scan_en held at 0, proves the final
-       netlist equal to the synthesized one, which has no scan path. Shift times the scan ports.
-   * - ptf_top shift, ptf_lane shift
-     - set_max_delay 700 (top) or 650 (lane) -ignore_clock_latency and set_false_path -hold from
-       the reset pins, launched on test_clk
-     - Timed as in func. Each reset pin feeds only the D pin of its synchronizer's first stage, and
-       the scan test holds it inactive through shift. A change that the first stage takes one edge
-       early or late moves the reset by a cycle, which an asynchronous reset allows.
+       netlist equal to the synthesized one, which has no scan path. Shift times the scan ports in
+       one test_clk cycle. The lane keeps its budgets, whose arcs its views carry into the top's
+       shift mode.
    * - ptf_lane shift
      - Minimum input and output delays of -20 ps against the lane's mean test_clk arrival
      - The top's test_clk trunk brings each lane's registers to the top's mean test_clk arrival
        within 20 ps, and the top launches and captures the lane's ports on its own registers.
    * - ptf_lane back end (flow only)
-     - The func hold cuts of the six crossings and from the lockup latches, replaced by
-       set_false_path -hold from the functional clocks (core_clk, lane_rclk) only
+     - The func hold cuts from lane_rst_n, of the six crossings and from the lockup latches,
+       replaced by set_false_path -hold from the functional clocks (core_clk, lane_rclk) only
      - In shift those flops all run on test_clk, so the hold repair must see their test_clk paths.
-       With the func cuts the synchronizers' first stages missed hold by up to 18.6 ps at FF.
+       With the func cuts lane_rst_n missed hold by 40.5 ps at SS in shift, and the synchronizers'
+       first stages by up to 18.6 ps at FF.
    * - ptf_top back end (flow only)
-     - The func hold cuts from applied_* to cfg_* and from the lockup latches, replaced by
-       set_false_path -hold from the functional clocks only
+     - The func hold cuts from the reset pins, from applied_* to cfg_* and from the lockup latches,
+       replaced by set_false_path -hold from the functional clocks only
      - The same for the top. With the func cuts the top missed hold by 54.1 ps at FF into cfg_seed
-       in shift.
+       and by 27.2 ps at SS on core_rst_n in shift.
 
 The flow and back-end files are not part of the hand-off. The flow constraints source the func
 constraints, free test_mode and scan_en, and add test_clk with the ports' shift budgets, because

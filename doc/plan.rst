@@ -349,6 +349,14 @@ Clocks, modes and resets
        three registers in the top and two in the partition.
      - asserted
      - four-state reset simulation
+   * - PL-32a
+     - In func each reset pin is asynchronous: a bound from a launch on its clock, hold cut. In
+       shift every reset pin is a shift input like the others, timed for setup and hold at both
+       levels, since sign-off holds every shift input to the shift budget and no bound may exceed
+       700 ps. Its hold is repaired at each level, and the lanes' test_clk trunk keeps the two
+       levels' references within 20 ps.
+     - asserted
+     - sign-off timing, flat timing in shift
    * - PL-33
      - A reset of either side of an elastic buffer resets both sides, carried through
        ptf_reset_sync into the partner domain. The write side discards words until the read side
@@ -919,13 +927,13 @@ Clock trees
   350 ps from the partition pin with 80 ps skew.
 - hclk has a separate tree in the south region.
 - Each level muxes test_clk into its domains with ptf_clock_mux at the root of the tree.
-- The top's clock nets are routed on M6 and M7 alone, the two layers of least resistance
-  (about 12 ohm/um against 19 on M5 and 20 on M4), and the tree is built on estimates of those
-  layers, so that the balance made on the estimates holds on the routes.
 - The core clock is balanced again on the global routes, ahead of the hold repair, by threshold
   swaps of clock buffers (a slower twin delays every sink below the buffer and leaves the wiring
   as it is), so that the repair rounds' delay cells pay for the hold that it costs before the
-  detailed route. A second balance on the routed database is kept as an option: it leaves hold
+  detailed route. The lanes stay out of that balance, since the global routes overstate the top's
+  own clock wiring by four times as much as the lanes' trunk (40 to 56 ps against 8 to 10 ps on
+  record 014's build). Routing the top's clocks on M6 and M7 alone, the layers of least
+  resistance, overflowed the global route and was dropped. A second balance on the routed database is kept as an option: it leaves hold
   misses that only new delay cells mend, and the detailed router does not route a few new cells
   cleanly among wires that it has not laid itself, so no ECO route follows it.
 

@@ -78,8 +78,8 @@ attempt to route a few nets among wires that the router did not lay in the same 
 converged. The ECO route is dropped: a miss on the routed top must be met before the detailed
 route, so the clock balance moves onto the global routes (below).
 
-Clock tree on M6 and M7
------------------------
+Clock tree on M6 and M7, dropped
+--------------------------------
 
 On record 014's global routes the top's registers read 40 to 56 ps later than on its extracted
 routes, the SRAM pins 35 to 39 ps and the lanes 8 to 10 ps, so a balance on the global routes would
@@ -121,7 +121,17 @@ each SRAM's clock feed within 60 um of its pin, to avoid the feed wires of up to
 Within reach, the upper nets of the register tree left SRAM pins up to 74 ps early, and the leaf
 nets one 112 ps late, so the feed limit was taken out. With the clocks on M6 and M7 and the feeds
 as before, the skew after the tree is within the lanes' own spread (84.6 ps at SS, their view's
-earliest and latest clock tree paths).
+earliest and latest clock tree paths), and the tree stage's repair ended at setup +11.4 ps at SS
+and hold +7.8 ps at FF (record 014: -36.6 ps and -14.5 ps), with the scan ports cut in func.
+
+Its global route did not converge: it was still removing overflow in extra iteration 41 of 50
+after an hour at 8 threads, where record 014's top needed 10, and it was stopped. The placement's
+own global route of the same ports held read 13.4% used and no overflow (12.7% in record 014), so
+the clock layers are the likely cause, since each of some 7,000 clock pins then needs a via
+stack from M1 to M6; the congestion map was not read. The top's clocks are routed on M4 to M7 again and estimated at M5. The balance on the global
+routes stays, over the top's registers and SRAM pins only: the global routes overstate the top's
+own clock wiring by 40 to 56 ps against 8 to 10 ps on the lanes' trunk, so a lane slowed there
+would end late once extracted. It has not been judged on a global route.
 
 Lane views against flat timing
 ------------------------------
@@ -157,8 +167,10 @@ u_lane_0, whose pins saw 628 ps of slew), the hold arcs of lane_data, lane_valid
 cfg buses (up to 28 ps), every output hold arc (9 to 39 ps, one late delay table an output), and
 the lane_rst_n bound (153 ps at SS). Output setup is within 2.5 ps. The views now hold every input
 pin to the kit's 320 ps slew limit, so that the top's repair and sign-off see the wires into them.
-In func the scan ports are no longer timed on core_clk at either level, since no SI pin captures
-with scan_en at 0. Flat timing stays the measure of every path across the lane boundary.
+In func the top's scan ports take two core cycles for setup, since no SI pin captures with scan_en
+at 0. A false path there left the lanes' scan ports cut in every mode at the top, whose shift mode
+times the lanes through func views, and the early check failed on it, so the lane keeps its func
+budgets. Flat timing stays the measure of every path across the lane boundary.
 
 Shift mode across the levels
 ----------------------------
@@ -180,7 +192,11 @@ hold cut), on modified copies of the constraints in the flat sessions of record 
      - -148.4 ps (TNS -10,529.8)
      - -66.4 ps (TNS -9,979.5), lane_data_0 into u_lane_0/u_input
 
-The rest at FF comes from test_clk: the tree builder put the eight lanes' test_clk pins on one net
+That change was not kept. Sign-off holds every shift input to the shift budget (at least 3 ns at
+the top) and allows no bound over 700 ps, and a port whose hold is cut must carry a bound, so no
+asynchronous treatment fits shift mode: ``set_max_delay: 3.7 (at most 0.7)`` and ``port_hold``
+failed the early checks of the variants. The reset pins stay ordinary shift inputs at both levels
+(the specification's PL-32a), and their hold is repaired at each level. The rest at FF comes from test_clk: the tree builder put the eight lanes' test_clk pins on one net
 with the clock muxes, and u_lane_0's pin was reached 155 ps after u_lane_5's at SS, with 667 ps of
 slew. Timed alone with a minimum input budget of -164.2 ps, the lane read -67.0 ps at FF on
 u_input/word_data[63] (D), flat timing's endpoint, 0.6 ps from it; budgets that large would put
@@ -238,8 +254,9 @@ nothing below the gates, and the derates on the rest cost more than the hold tim
 lane_rclk branch for the 129 host-input flops would save nothing, because each feeds eight elastic
 entries whose hold slack at FF is only +34 to +40 ps.
 
-The stitcher now keeps each clock gate's flops together within windows of 24 um along its
-serpentine (flow/pnr/scan_stitch.py). On record 014's lane placement:
+The stitcher now keeps each clock gate's flops together within windows along its serpentine
+(flow/pnr/scan_stitch.py). On record 014's lane placement, with the global route that the
+placement report makes (2 threads, after the placement stage's repair):
 
 .. list-table::
    :header-rows: 1
@@ -248,24 +265,29 @@ serpentine (flow/pnr/scan_stitch.py). On record 014's lane placement:
      - Pairs across clock gates
      - Scan wiring (mm)
      - Longest hop (um)
+     - Placement's global route
    * - serpentine (record 014)
      - 8,001
      - 13.2
      - 34.8
+     - 34.3% used, no overflow
    * - gates together over the whole band
      - 440
      - 112.5
      - 232.5
+     - not run
    * - gates together in 3, 6, 12 um windows
      - 5,765, 4,737, 3,470
      - 22.8, 27.1, 40.0
      - 38.4, 36.1, 40.2
+     - 35.7%, 36.4%, 39.6% used, no overflow
    * - gates together in 24 um windows
      - 2,254
      - 60.7
      - 54.0
+     - overflow (on the five-chain lane in CI)
 
-The lane's clock tree stage on that chain order (record 014's lane placement stitched again, the
+The lane's clock tree stage on the 24 um order (record 014's lane placement stitched again, the
 constraints of commit a029af1, 8 threads) against record 014's:
 
 .. list-table::
@@ -290,14 +312,23 @@ constraints of commit a029af1, 8 threads) against record 014's:
      - +13.2, +17.5 / +5.9
      - +13.2, +17.8 / +5.9
 
+Its global route then overflowed (6,150 after 50 extra iterations, 51.4% used against 37.8% in
+record 014's lane), so the window was taken down to 12 um.
+
 Five scan chains
 ----------------
 
 The RTL and benches of commit 7216b04 give each partition five chains. The bench (lock, design and
 bench groups of both levels' sign-off, commit a029af1 with the working tree of that commit)
-passed; the lane's placement at 4 threads gave chains of 1,983 to 1,984 flops and setup +48.1 ps
-at SS, and every floorplan check of the lane's placement and the top's floorplan passed (13 and 18
-items). slow_lanes now reports FIGURE lost_words at -100 ppm: 0, as workload does at +100 ppm,
+passed. Both levels were then placed at 4 threads with the scripts of commit 3db99bd and the
+serpentine chain order: the lane's chains hold 1,983 to 1,984 flops (setup +48.1 ps at SS), the
+top's three 1,948 to 1,949, and every floorplan check passed on both placements (13 and 24
+items), "chains across levels" among them::
+
+    PASS chains across levels: top chains [1949, 1948, 1948], lane chains about 1984
+
+The placed top reads setup +62.6 ps at 3_2_global and -134.4 ps at 3_4_place on one endpoint, the
+same lockup latch path into u_ahb_reset_sync/stage[0] (SI) as above. slow_lanes now reports FIGURE lost_words at -100 ppm: 0, as workload does at +100 ppm,
 and a dropped or a repeated payload word made it fail with a count of 1.
 
 make handoff on record 015's build

@@ -23,11 +23,11 @@ lane's utilization and the top's chain lengths miss and are pending too, so `mak
 failed and names them; the scan shift, reset, Gray-bus, SLVT and IR checks pass.
 
 Since that run the closure work of record 016 changed the RTL's scan ports (five chains a
-partition, so that every chain at both levels is within 10%), the constraints (the reset pins
-timed in shift as in func, the scan ports cut from core_clk in func, the lane's shift budgets
-counted from the top's test_clk trunk) and the back end (port buffers held beside their pins
-through global placement, the top's clocks on M6 and M7 with the core clock balanced again on the
-global routes, a test_clk trunk to the lanes, scan chains kept by clock gate, input slew limits in
+partition, so that every chain at both levels is within 10%), the constraints (two core cycles
+for the top's scan ports in func, where no SI pin captures, and the lane's shift budgets counted
+from the top's test_clk trunk) and the back end (port buffers held beside their pins
+through global placement, the core clock balanced again on the global routes over the top's own
+sinks, a test_clk trunk to the lanes, scan chains kept by clock gate, input slew limits in
 the lanes' views). Those changes have been judged at placement and at the clock tree stage on
 probes of record 014's build only: no build of the current commit has been routed or signed off,
 so every measured figure below is still record 015's unless its row names record 016.

@@ -71,8 +71,9 @@ proc buffers_above {pin} {
   return $names
 }
 
-proc clock_sinks {} {
-  set ::lane_pins [get_pins -of_objects [get_cells -filter "ref_name == ptf_lane"] -filter "name == core_clk"]
+# With lanes at 0 the lanes' pins are left out of the balance.
+proc clock_sinks {{lanes 1}} {
+  set ::lane_pins [expr {$lanes ? [get_pins -of_objects [get_cells -filter "ref_name == ptf_lane"] -filter "name == core_clk"] : {}}]
   set ::sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master"] -filter "name == clk"]
 }
 
@@ -99,8 +100,9 @@ proc sink_arrivals {} {
 }
 
 # Balances the core clock at the loaded corners; apply is the command that takes a buffer's
-# instance and its new master. Returns the number of swaps.
-proc balance_clock {apply} {
+# instance and its new master, and refresh the command that brings the parasitics up to date after
+# a pass of swaps. Returns the number of swaps.
+proc balance_clock {apply {refresh {}}} {
   upvar #0 corners corners
   set arrivals [sink_arrivals]
   set below [dict create]
@@ -121,6 +123,7 @@ proc balance_clock {apply} {
   set band [lindex $bands 0]
   for {set pass 0} {$pass < $::clock_balance_passes} {incr pass} {
     if {$pass > 0} {
+      {*}$refresh
       set arrivals [sink_arrivals]
     }
     foreach corner $corners {

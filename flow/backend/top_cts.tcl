@@ -91,22 +91,32 @@ proc pin_names {iterms} {
   return $names
 }
 
-# Splits the clock pins of a leaf wherever two neighbours in x are further apart than a gap.
-proc leaf_groups {iterms gap} {
-  set sorted [lsort -real -index 0 [lmap iterm $iterms {list [lindex [iterm_center $iterm] 0] $iterm}]]
+# Splits the clock pins of a leaf wherever two neighbours in x, and then in y, are further apart
+# than a gap. A split in x alone left two registers of u_bank_crossbar/g_write[4] 100 um north of
+# their leaf buffer on record 014's top, at 95.9 ps of slew at TT.
+proc split_along {iterms gap axis} {
+  set sorted [lsort -real -index 0 [lmap iterm $iterms {list [lindex [iterm_center $iterm] $axis] $iterm}]]
   set groups {}
   set group {}
   set last ""
   foreach pair $sorted {
-    lassign $pair x iterm
-    if {$last ne "" && $x - $last > $gap} {
+    lassign $pair position iterm
+    if {$last ne "" && $position - $last > $gap} {
       lappend groups $group
       set group {}
     }
     lappend group $iterm
-    set last $x
+    set last $position
   }
   lappend groups $group
+  return $groups
+}
+
+proc leaf_groups {iterms gap} {
+  set groups {}
+  foreach column [split_along $iterms $gap 0] {
+    lappend groups {*}[split_along $column $gap 1]
+  }
   return [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
 }
 

@@ -76,11 +76,19 @@ report_slacks "global route"
 # The tree stage balances on estimated wires, and on the global routes of record 014 the SRAM
 # field's gated branches came up to 80 ps later than estimated. The balance is made again here on
 # the routes, by threshold swaps of clock buffers, ahead of the repair rounds, so that their delay
-# cells pay for the hold that it costs before the detailed route.
+# cells pay for the hold that it costs before the detailed route. The lanes are left out: from
+# these routes to the extracted ones record 014's top registers came 40 to 56 ps earlier and its
+# SRAM pins 35 to 39 ps, but the lanes only 8 to 10 ps, so a lane slowed here would end late. The
+# tree stage has balanced the lanes to the top's mean, and the routed stage can do it again
+# (TOP_CLOCK_BALANCE).
 set corners $repair_corners
-clock_sinks
-set clock_swaps [balance_clock {apply {{inst master} {replace_cell $inst [lindex [get_lib_cells */$master] 0]}}}]
+clock_sinks 0
+# A swapped buffer's nets lose their estimated parasitics, so they are estimated again after each
+# pass: without that a pass read every sink some 40 ps earlier in a probe.
+set clock_swaps [balance_clock {apply {{inst master} {replace_cell $inst [lindex [get_lib_cells */$master] 0]}}} \
+  {estimate_parasitics -global_routing}]
 puts "clock balance on the global routes: $clock_swaps swaps"
+estimate_parasitics -global_routing
 # The port budgets count from the mean arrival, which the swaps move, so the constraints are read
 # again.
 read_sdc $::env(SDC)

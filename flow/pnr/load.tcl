@@ -29,14 +29,9 @@ proc read_libraries {} {
 
 proc read_parasitics_model {} {
   source $::platform/setRC.tcl
-  # The platform estimates clock wires at 51 ohm/um. The lane's tree is routed on M4 and M5 and
-  # estimated at M5's 19 ohm/um. The top's is routed on M6 and M7 alone and estimated on those
-  # layers (12 ohm/um), so that the balance made on the estimates holds on the routes.
-  if {$::level eq "ptf_top"} {
-    set_wire_rc -clock -layers {M6 M7}
-  } else {
-    set_wire_rc -clock -layer M5
-  }
+  # The platform estimates clock wires at 51 ohm/um; the tree is routed on M4 and up, mostly on
+  # M5 at 19.
+  set_wire_rc -clock -layer M5
   if {$::level eq "ptf_top"} {
     # M8 and M9 have no resistance in the platform, which stops the grid analysis (PSM-0021).
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10

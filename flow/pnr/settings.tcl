@@ -41,6 +41,7 @@ set min_routing_layer M2
 set max_routing_layer(ptf_lane) M5
 set max_routing_layer(ptf_top) M7
 set clock_routing_layers(ptf_lane) M4-M5
-set clock_routing_layers(ptf_top) M6-M7
+# The top's clocks on M6 and M7 alone overflowed its global route (record 016).
+set clock_routing_layers(ptf_top) M4-M7
 set max_supply_layer(ptf_lane) M5
 set max_supply_layer(ptf_top) M9

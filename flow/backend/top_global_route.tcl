@@ -89,11 +89,9 @@ set clock_swaps [balance_clock {apply {{inst master} {replace_cell $inst [lindex
   {estimate_parasitics -global_routing}]
 puts "clock balance on the global routes: $clock_swaps swaps"
 estimate_parasitics -global_routing
-# The port budgets count from the mean arrival, which the swaps move, so the constraints are read
-# again.
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-cut_lockup_crossings
+# The port budgets stay tied to the reference registers that at_mean_arrival chose before the
+# swaps: OpenSTA can't replace an input delay with a reference pin, so the constraints can't be
+# read again in this session. Every later stage reads them afresh.
 report_clock_arrivals "after the clock balance"
 report_slacks "after the clock balance"
 

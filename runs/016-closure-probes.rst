@@ -131,7 +131,33 @@ the clock layers are the likely cause, since each of some 7,000 clock pins then 
 stack from M1 to M6; the congestion map was not read. The top's clocks are routed on M4 to M7 again and estimated at M5. The balance on the global
 routes stays, over the top's registers and SRAM pins only: the global routes overstate the top's
 own clock wiring by 40 to 56 ps against 8 to 10 ps on the lanes' trunk, so a lane slowed there
-would end late once extracted. It has not been judged on a global route.
+would end late once extracted. Run alone on record 014's clock tree database (8 threads), it made
+742 swaps in its 20 passes and took the top's own sinks on the global routes from 473.4 to 606.8 ps
+to 500.6 to 606.3 ps at SS (133.5 to 105.7 ps) and from 125.3 to 109.5 ps at FF::
+
+    clock, pass 19, SS: sinks 500.6 to 606.3 ps, skew 105.7 ps
+    clock, pass 19, FF: sinks 328.1 to 437.6 ps, skew 109.5 ps
+    clock balance on the global routes: 742 swaps
+
+A first run of it read every sink about 40 ps earlier after its first pass: a swapped buffer's
+nets lose their estimated parasitics, which are now estimated again after each pass. The stage
+then stopped where it read the constraints again (design review T9), since OpenSTA can't replace
+an input delay with a reference pin, so its repair rounds, the hold that they pay for the swaps and
+the skew once extracted were not reached. The re-read is taken out. With the class differences
+above, the top's own sinks would read about 453 to 550 ps once extracted against the lanes' 447
+to 538 ps, about 103 ps, an estimate that no run has checked.
+
+Leaf buffers split in x and y
+-----------------------------
+
+The 8 register clock pins over 60 ps at TT on record 015's top hang on one leaf net of
+u_bank_crossbar/write_clock[4], whose BUFx16f sits beside three registers and drives two more 100 um
+north of it (95.9 ps of slew at TT there, 10.6 to 12.8 ps at the near ones). The tree stage split
+each leaf's registers only where neighbours lay more than 15 um apart in x, and these lie 13 um
+apart in x. It now splits in y as well. On the placement of the port buffer probe, with record
+014's routed lane views and the clocks on M6 and M7 (4 threads), the leaves got 41 copies for a far
+side against 20, and the stage ended as before: skew 84.5 ps at SS and 73.3 ps at FF, setup
++24.6 ps at SS and hold +0.5 ps at FF after its repair. The clock pin slew at TT was not read.
 
 Lane views against flat timing
 ------------------------------
@@ -313,7 +339,36 @@ constraints of commit a029af1, 8 threads) against record 014's:
      - +13.2, +17.8 / +5.9
 
 Its global route then overflowed (6,150 after 50 extra iterations, 51.4% used against 37.8% in
-record 014's lane), so the window was taken down to 12 um.
+record 014's lane), so the window was taken down to 12 um. The same lane stitched in 12 um windows
+(6 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ptf_lane
+     - Record 014
+     - 24 um windows
+     - 12 um windows
+   * - 4_1_cts: hold buffers inserted, delay cells in all
+     - 6,109, 6,541
+     - 1,410, 1,842
+     - 2,571, 3,003
+   * - 4_1_cts: cells without taps, cell area (um²)
+     - 33,518, 5,918.5
+     - 28,819, 5,644.5
+     - 29,980, 5,712.2
+   * - 4_1_cts after repair: setup SS, hold FF (ps)
+     - +13.2, +5.9
+     - +13.2, +5.9
+     - +13.0, +6.0
+   * - 5_1_grt: usage, overflow
+     - 37.8%, 0
+     - 51.4%, 6,150
+     - 43.2%, 0 (31 extra iterations)
+   * - 5_1_grt before repair: setup SS, hold SS / FF (ps)
+     - -40.7, -23.0 / -37.4
+     - not read
+     - -62.0, -61.1 / -81.8
 
 Five scan chains
 ----------------
@@ -366,7 +421,10 @@ optimistic in a copy of the view came out as the worst input arc (+127.4 ps).
 Not run
 -------
 
-No probe reached a detailed route, and no sign-off run or own check ran on any probe database.
-The placement of the port buffers was judged at 3_4_place only, the clock tree change at the clock
-tree stage only, and the chain order by its pair count and wire length on a placement, not by the
-hold cells that it saves. The TT corner was not timed in the view and growth analyses.
+No probe reached a detailed route of the changed flow, and no sign-off run or own check ran on any
+probe database. The port buffers were judged at 3_4_place only, the clock tree changes at the
+clock tree stage, the balance on the global routes up to its last pass, and the chain order at the
+lane's clock tree stage and global route. The combined flow of the landing commit has not run past
+placement at either level: the top's clock tree probes ran on record 014's four-chain lane views.
+The TT corner was not timed
+in the view and growth analyses, and the routed clock pin slew at TT was not read.

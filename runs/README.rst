@@ -468,6 +468,34 @@ which record 015 signed off.
      - not routed
      - 5,644.5, taps aside (5,918.5 in record 014)
      - 016-closure-probes.rst
+   * - ptf_lane probe, chains kept by clock gate in 12 um windows, after the tree's repair
+     - 4_1_cts
+     - +13.0
+     - 0
+     - +6.0 (FF)
+     - not read
+     - not routed
+     - 5,712.2, taps aside
+     - 016-closure-probes.rst
+   * - ptf_lane probe, the same (24 um windows), global route before its repair rounds
+     - 5_1_grt
+     - not read
+     - not read
+     - not read
+     - 6,150
+     - not routed
+     - not read
+     - 016-closure-probes.rst
+   * - ptf_top probe, clock balance on the global routes over the top's own sinks (record 014's
+       tree), 742 swaps, top sinks 105.7 ps at SS; stopped before its repair rounds
+     - 5_1_grt, stopped
+     - +35.5 before the balance
+     - 0
+     - -88.5 (FF) before the balance
+     - not read
+     - not routed
+     - not read
+     - 016-closure-probes.rst
    * - ptf_lane, five chains (commit 7216b04 with the constraints then), 4 threads
      - 3_4_place
      - +48.1

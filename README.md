@@ -12,7 +12,7 @@ AHB-Lite register file.
 
 The design is **not signed off**; the partition is. `make -j2 signoff NUM_CORES=8
 TOP_BACKEND_CORES=12 LANE_ECO=swap TOP_ECO=swap SIGNOFF_RECORD=--record` ran to its end on a build
-from an empty folder on the current back end (records 014 and 015, commit 7cb238b): both levels
+from an empty folder on the back end of that time (records 014 and 015, commit 7cb238b): both levels
 routed to GDS, `signoff run` on each in both modes at SS, TT and FF, then the own checks. The lane
 reads **SIGNOFF PASS ptf_lane** (26 checks passed). The top reads **SIGNOFF OPEN ptf_top**: 26 checks
 pass and three stay open on misses that signoff/pending lists with their figures, namely hold in
@@ -28,8 +28,8 @@ for the top's scan ports in func, where no SI pin captures, and the lane's shift
 from the top's test_clk trunk) and the back end (port buffers held beside their pins
 through global placement, the core clock balanced again on the global routes over the top's own
 sinks, a test_clk trunk to the lanes, scan chains kept by clock gate, input slew limits in
-the lanes' views). Those changes have been judged at placement and at the clock tree stage on
-probes of record 014's build only: no build of the current commit has been routed or signed off,
+the lanes' views). Those changes have been judged at placement, at the clock tree stage and, for
+the chain order and the clock balance, at the global route, on probes of record 014's build only: no build of the current commit has been routed or signed off,
 so every measured figure below is still record 015's unless its row names record 016.
 
 On the back end of record 015, from the clock tree on, the repair times the shift-mode hold paths
@@ -41,7 +41,8 @@ stage read core_clk skew of 95.2 ps at SS, but on the routes some gated branches
 come later, and 119.8 ps remains on the final database. A balance of the routed tree by threshold
 swaps of its clock buffers (TOP_CLOCK_BALANCE = 1, record 015) met the skew on a copy of the build
 (92.4 ps at SS and 97.2 ps at FF, flat) but left hold misses that only delay cells can mend, so
-`make signoff` leaves it out. The RTL is frozen at commit b3ee3e0, its scan ports apart, which commit 7216b04 widened for five chains a partition. The specification is doc/interface.rst
+`make signoff` leaves it out. The RTL is frozen at commit b3ee3e0, its scan ports apart, which
+commit 7216b04 widened for five chains a partition. The specification is doc/interface.rst
 (ports, registers, behaviour) and doc/plan.rst (numbered requirements and the derivation of every
 size and margin).
 

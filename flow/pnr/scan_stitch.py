@@ -9,7 +9,7 @@ BUFFER = "BUFx2_ASAP7_75t_R"
 LOCKUP = "DLLx1_ASAP7_75t_R"
 TEST_PORTS = {"test_clk", "test_mode", "scan_en"}
 COLUMN_WIDTH = 3.0  # um, width of one pass of the serpentine
-GATE_WINDOW = 12.0  # um, the columns inside which each clock gate's flops are kept together
+GATE_WINDOW = 3.0  # um, the columns inside which each clock gate's flops are kept together
 
 
 def fail(message):
@@ -88,8 +88,9 @@ for flop in flops:
 # cell. Keeping each gate's flops together over the whole band cut such pairs from 8,001 to 440
 # on that lane's placement but made the scan wiring 8.5 times as long (112.5 mm). Within windows
 # of 24 um they came to 2,254 with 60.7 mm of scan wiring, and the lane's global route then
-# overflowed; within 12 um windows they come to 3,470 with 40.0 mm, against 13.2 mm, and the
-# placement's global route stays clean (39.6% used against 34.3%).
+# overflowed; within 12 um (3,470 pairs, 40.0 mm) it stayed clean but its hold repair had not
+# ended its first pass after 40 minutes. Within each 3 um column they come to 5,765 with 22.8 mm,
+# against 13.2 mm, and the placement's global route reads 35.7% used against 34.3%.
 def clock_gate(net, depth=0):
     source = driver(net) if net is not None else None
     while source is not None and depth < 40:

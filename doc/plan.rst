@@ -742,10 +742,12 @@ lane at about 26,000 cells after synthesis. The README's results table tracks th
 The 58% of PL-50 sizes the partition's core from its placed netlist. The back end then adds the
 clock tree, hold cells and repair buffers, so the routed partition has its own bound of 65%, fill
 left out. On record 014's build the lane grew from 57.5% placed to 68.1% routed, 656 um² of the
-971 um² added being hold cells on scan paths between two clock gates. With the chains kept by
-clock gate the lane's clock tree stage came to 61.7% (5,644.5 um² of cells, taps aside, in a 9,146 um² core,
-record 016) against 64.7%, which leaves about 3 points for the repair on the global routes. The
-lane routed clean at 68.1%, so the bound also keeps M2 to M5 routable.
+971 um² added being hold cells on scan paths between two clock gates. With each clock gate's flops
+kept together in 24 um windows of the chain the lane's clock tree stage came to 61.7% (5,644.5 um²
+of cells, taps aside, in a 9,146 um² core) and in 12 um windows to 62.5%, against 64.7% (record
+016), but those orders crowded the lane's global route. The flow keeps them together within one
+3 um column, whose effect on the back end has not been measured. The lane routed clean at 68.1%,
+so the bound also keeps M2 to M5 routable.
 
 The lane figures are those of synthesis at DESKEW_DEPTH 8 and of the placement run "ptf_lane, chains
 end at the east edge". The top figures are those of its synthesis and of the placement run "ptf_top,

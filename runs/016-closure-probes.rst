@@ -369,6 +369,16 @@ record 014's lane), so the window was taken down to 12 um. The same lane stitche
      - -40.7, -23.0 / -37.4
      - not read
      - -62.0, -61.1 / -81.8
+   * - 5_1_grt repair rounds
+     - 4,381 hold cells; setup +11.3 ps at SS and hold +8.9 ps at FF after round 1
+     - not run
+     - 3,230 hold endpoints; the first pass had not ended after 40 minutes at 6 threads, stopped
+
+With the 12 um order the global route needed 31 extra iterations, and hold read worse before the
+repair although the scan wires are longer, which points at clock wires detoured around the crowded
+regions; that was not checked. The flow keeps each gate's flops together within one 3 um column
+(5,765 pairs across gates, 22.8 mm of scan wiring, 35.7% used at the placement's global route),
+the setting with the least added wiring, judged at placement only.
 
 Five scan chains
 ----------------

@@ -68,7 +68,7 @@ figures marked (014) are from that build's lane, as record 014 gives them.
 | ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 38,083 routed | synthesis, placement, final report (014) |
 | ptf_top cells of its own | 38,000 after synthesis (limit), 19,000 planned | 33,700 synthesized, 44,858 routed (taps and macros aside) | synthesis, vt-share |
 | Cells, all levels | about 203,000 planned | 263,762 placed; 349,522 routed (8 x 38,083 + 44,858) | placement, vt-share |
-| Partition utilization | 58% placed, at most 65% routed | 57.5% placed; 68.1% routed, fill left out (61.7% after the clock tree stage with the chains kept by clock gate, taps aside, record 016) | floorplan check on 3_4_place; floorplan-final |
+| Partition utilization | 58% placed, at most 65% routed | 57.5% placed; 68.1% routed, fill left out (61.7% after the clock tree stage with the chains kept by clock gate in 24 um windows, taps aside, record 016; the flow now keeps them together within 3 um, not yet measured) | floorplan check on 3_4_place; floorplan-final |
 | Top outline | rectangular, 1.4:1 | 485.856 x 347.040 um, 1.40000:1 | floorplan check |
 | Top channels | at most 12 um | widest 12.000 um | floorplan check |
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met | floorplan check, routing |

@@ -548,7 +548,8 @@ SRAM.
 CI
 --
 
-make ci took 955 s from a clean clone at commit 2cdd277, run as .ci/run runs it (three jobs of four
+make ci took 1,091 s from a clean clone at commit e73a3d6 with an empty HOME, as .ci/run runs it,
+beside probes of the top's and the lane's back end (873 s at commit 7c0881d). It took 955 s from a clean clone at commit 2cdd277, run as .ci/run runs it (three jobs of four
 threads, an empty HOME), beside a lane route on 8 threads and other probes, and 811 s at commit
 cdf2809 beside the placement of both levels. Before that commit
 make ci ran serially: 2,184 s at commit 8a48357 beside the top's global route of record 010, and

@@ -683,7 +683,7 @@ come from the build of record 014 and its sign-off in record 015.
      - ptf_lane, ptf_top
      - The mode constraints written out of a session on the final database, with every
        at_mean_arrival budget resolved to its reference pin, so that a chip session reads them
-       without the sign-off command's helper.
+       without the sign-off command's at_mean_arrival procedures.
    * - Line-side pin order with pin positions
      - ptf_top
      - Generated from the final database, and included above.

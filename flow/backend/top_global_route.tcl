@@ -88,6 +88,11 @@ clock_sinks 0
 set clock_swaps [balance_clock {apply {{inst master} {replace_cell $inst [lindex [get_lib_cells */$master] 0]}}} \
   {estimate_parasitics -global_routing}]
 puts "clock balance on the global routes: $clock_swaps swaps"
+
+# The swapped buffers' nets stay marked stale after a global-route estimate, and repair_design
+# then stops with EST-0104 (inconsistent parasitics state). An estimate from placement clears
+# the marks, and the global-route estimate after it replaces every net's parasitics again.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 # The port budgets stay tied to the reference registers that at_mean_arrival chose before the
 # swaps: OpenSTA can't replace an input delay with a reference pin, so the constraints can't be

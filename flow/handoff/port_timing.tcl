@@ -54,7 +54,9 @@ if {$side eq "own"} {
     }
   }
 } else {
-  read_liberty $handoff/$level/${level}_$suffix.lib
+  # The early view gives the clock-to-output arcs of hold paths, the late view every other arc.
+  read_liberty -max $handoff/$level/${level}_$suffix.lib
+  read_liberty -min $handoff/$level/${level}_${suffix}_early.lib
   set names {}
   set declarations {}
   set connections {}

@@ -15,7 +15,9 @@ foreach corner $corners {
   }
   if {$level eq "ptf_top"} {
     read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
-    read_liberty -corner $corner $handoff/ptf_lane/ptf_lane_[string tolower $corner].lib
+    set lane_view $handoff/ptf_lane/ptf_lane_[string tolower $corner]
+    read_liberty -corner $corner -max $lane_view.lib
+    read_liberty -corner $corner -min ${lane_view}_early.lib
   }
 }
 
@@ -30,28 +32,45 @@ set ports [lsort $ports]
 puts "netlist: $level, [llength $ports] ports"
 
 # TIMING VIEWS
-# Each view's cell must offer exactly the netlist's ports, with its supply pins beside them.
+# Each view's cell must offer exactly the netlist's ports, with its supply pins beside them. The
+# early view is read for min analysis and must hold the late view's arcs.
+# A clock tree path arc has no related pin.
+proc cell_arcs {cell} {
+  set arcs {}
+  foreach arc_set [$cell timing_arc_sets] {
+    set from [$arc_set from]
+    lappend arcs "[expr {$from eq "NULL" ? "-" : [get_name $from]}] [get_name [$arc_set to]] [$arc_set role]"
+  }
+  return [lsort $arcs]
+}
+
 foreach corner $corners {
   set library ${level}_[string tolower $corner]
-  read_liberty -corner $corner $views/$library.lib
-  set cell [get_lib_cells -quiet $library/$level]
-  if {$cell eq ""} {
-    error "$views/$library.lib holds no cell $level"
-  }
-  set pins {}
-  foreach pin [get_lib_pins $library/$level/*] {
-    if {![$pin is_bus] && [get_name $pin] ni {VDD VSS}} {
-      lappend pins [get_name $pin]
+  read_liberty -corner $corner -max $views/$library.lib
+  read_liberty -corner $corner -min $views/${library}_early.lib
+  foreach name [list $library ${library}_early] {
+    set cell [get_lib_cells -quiet $name/$level]
+    if {$cell eq ""} {
+      error "$views/$name.lib holds no cell $level"
     }
+    set pins {}
+    foreach pin [get_lib_pins $name/$level/*] {
+      if {![$pin is_bus] && [get_name $pin] ni {VDD VSS}} {
+        lappend pins [get_name $pin]
+      }
+    }
+    if {[lsort $pins] ne $ports} {
+      error "$name: the cell's pins differ from the netlist's ports"
+    }
+    set roles {}
+    foreach arc_set [$cell timing_arc_sets] {
+      dict incr roles [$arc_set role]
+    }
+    puts "view $name: [llength $pins] pins, arcs by role: $roles"
   }
-  if {[lsort $pins] ne $ports} {
-    error "$library: the cell's pins differ from the netlist's ports"
+  if {[cell_arcs [get_lib_cells $library/$level]] ne [cell_arcs [get_lib_cells ${library}_early/$level]]} {
+    error "${library}_early: the arcs differ from those of $library"
   }
-  set roles {}
-  foreach arc_set [$cell timing_arc_sets] {
-    dict incr roles [$arc_set role]
-  }
-  puts "view $library: [llength $pins] pins, arcs by role: $roles"
 }
 
 # PARASITICS
@@ -91,4 +110,4 @@ foreach line [lrange $lines 1 $last] {
 if {[llength $unannotated] || $partly} {
   error "[llength $unannotated] drivers without parasitics ([lrange $unannotated 0 4]) and $partly partly annotated"
 }
-puts "PASS $level: [llength $corners] timing views and parasitics read, every driver annotated"
+puts "PASS $level: [llength $corners] late and early timing views and parasitics read, every driver annotated"

@@ -666,12 +666,18 @@ come from the build of record 014 and its sign-off in record 015.
      - ptf_lane, ptf_top
      - The lane's abstract has the whole outline as obstruction on M1 to M5 and the six implant
        layers, and the floorplan's pins, so it is the same for the placed and the routed lane.
-   * - Liberty timing model, SS, TT and FF
+   * - Liberty timing model, SS, TT and FF, each with an early view
      - ptf_lane, ptf_top
      - write_timing_model on the final database and its extraction with propagated clocks, one
        corner a session, because with several corners loaded the fast view takes the slow clock to
        output. The constraints are a copy of the func constraints without set_driving_cell, because
-       write_timing_model counts the clock port's driving cell into every arc.
+       write_timing_model counts the clock port's driving cell into every arc. write_timing_model
+       also leaves the derates out, so the session's delays are written to SDF, scaled by the
+       constraints' derates (0.95 early and 1.05 late on cells and nets, 0.90 and 1.10 on the
+       SRAM) and annotated back, and the model is written from them. Each output's table is then
+       set to the session's own late arrival (``<level>_<corner>.lib``) or early arrival
+       (``<level>_<corner>_early.lib``) at the load that the level was timed with. The chip reads
+       the early view with ``read_liberty -min``.
    * - Netlist
      - ptf_lane, ptf_top
      - The final netlist, scan chains stitched.
@@ -694,6 +700,16 @@ from the source at SS in record 015) go with the views.
 
 The Liberty views carry func only, since they are written from the func constraints. They hold no
 shift-mode arc, so the chip cannot time the block in shift from them.
+
+``make handoff`` times each level's views at its ports against the level's own timing at SS and FF,
+every port budget set to 0 on its own clock. On the final databases of record 015 no arc of either
+level was optimistic by more than 0.4 ps (tolerance 5 ps), where the views written without the
+derates and with one output table were optimistic by up to 31.9 ps on the lane and 82.3 ps on the
+top's output hold. The comparison holds at the load and input slew that the level was timed with
+(10 fF, ideal slew). Off them, the input checks stay scalar and the output tables keep only the
+library's slope: on the lane at SS, 40 fF of load makes output late up to 9.3 ps optimistic, and an
+input slew of 80 ps makes input setup up to 27.4 ps optimistic. A chip that loads the block's pins
+much more than that needs its own margin there.
 
 Known limits
 ------------
@@ -727,8 +743,8 @@ The build of record 014, as signed off in record 015, leaves these open:
     which the partition's own lane_rclk insertion has been subtracted, so the top allows 153 ps
     (SS) and 104 ps (FF) more than the bound means.
 
-  The hand-off views of the top share the first and the last cause, and ``make handoff``'s port
-  comparison finds them (record 016).
+  These are the views that the top's build and sign-off read. The hand-off views are written
+  with the derates and an early view (above), and their port comparison passes.
 - core_clk skew is 119.8 ps at SS and 112.0 ps at FF against 100 ps, the top's own registers
   spanning all of it at SS. A balance of the routed tree by threshold swaps met the skew on a copy
   of the build but left hold misses, and is not in the build.

@@ -505,6 +505,65 @@ which record 015 signed off.
      - not routed
      - not read
      - 016-closure-probes.rst
+   * - ptf_lane, five chains kept by clock gate in 3 um, build from an empty folder (commit
+       b6031cc), first pass, final report; sign-off FAIL on hold at FF (-1.45 ps, 5 endpoints)
+     - 6_final, sign-off
+     - +23.0
+     - 0
+     - -1.5 (FF)
+     - 0 (38.88% used)
+     - 0
+     - 6,164 (sign-off)
+     - 017-five-chain-build.rst
+   * - ptf_lane, the same, delay cells with the route keeping the other nets' wiring (12 cells,
+       2,431 nets routed again)
+     - 5_3_eco, stopped after iteration 1
+     - not read
+     - not read
+     - not read
+     - not read
+     - 18,520 after iteration 1
+     - not read
+     - 017-five-chain-build.rst
+   * - ptf_top probe, global-route stage to its end on record 014's tree (commit d3e544e), 4
+       threads
+     - 5_1_grt
+     - +10.2
+     - 0
+     - +6.2 (FF)
+     - 0 (14.37% used)
+     - not routed
+     - not read
+     - 017-five-chain-build.rst
+   * - ptf_top, five chains, on the first lane's views (commit d3e544e), after the tree's repair
+       (skew 102.0 ps at SS, 94.5 ps at FF, on estimates)
+     - 4_1_cts
+     - +21.2
+     - 0
+     - -12.2 (FF)
+     - not read
+     - not routed
+     - not read
+     - 017-five-chain-build.rst
+   * - ptf_top, the same, global route after the balance (525 swaps) and two repair rounds, 20
+       slew violations left
+     - 5_1_grt
+     - +15.7
+     - 0
+     - -0.7 (FF)
+     - 0 (13.88% used)
+     - not routed
+     - not read
+     - 017-five-chain-build.rst
+   * - ptf_lane probe, clock nets given double width and spacing on M2 to M5 after the tree
+     - 5_1_grt, stopped
+     - not read
+     - not read
+     - not read
+     - overflow after 116 extra iterations, the rule dropped on 65 nets
+     - not routed
+     - not read
+     - 017-five-chain-build.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

@@ -1,0 +1,220 @@
+Build from an empty folder with five chains a partition
+=======================================================
+
+``make -j2 signoff NUM_CORES=8 TOP_BACKEND_CORES=12 LANE_ECO=swap TOP_ECO=swap SIGNOFF_RECORD=--record``
+in the build folder of a clean clone, begun empty at commit b6031cc and carried on as commits
+landed: d3e544e (the top's global-route stage, below) before that stage ran, and 34060c6 (the
+lane's route hold margin) after the lane's first pass. A stage reruns when the content of its
+inputs changes, so the lane ran twice from its clock tree stage on, and the top's clock tree
+stage ran once on the first lane's views and again on the second's.
+
+The lane, first pass
+--------------------
+
+Stage times at 8 threads: clock tree 1,265 s, global route 1,238 s, detailed route 3,502 s,
+threshold swaps 300 s, fill 4 s, final 23 s. The chains kept by clock gate within one 3 um column
+(record 016) were judged here for the first time past placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ptf_lane
+     - Record 014 (four chains, serpentine order)
+     - This build, first pass
+   * - Clock tree stage: hold buffers (RSZ-0032)
+     - 6,109
+     - 434
+   * - Clock tree stage: cells, area
+     - 34,437, 5,945.3 um²
+     - 33,168, 5,882.8 um²
+   * - Global route: hold at FF before repair
+     - -37.4 ps
+     - -39.5 ps (3,239 endpoints)
+   * - Global route: usage, overflow
+     - not in record 014
+     - 38.88%, 0
+   * - Global route: cells, area after repair
+     - 39,002, 6,232.2 um²
+     - 38,087, 6,190.8 um²
+   * - Detailed route
+     - 4,725 s, 0 violations
+     - 3,502 s, 0 violations
+   * - Threshold swaps
+     - 87 cells
+     - 154 cells, 5 hold endpoints left under 0 at FF
+   * - Final: setup SS, hold FF
+     - +23.1 ps, +3.0 ps
+     - +23.0 ps, -1.5 ps
+   * - Final: core_clk skew at SS, clock pin slew at TT
+     - 68.6 ps, 47.4 ps
+     - 81.3 ps, 39.0 ps
+   * - Sign-off: cell area (core 9,146.6 um²)
+     - 6,205.4 um²
+     - 6,164 um²
+
+The clock tree stage's hold repair fell from 6,109 buffers to 434, but the repair on the global
+routes gave most of it back: the route's hold repair pads the same scan paths once their wires are
+known, so the lane's area after the global route is only 0.7% below record 014's.
+
+Sign-off of the first lane (``signoff run signoff/ptf_lane.toml``, 8 jobs)::
+
+    FAIL  slack        28 of 30 items passed, 139 s
+            fail hold/func/FF: -0.001451 ns (at least 0), u_deskew/g_entry[15].data[34]$_DFF_P_/QN to u_deskew/g_entry[43].data[34]$_DFF_P_/SI; 5 of 19886 endpoints miss, by 0.005019 ns in all
+            fail hold/shift/FF: -0.001451 ns (at least 0), u_deskew/g_entry[15].data[34]$_DFF_P_/QN to u_deskew/g_entry[43].data[34]$_DFF_P_/SI; 5 of 19900 endpoints miss, by 0.005019 ns in all
+    SIGNOFF FAIL ptf_lane (not signed off): 26 passed; failed: slack; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Every other check passed, among them drc, lvs, electrical, corners, ir, mutants and coverage.
+
+The lane's five hold misses
+---------------------------
+
+All five are scan paths between two deskew entries, each a launch flop, one delay cell and the
+next flop's SI pin (at FF: launch clock 174.5 ps, capture clock 226.7 ps)::
+
+    u_deskew/g_entry[15].data[34]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)   39.36
+    u_deskew/hold6403/Y (HB1xp67_ASAP7_75t_R)                      16.74
+    u_deskew/g_entry[43].data[34]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+    slack (VIOLATED)                                               -1.45
+
+The swaps had already taken the launch flop and the delay cell to RVT, the slowest threshold, so
+they had nothing left to slow. Three other mends were tried on copies of the first lane:
+
+- The capture flop to another threshold (a session at FF on the final database): SLVT made the SI
+  hold worse at all five (-2.4 to -1.4 ps), and RVT too (-3.7 to -1.1 ps).
+- Delay cells with a route that keeps the other nets' wiring (12 endpoints under 3 ps in func and
+  shift at FF, 12 cells, the nets within 2 um of them routed again with the incremental route of
+  record 016): 2,431 of 37,393 nets were routed again, and the detailed route read 18,520
+  violations after its first iteration (shorts and end-of-line spacing on M2 to M4 among the kept
+  wires). It was stopped. This is the fourth such route that did not converge.
+- The ECO stage that routes every net again (LANE_ECO=1) was not run: its route moves hold at FF
+  by 9 to 18 ps at the 1st and 0.1th percentile, which is why it pads to 12 ps, and at that margin
+  record 010's ECO stopped in its route.
+
+The cause is in the route's repair: with the chains kept by clock gate, some 3,200 scan endpoints
+are padded on the global routes to just over the 10 ps margin, and the extraction's spread at FF
+takes a few of them under 0 with no threshold left to trade. The lane's route hold margin is now
+15 ps (commit 34060c6), which also leaves room for hold inside a lane to read a few ps worse in the
+top's flat timing than alone.
+
+The top's global-route stage
+----------------------------
+
+The clock balance on the global routes had not reached its repair rounds in record 016. Run again
+on record 014's clock tree database with the current scripts (4 threads), it stopped after the
+balance::
+
+    clock balance on the global routes: 742 swaps
+    [ERROR EST-0104] inconsistent parasitics state
+
+The same error came on the lane's clock tree database after five swaps of clock buffers and a
+global-route estimate, and went away with an estimate from placement ahead of the global-route
+estimate. The stage now does that (commit d3e544e), and the probe then ran to its end in 4,612 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record 014's tree, global routes
+     - Setup SS
+     - Hold FF
+     - Top's own sinks at SS (registers and SRAM pins)
+   * - Global route
+     - +35.5 ps
+     - -88.5 ps
+     - not reported
+   * - After the clock balance (742 swaps)
+     - -5.9 ps
+     - -70.6 ps
+     - 500.6 to 606.3 ps
+   * - After three repair rounds (123 hold buffers)
+     - +10.2 ps
+     - +6.2 ps
+     - 499.0 to 604.7 ps
+
+The rounds ended with 9 slew violations, the same count in two rounds running.
+
+The top on the first lane's views
+---------------------------------
+
+The top's placement held every port buffer beside its pin (``port buffers: 2218 fixed beside
+their ports, the farthest 1.8 um from its pin``) and stitched three top chains of 1,948 to 1,949
+flops. Its clock tree stage (1,531 s) and global-route stage (5,103 s, 12 threads) then ran on the
+first lane's routed views, before the lane's route margin changed, so the top runs both again on
+the second lane's. Core clock arrivals at SS and FF, ps (lane registers from the lane view's
+clock tree paths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top registers
+     - SRAM pins
+     - Lane registers
+     - Skew
+   * - After the tree, SS
+     - 447.9 to 539.6
+     - 454.7 to 496.5
+     - 437.6 to 535.0
+     - 102.0
+   * - After the tree, FF
+     - 296.2 to 372.5
+     - 304.5 to 335.0
+     - 303.8 to 390.7
+     - 94.5
+   * - Global route, after the balance (525 swaps) and the repair, SS
+     - 510.5 to 591.5
+     - 543.7 to 589.0
+     - 442.8 to 543.3
+     - 148.7
+   * - Global route, after the balance and the repair, FF
+     - 324.6 to 427.6
+     - 340.9 to 395.7
+     - 308.4 to 397.8
+     - 119.2
+
+The tree stage ended at setup +21.2 ps at SS and hold -12.2 ps at FF (3,231 hold buffers). On the
+global routes the repair rounds ended at setup +15.7 ps at SS and hold -0.7 ps at FF with 20 slew
+violations, two rounds alike (``RSZ-0064 Unable to repair all hold checks within margin``); the
+route had 13.88% usage and no overflow after 10 extra iterations. On record 014's build the top's
+registers came 40 to 56 ps earlier once extracted than on its global routes, so the skew on these
+routes overstates the extracted one; the detailed route of this pass was stopped after 30 minutes
+to give the lane's second pass the cores, so its extracted skew was not measured.
+
+The lane's own core clock skew
+------------------------------
+
+The first lane's core_clk skew, 81.3 ps at SS on its final database against 68.6 ps in record 014,
+leaves the top about 19 ps of the 100 ps that the chip must hold across all levels. A session on
+the first lane's final database and extraction (SS) gave each clock gate's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gate clock pins
+     - Registers after the clock tree stage (placement estimate)
+     - Registers on the final database (extracted)
+   * - u_queue entries (4 gates of 128)
+     - 160.6 to 160.8
+     - 232.6 to 241.6
+     - 235.4 to 245.5
+   * - u_deskew entries (50 gates of 128)
+     - 142.6 to 154.3
+     - 228.0 to 252.0, 14 to 18 ps within a gate
+     - 223.8 to 305.1, 20 to 74 ps within a gate (g_entry[4] 231.2 to 305.1)
+   * - Ungated registers (1,834)
+     - none
+     - 230.7 to 263.8
+     - 244.6 to 293.4
+
+The clock gates' own arrivals hardly move; the spread grows inside the deskew entries' subtrees,
+whose 128 registers each run across the lane's width. A probe of the clock tree stage on the same
+placement (4 threads) read 44.0 ps after the tree builder, 49.4 ps after the leaf split and 46.4 ps
+at the end of the stage, all on the placement estimate (clock wires at M5's resistance), so the
+routed leaf wiring, not the stage, doubles the spread. The global routes do not predict it either: the first lane's global-route database, routed again
+and estimated from its routes, read 227.9 to 340.8 ps (112.9 ps against 81.3 extracted), with the
+gates' spreads about right on average (41.7 ps against 37.2) but up to 40 ps off for a single gate
+(g_entry[10]: 250.2 to 330.3 ps there, 242.0 to 290.2 extracted), so a balance of the lane on its
+global routes, as the top's is made, would chase the estimate. A second probe (same placement) gave every
+clock net a rule of double width and spacing on M2 to M5 after the tree: its global route still
+had overflow after 116 extra iterations, the router having dropped the rule on 65 clock nets to
+relieve it (GRT-0273), and it was stopped, so that rule does not fit the lane as it stands.

@@ -3,10 +3,12 @@ Build from an empty folder with five chains a partition
 
 ``make -j2 signoff NUM_CORES=8 TOP_BACKEND_CORES=12 LANE_ECO=swap TOP_ECO=swap SIGNOFF_RECORD=--record``
 in the build folder of a clean clone, begun empty at commit b6031cc and carried on as commits
-landed: d3e544e (the top's global-route stage, below) before that stage ran, and 34060c6 (the
-lane's route hold margin) after the lane's first pass. A stage reruns when the content of its
-inputs changes, so the lane ran twice from its clock tree stage on, and the top's clock tree
-stage ran once on the first lane's views and again on the second's.
+landed: d3e544e (the top's global-route stage, below) before that stage ran. The lane's route
+hold margin went to 15 ps (commit 34060c6) after the lane's first pass and back to 10 ps (commit
+b479b07) once its global route had been judged, so the lane stages that the build keeps are
+those of the first pass, whose inputs are the same at b479b07. The top's detailed route was
+stopped after 28 minutes to give the lane's second pass the cores, so this record ends at the
+top's global route; the build goes on from there.
 
 The lane, first pass
 --------------------
@@ -90,11 +92,33 @@ they had nothing left to slow. Three other mends were tried on copies of the fir
   by 9 to 18 ps at the 1st and 0.1th percentile, which is why it pads to 12 ps, and at that margin
   record 010's ECO stopped in its route.
 
-The cause is in the route's repair: with the chains kept by clock gate, some 3,200 scan endpoints
-are padded on the global routes to just over the 10 ps margin, and the extraction's spread at FF
-takes a few of them under 0 with no threshold left to trade. The lane's route hold margin is now
-15 ps (commit 34060c6), which also leaves room for hold inside a lane to read a few ps worse in the
-top's flat timing than alone.
+With the chains kept by clock gate, some 3,200 scan endpoints are padded on the global routes to
+just over the 10 ps margin, and the extraction's spread at FF takes a few of them under 0 with no
+threshold left to trade. A route hold margin of 15 ps (commit 34060c6) was judged on the global
+routes of a second pass and dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First repair round on the global routes
+     - 10 ps (first pass)
+     - 15 ps (second pass)
+   * - Hold endpoints under the margin at FF
+     - 3,239
+     - 4,698
+   * - Hold insertions, area added
+     - 528, +4.6%
+     - 1,001, +7.0% (RSZ-0064, not all within the margin)
+   * - Legalization: displacement, wire length
+     - 8,958.8 um, +4%
+     - 18,911.1 um, +9%
+   * - Incremental global route after the round
+     - within the stage's 1,238 s
+     - not done after 45 minutes; stopped
+
+So the five misses stay open (signoff/pending) at their first-pass figures. Their cause is the
+spread of the lane's gated clock subtrees on the routes (below), which sets how much hold delay
+the scan paths between two deskew entries need and how far extraction moves it.
 
 The top's global-route stage
 ----------------------------
@@ -138,8 +162,7 @@ The top on the first lane's views
 The top's placement held every port buffer beside its pin (``port buffers: 2218 fixed beside
 their ports, the farthest 1.8 um from its pin``) and stitched three top chains of 1,948 to 1,949
 flops. Its clock tree stage (1,531 s) and global-route stage (5,103 s, 12 threads) then ran on the
-first lane's routed views, before the lane's route margin changed, so the top runs both again on
-the second lane's. Core clock arrivals at SS and FF, ps (lane registers from the lane view's
+first lane's routed views, which the build keeps. Core clock arrivals at SS and FF, ps (lane registers from the lane view's
 clock tree paths):
 
 .. list-table::
@@ -176,8 +199,8 @@ global routes the repair rounds ended at setup +15.7 ps at SS and hold -0.7 ps a
 violations, two rounds alike (``RSZ-0064 Unable to repair all hold checks within margin``); the
 route had 13.88% usage and no overflow after 10 extra iterations. On record 014's build the top's
 registers came 40 to 56 ps earlier once extracted than on its global routes, so the skew on these
-routes overstates the extracted one; the detailed route of this pass was stopped after 30 minutes
-to give the lane's second pass the cores, so its extracted skew was not measured.
+routes overstates the extracted one. The top's detailed route was stopped after 28 minutes, so
+its extracted skew, port slews and clock-pin slew are not measured yet.
 
 The lane's own core clock skew
 ------------------------------
@@ -218,3 +241,55 @@ global routes, as the top's is made, would chase the estimate. A second probe (s
 clock net a rule of double width and spacing on M2 to M5 after the tree: its global route still
 had overflow after 116 extra iterations, the router having dropped the rule on 65 clock nets to
 relieve it (GRT-0273), and it was stopped, so that rule does not fit the lane as it stands.
+
+Hand-off views with the derates
+-------------------------------
+
+``make handoff``'s port comparison (record 016) found the Liberty views optimistic, because
+write_timing_model leaves out the derates and gives each output one late table. The views are now
+written in one session a level and corner from SDF: the session's delays are written, scaled by
+the constraints' derates (0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAM), annotated
+back (the session stops unless every arc is annotated and the worst slacks equal the derated ones
+within 0.01 ps), and write_timing_model writes the model from them; each output table is then set
+to the session's own late or early arrival at the load the level was timed with, in a late view
+and an early view (``<level>_<corner>_early.lib``, read with ``read_liberty -min``). On record
+015's final databases, copied, at 2 threads (worst optimism in ps, input setup / input hold /
+output late / output early):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Views of commit b6031cc
+     - Views written from SDF, with an early view
+   * - ptf_lane, SS
+     - 31.9 / 31.8 / 25.8 / 52.2
+     - 0.0 / 0.0 / 0.0 / 0.0
+   * - ptf_lane, FF
+     - 19.6 / 18.1 / 17.6 / 29.6
+     - 0.4 / 0.0 / 0.0 / 0.0
+   * - ptf_top, SS
+     - 30.3 / 27.9 / 15.2 / 82.3
+     - 0.0 / 0.0 / 0.0 / 0.0
+   * - ptf_top, FF
+     - 18.8 / 17.5 / 10.0 / 46.6
+     - 0.0 / 0.0 / 0.0 / 0.0
+
+The top compares 2,158 input and 2,118 output arcs, since its scan ports are under exceptions in
+func. The 0.4 ps is one non-unate arc (an XNOR gate behind cfg_lane_id[0]), for which write_sdf
+gives one value an output edge. A view written without the scaling fails the comparison (824 arcs
+over the tolerance, worst 31.9 ps), as does the late view used as the early one. Off the timed load
+and slew the views keep only the library's slope, and the input checks stay scalar: on the lane at
+SS, 40 fF of load made output late up to 9.3 ps optimistic and 80 ps of input slew made input setup
+up to 27.4 ps optimistic. TT views are written and read back but not compared. ``make handoff``
+itself has not run as one make call, since it needs a complete build; its view, read-back and
+comparison targets were run one by one.
+
+Not done
+--------
+
+- The top's detailed route, threshold swaps, fill, final database and sign-off on this build, and
+  every own check on its final databases (flat timing, clock report, scan shift, floorplan-final).
+- The lane's own checks (floorplan-final, scan shift) on its final database.
+- A fix of the lane's routed clock spread, which this record finds to be the cause of the lane's
+  hold misses, of much of its hold padding and of its share of the core clock skew.

@@ -517,12 +517,12 @@ which record 015 signed off.
      - 017-five-chain-build.rst
    * - ptf_lane, the same, delay cells with the route keeping the other nets' wiring (12 cells,
        2,431 nets routed again)
-     - 5_3_eco, stopped after iteration 1
+     - 5_3_eco, stopped in iteration 1
      - not read
      - not read
      - not read
      - not read
-     - 18,520 after iteration 1
+     - 18,520 after iteration 0
      - not read
      - 017-five-chain-build.rst
    * - ptf_top probe, global-route stage to its end on record 014's tree (commit d3e544e), 4

@@ -10,7 +10,7 @@ AHB-Lite register file.
 
 ![ptf_top after routing, record 014 (commit e0879da)](runs/ptf_top_routed.png)
 
-The design is **not signed off**; the partition is. `make -j2 signoff NUM_CORES=8
+The design is **not signed off**, and neither is the partition of the current design. `make -j2 signoff NUM_CORES=8
 TOP_BACKEND_CORES=12 LANE_ECO=swap TOP_ECO=swap SIGNOFF_RECORD=--record` ran to its end on a build
 from an empty folder on the back end of that time (records 014 and 015, commit 7cb238b): both levels
 routed to GDS, `signoff run` on each in both modes at SS, TT and FF, then the own checks. The lane
@@ -22,15 +22,22 @@ ps) and clock-pin slew at TT on 8 of 5,847 pins (95.9 ps). Of the own checks, co
 lane's utilization and the top's chain lengths miss and are pending too, so `make signoff` ends
 failed and names them; the scan shift, reset, Gray-bus, SLVT and IR checks pass.
 
-Since that run the closure work of record 016 changed the RTL's scan ports (five chains a
+A build of the current design from an empty folder (record 017, begun at commit b6031cc) has
+routed its lane, run the lane's sign-off and taken its top through the global route. The five-chain lane
+reads **SIGNOFF FAIL ptf_lane** on one check, hold at FF in func and shift (-1.45 ps on 5 of
+19,886 endpoints, scan paths between two deskew entries that no threshold swap can slow further),
+now listed in signoff/pending, so the partition of the current design is not signed off either;
+its 26 other checks pass. The top's detailed route and sign-off have not run on that build.
+
+Since the run of record 015 the closure work of record 016 changed the RTL's scan ports (five chains a
 partition, so that every chain at both levels is within 10%), the constraints (two core cycles
 for the top's scan ports in func, where no SI pin captures, and the lane's shift budgets counted
 from the top's test_clk trunk) and the back end (port buffers held beside their pins
 through global placement, the core clock balanced again on the global routes over the top's own
 sinks, a test_clk trunk to the lanes, scan chains kept by clock gate, input slew limits in
-the lanes' views). Those changes have been judged at placement, at the clock tree stage and, for
-the chain order and the clock balance, at the global route, on probes of record 014's build only: no build of the current commit has been routed or signed off,
-so every measured figure below is still record 015's unless its row names record 016.
+the lanes' views). Those changes were judged on probes of record 014's build (record 016) and on
+the build of record 017, whose lane is routed and whose top has reached its global route only, so
+every top figure below is still record 015's unless its row names record 016 or 017.
 
 On the back end of record 015, from the clock tree on, the repair times the shift-mode hold paths
 (constraints/ptf_*.backend.sdc); the repair on the global routes mends slew after its delay cells,
@@ -59,28 +66,28 @@ figures marked (014) are from that build's lane, as record 014 gives them.
 | Target | Specified | Measured | Run |
 |---|---|---|---|
 | core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps; top +29.1 ps | sign-off, slack |
-| Hold, every mode and corner | no violation | lane no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
+| Hold, every mode and corner | no violation | five-chain lane (017) -1.45 ps at FF in func and shift on 5 endpoints; lane (015) no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
 | Line duty at 1/16 overhead, +100 ppm | at least 83.0% | 83.252% | bench, test=workload |
 | Lost or duplicated words at the skew tolerance | 0 at +100 ppm and at -100 ppm | 0 at +100 ppm (workload) and 0 at -100 ppm (slow_lanes, FIGURE lost_words since record 016); no run loses or repeats a word | bench (record 016 for -100 ppm) |
 | Line latency | 5 core cycles | 5 cycles, checked on every request | bench |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; lane 28 of 30, 18 of 20 | sign-off, mutants (runs/bench_mutants.rst) |
 | Coverage | 90% of lines and branches | top 99.36% and 99.18%; lane 100% and 100% | sign-off, coverage |
-| ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 38,083 routed | synthesis, placement, final report (014) |
+| ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 38,083 routed; five-chain lane (017) 26,066 synthesized, 37,168 routed | synthesis, placement, final report (014) |
 | ptf_top cells of its own | 38,000 after synthesis (limit), 19,000 planned | 33,700 synthesized, 44,858 routed (taps and macros aside) | synthesis, vt-share |
 | Cells, all levels | about 203,000 planned | 263,762 placed; 349,522 routed (8 x 38,083 + 44,858) | placement, vt-share |
-| Partition utilization | 58% placed, at most 65% routed | 57.5% placed; 68.1% routed, fill left out (61.7% after the clock tree stage with the chains kept by clock gate in 24 um windows, taps aside, record 016; the flow now keeps them together within 3 um, not yet measured) | floorplan check on 3_4_place; floorplan-final |
+| Partition utilization | 58% placed, at most 65% routed | 57.5% placed; 68.1% routed, fill left out; five-chain lane with the chains kept by clock gate in one 3 um column (017): 6,164 um² of cells in a 9,146.6 um² core at sign-off (67.4%), floorplan-final not run | floorplan check on 3_4_place; floorplan-final |
 | Top outline | rectangular, 1.4:1 | 485.856 x 347.040 um, 1.40000:1 | floorplan check |
 | Top channels | at most 12 um | widest 12.000 um | floorplan check |
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met | floorplan check, routing |
-| core_clk insertion and skew | 595 ps and 100 ps, partitions included | 551.2 ps and 119.8 ps at SS, 398.2 ps and 112.0 ps at FF (top registers 431.3 to 551.2 ps at SS, SRAM pins 440.4 to 489.1, lanes 456.7 to 532.2) | clock-report, flat on the final levels |
+| core_clk insertion and skew | 595 ps and 100 ps, partitions included | 551.2 ps and 119.8 ps at SS, 398.2 ps and 112.0 ps at FF (top registers 431.3 to 551.2 ps at SS, SRAM pins 440.4 to 489.1, lanes 456.7 to 532.2); the five-chain lane alone 305.1 ps and 81.3 ps at SS (017, final report) | clock-report, flat on the final levels |
 | lane_rclk insertion and skew | 350 ps and 80 ps | 175.3 ps and 34.5 ps at SS, 117.1 ps and 24.9 ps at FF, in every instance | clock-report |
-| Clock pin slew | 60 ps at TT | lane 47.4 ps (014, final report; sign-off passes); top 95.9 ps on 8 of 5,847 pins (u_bank_crossbar/g_write[4].address[6]) | sign-off, clocks |
+| Clock pin slew | 60 ps at TT | lane 47.4 ps (014, final report; sign-off passes), five-chain lane 39.0 ps (017); top 95.9 ps on 8 of 5,847 pins (u_bank_crossbar/g_write[4].address[6]) | sign-off, clocks |
 | Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 107.2 ps between bits and 203.0 ps from source, at SS (runs/gray_skew_report.txt) | gray-skew |
 | Flat timing across the levels | no violation | func SS setup -47.9 ps (scan_in ports into the lanes' scan inputs), func FF hold +3.0 ps, shift hold -139.1 ps at SS and -148.4 ps at FF (the lanes' reset synchronizers from lane_rst_n; lane_data ports -66.4 ps at FF) | flat-timing |
 | SLVT share | at most 32% of cells | lane 3.69% of 38,083 cells, top 1.96% of 44,858, all levels 3.47% of 349,522 | vt-share on the final databases |
 | Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.40% VDD and 0.37% VSS, top 1.22% and 1.08% (8.57 mV). Own split with the workload activity: partition 0.43% and 0.40%, top 1.14% and 0.97%, together 0.99% and 1.13% | sign-off, ir; ir-split |
 | DRC and LVS | clean | lane: 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean; top: 0 router violations, DRC deck clean on 343 of 1,715 windows, LVS clean | sign-off, drc and lvs |
-| Scan chains | 5 a partition (4 until commit 7216b04), every chain within 10% | record 015: lane 4 of 2,479 to 2,480, top 3 of 1,948 to 1,949 (21% short), every chain shifts (lane 4 of 4, top 35 of 35 with the lanes, 85,189 flops); five chains: lane 5 of 1,983 to 1,984 at placement (record 016) | floorplan check, scan shift check |
+| Scan chains | 5 a partition (4 until commit 7216b04), every chain within 10% | record 015: lane 4 of 2,479 to 2,480, top 3 of 1,948 to 1,949 (21% short), every chain shifts (lane 4 of 4, top 35 of 35 with the lanes, 85,189 flops); five chains (017): lane 5 of 1,983 to 1,984 routed, top 3 of 1,948 to 1,949 placed; the top's final database and the scan shift check not yet run | floorplan check, scan shift check |
 
 ## What is closed and what is open
 
@@ -113,8 +120,9 @@ Closed:
   every hold path at or above 0.
 - The partition ptf_lane, built from an empty folder through every stage to GDS on the current
   back end and signed off: SIGNOFF PASS ptf_lane, 26 checks passed, both modes at SS, TT and FF
-  (record 014, commit e0879da; again in record 015). Its utilization after routing (68.1% against 58%) stays pending as
-  an own check.
+  (record 014, commit e0879da; again in record 015), with the four scan chains of that RTL. Its
+  utilization after routing (68.1% against 58%) stays pending as an own check. The five-chain
+  lane of record 017 is open (below).
 - `make signoff` to its end on a build from an empty folder on the current back end (records 014
   and 015, commit 7cb238b): both levels routed to GDS and signed off in both modes at SS, TT and
   FF, SIGNOFF PASS ptf_lane and SIGNOFF OPEN ptf_top, with every miss in signoff/pending (see
@@ -128,9 +136,11 @@ Closed:
   crossings check passes on it (records 011 and 015).
 - `make handoff` writes every view of both levels into build/handoff with a manifest, reads each
   back with its consumer and times the top's Liberty at its ports against the top's own timing.
-  On record 015's build every read-back and the line pin order pass, and the port comparison fails
-  (record 016): the views carry no derates and one late delay table an output, which the
-  integration notes describe.
+  On record 015's build every read-back and the line pin order pass. The Liberty views are written
+  from SDF-annotated delays scaled by the modes' derates, with an early view a corner for hold, and
+  on record 015's final databases the port comparison passes at SS and FF on both levels, the
+  worst arc 0.4 ps optimistic against a 5 ps tolerance (record 017; 31.9 ps on the lane and 82.3 ps
+  on the top's output hold before). `make handoff` has not yet run as one make call.
 - Own checks with make targets that fail when over: flat timing, clock insertion and skew and
   the Gray-bus report in sta (`make flat-timing clock-report gray-skew`), the IR split and the
   SLVT share (`make ir-split vt-share`), and the floorplan check on the final databases
@@ -139,6 +149,16 @@ Closed:
 
 Open (each sign-off miss is listed in signoff/pending with its figure):
 
+- The five-chain lane's hold at FF (record 017): -1.45 ps on 5 of 19,886 endpoints in func and
+  shift, scan paths between two deskew entries whose launch flop and delay cell are already RVT.
+  The capture flop at another threshold reads worse, delay cells with a route that keeps the other
+  nets' wiring did not converge, and a 15 ps route hold margin added 7% of area and stalled the
+  global route. The cause is the deskew entries' clock subtrees, whose spread within one gate
+  grows from 14 to 18 ps on the clock tree stage's estimate to 20 to 74 ps on the routes, which
+  also takes the lane's own core_clk skew to 81.3 ps at SS and leaves the top 19 ps of the 100.
+- The top of record 017's build has been through its global route only (setup +15.7 ps at SS,
+  hold -0.7 ps at FF, 20 slew violations on the global routes); its detailed route and sign-off
+  are next.
 - The top's three open sign-off checks (record 015): hold in shift at FF, -5.4 ps on
   scan_in[33] into u_bank_crossbar/g_capture[7].word[12] (SI), a path of RVT hold buffers that no
   threshold swap slows further; slew at SS on the inputs of the port buffers of ahb_hwdata[24],
@@ -165,14 +185,16 @@ Open (each sign-off miss is listed in signoff/pending with its figure):
   `global_route -end_incremental` takes every net's wire off after a change. On the lane that
   takes about two hours and stops at a few violations: 2 after 36 iterations with 1,634 new
   cells (record 010), 17 after 20 with 640 (record 011). It also moves hold by up to 40 ps, so
-  its margins are wide. Three routes that kept the other nets' wiring did not converge (records
-  010, 011 and 016, the last with 64 delay cells on the top), so the flow now meets the clock
-  balance's hold before the detailed route instead, on the global routes; that is not yet through
-  a routed build.
-- The lanes' timing views are optimistic against flat timing (record 016): write_timing_model
-  drops the derates, takes its constraints at an ideal input slew and gives each output one late
-  table. The top's sign-off across the lane boundary is therefore an estimate, and flat timing is
-  its measure.
+  its margins are wide. Four routes that kept the other nets' wiring did not converge (records
+  010, 011, 016 and 017, the last with 12 delay cells on the lane and 18,520 violations after its
+  first iteration), so the flow meets the clock balance's hold before the detailed route instead,
+  on the global routes, where record 017's top ended at -0.7 ps at FF.
+- The lanes' timing views that the top's build and sign-off read are optimistic against flat
+  timing (record 016): write_timing_model drops the derates, takes its constraints at an ideal
+  input slew and gives each output one late table. The top's sign-off across the lane boundary is
+  therefore an estimate, and flat timing is its measure. The hand-off views no longer share the
+  first and last cause (record 017), but a sign-off macro takes one Liberty a corner, so the top's
+  own timing does not read an early view.
 - The partition is 68.1% full after routing against 58% (records 014 and 015; 67.95% in record 011), and the cell count of all levels is
   well over the 203,000 planned, mostly hold and repair buffers and the top's read rotation and
   crossbar.

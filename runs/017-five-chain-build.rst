@@ -237,7 +237,37 @@ routed leaf wiring, not the stage, doubles the spread. The global routes do not 
 and estimated from its routes, read 227.9 to 340.8 ps (112.9 ps against 81.3 extracted), with the
 gates' spreads about right on average (41.7 ps against 37.2) but up to 40 ps off for a single gate
 (g_entry[10]: 250.2 to 330.3 ps there, 242.0 to 290.2 extracted), so a balance of the lane on its
-global routes, as the top's is made, would chase the estimate. A second probe (same placement) gave every
+global routes, as the top's is made, would chase the estimate. Routed globally straight after the clock tree stage, before the route's hold cells, the same
+lane read 84.7 ps and a mean spread of 36.5 ps a deskew gate on the global-route estimate, within
+3.4 ps and 0.7 ps of the extraction, so the spread comes with the routes of the tree itself. Two
+probes of the clock tree stage (same placement, 4 threads), each judged that way, changed the
+tree builder's clustering:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage
+     - Clock buffers
+     - Hold buffers, hold at FF after the stage
+     - Skew at SS, global routes
+     - Spread within a deskew gate, mean and worst
+   * - Clusters of 20 sinks within 30 um (the flow)
+     - 1,210
+     - 434, +6.0 ps
+     - 84.7 ps
+     - 36.5 ps, 70.2 ps
+   * - Clusters within 15 um
+     - 1,211
+     - 1,745, -22.5 ps
+     - 83.8 ps
+     - 34.1 ps, 68.4 ps
+   * - Clusters of 10 sinks
+     - 1,310
+     - 3,631, -23.0 ps
+     - 85.2 ps
+     - 34.1 ps, 59.9 ps
+
+Neither moves the skew, so the leaves' size is not the cause, and both cost hold. A further probe (same placement) gave every
 clock net a rule of double width and spacing on M2 to M5 after the tree: its global route still
 had overflow after 116 extra iterations, the router having dropped the rule on 65 clock nets to
 relieve it (GRT-0273), and it was stopped, so that rule does not fit the lane as it stands.
@@ -281,7 +311,10 @@ gives one value an output edge. A view written without the scaling fails the com
 over the tolerance, worst 31.9 ps), as does the late view used as the early one. Off the timed load
 and slew the views keep only the library's slope, and the input checks stay scalar: on the lane at
 SS, 40 fF of load made output late up to 9.3 ps optimistic and 80 ps of input slew made input setup
-up to 27.4 ps optimistic. TT views are written and read back but not compared. ``make handoff``
+up to 27.4 ps optimistic. TT views are written and read back but not compared. The lane's views that the top's build reads
+(flow/backend/views.tcl) are unchanged: they read the SPEF after the constraints, and the same
+session with the SPEF first wrote the lane's output tables at SS 23.2 to 30.0 ps higher (dsk_marker
+410.0 against 380.0 ps at 1.44 fF), with the same timing report in both orders. ``make handoff``
 itself has not run as one make call, since it needs a complete build; its view, read-back and
 comparison targets were run one by one.
 

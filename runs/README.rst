@@ -564,6 +564,25 @@ which record 015 signed off.
      - not routed
      - not read
      - 017-five-chain-build.rst
+   * - ptf_lane probe, clock tree clusters within 15 um (skew 83.8 ps at SS on a global route of
+       the stage's database, 84.7 ps with the flow's clusters)
+     - 4_1_cts
+     - +10.5
+     - 0
+     - -22.5 (FF)
+     - not read
+     - not routed
+     - not read
+     - 017-five-chain-build.rst
+   * - ptf_lane probe, clock tree clusters of 10 sinks (skew 85.2 ps, the same way)
+     - 4_1_cts
+     - +12.4
+     - 0
+     - -23.0 (FF)
+     - not read
+     - not routed
+     - not read
+     - 017-five-chain-build.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

@@ -194,7 +194,9 @@ Open (each sign-off miss is listed in signoff/pending with its figure):
   input slew and gives each output one late table. The top's sign-off across the lane boundary is
   therefore an estimate, and flat timing is its measure. The hand-off views no longer share the
   first and last cause (record 017), but a sign-off macro takes one Liberty a corner, so the top's
-  own timing does not read an early view.
+  own timing does not read an early view. The lane's views also read the SPEF after the
+  constraints, which gave output tables 23 to 30 ps lower than with the SPEF read first on record
+  015's lane (record 017); changing that reruns the top.
 - The partition is 68.1% full after routing against 58% (records 014 and 015; 67.95% in record 011), and the cell count of all levels is
   well over the 203,000 planned, mostly hold and repair buffers and the top's read rotation and
   crossbar.

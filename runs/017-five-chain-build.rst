@@ -267,7 +267,12 @@ tree builder's clustering:
      - 85.2 ps
      - 34.1 ps, 59.9 ps
 
-Neither moves the skew, so the leaves' size is not the cause, and both cost hold. A further probe (same placement) gave every
+Neither moves the skew, so the leaves' size is not the cause, and both cost hold. The tree below
+each deskew gate has one level: the gate's root buffer (at x = 107 to 109 um for g_entry[4],
+[10] and [47]) drives 17 to 24 leaf buffers on a single net from x = 45 to 175 um, leaf-split
+twins included. That net's branches to the far leaves are some 65 um long each way, which the
+placement estimate prices as M5 wire and the routes do not, so a second level below the gate, or
+repeaters on those branches, is the next thing to try, judged on the tree's global routes. A further probe (same placement) gave every
 clock net a rule of double width and spacing on M2 to M5 after the tree: its global route still
 had overflow after 116 extra iterations, the router having dropped the rule on 65 clock nets to
 relieve it (GRT-0273), and it was stopped, so that rule does not fit the lane as it stands.

@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
     $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
   }
 }
+source [file dirname [info script]]/clock_gate_clones.tcl
+puts "clock gate clones: [clone_clock_gates $clock_gate_span]"
+detailed_placement
 
 # CLOCK TREE
 # The tree is built without the double-spaced rule on its upper nets. Over the interleaved

@@ -1,6 +1,11 @@
 # CLOCK TREE
 set clock_mux_cell AO22x2_ASAP7_75t_SL
 set clock_gate_cell ICGx2_ASAP7_75t_SL
+# A clock gate whose registers spread over more than this gets twins (clock_gate_clones.tcl). At
+# 40 um the deskew entries' gates get two to three twins each, and on the global routes of a
+# probe on record 017's placement the spread within one gate's registers fell from 33.5 ps on
+# average (worst 101.5) to 4.5 ps, with the lane's insertion unchanged.
+set clock_gate_span 40
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL

@@ -31,10 +31,13 @@ set out [open $sdc w]
 puts $out [join $kept "\n"]
 close $out
 
+# The parasitics are read ahead of the constraints, as sign-off reads them: at_mean_arrival takes
+# its reference register from the arrivals that the session holds when the SDC is read, and with
+# the SPEF read after it the output tables of record 015's lane came out 23 to 30 ps lower.
 set ::clock_tree_built 1
+read_spef $pnr/$stage.spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $pnr/$stage.spef
 set view $views/ptf_lane_$::env(VIEW).lib
 write_timing_model -library_name ptf_lane_$::env(VIEW) -cell_name ptf_lane $view
 

@@ -51,6 +51,7 @@ clock_tree_synthesis \
   -distance_between_buffers $clock_buffer_distance \
   -dont_use_dummy_load \
   -apply_ndr none \
+  -clustering_unbalance_ratio $clock_unbalance_ratio \
   -repair_clock_nets
 foreach mux $muxes {
   $mux setPlacementStatus PLACED

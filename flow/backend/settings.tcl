@@ -12,6 +12,13 @@ set clock_leaf_buffer BUFx8_ASAP7_75t_SL
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_buffer_distance 60
+# The tree builder gives each branch of a level at most this share of the sinks. The lane's
+# ungated registers crowd its east end, and at the default share 260 of them near x = 180 um
+# (14 leaves) hung on the west branch, whose wire reached them at 321 to 326 ps at SS on the
+# global routes, against 275 to 281 ps for their neighbours on the east branch. With no cap, on
+# the global routes of a probe on record 017's placement, the core_clk arrivals spread 58.4 ps
+# against 71.9, lane_rclk's 26.5 ps against 34.4, and the latest register came 24 ps sooner.
+set clock_unbalance_ratio 1.0
 set clock_sink_slew 30
 set shift_clock_buffer BUFx4_ASAP7_75t_SL
 

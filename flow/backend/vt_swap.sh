@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the threshold swaps of vt_swap.tcl, one session a step: the slew step and the setup step at SS, then
+# Runs the threshold swaps of vt_swap.tcl, one session a step: the slew and setup step at SS, then
 # one hold step for each sign-off mode and corner, fast corners first, the setup recheck at SS,
 # then the write. At the top the clock pin slew step of clock_balance.tcl comes first, which undoes
 # the global-route stage's clock swaps that break the slew limit at TT, and with CLOCK_BALANCE=1
@@ -9,7 +9,7 @@ set -euo pipefail
 pnr=$BUILD/pnr
 mkdir -p "$pnr/logs" "$pnr/reports"
 rm -f "$pnr/reports/vt_swaps.txt" "$pnr/reports/vt_swap_setup.txt"
-steps="slew setup func_FF shift_FF func_TT shift_TT func_SS shift_SS recheck write"
+steps="setup func_FF shift_FF func_TT shift_TT func_SS shift_SS recheck write"
 if [ "$LEVEL" = ptf_top ]; then
   steps="clock_TT $steps"
   if [ "${CLOCK_BALANCE:-0}" = 1 ]; then

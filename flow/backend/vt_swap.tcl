@@ -13,10 +13,9 @@ if {$::env(LEVEL) eq "ptf_top"} {
 # without the ECO's route of every net.
 #
 # One session a step, each reading the routed database, the swaps so far and the extraction:
-#   slew        func at SS: swaps the driver of each pin over its slew limit (case analysis
-#               lifted) to a faster twin
-#   setup       func at SS: swaps the cells of each setup path under the margin to a faster
-#               twin, then writes each cell's worst setup slack
+#   setup       func at SS: swaps the driver of each pin over its slew limit (case analysis
+#               lifted) and the cells of each setup path under the margin to a faster twin,
+#               then writes each cell's worst setup slack
 #   MODE_CORNER one sign-off mode and corner: for each hold endpoint under the margin, swaps a
 #               cell of its worst path to a slower twin, while the cell keeps the setup floor
 #   recheck     func at SS: undoes the hold swaps on the worst path of each setup endpoint
@@ -110,7 +109,7 @@ if {$step eq "write"} {
   exit
 }
 
-if {$step in {slew setup recheck}} {
+if {$step eq "setup" || $step eq "recheck"} {
   set mode func
   set corner SS
 } else {
@@ -165,12 +164,9 @@ proc slew_violators {} {
   return [lsort -unique $pins]
 }
 
-if {$step eq "slew"} {
+if {$step eq "setup"} {
   # SLEW
-  # The driver of each pin over its limit takes its faster twin, twice at most. The setup swaps
-  # take a session of their own: on record 017's top, paths found after these swaps in the same
-  # session, with the case analysis set again, stopped OpenSTA with an assertion in
-  # Path::prevArc when their points were read.
+  # The driver of each pin over its limit takes its faster twin, twice at most.
   unset_case_analysis [get_ports {test_mode scan_en}]
   set swapped 0
   for {set pass 0} {$pass < 2} {incr pass} {
@@ -196,11 +192,8 @@ if {$step eq "slew"} {
     }
   }
   puts "slew: $swapped swaps, [llength [slew_violators]] pins left over the limit"
-  close $channel
-  exit
-}
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-if {$step eq "setup"} {
   # SETUP
   # Each setup endpoint under the margin at SS takes the faster twin of every cell of its worst
   # path that has one and is not on a clock net, one step a pass, three passes at most.

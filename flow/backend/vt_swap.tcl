@@ -84,6 +84,19 @@ proc apply_swaps {swaps} {
   }
 }
 
+# The worst setup path of each endpoint of an enumeration, each found again on its own. On record
+# 017's top, reading the points of a path that the enumeration over all endpoints returned
+# (line_req into u_frame_reader/request) stopped OpenSTA with an assertion in Path::prevArc or a
+# segmentation fault, in a session with or without swaps; the same path found alone by its
+# endpoint reads its 12 points.
+proc worst_setup_paths {paths} {
+  set worst {}
+  foreach path $paths {
+    lappend worst [lindex [find_timing_paths -to [get_property $path endpoint] -path_delay max] 0]
+  }
+  return $worst
+}
+
 proc record_swap {channel inst master reason} {
   puts $channel "swap [get_full_name $inst] $master $reason"
   replace_cell $inst [get_lib_cells */$master]
@@ -207,7 +220,7 @@ if {$step eq "setup"} {
       break
     }
     set cells [dict create]
-    foreach path $paths {
+    foreach path [worst_setup_paths $paths] {
       foreach point [get_property $path points] {
         set inst [get_cells -quiet -of_objects [get_property $point pin]]
         if {[llength $inst]} {
@@ -258,7 +271,7 @@ if {$step eq "recheck"} {
     if {![llength $paths]} {
       break
     }
-    foreach path $paths {
+    foreach path [worst_setup_paths $paths] {
       foreach point [get_property $path points] {
         set inst [get_cells -quiet -of_objects [get_property $point pin]]
         if {![llength $inst]} {

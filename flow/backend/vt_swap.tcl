@@ -18,8 +18,7 @@ if {$::env(LEVEL) eq "ptf_top"} {
 #               then writes each cell's worst setup slack
 #   MODE_CORNER one sign-off mode and corner: for each hold endpoint under the margin, swaps a
 #               cell of its worst path to a slower twin, while the cell keeps the setup floor
-#   recheck     func at SS: undoes the hold swaps on the worst path of each setup endpoint
-#               under 0
+#   recheck     func at SS: undoes the hold swaps of the cells on setup paths under 0
 #   write       writes the database with every swap
 # The swaps are kept in reports/vt_swaps.txt as 'swap INSTANCE MASTER REASON'.
 set step $::env(SWAP_STEP)
@@ -84,17 +83,24 @@ proc apply_swaps {swaps} {
   }
 }
 
-# The worst setup path of each endpoint of an enumeration, each found again on its own. On record
-# 017's top, reading the points of a path that the enumeration over all endpoints returned
-# (line_req into u_frame_reader/request) stopped OpenSTA with an assertion in Path::prevArc or a
-# segmentation fault, in a session with or without swaps; the same path found alone by its
-# endpoint reads its 12 points.
-proc worst_setup_paths {paths} {
-  set worst {}
-  foreach path $paths {
-    lappend worst [lindex [find_timing_paths -to [get_property $path endpoint] -path_delay max] 0]
+# The cells with a pin on a setup path under the margin, read from each pin's setup slack. On
+# record 017's top the path enumeration over all endpoints (find_timing_paths -group_path_count)
+# returned a path, line_req into u_frame_reader/request, whose points or endpoint stopped OpenSTA
+# (an assertion in Path::prevArc, or a segmentation fault in Properties::getProperty), so no path
+# object is read here. Every cell of every path under the margin has a pin under it, so the set
+# holds the cells of each endpoint's worst path and of its other paths under the margin.
+proc setup_cells {margin} {
+  set cells {}
+  foreach inst [get_cells -hierarchical *] {
+    foreach pin [get_pins -of_objects $inst] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "INF" && $slack < $margin} {
+        lappend cells $inst
+        break
+      }
+    }
   }
-  return $worst
+  return $cells
 }
 
 proc record_swap {channel inst master reason} {
@@ -208,28 +214,17 @@ if {$step eq "setup"} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 
   # SETUP
-  # Each setup endpoint under the margin at SS takes the faster twin of every cell of its worst
-  # path that has one and is not on a clock net, one step a pass, three passes at most.
+  # Each cell on a setup path under the margin at SS takes its faster twin if it has one and is
+  # not on a clock net, one step a pass, three passes at most.
   set swapped 0
   for {set pass 0} {$pass < 3} {incr pass} {
-    set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $vt_swap_setup_margin]
-    puts [format "setup, pass %d: %d endpoints under %.1f ps, worst %.1f ps" $pass [llength $paths] \
-      $vt_swap_setup_margin [sta::worst_slack -scene $corner -max]]
-    if {![llength $paths]} {
+    if {[sta::worst_slack -scene $corner -max] >= $vt_swap_setup_margin} {
       break
     }
-    set cells [dict create]
-    foreach path [worst_setup_paths $paths] {
-      foreach point [get_property $path points] {
-        set inst [get_cells -quiet -of_objects [get_property $point pin]]
-        if {[llength $inst]} {
-          dict set cells [get_full_name $inst] 1
-        }
-      }
-    }
-    foreach name [dict keys $cells] {
-      set inst [get_cells $name]
+    set cells [setup_cells $vt_swap_setup_margin]
+    puts [format "setup, pass %d: %d cells on paths under %.1f ps, worst %.1f ps" $pass [llength $cells] \
+      $vt_swap_setup_margin [sta::worst_slack -scene $corner -max]]
+    foreach inst $cells {
       set faster [twin [get_property $inst ref_name] -1]
       if {$faster ne "" && ![clock_cell $inst]} {
         record_swap $channel $inst $faster speed
@@ -261,27 +256,21 @@ if {$step eq "setup"} {
 if {$step eq "recheck"} {
   # SETUP AFTER THE SWAPS
   # Each cell's setup floor was read before any swap, so several slowed cells on one path can
-  # take it under 0. Each setup endpoint under 0 at SS gets the cells of its worst path that were
-  # slowed for hold back to their own threshold.
+  # take it under 0. Each cell on a setup path under 0 at SS that was slowed for hold goes back to
+  # its own threshold.
   set for_hold [swapped_for hold]
   set reverted 0
   for {set pass 0} {$pass < 3} {incr pass} {
-    set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-    puts "recheck, pass $pass: [llength $paths] setup endpoints under 0 ps"
-    if {![llength $paths]} {
+    if {[sta::worst_slack -scene $corner -max] >= 0} {
       break
     }
-    foreach path [worst_setup_paths $paths] {
-      foreach point [get_property $path points] {
-        set inst [get_cells -quiet -of_objects [get_property $point pin]]
-        if {![llength $inst]} {
-          continue
-        }
-        set name [get_full_name $inst]
-        if {[dict exists $for_hold $name] && [get_property $inst ref_name] ne [dict get $originals $name]} {
-          record_swap $channel $inst [dict get $originals $name] setup
-          incr reverted
-        }
+    set cells [setup_cells 0]
+    puts "recheck, pass $pass: [llength $cells] cells on setup paths under 0 ps"
+    foreach inst $cells {
+      set name [get_full_name $inst]
+      if {[dict exists $for_hold $name] && [get_property $inst ref_name] ne [dict get $originals $name]} {
+        record_swap $channel $inst [dict get $originals $name] setup
+        incr reverted
       }
     }
   }

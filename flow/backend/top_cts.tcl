@@ -4,6 +4,16 @@ set_placement_padding -global -left $place_padding -right $place_padding
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
+# TIE CELLS
+# Synthesis gives the eight lanes' constant cfg_lane_id pins one TIEHI and one TIELO cell for all
+# of them, 12 pins each across the lane stack, and with the input slew limit of the lane views the
+# final database of record 017 had 19 of those pins over 320 ps at SS, up to 1,128.7 ps. Each
+# tie cell's loads get a tie cell of their own beside them; on record 017's placement that made
+# 25 tie cells of one load each, beside the lanes' pins.
+foreach master [lsort -unique [lmap cell [get_cells -quiet -filter "ref_name =~ TIE*"] {get_property $cell ref_name}]] {
+  repair_tie_fanout -separation 1 [get_lib_pins */$master/[expr {[string match TIEHI* $master] ? "H" : "L"}]]
+}
+
 # CLOCK MUXES
 # The placer leaves the core_clk mux among its sinks in the SRAM field, over 300 um from the
 # south pin. Each mux is sized up and held beside its pin, so that the tree starts there.

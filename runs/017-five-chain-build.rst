@@ -323,11 +323,74 @@ session with the SPEF first wrote the lane's output tables at SS 23.2 to 30.0 ps
 itself has not run as one make call, since it needs a complete build; its view, read-back and
 comparison targets were run one by one.
 
+The top's route, swaps and sign-off
+-----------------------------------
+
+The build went on from the top's global route with the first lane as it stands (its sign-off
+above). Detailed route at 10 threads: 7,605 s, 0 violations (peak 25.9 GB). The threshold swap
+stage stopped twice in OpenSTA on one setup path of the top, line_req into
+u_frame_reader/request$_DFF_P_/D (-2.7 ps at SS): reading the points of that path, as the path
+enumeration over all endpoints returned it, asserted in Path::prevArc, and after the slew swaps
+of the same session reading its endpoint crashed in Properties::getProperty. Found again alone by
+its endpoint the path read its 12 points in a separate session. The setup step and the recheck
+now take their cells from each pin's setup slack and read no path object (commits 40ae48f and
+5c550f0, cherry-picked onto this build's checkout at ce5188e; the lane's swap database was kept
+from its first pass, whose inputs differ only in that script). The stage then ran in 499 s at 8
+threads: 90 swaps (80 for hold, 4 for setup, 3 for slew, 1 clock buffer back for clock-pin
+slew at TT, 2 undone at the recheck), setup +25.0 ps at SS; 7 hold endpoints at FF and 1 at TT
+were left under 0 with no slower twin on their paths. Fill 31 s, final 53 s.
+
+Final report (func constraints, extracted): setup +25.1 ps at SS, +97.8 ps at TT, +139.2 ps at FF;
+hold +6.0 ps at SS, -0.1 ps at TT, -9.3 ps at FF; 44,480 cells; SLVT 1.29%.
+
+Sign-off of the top without the decks and the function group, ``signoff run
+signoff/ptf_top.toml -D lane_views=build/ptf_lane/pnr/views --only timing,layout -j 8`` (drc,
+lvs and the function and logic groups left out, to give the cores to the lane's sign-off), in
+6,057 s::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  power        13 of 13 items passed, 1816 s
+    PASS  placement    4 of 4 items passed, 2010 s
+    PASS  parasitics   3 of 3 items passed, 2714 s
+    FAIL  electrical   7 of 13 items passed, 2715 s
+    FAIL  slack        32 of 36 items passed, 2715 s
+    PASS  corners      11 of 11 items passed, 2715 s
+    PASS  grid         7 of 7 items passed, 3018 s
+    PASS  macros       11 of 11 items passed, 4098 s
+    FAIL  clocks       13 of 14 items passed, 4919 s
+    PASS  exceptions   3 of 3 items passed, 4920 s
+    PASS  constrained  19 of 19 items passed, 4922 s
+    PASS  sdc          32 of 32 items passed, 4927 s
+    PASS  ir           2 of 2 items passed, 5388 s
+    PASS  routing      6 of 6 items passed, 6057 s
+    figures: die_area_um2=1.6861e+05 core_area_um2=1.6677e+05 cell_area_um2=5976.1 wire_length_um=1.0264e+06 power_mw=235.5 period_ns=0.94118 setup_slack_ns=0.02505 hold_slack_ns=-0.009252 timed_endpoints=30628 exceptions=19 excepted_endpoints=1076 max_delays_ns=0.7 multicycles=3
+    SIGNOFF FAIL ptf_top (not signed off): 11 passed; failed: slack, clocks, electrical; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, drc, lvs, rebuilt, levels, goals, faults, record
+
+    fail slew/func/SS: 19 pins over; worst u_lane_0/cfg_lane_id[0] 1.112 ns (at most 0.32), u_lane_0/cfg_lane_id[1] 1.112 ns (at most 0.32)
+    fail hold/func/TT: -8.1e-05 ns (at least 0), u_frame_reader/read_address[62]$_DFF_P_/QN to u_bank_crossbar/g_write[1].address[7]$_DFF_P_/SI; 1 of 15520 endpoints miss, by 8.1e-05 ns in all
+    fail hold/func/FF: -0.009252 ns (at least 0), u_bank_crossbar/g_write[4].data[112]$_DFF_P_/QN to u_bank_crossbar/g_write[1].data[26]$_DFF_P_/SI; 7 of 15520 endpoints miss, by 0.02099 ns in all
+    fail pending/slew/*/TT: nothing fails under the pending row ptf_top:clocks:slew/*/TT: remove the row
+
+The slack fails are the same in shift (hold at TT and FF, the same paths). From the report: clock
+pin slew at TT 56.1 ps (at most 60) on u_bank_crossbar/g_write[7].address[5], 0 of 5,847 pins
+over, so the clocks check failed only on record 015's pending row having nothing under it; core
+clock port skew at SS 30.4 ps (at most 47.1); static drop 1.160% on VDD and 0.996% on VSS (at
+most 1.5%); power 235.5 mW at TT on the workload.
+
+The slew fails are the same in both modes at SS, TT and FF: the 19 pins are the lanes' constant
+cfg_lane_id inputs, which synthesis ties to one TIEHI and one TIELO cell for all eight lanes (12
+loads each across the lane stack), now over the input slew limit that the lane views carry since
+record 016. The clock tree stage now gives each tie cell's loads a tie cell of their own (commit
+35297ac; 25 cells of one load each on this placement). None of the ahb_hwdata port buffers of
+record 015 is over the limit: the port buffers held beside their pins (record 016) met it, and the
+clock-pin slew at TT of record 015 (95.9 ps) is met.
+The hold misses are scan paths between the write registers of two crossbar gates, as the lane's
+were between deskew entries; the swaps found no slower twin on them.
+
 Not done
 --------
 
-- The top's detailed route, threshold swaps, fill, final database and sign-off on this build, and
-  every own check on its final databases (flat timing, clock report, scan shift, floorplan-final).
+- The top's drc, lvs and function checks on this build (left out of its partial sign-off run).
 - The lane's own checks (floorplan-final, scan shift) on its final database.
 - A fix of the lane's routed clock spread, which this record finds to be the cause of the lane's
   hold misses, of much of its hold padding and of its share of the core clock skew.

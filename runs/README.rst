@@ -9,8 +9,8 @@ clock tree with estimated parasitics. Rows of routed databases give the final re
 (func constraints, extracted parasitics) or those of a sign-off run where the row says so, and
 their DRC column is the router's count.
 
-The routed pictures are of the final GDS of both levels in record 014's build (commit e0879da),
-which record 015 signed off.
+The routed pictures are of the final GDS of record 017's top (with that build's first lane in
+it) and of record 018's lane, which record 018 signed off.
 
 .. image:: ptf_top_routed.png
    :width: 600
@@ -583,6 +583,48 @@ which record 015 signed off.
      - not routed
      - not read
      - 017-five-chain-build.rst
+   * - ptf_top, five chains, on the first lane's views, routed, threshold swaps (commit ce5188e
+       with the swap fixes 40ae48f and 5c550f0), final report; sign-off in the timing and layout
+       groups only: hold and the tie cells' slew fail
+     - 6_final, partial sign-off
+     - +25.1
+     - 0
+     - -9.3 (FF)
+     - 0 (13.88% used)
+     - 0
+     - not read
+     - 017-five-chain-build.rst
+   * - ptf_lane probes, the tree and one global route alone on record 017's placement: base,
+       branch-point buffers, clones, clones with no cap on a branch's share (core_clk arrival
+       spread 106.8, 119.1 to 122.6, 71.9 and 58.4 ps)
+     - tree, global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - 018-lane-clock-gate-clones.rst
+   * - ptf_lane, clock gates cloned every 40 um and no cap on a branch's share, from record 017's
+       placement (commits eeef047 to 11f6650), final report; SIGNOFF PASS ptf_lane
+     - 6_final, sign-off
+     - +5.6 (sign-off)
+     - 0
+     - +4.4 (FF)
+     - 0 (38.26% used)
+     - 0
+     - 6,173 (sign-off)
+     - 018-lane-clock-gate-clones.rst
+   * - ptf_top probes, the tree and one global route alone on record 017's placement: base,
+       clones, clones with no cap (skew at SS 141.9, 137.6 and 152.0 ps)
+     - tree, global route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - 018-lane-clock-gate-clones.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

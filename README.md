@@ -8,84 +8,76 @@ as 1024-bit time-domain words. The lane logic is hardened once as the partition 
 placed eight times in the top `ptf_top`, which holds the transpose, the line reader and an
 AHB-Lite register file.
 
-![ptf_top after routing, record 014 (commit e0879da)](runs/ptf_top_routed.png)
+![ptf_top after routing, record 017 (commit ce5188e with the swap fixes 40ae48f and 5c550f0)](runs/ptf_top_routed.png)
 
-The design is **not signed off**, and neither is the partition of the current design. `make -j2 signoff NUM_CORES=8
-TOP_BACKEND_CORES=12 LANE_ECO=swap TOP_ECO=swap SIGNOFF_RECORD=--record` ran to its end on a build
-from an empty folder on the back end of that time (records 014 and 015, commit 7cb238b): both levels
-routed to GDS, `signoff run` on each in both modes at SS, TT and FF, then the own checks. The lane
-reads **SIGNOFF PASS ptf_lane** (26 checks passed). The top reads **SIGNOFF OPEN ptf_top**: 26 checks
-pass and three stay open on misses that signoff/pending lists with their figures, namely hold in
-shift at FF (-5.4 ps on one scan input), slew at SS at the inputs of four port buffers (up to 385.2
-ps) and clock-pin slew at TT on 8 of 5,847 pins (95.9 ps). Of the own checks, core_clk skew
-(119.8 ps at SS and 112.0 ps at FF against 100 ps), flat timing across the levels, the routed
-lane's utilization and the top's chain lengths miss and are pending too, so `make signoff` ends
-failed and names them; the scan shift, reset, Gray-bus, SLVT and IR checks pass.
+The design is **not signed off**. The partition of the current design is: built from record
+017's placement with cloned clock gates (record 018, `make lane-signoff NUM_CORES=5 LANE_ECO=swap
+SIGNOFF_RECORD=--record`, every input of its stages the same at commit 11f6650), it reads
+**SIGNOFF PASS ptf_lane** (27 checks passed, both modes at SS, TT and FF), with no hold miss in
+either mode at any corner and no threshold swap needed. No top has yet been built on it.
 
-A build of the current design from an empty folder (record 017, begun at commit b6031cc) has
-routed its lane, run the lane's sign-off and taken its top through the global route. The five-chain lane
-reads **SIGNOFF FAIL ptf_lane** on one check, hold at FF in func and shift (-1.45 ps on 5 of
-19,886 endpoints, scan paths between two deskew entries that no threshold swap can slow further),
-now listed in signoff/pending, so the partition of the current design is not signed off either;
-its 26 other checks pass. The top's detailed route and sign-off have not run on that build.
+The last top built is record 017's, on that build's first five-chain lane (which missed hold at
+FF by 1.45 ps on 5 endpoints): routed with 0 violations, it ran `signoff run` in the timing and
+layout groups only (drc, lvs and the function and logic groups left out), which read SIGNOFF FAIL
+ptf_top on slack, electrical and clocks, the last only for a pending row with nothing under it.
+There it misses
+hold at FF by 9.3 ps on 7 scan endpoints between two crossbar gates (and by 0.1 ps on one at TT),
+and slew on the lanes' 19 constant cfg_lane_id pins, which one tie cell of each kind fed across
+the lane stack (fixed since at the clock tree stage, commit 35297ac, not yet through a build);
+its clock-pin slew and port slews, open in record 015, now pass. The last whole `make signoff`
+of both levels from an empty folder is still that of records 014 and 015 (commit 7cb238b, four
+chains a partition): SIGNOFF PASS ptf_lane and SIGNOFF OPEN ptf_top, with the misses listed in
+signoff/pending.
 
-Since the run of record 015 the closure work of record 016 changed the RTL's scan ports (five chains a
-partition, so that every chain at both levels is within 10%), the constraints (two core cycles
-for the top's scan ports in func, where no SI pin captures, and the lane's shift budgets counted
-from the top's test_clk trunk) and the back end (port buffers held beside their pins
-through global placement, the core clock balanced again on the global routes over the top's own
-sinks, a test_clk trunk to the lanes, scan chains kept by clock gate, input slew limits in
-the lanes' views). Those changes were judged on probes of record 014's build (record 016) and on
-the build of record 017, whose lane is routed and whose top has reached its global route only, so
-every top figure below is still record 015's unless its row names record 016 or 017.
-
-On the back end of record 015, from the clock tree on, the repair times the shift-mode hold paths
-(constraints/ptf_*.backend.sdc); the repair on the global routes mends slew after its delay cells,
-over up to four rounds; the routed database's last misses are mended by threshold swaps that leave
-the wiring as it is (stage 5_3_swap); and the top's clock tree balances its clock gates' branches to
-its ungated registers and keeps the SRAMs' feed wires off the register tree. The top's clock tree
-stage read core_clk skew of 95.2 ps at SS, but on the routes some gated branches in the SRAM field
-come later, and 119.8 ps remains on the final database. A balance of the routed tree by threshold
-swaps of its clock buffers (TOP_CLOCK_BALANCE = 1, record 015) met the skew on a copy of the build
-(92.4 ps at SS and 97.2 ps at FF, flat) but left hold misses that only delay cells can mend, so
-`make signoff` leaves it out. The RTL is frozen at commit b3ee3e0, its scan ports apart, which
-commit 7216b04 widened for five chains a partition. The specification is doc/interface.rst
-(ports, registers, behaviour) and doc/plan.rst (numbered requirements and the derivation of every
-size and margin).
+Since record 015 the closure work changed the RTL's scan ports (five chains a partition, record
+016), the constraints (two core cycles for the top's scan ports in func, where no SI pin captures,
+and the lane's shift budgets counted from the top's test_clk trunk) and the back end: port
+buffers held beside their pins through global placement, the core clock balanced again on the
+global routes over the top's own sinks, a test_clk trunk to the lanes, scan chains kept by clock
+gate, input slew limits in the lanes' views (record 016); the lane's clock gates cloned every 40
+um and its tree built without a cap on a branch's share of the sinks (record 018); tie cells
+split at the top; and threshold swaps that read no enumerated setup path (record 017). The RTL
+is frozen at commit b3ee3e0, its scan ports apart, which commit 7216b04 widened for five chains a
+partition. The specification is doc/interface.rst (ports, registers, behaviour) and doc/plan.rst
+(numbered requirements and the derivation of every size and margin).
 
 ## Targets and results
 
 Each figure names the run that made it. The runs are recorded in runs/ (runs/README.rst holds
-the table); the sign-off figures are also kept in runs/signoff.csv, written by the second sign-off
-run of record 015. Unless a row says otherwise, the figures are from that run: `make signoff` at
+the table); the sign-off figures are also kept in runs/signoff.csv, whose lane rows the sign-off
+run of record 018 wrote (commit 11f6650) and whose top rows the second sign-off run of record 015
+wrote. Unless a row says otherwise, the figures are from record 015's run: `make signoff` at
 commit 7cb238b on the build from an empty folder of record 014 (both levels' stages at commits
 e0879da and 763c8c7, runs/014-clean-build-new-backend.rst and runs/015-clean-build-signoff.rst),
-its two sign-off runs and the own checks that it ran after them on the final databases. Lane
-figures marked (014) are from that build's lane, as record 014 gives them.
+its two sign-off runs and the own checks that it ran after them on the final databases. Figures
+marked (014), (017) or (018) are from those records: (017) is the build of
+runs/017-five-chain-build.rst (commit ce5188e, its top's swap stage with the fixes of commits
+40ae48f and 5c550f0), and (018) the cloned-gate lane of runs/018-lane-clock-gate-clones.rst
+(commit 11f6650).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps; top +29.1 ps | sign-off, slack |
-| Hold, every mode and corner | no violation | five-chain lane (017) -1.45 ps at FF in func and shift on 5 endpoints; lane (015) no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
+| core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps (015), cloned-gate lane +5.6 ps (018); top +29.1 ps (015), +25.1 ps on record 017's top (final report) | sign-off, slack |
+| Hold, every mode and corner | no violation | cloned-gate lane (018) no violation in either mode at any corner, worst +4.4 ps at FF; five-chain lane (017) -1.45 ps at FF in func and shift on 5 endpoints; record 017's top -9.3 ps at FF in func and shift on 7 endpoints (u_bank_crossbar/g_write[4].data[112] into g_write[1].data[26], SI) and -0.08 ps at TT on 1; lane (015) no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
 | Line duty at 1/16 overhead, +100 ppm | at least 83.0% | 83.252% | bench, test=workload |
 | Lost or duplicated words at the skew tolerance | 0 at +100 ppm and at -100 ppm | 0 at +100 ppm (workload) and 0 at -100 ppm (slow_lanes, FIGURE lost_words since record 016); no run loses or repeats a word | bench (record 016 for -100 ppm) |
 | Line latency | 5 core cycles | 5 cycles, checked on every request | bench |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; lane 28 of 30, 18 of 20 | sign-off, mutants (runs/bench_mutants.rst) |
 | Coverage | 90% of lines and branches | top 99.36% and 99.18%; lane 100% and 100% | sign-off, coverage |
-| ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 38,083 routed; five-chain lane (017) 26,066 synthesized, 37,168 routed | synthesis, placement, final report (014) |
+| ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 38,083 routed; five-chain lane (017) 26,066 synthesized, 37,168 routed; cloned-gate lane (018) 34,677 routed | synthesis, placement, final report (014, 017, 018) |
 | ptf_top cells of its own | 38,000 after synthesis (limit), 19,000 planned | 33,700 synthesized, 44,858 routed (taps and macros aside) | synthesis, vt-share |
 | Cells, all levels | about 203,000 planned | 263,762 placed; 349,522 routed (8 x 38,083 + 44,858) | placement, vt-share |
-| Partition utilization | 58% placed, at most 65% routed | 57.5% placed; 68.1% routed, fill left out; five-chain lane with the chains kept by clock gate in one 3 um column (017): 6,164 um² of cells in a 9,146.6 um² core at sign-off (67.4%), floorplan-final not run | floorplan check on 3_4_place; floorplan-final |
+| Partition utilization | 58% placed, at most 65% routed | 57.5% placed; 68.1% routed, fill left out; five-chain lane with the chains kept by clock gate in one 3 um column (017): 6,164 um² of cells in a 9,146.6 um² core at sign-off (67.4%); cloned-gate lane (018): 6,172.7 um² (67.5%); floorplan-final not run on either | floorplan check on 3_4_place; floorplan-final |
 | Top outline | rectangular, 1.4:1 | 485.856 x 347.040 um, 1.40000:1 | floorplan check |
 | Top channels | at most 12 um | widest 12.000 um | floorplan check |
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met | floorplan check, routing |
-| core_clk insertion and skew | 595 ps and 100 ps, partitions included | 551.2 ps and 119.8 ps at SS, 398.2 ps and 112.0 ps at FF (top registers 431.3 to 551.2 ps at SS, SRAM pins 440.4 to 489.1, lanes 456.7 to 532.2); the five-chain lane alone 305.1 ps and 81.3 ps at SS (017, final report) | clock-report, flat on the final levels |
-| lane_rclk insertion and skew | 350 ps and 80 ps | 175.3 ps and 34.5 ps at SS, 117.1 ps and 24.9 ps at FF, in every instance | clock-report |
-| Clock pin slew | 60 ps at TT | lane 47.4 ps (014, final report; sign-off passes), five-chain lane 39.0 ps (017); top 95.9 ps on 8 of 5,847 pins (u_bank_crossbar/g_write[4].address[6]) | sign-off, clocks |
+| core_clk insertion and skew | 595 ps and 100 ps, partitions included | 551.2 ps and 119.8 ps at SS, 398.2 ps and 112.0 ps at FF (top registers 431.3 to 551.2 ps at SS, SRAM pins 440.4 to 489.1, lanes 456.7 to 532.2); the five-chain lane alone 305.1 ps and 81.3 ps at SS (017, final report), the cloned-gate lane alone 313.3 ps and 77.9 ps at SS, 58.7 ps at FF (018, final report) | clock-report, flat on the final levels |
+| lane_rclk insertion and skew | 350 ps and 80 ps | 175.3 ps and 34.5 ps at SS, 117.1 ps and 24.9 ps at FF, in every instance; the cloned-gate lane alone 167.2 ps and 25.2 ps at SS (018, final report) | clock-report |
+| Clock pin slew | 60 ps at TT | lane 47.4 ps (014, final report; sign-off passes), five-chain lane 39.0 ps (017), cloned-gate lane 40.0 ps (018, sign-off passes); top 95.9 ps on 8 of 5,847 pins (u_bank_crossbar/g_write[4].address[6], 015); record 017's top passes the clocks check | sign-off, clocks |
 | Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 107.2 ps between bits and 203.0 ps from source, at SS (runs/gray_skew_report.txt) | gray-skew |
 | Flat timing across the levels | no violation | func SS setup -47.9 ps (scan_in ports into the lanes' scan inputs), func FF hold +3.0 ps, shift hold -139.1 ps at SS and -148.4 ps at FF (the lanes' reset synchronizers from lane_rst_n; lane_data ports -66.4 ps at FF) | flat-timing |
 | SLVT share | at most 32% of cells | lane 3.69% of 38,083 cells, top 1.96% of 44,858, all levels 3.47% of 349,522 | vt-share on the final databases |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: lane 0.40% VDD and 0.37% VSS, top 1.22% and 1.08% (8.57 mV). Own split with the workload activity: partition 0.43% and 0.40%, top 1.14% and 0.97%, together 0.99% and 1.13% | sign-off, ir; ir-split |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: cloned-gate lane (018) 0.456% VDD and 0.393% VSS; lane (015) 0.40% VDD and 0.37% VSS, top 1.22% and 1.08% (8.57 mV). Own split with the workload activity: partition 0.43% and 0.40%, top 1.14% and 0.97%, together 0.99% and 1.13% | sign-off, ir; ir-split |
 | DRC and LVS | clean | lane: 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean; top: 0 router violations, DRC deck clean on 343 of 1,715 windows, LVS clean | sign-off, drc and lvs |
 | Scan chains | 5 a partition (4 until commit 7216b04), every chain within 10% | record 015: lane 4 of 2,479 to 2,480, top 3 of 1,948 to 1,949 (21% short), every chain shifts (lane 4 of 4, top 35 of 35 with the lanes, 85,189 flops); five chains (017): lane 5 of 1,983 to 1,984 routed, top 3 of 1,948 to 1,949 placed; the top's final database and the scan shift check not yet run | floorplan check, scan shift check |
 
@@ -121,8 +113,13 @@ Closed:
 - The partition ptf_lane, built from an empty folder through every stage to GDS on the current
   back end and signed off: SIGNOFF PASS ptf_lane, 26 checks passed, both modes at SS, TT and FF
   (record 014, commit e0879da; again in record 015), with the four scan chains of that RTL. Its
-  utilization after routing (68.1% against 58%) stays pending as an own check. The five-chain
-  lane of record 017 is open (below).
+  utilization after routing (68.1% against 58%) stays pending as an own check.
+- The five-chain lane of the current design, with its clock gates cloned every 40 um and its tree
+  built without a cap on a branch's share of the sinks (record 018): SIGNOFF PASS ptf_lane, 27
+  checks passed, both modes at SS, TT and FF, no hold miss and no threshold swap needed, built from
+  record 017's placement (commit 11f6650). The spread of one gate's registers on the routes fell
+  from 20 to 74 ps to 5.2 ps on average, and the lane's own core_clk arrivals spread 77.9 ps at SS
+  (81.3 ps in record 017), most of it now between the ungated registers and the gated ones.
 - `make signoff` to its end on a build from an empty folder on the current back end (records 014
   and 015, commit 7cb238b): both levels routed to GDS and signed off in both modes at SS, TT and
   FF, SIGNOFF PASS ptf_lane and SIGNOFF OPEN ptf_top, with every miss in signoff/pending (see
@@ -149,23 +146,27 @@ Closed:
 
 Open (each sign-off miss is listed in signoff/pending with its figure):
 
-- The five-chain lane's hold at FF (record 017): -1.45 ps on 5 of 19,886 endpoints in func and
-  shift, scan paths between two deskew entries whose launch flop and delay cell are already RVT.
-  The capture flop at another threshold reads worse, delay cells with a route that keeps the other
-  nets' wiring did not converge, and a 15 ps route hold margin added 7% of area and stalled the
-  global route. The cause is the deskew entries' clock subtrees, whose spread within one gate
-  grows from 14 to 18 ps on the clock tree stage's estimate to 20 to 74 ps on the routes, which
-  also takes the lane's own core_clk skew to 81.3 ps at SS and leaves the top 19 ps of the 100.
-- The top of record 017's build has been through its global route only (setup +15.7 ps at SS,
-  hold -0.7 ps at FF, 20 slew violations on the global routes); its detailed route and sign-off
-  are next.
-- The top's three open sign-off checks (record 015): hold in shift at FF, -5.4 ps on
+- No top has been built on the signed-off lane of record 018; the whole `make signoff` of both
+  levels at one commit is next.
+- The lane's own core_clk arrivals still spread 77.9 ps at SS (record 018), which leaves the top
+  about 22 ps of the 100: the gated groups come at 235 to 274 ps, the ungated registers at 259 to
+  298 ps (one at 313 ps), whose tree reaches the lane's west end about 30 ps after its east end.
+  A balance of the early gates ahead of their clock pins (as the top's tree stage does) took the
+  spread on a probe's global routes from 58.4 to 50.7 ps, all of it then within the ungated
+  registers (record 018); neither is in the flow yet.
+- Record 017's top, on that build's first lane, routed and run through `signoff run` in the timing
+  and layout groups only (SIGNOFF FAIL ptf_top on slack, electrical and clocks): hold -9.3 ps at FF in func and shift on 7 scan endpoints between two crossbar
+  gates (u_bank_crossbar/g_write[4].data[112] into g_write[1].data[26]) and -0.08 ps at TT on one,
+  left by the threshold swaps with no slower twin; slew on the lanes' 19 constant cfg_lane_id
+  pins (up to 1,128.7 ps), fed by one tie cell of each kind across the lane stack, which the clock
+  tree stage now splits (commit 35297ac, not yet through a build).
+- The top's three open sign-off checks of record 015: hold in shift at FF, -5.4 ps on
   scan_in[33] into u_bank_crossbar/g_capture[7].word[12] (SI), a path of RVT hold buffers that no
   threshold swap slows further; slew at SS on the inputs of the port buffers of ahb_hwdata[24],
   [25], [26] and [28] (366.6 to 385.2 ps against 320 ps), which global placement drew about 140 um
   from their ports; clock-pin slew at TT of up to 95.9 ps on 8 of 5,847 pins in
-  u_bank_crossbar/g_write. Port buffers held on their ports need the top's placement and every
-  later stage again.
+  u_bank_crossbar/g_write. On record 017's top the port slews and the clock-pin slew pass (port
+  buffers held beside their pins), and its hold misses are those above.
 - core_clk skew across the top and the lanes: 119.8 ps at SS and 112.0 ps at FF in flat timing
   against 100 ps (record 015); the top's own registers span all of it at SS (431.3 to 551.2 ps).
   The clock tree stage balances the gated branches on estimated wires (95.2 ps there), and on the
@@ -194,15 +195,17 @@ Open (each sign-off miss is listed in signoff/pending with its figure):
   input slew and gives each output one late table. The top's sign-off across the lane boundary is
   therefore an estimate, and flat timing is its measure. The hand-off views no longer share the
   first and last cause (record 017), but a sign-off macro takes one Liberty a corner, so the top's
-  own timing does not read an early view. The lane's views also read the SPEF after the
-  constraints, which gave output tables 23 to 30 ps lower than with the SPEF read first on record
-  015's lane (record 017); changing that reruns the top.
+  own timing does not read an early view. The lane's views for the top read the SPEF after the
+  constraints until commit c6dd0a9, which gave output tables 23 to 30 ps lower than with the SPEF
+  read first on record 015's lane (record 017); record 018's lane views read it first, and no
+  top has been built on them yet.
 - The partition is 68.1% full after routing against 58% (records 014 and 015; 67.95% in record 011), and the cell count of all levels is
   well over the 203,000 planned, mostly hold and repair buffers and the top's read rotation and
   crossbar.
 - Scan chain balance: on record 015's build the top's chains were 21% shorter than the lane's.
-  Five chains a partition meet the rule at placement (1,983 to 1,984 flops a lane chain, 1,948 to
-  1,949 a top chain); no build of both levels has them yet.
+  Five chains a partition meet the rule (1,983 to 1,984 flops a lane chain on the routed lanes of
+  records 017 and 018, 1,948 to 1,949 a top chain); the floorplan check on the final databases has
+  not yet run on a build of both levels with them.
 
 ## Running it
 

@@ -251,13 +251,15 @@ the lane's rows of runs/signoff.csv.
 What the lane's skew is made of now
 -----------------------------------
 
-The register clock arrivals of the final database at SS (func constraints, extracted
-parasitics, a session of this record's own analysis script): core_clk 235.4 to 313.3 ps; the 196
-gate groups have a mean spread of 5.2 ps and lie between 235.4 and 273.6 ps; the 1,834 ungated
-registers lie between 258.6 and 313.3 ps, the east end's leaves at 258.6 to 262.8 ps, the west
-end's at 287.7 to 297.6 ps, and one register of clkbuf_leaf_4_core_clock_regs at 313.3 ps, 24 ps
-after its leaf's other registers. So the gated groups come early against the ungated ones, and
-the ungated tree reaches the west end about 30 ps after the east.
+The register clock arrivals of the final database at SS, func constraints, extracted parasitics
+(``GROUPS_STAGE=6_final GROUPS_SPEF=1 openroad -no_init -exit scripts/clock_groups.tcl``, the
+record's analysis committed as scripts/clock_groups.tcl; the probes above ran the same procedures
+on the global routes): core_clk 235.4 to 313.3 ps; the 196 gate groups have a mean spread of 5.2
+ps and lie between 235.4 and 273.6 ps; the 1,834 ungated registers lie between 258.6 and 313.3 ps,
+the leaves near x = 178 to 195 um at 258.6 to 262.8 ps, those at the lane's ends (x = 10 to 84 um
+and 237 um) at 287.7 to 297.6 ps, and one register of clkbuf_leaf_4_core_clock_regs at 313.3 ps,
+24 ps after its leaf's other registers. So the gated groups come early against the ungated ones,
+and the ungated tree reaches the lane's ends about 30 ps after the leaves near x = 180 um.
 
 Two balances were probed on the tree's global routes (as above):
 

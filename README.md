@@ -150,7 +150,8 @@ Open (each sign-off miss is listed in signoff/pending with its figure):
   levels at one commit is next.
 - The lane's own core_clk arrivals still spread 77.9 ps at SS (record 018), which leaves the top
   about 22 ps of the 100: the gated groups come at 235 to 274 ps, the ungated registers at 259 to
-  298 ps (one at 313 ps), whose tree reaches the lane's west end about 30 ps after its east end.
+  298 ps (one at 313 ps), whose tree reaches the lane's two ends about 30 ps after the leaves near
+  x = 180 um.
   A balance of the early gates ahead of their clock pins (as the top's tree stage does) took the
   spread on a probe's global routes from 58.4 to 50.7 ps, all of it then within the ungated
   registers (record 018); neither is in the flow yet.
@@ -244,6 +245,8 @@ build/handoff (see the integration notes, section Hand-off).
 Other targets: `make synth`, `make lane-place`, `make top-place`, `make lane-final`,
 `make lane-views-final`, `make top-final`, `make check-floorplan`, `make model-check`,
 `make xcheck`, `make scan-shift-lane`, `make scan-shift-top` and `make routed-images`.
+scripts/clock_groups.tcl, run by hand in openroad (its header gives the command), reports the
+lane's register clock arrivals by clock gate on a stage's database (records 017 and 018).
 
 ## Layout of the repository
 
@@ -256,6 +259,6 @@ Other targets: `make synth`, `make lane-place`, `make top-place`, `make lane-fin
 | constraints/ | SDC per level and mode, and the flow's own |
 | flow/ | synthesis settings, the OpenROAD stage scripts and the make fragments |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks, and the clock analysis of records 017 and 018 |
 | doc/ | specification, plan, design review and integration notes |
 | runs/ | run table, run records, recorded sign-off figures and layout pictures |

@@ -387,10 +387,50 @@ clock-pin slew at TT of record 015 (95.9 ps) is met.
 The hold misses are scan paths between the write registers of two crossbar gates, as the lane's
 were between deskew entries; the swaps found no slower twin on them.
 
+Own checks on the final levels of this build (``make clock-report flat-timing ...``, in the
+build's checkout, 6 threads)::
+
+    core_clk at SS, from the core_clk port (ps)
+    group     pins   earliest  latest  spread
+    ptf_top   4877   465.3     556.7   91.4
+    sram      16     467.2     553.6   86.4
+    u_lane_0  8746   442.2     523.6   81.3
+    u_lane_7  8746   433.6     514.9   81.3
+    all       74861  433.6     556.7   123.1
+    FAIL core_clk SS: skew 123.1 ps over 100 ps
+    core_clk at FF: ptf_top 298.4 to 396.9, sram 299.5 to 363.3, lanes 301.5 to 387.8, all 98.5
+    lane_rclk: 35.4 ps at SS and 25.8 ps at FF in every instance
+
+(lanes 1 to 6 lie between u_lane_0 and u_lane_7). Against record 015 (119.8 ps at SS, the top's
+own registers 431.3 to 551.2 ps) the top's registers now span 91.4 ps at SS, not 119.9, after the
+balance on the global routes, and the core clock's skew at FF meets the 100 ps; at SS the top's
+spread and the lanes' own 81.3 ps, offset by 32 ps, make 123.1 ps.
+
+Flat timing (``make flat-timing``, both netlists with their extractions)::
+
+    mode   corner  setup WNS (ps)  setup TNS (ps)  hold WNS (ps)  hold TNS (ps)
+    func   SS      4.9             0.0             -1.6           -6.6
+    func   FF      138.3           0.0             -9.3           -82.0
+    shift  SS      4182.2          0.0             20.1           0.0
+    shift  FF      4393.0          0.0             -38.3          -27601.9
+
+Against record 015: the func setup miss on the scan input ports (-47.9 ps) and the shift hold miss
+into the lanes' reset synchronizers (-139.1 ps at SS, -148.4 ps at FF) are gone. Func hold at FF
+is the top's crossbar miss of its sign-off (-9.3 ps) and, inside the lanes, the first lane's own
+miss (-1.5 ps, u_deskew/g_entry[43].data[34]). Shift hold at FF misses on the top's line_data
+output ports (-38.3 ps at line_data[673], all 20 listed endpoints line_data), which the top's
+own sign-off passes. The output budgets count from the mean test_clk arrival (at_mean_arrival),
+which flat timing takes over the registers of both levels; that this moves the reference is a
+likely cause, not yet checked.
+
+floorplan-final: the lane 12 of 13 (utilization 67.7% of the core routed, at most 65%), the top
+24 of 24, chains of 1,983 to 1,984 flops a lane and 1,948 to 1,949 at the top (within 2%).
+
 Not done
 --------
 
 - The top's drc, lvs and function checks on this build (left out of its partial sign-off run).
-- The lane's own checks (floorplan-final, scan shift) on its final database.
+- The scan shift check of the top with its lanes on this build's final databases (it was running
+  when this record was written); the lane's alone passed, 5 of 5 chains.
 - A fix of the lane's routed clock spread, which this record finds to be the cause of the lane's
-  hold misses, of much of its hold padding and of its share of the core clock skew.
+  hold misses, of much of its hold padding and of its share of the core clock skew: record 018.

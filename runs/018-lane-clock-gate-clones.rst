@@ -259,7 +259,11 @@ ps and lie between 235.4 and 273.6 ps; the 1,834 ungated registers lie between 2
 the leaves near x = 178 to 195 um at 258.6 to 262.8 ps, those at the lane's ends (x = 10 to 84 um
 and 237 um) at 287.7 to 297.6 ps, and one register of clkbuf_leaf_4_core_clock_regs at 313.3 ps,
 24 ps after its leaf's other registers. So the gated groups come early against the ungated ones,
-and the ungated tree reaches the lane's ends about 30 ps after the leaves near x = 180 um.
+and the ungated tree reaches the lane's ends about 30 ps after the leaves near x = 180 um. The
+tree-only probe of the same settings had read 58.4 ps on its global routes (243.8 to 302.2 ps):
+the probe leaves out the stage's repair, the legalization of its delay cells and the later
+stages, and its earliest registers came 8 ps later and its latest 11 ps earlier than on the final
+database, so a probe's spread is a lower bound here, by about 20 ps.
 
 Two balances were probed on the tree's global routes (as above):
 

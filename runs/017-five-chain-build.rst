@@ -426,11 +426,15 @@ likely cause, not yet checked.
 floorplan-final: the lane 12 of 13 (utilization 67.7% of the core routed, at most 65%), the top
 24 of 24, chains of 1,983 to 1,984 flops a lane and 1,948 to 1,949 at the top (within 2%).
 
+Scan shift: the lane alone 5 of 5 chains; the top with its lanes 43 of 43 chains, 85,189 flops,
+2,112 shift cycles (``SCAN SHIFT PASS``). Gray-bus report: worst 112.8 ps between bits and 213.4
+ps from source at SS, ``gray: PASS``. SLVT share: lane 3.82% of 37,168 cells, top 1.29% of
+44,480, all levels 3.49% of 341,824, all passing. The floorplan check on the placed databases
+passes at both levels.
+
 Not done
 --------
 
 - The top's drc, lvs and function checks on this build (left out of its partial sign-off run).
-- The scan shift check of the top with its lanes on this build's final databases (it was running
-  when this record was written); the lane's alone passed, 5 of 5 chains.
 - A fix of the lane's routed clock spread, which this record finds to be the cause of the lane's
   hold misses, of much of its hold padding and of its share of the core clock skew: record 018.

@@ -74,12 +74,12 @@ runs/017-five-chain-build.rst (commit ce5188e, its top's swap stage with the fix
 | core_clk insertion and skew | 595 ps and 100 ps, partitions included | 551.2 ps and 119.8 ps at SS, 398.2 ps and 112.0 ps at FF (top registers 431.3 to 551.2 ps at SS, SRAM pins 440.4 to 489.1, lanes 456.7 to 532.2); the five-chain lane alone 305.1 ps and 81.3 ps at SS (017, final report), the cloned-gate lane alone 313.3 ps and 77.9 ps at SS, 58.7 ps at FF (018, final report); record 017's top with its first lane 556.7 ps and 123.1 ps at SS (top registers 465.3 to 556.7, SRAM pins 467.2 to 553.6, lanes 433.6 to 527.8), 396.9 ps and 98.5 ps at FF (017, clock-report) | clock-report, flat on the final levels |
 | lane_rclk insertion and skew | 350 ps and 80 ps | 175.3 ps and 34.5 ps at SS, 117.1 ps and 24.9 ps at FF, in every instance; the cloned-gate lane alone 167.2 ps and 25.2 ps at SS (018, final report) | clock-report |
 | Clock pin slew | 60 ps at TT | lane 47.4 ps (014, final report; sign-off passes), five-chain lane 39.0 ps (017), cloned-gate lane 40.0 ps (018, sign-off passes); top 95.9 ps on 8 of 5,847 pins (u_bank_crossbar/g_write[4].address[6], 015); record 017's top passes the clocks check | sign-off, clocks |
-| Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 107.2 ps between bits and 203.0 ps from source, at SS (runs/gray_skew_report.txt) | gray-skew |
+| Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 107.2 ps between bits and 203.0 ps from source, at SS (runs/gray_skew_report.txt); record 017: 112.8 ps and 213.4 ps at SS, passing | gray-skew |
 | Flat timing across the levels | no violation | record 017: func SS setup +4.9 ps, func SS hold -1.6 ps, func FF hold -9.3 ps (the top's crossbar scan paths; -1.5 ps inside the first lane), shift SS hold +20.1 ps, shift FF hold -38.3 ps on the top's line_data output ports; record 015: func SS setup -47.9 ps (scan_in ports into the lanes), shift hold -148.4 ps at FF (the lanes' reset synchronizers) | flat-timing (017) |
-| SLVT share | at most 32% of cells | lane 3.69% of 38,083 cells, top 1.96% of 44,858, all levels 3.47% of 349,522 | vt-share on the final databases |
+| SLVT share | at most 32% of cells | lane 3.69% of 38,083 cells, top 1.96% of 44,858, all levels 3.47% of 349,522; record 017: lane 3.82% of 37,168, top 1.29% of 44,480, all levels 3.49% of 341,824; cloned-gate lane (018) 4.73% (final report) | vt-share on the final databases |
 | Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: cloned-gate lane (018) 0.456% VDD and 0.393% VSS; lane (015) 0.40% VDD and 0.37% VSS, top 1.22% and 1.08% (8.57 mV). Own split with the workload activity: partition 0.43% and 0.40%, top 1.14% and 0.97%, together 0.99% and 1.13% | sign-off, ir; ir-split |
 | DRC and LVS | clean | lane: 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean; top: 0 router violations, DRC deck clean on 343 of 1,715 windows, LVS clean | sign-off, drc and lvs |
-| Scan chains | 5 a partition (4 until commit 7216b04), every chain within 10% | record 015: lane 4 of 2,479 to 2,480, top 3 of 1,948 to 1,949 (21% short), every chain shifts (lane 4 of 4, top 35 of 35 with the lanes, 85,189 flops); five chains (017): lane 5 of 1,983 to 1,984 and top 3 of 1,948 to 1,949 on the final databases (floorplan-final), the lane's 5 of 5 shifting (scan-shift-lane); the top's shift check on them not yet read | floorplan check, scan shift check |
+| Scan chains | 5 a partition (4 until commit 7216b04), every chain within 10% | record 015: lane 4 of 2,479 to 2,480, top 3 of 1,948 to 1,949 (21% short), every chain shifts (lane 4 of 4, top 35 of 35 with the lanes, 85,189 flops); five chains (017): lane 5 of 1,983 to 1,984 and top 3 of 1,948 to 1,949 on the final databases (floorplan-final), the lane's 5 of 5 shifting alone and the top's 43 of 43 with its lanes (85,189 flops, scan-shift-top) | floorplan check, scan shift check |
 
 ## What is closed and what is open
 

@@ -278,3 +278,20 @@ Two balances were probed on the tree's global routes (as above):
   change no load, is the next thing to try.
 
 Neither balance is in the flow yet.
+
+The top's clock tree on this lane
+---------------------------------
+
+``make top-cts NUM_CORES=8 TOP_BACKEND_CORES=8 LANE_ECO=swap TOP_ECO=swap`` in the same build
+folder at commit 11f6650 (the top's placement kept from record 017, whose inputs are the same),
+on this lane's views of its routed database, with the tie cells split (``Inserted 12 tie
+TIEHIx1_ASAP7_75t_L instances``, ``Inserted 13 tie TIELOx1_ASAP7_75t_L instances``)::
+
+    after the tree, SS, core_clk: top registers 447.9 to 538.6 ps, lane pins 224.3 to 224.6 ps, lane registers 448.1 to 523.9 ps, SRAM pins 457.8 to 495.6 ps, insertion 538.6 ps, skew 90.7 ps
+    after the tree, FF, core_clk: top registers 296.2 to 371.9 ps, lane pins 159.1 to 159.4 ps, lane registers 317.8 to 374.6 ps, SRAM pins 301.0 to 334.7 ps, insertion 374.6 ps, skew 78.3 ps
+    after repair, SS: setup 20.4 ps, TNS 0.0 ps, hold 24.2 ps
+    after repair, FF: setup 156.8 ps, TNS 0.0 ps, hold -13.5 ps
+
+Against record 017's first lane (102.0 ps at SS and 94.5 ps at FF after the same stage) the
+lanes' registers span 75.8 ps at SS, not 97.4. The top's global route, detailed route and
+sign-off on this lane have not run.

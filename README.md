@@ -14,7 +14,9 @@ The design is **not signed off**. The partition of the current design is: built 
 017's placement with cloned clock gates (record 018, `make lane-signoff NUM_CORES=5 LANE_ECO=swap
 SIGNOFF_RECORD=--record`, every input of its stages the same at commit 11f6650), it reads
 **SIGNOFF PASS ptf_lane** (27 checks passed, both modes at SS, TT and FF), with no hold miss in
-either mode at any corner and no threshold swap needed. No top has yet been built on it.
+either mode at any corner and no threshold swap needed. A top's clock tree stage on its views
+read core_clk skew of 90.7 ps at SS and 78.3 ps at FF on estimates (record 018); no top has yet
+been routed on it.
 
 The last top built is record 017's, on that build's first five-chain lane (which missed hold at
 FF by 1.45 ps on 5 endpoints): routed with 0 violations, it ran `signoff run` in the timing and

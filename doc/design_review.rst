@@ -4,8 +4,11 @@ Design review
 The plan went through three reviews, each working concrete cases through it. The first (R1 to R8)
 covered ordinary operation, limits and mode changes, and the budgets. The second (S1 to S6) worked
 through the plan as fixed after the first. The third (T1 to T10) covered the change to five scan
-chains a partition and the top's core clock balance on the routes. Decisions D1 to D6 and the
-derivations are in "Plan of ptf_top".
+chains a partition and the top's core clock balance on the routes. The fourth (U1 to U9) covered
+the top's balance of its test_clk registers on the lanes' measured test_clk insertion and the
+lane's clock gate twins. The balance was withdrawn on its findings before any build, and U1 to U4
+led to the lane's test clock entry in "Plan of ptf_top", section Clock trees. Decisions D1 to D6
+and the derivations are in "Plan of ptf_top".
 
 Each row names the bench runs (by test name) and checks that cover it. A bench verdict is that of
 ``signoff run --only lock,design,bench,coverage,mutants`` at commit 007887f, in which all ten runs
@@ -321,6 +324,189 @@ The bench runs are:
        is signed off, and name the TT step. Take the mean arrivals in the notes from the build that
        signs off.
      - make signoff from an empty folder with the default settings, and its run record.
+   * - U1
+     - The lane's figure counts only its ungated registers. The test clock insertion step reads the
+       lane's shift constraints, which hold scan_en at 1, and OpenSTA passes no rising edge through
+       a clock gate whose SE pin is held at 1. On record 018's final lane that session clocks 1,984
+       of the 9,920 registers (1,834 core_clk and 150 lane_rclk), with a mean of 404.6 ps at SS,
+       which is the figure written. With scan_en free, all 9,920 take test_clk at a mean of 391.8 ps.
+       The 7,936 gated registers sit at 388.5 ps, early because the twins' groups come early.
+       With the port's BUFx2 added, the all-register mean is 477.8 ps, exactly the lane sign-off's
+       test_clk reference at SS. The lane's shift budgets therefore count from all registers. The
+       balance aims 12.8 ps late at SS and 11.5 ps late at FF (299.1 against 287.6 ps). On the probe
+       the top's registers, at 668.8 ps, stand 24.8 ps after the lanes' true mean of 644.0 ps (pins
+       at 252.2 ps). That is outside the 15 ps of Clock trees and the 20 ps that the lane's shift
+       budgets assume.
+     - serious
+     - Measure with test_mode held at 1 and scan_en left free, so that the gates pass test_clk as
+       they do in sign-off. Write the register count beside the mean, and let the tree stage refuse
+       a figure whose count is not the lane's flop count (9,920). Say in Clock trees that the figure
+       is the mean over all the lane's registers.
+     - make lane-views-final, whose figure on record 018's lane should read 9,920 registers and
+       about 392 ps at SS, then make top-cts with the lane balance checked against it.
+   * - U2
+     - The balance counts the hclk side, which the global-route stage then moves. The lane balance
+       takes the mean over all the top's test_clk registers. On the probe the hclk side is still
+       142.7 ps early at SS (555.8 ps against 698.5 ps for the 4,877 core-side registers) and 105.1
+       ps early at FF (359.7 against 464.8 ps), as before the change (record 018's tree stage: 408.9
+       against 551.3 ps at SS). The global-route stage's shift clock step then adds delay ahead of
+       the hclk mux until the hclk side reaches the core side. On record 017's global route that
+       took seven BUFx4 (387.8 to 531.8 ps against 530.1 ps). The step moves the top's mean about
+       24 ps later at SS and 15 ps at FF, after the balance, and the top is not compared with the
+       lanes again. On the probe the top's mean then comes to about 699 ps at SS against the lanes'
+       644.0 ps, an offset of +55 ps, and to about 463 ps at FF against 465.9 ps, about -3 ps. The
+       core side holds every register that meets a lane port (crossbar capture, configuration,
+       deskew control), and it stands at +54.5 ps at SS already at the tree stage.
+     - serious
+     - Make the shift clock balance in the tree stage ahead of the lane balance, so that the hclk
+       side is set first and the lanes are then balanced against the whole top. The global-route
+       stage measures the offset again after its shift clock step and after the swap balance, and
+       it fails when the offset leaves the band.
+     - make top-cts and the global-route stage's log, with the offset at SS and FF after the tree,
+       after the shift clock step and after the swap balance. Then the test_clk clock report of U7.
+   * - U3
+     - A figure at SS alone does not set the offset at FF, because the two paths scale differently.
+       The lane's test_clk arrival from its pin is 391.8, 323.3 and 287.6 ps at SS, TT and FF (FF
+       0.734 of SS). Ahead of its muxes, its test_clk path is longer than the core_clk path by
+       134.3 ps at SS and 106.2 ps at FF for core_clk registers (0.79), and by 234.4 and 174.6 ps for
+       lane_rclk registers (0.745). A BUFx4 delay buffer takes 19.6 ps at SS and 12.6 ps at FF in
+       record 017's flat timing (0.643). The probe's buffers moved the top's mean by 147.3 ps at SS
+       (527.6 to 674.9 ps) but by 94.3 ps at FF (353.1 to 447.4 ps). At the tree stage the offset is
+       +30.9 ps at SS and -18.5 ps at FF, against lanes at 644.0 and 465.9 ps. With the shift clock
+       step included, x ps of BUFx4 at SS beyond record 018's tree stage leaves offsets of x - 92.6 ps at SS and 0.64 x - 97.4 ps at
+       FF. The best count (x near 116 ps) still leaves about 23 ps at one corner or the other at
+       the means, before the top's own spread (crossbar capture registers 588.0 to 717.7 ps at SS).
+       Delay buffers ahead of the muxes cannot meet the lane's 20 ps at SS and FF together.
+     - serious
+     - Write the lane's figure at SS and FF (and TT), balance on the worst corner's offset and print
+       each corner's offset. Either take the delay from cells and wire that scale like the lane's
+       test_clk tree, or shorten that tree at the lane's next rebuild. Its root net took 69.4 ps at
+       FF in record 017's flat timing, most of the difference. Otherwise, widen the lane's shift
+       minimum budgets to the offset left plus the top's port register spread, and sign the lane off
+       again.
+     - A tree-stage probe with the lane's figures at SS and FF and the offset per corner in its log.
+       Flat timing in shift at SS and FF.
+   * - U4
+     - Paths from the lanes into the top lose about 60 ps of shift hold at SS against func, and
+       nothing pads them. Shift paths between the levels are timed by flat timing alone, because the
+       top's views carry func arcs only and its shift constraints hold core_clk still at the lane
+       pins. Below the muxes both levels use the same trees in both modes, so a shift path differs
+       from its func twin by the change in the offset between modes. For the top's core side that
+       change is +59.7 ps at SS and +18.8 ps at FF. In shift the offset is +54.5 ps at SS (698.5
+       against 644.0 ps) and -1.1 ps at FF. In func it is -5.2 ps at SS (476.8 against 482.0 ps)
+       and -19.9 ps at FF. Every lane output into a top register loses that much hold in shift:
+       exp_data into the D pins of u_bank_crossbar/g_capture (1,024 endpoints), and exp_ready,
+       dsk_marker, dsk_limit and sts_*. In record 017's flat timing, the ten worst func SS hold
+       endpoints all belong to this family (-1.6 to -0.1 ps), so flat timing in shift at SS can read
+       about -60 ps there. The capture registers stand 51.8 ps (mean) to 73.7 ps (latest) after the
+       lanes' mean at SS, where the lane's output budget allows 20 ps. Paths from the top into the
+       lanes gain as much. Before the change the shift offset less the func offset was -87.5 ps at
+       SS and -75.5 ps at FF, which is why the earlier misses were on paths into the lanes and on the
+       top's outputs.
+     - serious
+     - Aim the shift offset at the func offset at each corner, within a few ps, rather than at zero.
+       The func hold repair then covers the shift paths across the boundary. Otherwise, pad those
+       paths in the route stage from flat timing's shift endpoints. Judge the change on flat timing
+       in shift at SS as well as at FF.
+     - flat-timing in shift at SS and FF, listing the endpoints from exp_data to g_capture. The
+       lane's shift budget note is checked against the top's port registers.
+   * - U5
+     - Flat timing's shift reference is neither the mean over both levels nor the top's own. It takes
+       the mean over the registers that its shift sessions clock. With scan_en held at 1, those are
+       the ungated registers only (shown on record 018's lane alone: 1,984 of 9,920). That makes
+       15,872 registers in the lanes and at most 5,847 in the top, and no shift path of the lanes'
+       7,936 gated registers each, or of the top's gated registers, is timed flat. After the shift
+       clock step, the lanes' ungated registers stand at 656.8 ps at SS and 477.4 ps at FF, and the
+       top at about 699 and 463 ps. The flat reference then lies 31 to 42 ps before the top's own
+       at SS and 11 to 15 ps after it at FF. The top's inputs captured in the top (line_req, ahb_*,
+       hresetn, core_rst_n, scan_in[42:40]) read up to 42 ps less shift hold flat than in the top's
+       sign-off at SS. line_req into u_frame_reader/request, 61.9 ps after the top's mean at SS on
+       the probe, is the nearest case. The outputs read up to 15 ps less at FF. record 017's line_data
+       miss at FF should clear: the launch registers sit at 445.7 to 479.1 ps, and record 017's
+       output path gives about +18 ps, an estimate. PL-41 counts port delays from the port
+       registers' mean, and neither reference is that.
+     - moderate
+     - In flat timing, resolve the top's shift budgets to the top's own reference pin, as the
+       hand-off writes them from the top's final session. The ports then agree with the top's
+       sign-off, and the offset between levels shows only on the paths between levels. Let the shift
+       sessions clock through the clock gates as sign-off does (for example, scan_en held at the scan
+       flops' SE pins only), and report how many registers each session clocks.
+     - flat-timing in shift at SS and FF with its register counts, compared port by port with the
+       top's sign-off hold in shift.
+   * - U6
+     - The delay goes on two unshared chains, which costs hold. Each mux's test_clk input gets its
+       own buffers: 15 BUFx4 on each of the core and hclk inputs on the probe (seven before), about
+       288 ps at SS each. The 5% derate on the eight new buffers of each chain adds about 15 ps at SS
+       and 9 ps at FF of hold pessimism to every shift path between the core and hclk sides. Those
+       are the configuration crossing, the status synchronizers and the lockup latches of the top's
+       chains. It adds about 7 ps at SS to each flat path between the top and a lane. The tree
+       stage's hold buffers went from 3,184 to 3,578. The repair's first endpoint was
+       u_config_sync/u_enable_sync/stage[0][0] at -137.3 ps, and the stage's own report reads hold
+       after repair of -23.8 ps at FF and +15.0 ps at SS, against -13.5 and +24.2 ps before (RSZ-0064
+       at -24.1 ps on u_frame_reader/request D). The -8.0 ps quoted for the change comes from a
+       one-corner FF session that read the constraints before estimating wires. Its reference
+       register (430.2 ps) is not the mean (447.4 ps).
+     - moderate
+     - Put one chain on the branch that feeds both muxes' test_clk inputs and not the lane trunk.
+       The core-to-hclk paths then share it, and the cell count halves. Quote the stage's own report
+       in records.
+     - make top-cts probe (hold buffers, SS and FF hold). Sign-off hold in shift at SS, TT and FF.
+   * - U7
+     - No check measures the figure that the lanes' shift budgets rest on: the two levels' test_clk
+       means within 20 ps at every corner. clock-report covers core_clk and lane_rclk in func only.
+       The Integration notes say that test_clk through the partitions was never measured at the top.
+       Flat timing has no TT session. The tree stage compares at SS on placement estimates only.
+       Every later clock step moves the top's side: the shift clock step (U2), the TT step, the
+       optional routed balance, and the swap balance on the global routes. Its swaps below the core
+       mux delay test_clk sinks as much as core_clk ones. In record 017's global route, 525 swaps
+       lifted the earliest top register from 457.9 to 512.3 ps at SS. The global routes also read
+       the top's clock wiring 40 to 56 ps late against extraction and the lanes' 8 to 10 ps late
+       (T5).
+     - moderate
+     - Add test_clk in shift to clock-report, with each level's mean over all its registers at SS
+       and FF (and TT where flat timing runs it), and make it fail outside the lane's band. Print the
+       offset after each clock step of the top's stages.
+     - clock-report on the final levels, and the run record of make signoff.
+   * - U8
+     - The plan's figures need restating. "404.6 against 261.5 ps" compares the ungated registers'
+       shift mean with the view's core_clk midpoint. The test_clk path ahead of the lane's muxes is
+       134.3 ps longer than the core_clk path for core_clk registers and 234.4 ps for lane_rclk
+       registers at SS. "Within 15 ps at SS" holds only at the tree stage and on the ungated figure.
+       No requirement binds the growth of the top's test_clk insertion, about 147 ps at SS and 94 ps
+       at FF. The insertion and skew limits name core_clk and lane_rclk only, and sign-off's port
+       register band for test_clk is 5% of 10 ns. The chains' clock slew is about 11 ps at SS, and
+       the high phase is 5 ns. The growth moves the figures given to the chip: the test_clk rows of
+       the Integration notes, sections Entry pins and insertion (573.6 to 693.5 ps at the top's
+       registers) and What the chip holds at the pins (608.1 / 486.9 / 423.5 ps).
+     - minor
+     - Give the figures in Clock trees over all registers and for each corner. Take the test_clk
+       rows of the Integration notes from the build that signs off.
+     - make handoff on that build.
+   * - U9
+     - No fault was found in the twins. Each takes CLK, ENA and SE from the original's nets, so it
+       gates as the original does and passes test_clk in shift through SE. Record 018's lane passed
+       sign-off with them, including equiv, gatesim, slack with the gating checks, 40.03 ps clock
+       pin slew at TT, 13.022 mW and 4.73% SLVT. The lane's clock gates go from 55 to 196 (1,128
+       more SLVT ICGx2 in the eight lanes), and the gates' and muxes' area from 16.5 to 56.5 um² a
+       lane. That area lands in a partition already pending at 67.5% routed utilization. Still
+       open: the scan shift simulation has not run on the cloned lane, since record 017's 43 of 43
+       chains were on the lane without twins. No top on the cloned lane has gone past the tree
+       stage, so flat timing, gray-skew and clock-report have not seen it. No record compares the
+       lane's power with and without twins. In shift the gated groups now come about 17 ps early
+       against the ungated registers (388.5 against 405.1 ps), which is why the ungated figure of U1
+       runs late.
+     - minor
+     - Run scan-shift-lane and scan-shift-top on the cloned lane before the top is routed. Compare
+       the lane's sign-off power with record 017's lane on the same workload.
+     - scan-shift-lane, scan-shift-top, flat-timing, gray-skew, clock-report, and the power of both
+       levels in sign-off.
+
+The fourth review did not check the top at TT (the lanes' TT figure, 323.3 ps from the pin, comes
+from the lane alone), any top stage after the clock tree (its top figures are placement estimates,
+with neither the difference between global routes and extraction nor the swap balance applied),
+the exclusion of gated registers in a flat session (it was shown on the lane alone), the FF and TT
+scaling of the pre-mux tree on record 017's lane, the gating check slack of each twin, or whether
+the hand-off's resolved shift constraints can be read into a flat session.
 
 The reviews left three questions to the placed and routed runs:
 

@@ -928,7 +928,25 @@ Clock trees
 - lane_rclk_N passes one port buffer in the west band and has its tree inside the partition, at most
   350 ps from the partition pin with 80 ps skew.
 - hclk has a separate tree in the south region.
-- Each level muxes test_clk into its domains with ptf_clock_mux at the root of the tree.
+- Each level muxes test_clk into its domains with ptf_clock_mux at the root of the tree. In shift a
+  lane's registers must follow its pins by the same insertion as in func, so that the top's
+  test_clk trunk, built like its core_clk trunk, brings both levels together at every corner and
+  the func hold repair covers the paths between them. The lane's core mux therefore takes test_clk
+  straight from its pin, as it takes core_clk, and the lane mux takes it over a trunk of
+  repeaters, which the lane's shift clock step then delays to the core side. Left to the tree
+  builder, test_clk was rooted midway between the pin at the east edge and the lane mux at the
+  west edge, and the lane's core_clk registers took it 134.3 ps after core_clk at SS and 106.2 ps
+  at FF (record 018's lane), while the top balances its own test_clk registers on the lanes'
+  core_clk insertion. The top's registers then stand 87.5 ps further ahead of the lanes' in shift
+  than in func at SS and 75.5 ps at FF (record 018's top at its tree stage, on estimates), and the
+  top's line_data outputs missed hold at FF in flat timing of shift mode (record 017). The lane's
+  test clock entry has not yet run through a build.
+- A clock gate of the lane whose registers spread more than 40 um along the longer side of their
+  box gets twins on the same clock, enable and test inputs at the tree stage: the registers are cut
+  into runs of equal count along that side, and each twin serves one run from its middle. The
+  lane's tree is built without a cap on a branch's share of the sinks (record 018). The top's
+  gates are not cloned: on the top's probes clones moved the skew by -4.3 ps at SS and +3.4 ps at
+  FF.
 - The core clock is balanced again on the global routes, ahead of the hold repair, by threshold
   swaps of clock buffers (a slower twin delays every sink below the buffer and leaves the wiring
   as it is), so that the repair rounds' delay cells pay for the hold that it costs before the

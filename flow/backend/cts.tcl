@@ -119,6 +119,61 @@ foreach leaf [lsort -unique $leaves] {
 }
 puts "leaf split: [llength [lsort -unique $leaves]] leaves"
 
+# TEST CLOCK ENTRY
+# The tree builder takes the two muxes' test inputs as the sinks of test_clk and roots them midway
+# between the pin at the east edge and the lane mux at the west edge. On record 018's lane the core
+# mux beside the pin was reached over some 240 um of wire, and the core registers took test_clk
+# 134 ps after core_clk at SS, which no balance at the top can follow at every corner. The core
+# mux takes test_clk straight from its pin, as it takes core_clk, and the lane mux takes it over a
+# trunk of repeaters. The lane side then comes after the core side, so the shift clock step below
+# adds nothing.
+proc test_tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found $inst {*}[test_tree_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+set test_bterm [$block findBTerm test_clk]
+set test_net [$test_bterm getNet]
+set removed 0
+foreach inst [test_tree_buffers $test_net] {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+lassign $muxes core_mux lane_mux
+[$core_mux findITerm B1] connect $test_net
+
+set test_box [$test_bterm getBBox]
+set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] test_clock_trunk]
+set trunk_net [odb::dbNet_create $block test_clock_trunk]
+$trunk_net setSigType CLOCK
+[$trunk findITerm A] connect $test_net
+[$trunk findITerm Y] connect $trunk_net
+[$lane_mux findITerm B1] connect $trunk_net
+$trunk setLocation [expr {[$core xMax] - [[$trunk getMaster] getWidth]}] [$test_box yMin]
+$trunk setPlacementStatus PLACED
+
+# The leaf split's estimate is stale after these edits, and insert_buffer stops on it (EST-0104).
+estimate_parasitics -placement
+lassign [$lane_mux getLocation] lane_x lane_y
+lassign [$trunk getLocation] trunk_x trunk_y
+set length [ord::dbu_to_microns [expr {abs($trunk_x - $lane_x) + abs($trunk_y - $lane_y)}]]
+set repeaters [expr {int(ceil($length / $clock_buffer_distance)) - 1}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set fraction [expr {double($index) / ($repeaters + 1)}]
+  set x [ord::dbu_to_microns [expr {round($trunk_x + ($lane_x - $trunk_x) * $fraction)}]]
+  set y [ord::dbu_to_microns [expr {round($trunk_y + ($lane_y - $trunk_y) * $fraction)}]]
+  insert_buffer -buffer_cell $clock_root_buffer -load_pins [$lane_mux getName]/B1 -location [list $x $y] \
+    -buffer_name test_clock_repeater -net_name test_clock_repeater
+}
+puts "test clock entry: $removed tree buffers removed, trunk of $repeaters repeaters over [format %.1f $length] um"
+
 # SHIFT CLOCK
 # In shift mode both domains run on test_clk through their own muxes, and the crossings
 # between them are timed for hold. The lane tree is the shallower one, so test_clk gets clock

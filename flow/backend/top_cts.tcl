@@ -524,7 +524,9 @@ sram_rounds again
 # Delay buffers go ahead of the trunk or of the clock muxes, whichever side is early, until the
 # mean arrivals agree within the tolerance. The lane views are written in func and carry no
 # test_clk path, so the lanes' test_clk registers are taken to follow their pin by the core_clk
-# tree path: test_clk enters that tree through the lane's own clock mux.
+# tree path: the lane's core mux takes test_clk straight from its pin. The top's side is the mean
+# of its core_clk registers in both modes, since the global-route stage later brings the hclk
+# registers' test_clk up to the core side's, about 140 ps later at SS.
 proc balance_lanes {clock lane_pin trunk_input top_inputs} {
   lassign [lane_insertion SS] low high
   set step 0.0
@@ -534,9 +536,12 @@ proc balance_lanes {clock lane_pin trunk_input top_inputs} {
     estimate_parasitics -placement
     set top 0.0
     set count 0
-    dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-      set top [expr {$top + [dict get $times SS] * 1e12}]
-      incr count
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    dict for {pin times} [dict get $latencies $clock] {
+      if {[dict exists $latencies core_clk $pin]} {
+        set top [expr {$top + [dict get $times SS] * 1e12}]
+        incr count
+      }
     }
     set top [expr {$top / $count}]
     set lanes [pin_arrivals [get_pins -of_objects [get_cells -filter "ref_name == ptf_lane"] -filter "name == $lane_pin"] $clock SS]

@@ -102,7 +102,7 @@ $(eval $(call backend_stage,5_1_grt,flow/backend/global_route.tcl,$(LANE_PNR)/4_
 $(eval $(call backend_stage,5_2_route,flow/backend/detail_route.tcl,$(LANE_PNR)/5_1_grt.odb))
 $(eval $(call eco_round,1,5_3_swap,5_3_eco))
 $(eval $(call backend_stage,5_4_fill,flow/backend/fill.tcl,$(LANE_PNR)/$(LANE_FILL_INPUT).odb))
-$(eval $(call backend_stage,6_final,flow/backend/final.tcl,$(LANE_PNR)/5_4_fill.odb))
+$(eval $(call backend_stage,6_final,flow/backend/final.tcl,flow/backend/top_net_names.tcl $(LANE_PNR)/5_4_fill.odb))
 
 # GDS
 $(LANE_PNR)/6_final.gds: $(LANE_PNR)/stamps/gds

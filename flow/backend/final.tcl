@@ -2,6 +2,12 @@ source [file dirname [info script]]/load.tcl
 read_db $pnr/5_4_fill.odb
 global_connect
 
+# The clock tree stage's test clock entry names its trunk buffer and the buffer's net alike
+# (test_clock_trunk). Verilog holds a net and a cell of one name in a module as a clash, and a
+# netlist reader stops on it, so such nets are renamed as at the top before the netlist and
+# parasitics are written.
+source [file dirname [info script]]/top_net_names.tcl
+
 # DATABASE AND NETLIST
 write_backend_stage 6_final
 write_def $pnr/6_final.def

@@ -9,8 +9,8 @@ clock tree with estimated parasitics. Rows of routed databases give the final re
 (func constraints, extracted parasitics) or those of a sign-off run where the row says so, and
 their DRC column is the router's count.
 
-The routed pictures are of the final GDS of record 017's top (with that build's first lane in
-it) and of record 018's lane, which record 018 signed off.
+The routed pictures are of the final GDS of record 019's top (with record 018's lane in it) and
+of record 018's lane, which record 018 signed off.
 
 .. image:: ptf_top_routed.png
    :width: 600
@@ -625,6 +625,26 @@ it) and of record 018's lane, which record 018 signed off.
      - not routed
      - not read
      - 018-lane-clock-gate-clones.rst
+   * - ptf_top on record 018's lane (stages at commit c1b0d4d), final report; sign-off in the
+       timing and layout groups passes every item, failing only on five stale pending rows
+     - 6_final, sign-off (timing, layout)
+     - +24.1 (sign-off)
+     - 0
+     - +0.08 (FF, sign-off)
+     - 0 (13.90% used)
+     - 0
+     - 5,915 (sign-off)
+     - 019-top-on-cloned-gate-lane.rst
+   * - ptf_lane probe, the clock tree stage with the test clock entry on record 018's placement
+       (test_clk at the registers 238.3 ps at SS against 332.2 ps before)
+     - tree stage
+     - not read
+     - not read
+     - -22.5 (FF, after the stage's repair)
+     - not routed
+     - not routed
+     - not read
+     - 019-top-on-cloned-gate-lane.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

@@ -8,28 +8,26 @@ as 1024-bit time-domain words. The lane logic is hardened once as the partition 
 placed eight times in the top `ptf_top`, which holds the transpose, the line reader and an
 AHB-Lite register file.
 
-![ptf_top after routing, record 017 (commit ce5188e with the swap fixes 40ae48f and 5c550f0)](runs/ptf_top_routed.png)
+![ptf_top after routing, record 019 (the top's stages at commit c1b0d4d, on record 018's lane)](runs/ptf_top_routed.png)
 
 The design is **not signed off**. The partition of the current design is: built from record
 017's placement with cloned clock gates (record 018, `make lane-signoff NUM_CORES=5 LANE_ECO=swap
 SIGNOFF_RECORD=--record`, every input of its stages the same at commit 11f6650), it reads
 **SIGNOFF PASS ptf_lane** (27 checks passed, both modes at SS, TT and FF), with no hold miss in
-either mode at any corner and no threshold swap needed. A top's clock tree stage on its views
-read core_clk skew of 90.7 ps at SS and 78.3 ps at FF on estimates (record 018); no top has yet
-been routed on it.
+either mode at any corner and no threshold swap needed.
 
-The last top built is record 017's, on that build's first five-chain lane (which missed hold at
-FF by 1.45 ps on 5 endpoints): routed with 0 violations, it ran `signoff run` in the timing and
-layout groups only (drc, lvs and the function and logic groups left out), which read SIGNOFF FAIL
-ptf_top on slack, electrical and clocks, the last only for a pending row with nothing under it.
-There it misses
-hold at FF by 9.3 ps on 7 scan endpoints between two crossbar gates (and by 0.1 ps on one at TT),
-and slew on the lanes' 19 constant cfg_lane_id pins, which one tie cell of each kind fed across
-the lane stack (fixed since at the clock tree stage, commit 35297ac, not yet through a build);
-its clock-pin slew and port slews, open in record 015, now pass. The last whole `make signoff`
-of both levels from an empty folder is still that of records 014 and 015 (commit 7cb238b, four
-chains a partition): SIGNOFF PASS ptf_lane and SIGNOFF OPEN ptf_top, with the misses listed in
-signoff/pending.
+The last top built is record 019's, on that lane (its stages' inputs the same at commit
+c1b0d4d): routed with 0 violations, it ran `signoff run` in the timing and layout groups only
+(drc, lvs and the function and logic groups left out). Every timing, electrical, clock, power,
+IR and routing item passes in both modes at SS, TT and FF (setup +24.1 ps at SS, hold +0.08 ps
+at FF); the run reads SIGNOFF FAIL ptf_top only because five pending rows of record 017 had
+nothing under them, and those rows are removed. Three own checks still fail on record 019's
+final levels: flat timing (shift hold -59.4 ps at FF on the top's output ports), core_clk skew
+(111.4 ps at SS and 104.2 ps at FF against 100 ps) and the lane's routed utilization (67.8%
+against 65%). The first has its cause found and a fix in the lane's clock tree stage (commit
+5f9a899), not yet through a build of both levels. The last whole `make signoff` of both levels
+from an empty folder is still that of records 014 and 015 (commit 7cb238b, four chains a
+partition): SIGNOFF PASS ptf_lane and SIGNOFF OPEN ptf_top.
 
 Since record 015 the closure work changed the RTL's scan ports (five chains a partition, record
 016), the constraints (two core cycles for the top's scan ports in func, where no SI pin captures,
@@ -38,7 +36,9 @@ buffers held beside their pins through global placement, the core clock balanced
 global routes over the top's own sinks, a test_clk trunk to the lanes, scan chains kept by clock
 gate, input slew limits in the lanes' views (record 016); the lane's clock gates cloned every 40
 um and its tree built without a cap on a branch's share of the sinks (record 018); tie cells
-split at the top; and threshold swaps that read no enumerated setup path (record 017). The RTL
+split at the top; threshold swaps that read no enumerated setup path (record 017); and the
+lane's test_clk taken into its clock muxes from its pin, not from a tree rooted midway along the
+lane (commit 5f9a899, record 019). The RTL
 is frozen at commit b3ee3e0, its scan ports apart, which commit 7216b04 widened for five chains a
 partition. The specification is doc/interface.rst (ports, registers, behaviour) and doc/plan.rst
 (numbered requirements and the derivation of every size and margin).
@@ -52,36 +52,38 @@ wrote. Unless a row says otherwise, the figures are from record 015's run: `make
 commit 7cb238b on the build from an empty folder of record 014 (both levels' stages at commits
 e0879da and 763c8c7, runs/014-clean-build-new-backend.rst and runs/015-clean-build-signoff.rst),
 its two sign-off runs and the own checks that it ran after them on the final databases. Figures
-marked (014), (017) or (018) are from those records: (017) is the build of
+marked (014), (017), (018) or (019) are from those records: (017) is the build of
 runs/017-five-chain-build.rst (commit ce5188e, its top's swap stage with the fixes of commits
-40ae48f and 5c550f0), and (018) the cloned-gate lane of runs/018-lane-clock-gate-clones.rst
-(commit 11f6650).
+40ae48f and 5c550f0), (018) the cloned-gate lane of runs/018-lane-clock-gate-clones.rst
+(commit 11f6650), and (019) the top of runs/019-top-on-cloned-gate-lane.rst, built on (018)'s
+lane (its stages' inputs the same at commit c1b0d4d), with its sign-off run in the timing and
+layout groups and the own checks on both final levels.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps (015), cloned-gate lane +5.6 ps (018); top +29.1 ps (015), +25.1 ps on record 017's top (final report) | sign-off, slack |
-| Hold, every mode and corner | no violation | cloned-gate lane (018) no violation in either mode at any corner, worst +4.4 ps at FF; five-chain lane (017) -1.45 ps at FF in func and shift on 5 endpoints; record 017's top -9.3 ps at FF in func and shift on 7 endpoints (u_bank_crossbar/g_write[4].data[112] into g_write[1].data[26], SI) and -0.08 ps at TT on 1; lane (015) no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
+| core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps (015), cloned-gate lane +5.6 ps (018); top +29.1 ps (015), +25.1 ps on record 017's top (final report), +24.1 ps (019) | sign-off, slack |
+| Hold, every mode and corner | no violation | cloned-gate lane (018) no violation in either mode at any corner, worst +4.4 ps at FF; its top (019) no violation in either mode at any corner, worst +0.08 ps at FF, +8.6 ps at SS and +10.5 ps at TT; five-chain lane (017) -1.45 ps at FF in func and shift on 5 endpoints; record 017's top -9.3 ps at FF in func and shift on 7 endpoints (u_bank_crossbar/g_write[4].data[112] into g_write[1].data[26], SI) and -0.08 ps at TT on 1; lane (015) no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
 | Line duty at 1/16 overhead, +100 ppm | at least 83.0% | 83.252% | bench, test=workload |
 | Lost or duplicated words at the skew tolerance | 0 at +100 ppm and at -100 ppm | 0 at +100 ppm (workload) and 0 at -100 ppm (slow_lanes, FIGURE lost_words since record 016); no run loses or repeats a word | bench (record 016 for -100 ppm) |
 | Line latency | 5 core cycles | 5 cycles, checked on every request | bench |
 | Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; lane 28 of 30, 18 of 20 | sign-off, mutants (runs/bench_mutants.rst) |
 | Coverage | 90% of lines and branches | top 99.36% and 99.18%; lane 100% and 100% | sign-off, coverage |
 | ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 38,083 routed; five-chain lane (017) 26,066 synthesized, 37,168 routed; cloned-gate lane (018) 34,677 routed | synthesis, placement, final report (014, 017, 018) |
-| ptf_top cells of its own | 38,000 after synthesis (limit), 19,000 planned | 33,700 synthesized, 44,858 routed (taps and macros aside) | synthesis, vt-share |
+| ptf_top cells of its own | 38,000 after synthesis (limit), 19,000 planned | 33,700 synthesized, 44,858 routed (taps and macros aside); 43,396 routed (019, vt-share) | synthesis, vt-share |
 | Cells, all levels | about 203,000 planned | 263,762 placed; 349,522 routed (8 x 38,083 + 44,858) | placement, vt-share |
-| Partition utilization | 58% placed, at most 65% routed | 57.5% placed; 68.1% routed, fill left out; five-chain lane with the chains kept by clock gate in one 3 um column (017): 6,164 um² of cells in a 9,146.6 um² core at sign-off (67.4%); cloned-gate lane (018): 6,172.7 um² (67.5%); floorplan-final not run on either | floorplan check on 3_4_place; floorplan-final |
+| Partition utilization | 58% placed, at most 65% routed | 57.5% placed; 68.1% routed, fill left out; five-chain lane with the chains kept by clock gate in one 3 um column (017): 6,164 um² of cells in a 9,146.6 um² core at sign-off (67.4%); cloned-gate lane (018): 6,172.7 um² (67.5%), 67.8% in floorplan-final (019) | floorplan check on 3_4_place; floorplan-final |
 | Top outline | rectangular, 1.4:1 | 485.856 x 347.040 um, 1.40000:1 | floorplan check |
 | Top channels | at most 12 um | widest 12.000 um | floorplan check |
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met | floorplan check, routing |
-| core_clk insertion and skew | 595 ps and 100 ps, partitions included | 551.2 ps and 119.8 ps at SS, 398.2 ps and 112.0 ps at FF (top registers 431.3 to 551.2 ps at SS, SRAM pins 440.4 to 489.1, lanes 456.7 to 532.2); the five-chain lane alone 305.1 ps and 81.3 ps at SS (017, final report), the cloned-gate lane alone 313.3 ps and 77.9 ps at SS, 58.7 ps at FF (018, final report); record 017's top with its first lane 556.7 ps and 123.1 ps at SS (top registers 465.3 to 556.7, SRAM pins 467.2 to 553.6, lanes 433.6 to 527.8), 396.9 ps and 98.5 ps at FF (017, clock-report) | clock-report, flat on the final levels |
+| core_clk insertion and skew | 595 ps and 100 ps, partitions included | (019): 552.5 ps and 111.4 ps at SS (top registers 461.2 to 543.5 ps, SRAM pins 461.6 to 516.9, lanes 441.0 to 552.5), 398.4 ps and 104.2 ps at FF (top registers 294.6 to 393.0); (015): 551.2 ps and 119.8 ps at SS, 398.2 ps and 112.0 ps at FF (top registers 431.3 to 551.2 ps at SS, SRAM pins 440.4 to 489.1, lanes 456.7 to 532.2); the five-chain lane alone 305.1 ps and 81.3 ps at SS (017, final report), the cloned-gate lane alone 313.3 ps and 77.9 ps at SS, 58.7 ps at FF (018, final report); record 017's top with its first lane 556.7 ps and 123.1 ps at SS (top registers 465.3 to 556.7, SRAM pins 467.2 to 553.6, lanes 433.6 to 527.8), 396.9 ps and 98.5 ps at FF (017, clock-report) | clock-report, flat on the final levels |
 | lane_rclk insertion and skew | 350 ps and 80 ps | 175.3 ps and 34.5 ps at SS, 117.1 ps and 24.9 ps at FF, in every instance; the cloned-gate lane alone 167.2 ps and 25.2 ps at SS (018, final report) | clock-report |
-| Clock pin slew | 60 ps at TT | lane 47.4 ps (014, final report; sign-off passes), five-chain lane 39.0 ps (017), cloned-gate lane 40.0 ps (018, sign-off passes); top 95.9 ps on 8 of 5,847 pins (u_bank_crossbar/g_write[4].address[6], 015); record 017's top passes the clocks check | sign-off, clocks |
-| Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 107.2 ps between bits and 203.0 ps from source, at SS (runs/gray_skew_report.txt); record 017: 112.8 ps and 213.4 ps at SS, passing | gray-skew |
-| Flat timing across the levels | no violation | record 017: func SS setup +4.9 ps, func SS hold -1.6 ps, func FF hold -9.3 ps (the top's crossbar scan paths; -1.5 ps inside the first lane), shift SS hold +20.1 ps, shift FF hold -38.3 ps on the top's line_data output ports; record 015: func SS setup -47.9 ps (scan_in ports into the lanes), shift hold -148.4 ps at FF (the lanes' reset synchronizers) | flat-timing (017) |
-| SLVT share | at most 32% of cells | lane 3.69% of 38,083 cells, top 1.96% of 44,858, all levels 3.47% of 349,522; record 017: lane 3.82% of 37,168, top 1.29% of 44,480, all levels 3.49% of 341,824; cloned-gate lane (018) 4.73% (final report) | vt-share on the final databases |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: cloned-gate lane (018) 0.456% VDD and 0.393% VSS; lane (015) 0.40% VDD and 0.37% VSS, top 1.22% and 1.08% (8.57 mV). Own split with the workload activity: partition 0.43% and 0.40%, top 1.14% and 0.97%, together 0.99% and 1.13% | sign-off, ir; ir-split |
+| Clock pin slew | 60 ps at TT | lane 47.4 ps (014, final report; sign-off passes), five-chain lane 39.0 ps (017), cloned-gate lane 40.0 ps (018, sign-off passes); top 95.9 ps on 8 of 5,847 pins (u_bank_crossbar/g_write[4].address[6], 015); record 017's top passes the clocks check; (019) 46.4 ps at TT, passing | sign-off, clocks |
+| Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 107.2 ps between bits and 203.0 ps from source, at SS (runs/gray_skew_report.txt); record 017: 112.8 ps and 213.4 ps at SS, passing; (019) passing | gray-skew |
+| Flat timing across the levels | no violation | record 019: shift FF hold -59.4 ps (TNS -47,569.6 ps) on the top's ahb_hrdata and line_data output ports and -2.2 ps inside u_lane_5, func SS setup +9.0 ps and hold +1.1 ps, func FF hold +0.1 ps, shift SS hold +19.1 ps; record 017: func SS setup +4.9 ps, func SS hold -1.6 ps, func FF hold -9.3 ps (the top's crossbar scan paths; -1.5 ps inside the first lane), shift SS hold +20.1 ps, shift FF hold -38.3 ps on the top's line_data output ports; record 015: func SS setup -47.9 ps (scan_in ports into the lanes), shift hold -148.4 ps at FF (the lanes' reset synchronizers) | flat-timing (019, 017) |
+| SLVT share | at most 32% of cells | lane 3.69% of 38,083 cells, top 1.96% of 44,858, all levels 3.47% of 349,522; record 017: lane 3.82% of 37,168, top 1.29% of 44,480, all levels 3.49% of 341,824; cloned-gate lane (018) 4.73% of 34,677; its top (019) 1.54% of 43,396, all levels 4.30% of 320,812 | vt-share on the final databases |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: cloned-gate lane (018) 0.456% VDD and 0.393% VSS; its top (019) 1.02% VDD and 1.00% VSS; lane (015) 0.40% VDD and 0.37% VSS, top 1.22% and 1.08% (8.57 mV). Own split with the workload activity: partition 0.43% and 0.40%, top 1.14% and 0.97%, together 0.99% and 1.13% | sign-off, ir; ir-split |
 | DRC and LVS | clean | lane: 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean; top: 0 router violations, DRC deck clean on 343 of 1,715 windows, LVS clean | sign-off, drc and lvs |
-| Scan chains | 5 a partition (4 until commit 7216b04), every chain within 10% | record 015: lane 4 of 2,479 to 2,480, top 3 of 1,948 to 1,949 (21% short), every chain shifts (lane 4 of 4, top 35 of 35 with the lanes, 85,189 flops); five chains (017): lane 5 of 1,983 to 1,984 and top 3 of 1,948 to 1,949 on the final databases (floorplan-final), the lane's 5 of 5 shifting alone and the top's 43 of 43 with its lanes (85,189 flops, scan-shift-top) | floorplan check, scan shift check |
+| Scan chains | 5 a partition (4 until commit 7216b04), every chain within 10% | record 015: lane 4 of 2,479 to 2,480, top 3 of 1,948 to 1,949 (21% short), every chain shifts (lane 4 of 4, top 35 of 35 with the lanes, 85,189 flops); five chains (017): lane 5 of 1,983 to 1,984 and top 3 of 1,948 to 1,949 on the final databases (floorplan-final), the lane's 5 of 5 shifting alone and the top's 43 of 43 with its lanes (85,189 flops, scan-shift-top; again 43 of 43 on record 019's top) | floorplan check, scan shift check |
 
 ## What is closed and what is open
 
@@ -151,43 +153,38 @@ Closed:
 
 Open (each sign-off miss is listed in signoff/pending with its figure):
 
-- No top has been built on the signed-off lane of record 018; the whole `make signoff` of both
-  levels at one commit is next.
-- The lane's own core_clk arrivals still spread 77.9 ps at SS (record 018), which leaves the top
-  about 22 ps of the 100: the gated groups come at 235 to 274 ps, the ungated registers at 259 to
-  298 ps (one at 313 ps), whose tree reaches the lane's two ends about 30 ps after the leaves near
-  x = 180 um.
-  A balance of the early gates ahead of their clock pins (as the top's tree stage does) took the
-  spread on a probe's global routes from 58.4 to 50.7 ps, all of it then within the ungated
-  registers (record 018); neither is in the flow yet.
-- Record 017's top, on that build's first lane, routed and run through `signoff run` in the timing
-  and layout groups only (SIGNOFF FAIL ptf_top on slack, electrical and clocks): hold -9.3 ps at FF in func and shift on 7 scan endpoints between two crossbar
-  gates (u_bank_crossbar/g_write[4].data[112] into g_write[1].data[26]) and -0.08 ps at TT on one,
-  left by the threshold swaps with no slower twin; slew on the lanes' 19 constant cfg_lane_id
-  pins (up to 1,128.7 ps), fed by one tie cell of each kind across the lane stack, which the clock
-  tree stage now splits (commit 35297ac, not yet through a build).
-- The top's three open sign-off checks of record 015: hold in shift at FF, -5.4 ps on
-  scan_in[33] into u_bank_crossbar/g_capture[7].word[12] (SI), a path of RVT hold buffers that no
-  threshold swap slows further; slew at SS on the inputs of the port buffers of ahb_hwdata[24],
-  [25], [26] and [28] (366.6 to 385.2 ps against 320 ps), which global placement drew about 140 um
-  from their ports; clock-pin slew at TT of up to 95.9 ps on 8 of 5,847 pins in
-  u_bank_crossbar/g_write. On record 017's top the port slews and the clock-pin slew pass (port
-  buffers held beside their pins), and its hold misses are those above.
-- core_clk skew across the top and the lanes: 119.8 ps at SS and 112.0 ps at FF in flat timing
-  against 100 ps (record 015); the top's own registers span all of it at SS (431.3 to 551.2 ps).
-  The clock tree stage balances the gated branches on estimated wires (95.2 ps there), and on the
-  routes some of them in the SRAM field come later. The balance of the routed tree by threshold
-  swaps of its clock buffers (flow/backend/clock_balance.tcl, TOP_CLOCK_BALANCE = 1, off by
-  default) met the skew on a copy of the build (96.1 ps at SS and 97.2 ps at FF, flat), but left
-  hold at FF at -10.6 ps on SRAM write data in its first variant and, in the committed one
-  (92.4 ps and 97.2 ps), hold at SS at -12.2 ps on scan inputs, which need delay cells (record
-  015). Not signed off.
-- Flat timing across the levels (record 017): hold at FF -9.3 ps in func (the top's crossbar scan
-  paths, as in its sign-off) and -38.3 ps in shift on the top's line_data output ports, which the
-  top's own sign-off passes (a likely cause, not yet checked: the budgets count from the mean
-  test_clk arrival, which flat timing takes over the registers of both levels); func SS hold
-  -1.6 ps. Record 015's misses on the scan input ports
-  (setup) and into the lanes' reset synchronizers (shift hold) are gone.
+- A build of both levels with the lane's test clock entry (commit 5f9a899), and the whole `make
+  signoff` of both levels at one commit, are next.
+- The lane's own core_clk arrivals still spread 77.9 ps at SS (record 018; 91.7 to 93.0 ps in
+  flat timing on record 019), which leaves the top little of the 100: the gated groups come at
+  235 to 274 ps, the ungated registers at 259 to 298 ps (one at 313 ps), whose tree reaches the
+  lane's two ends about 30 ps after the leaves near x = 180 um. A balance of the early gates
+  ahead of their clock pins (as the top's tree stage does) took the spread on a probe's global
+  routes from 58.4 to 50.7 ps, all of it then within the ungated registers (record 018); neither
+  is in the flow yet.
+- Record 019's top, routed on record 018's lane, passes every item of the sign-off's timing and
+  layout groups; its drc, lvs and function and logic groups were not run. The misses of records
+  015 and 017's tops (crossbar scan hold at FF, port-buffer and tie-cell slew, clock-pin slew)
+  are gone on it.
+- core_clk skew across the top and the lanes: 111.4 ps at SS and 104.2 ps at FF in flat timing
+  against 100 ps (record 019; 119.8 and 112.0 ps in record 015). At SS the lanes' registers span
+  441.0 to 552.5 ps (each lane 91.7 to 93.0 ps, lanes 4 to 7 about 14 ps earlier than lanes 0 to
+  3) and the top's 461.2 to 543.5 ps; at FF the top's own registers span 98.4 ps. The balance on
+  the global routes reads the routes' own parasitics, on which the skew was 126.2 ps at SS. The
+  balance of the routed tree by threshold swaps of its clock buffers (flow/backend/clock_balance.tcl,
+  TOP_CLOCK_BALANCE = 1, off by default) met the skew on a copy of record 015's build (96.1 ps at SS
+  and 97.2 ps at FF, flat), but left hold misses that need delay cells (record 015). Not signed off.
+- Flat timing across the levels (record 019): shift hold at FF -59.4 ps on the top's ahb_hrdata
+  and line_data output ports, which the top's own sign-off passes, and -2.2 ps inside u_lane_5.
+  The ports' budgets count from the mean test_clk arrival of the session's registers, which flat
+  timing takes over the lanes' registers too, and those took test_clk 134.3 ps after core_clk at
+  SS on record 018's lane, whose test_clk tree was rooted midway along the lane. The lane's test
+  clock entry (commit 5f9a899) takes test_clk into its muxes from the pin: on a probe of the
+  lane's clock tree stage its registers took test_clk 238.3 ps after the pin at SS against 233.3
+  ps for core_clk (332.2 ps before). Not yet through a build of both levels. OpenSTA, which flat timing runs, times no
+  rising test_clk through a clock gate whose test enable a case analysis holds at 1, so a mean
+  over a session's registers is a mean over the ungated ones (design review, fourth review, U1
+  and U5).
 - Both ECO stages, where the threshold swaps leave a miss. Each routes every net again after its
   repair, because
   `global_route -end_incremental` takes every net's wire off after a change. On the lane that
@@ -204,9 +201,9 @@ Open (each sign-off miss is listed in signoff/pending with its figure):
   first and last cause (record 017), but a sign-off macro takes one Liberty a corner, so the top's
   own timing does not read an early view. The lane's views for the top read the SPEF after the
   constraints until commit c6dd0a9, which gave output tables 23 to 30 ps lower than with the SPEF
-  read first on record 015's lane (record 017); record 018's lane views read it first, and no
-  top has been built on them yet.
-- The partition is 68.1% full after routing against 58% (records 014 and 015; 67.95% in record 011), and the cell count of all levels is
+  read first on record 015's lane (record 017); record 018's lane views read it first, and record 019's top was
+  built and signed off in the timing and layout groups on them.
+- The partition is 67.8% full after routing against 65% (record 019, on record 018's lane; 68.1% in records 014 and 015), and the cell count of all levels is
   well over the 203,000 planned, mostly hold and repair buffers and the top's read rotation and
   crossbar.
 

@@ -4,9 +4,13 @@ create_clock -name test_clk -period 10000 [get_ports test_clk]
 set_clock_uncertainty -setup 300 [get_clocks test_clk]
 set_clock_uncertainty -hold 8 [get_clocks test_clk]
 
-# Every clock mux passes test_clk, and every scan flop and clock gate takes its scan input.
+# Every clock mux passes test_clk, and every scan flop takes its scan input. scan_en is held at 1
+# on the scan flops' SE pins, not at its port: a case analysis that reaches a clock gate's SE pin
+# stops OpenSTA from passing the rising clock edge through the gate, and with the port held at 1
+# only the ungated registers took test_clk (1,982 of the lane's 9,918, record 019). The clock
+# gates take scan_en as a shift input and pass test_clk.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "direction == input && lib_pin_name == SE"]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -26,7 +30,7 @@ set test [at_mean_arrival test_clk]
 # each lane's registers to the top's mean test_clk arrival within 20 ps. The minimum budgets
 # count from that far ahead of this lane's own mean arrival, so that the lane alone sees the
 # shift hold that the top's registers and the lane's meet in flat timing.
-set shift_inputs [get_ports {lane_rst_n lane_valid lane_data[*] core_srst cfg_* dsk_restart dsk_release exp_advance scan_in[*]}]
+set shift_inputs [get_ports {lane_rst_n lane_valid lane_data[*] core_srst cfg_* dsk_restart dsk_release exp_advance scan_en scan_in[*]}]
 set_input_delay {*}$test -max 3500 $shift_inputs
 set_input_delay {*}$test -min -20 $shift_inputs
 

@@ -4,9 +4,13 @@ create_clock -name test_clk -period 10000 [get_ports test_clk]
 set_clock_uncertainty -setup 300 [get_clocks test_clk]
 set_clock_uncertainty -hold 8 [get_clocks test_clk]
 
-# Every clock mux passes test_clk, and every scan flop and clock gate takes its scan input.
+# Every clock mux passes test_clk, and every scan flop takes its scan input. scan_en is held at 1
+# on the scan flops' SE pins, not at its port: a case analysis that reaches a clock gate's SE pin
+# stops OpenSTA from passing the rising clock edge through the gate, and with the port held at 1
+# only the ungated registers took test_clk (1,982 of the lane's 9,918, record 019). The clock
+# gates take scan_en as a shift input and pass test_clk.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "direction == input && lib_pin_name == SE"]
 
 # The partitions' timing views can't show that their own clock muxes pass test_clk, so core_clk and the
 # lane clocks are held still here, as those muxes hold them inside.
@@ -30,7 +34,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set test [at_mean_arrival test_clk]
 
-set shift_inputs [get_ports -filter "direction == input" {lane_rst_n_* lane_valid_* lane_data_* line_req hresetn ahb_* core_rst_n scan_in[*]}]
+set shift_inputs [get_ports -filter "direction == input" {lane_rst_n_* lane_valid_* lane_data_* line_req hresetn ahb_* core_rst_n scan_en scan_in[*]}]
 set_input_delay {*}$test -max 3000 $shift_inputs
 set_input_delay {*}$test -min 0 $shift_inputs
 

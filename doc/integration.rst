@@ -224,7 +224,7 @@ The minimum delay of every budget is 0.
      -
      - the pin
    * - ptf_top, shift
-     - every input but the clocks, test_mode and scan_en; every output
+     - every input but the clocks and test_mode, scan_en included; every output
      - 3.0 ns
      - 3.0 ns
      - mean test_clk arrival
@@ -250,7 +250,7 @@ The minimum delay of every budget is 0.
      -
      - the pin
    * - ptf_lane, shift
-     - every input but the clocks, test_mode and scan_en; every output (3 ns and 500 ps from the
+     - every input but the clocks and test_mode, scan_en included; every output (3 ns and 500 ps from the
        south edge to the farthest lane)
      - 3.5 ns
      - 3.5 ns
@@ -567,8 +567,12 @@ set_multicycle_path. The exceptions, with the reason that each file gives:
      - The clock muxes pass the functional clocks, and every scan flop and clock gate takes its
        functional input.
    * - ptf_top shift, ptf_lane shift
-     - set_case_analysis 1 on test_mode and scan_en
-     - Every clock mux passes test_clk, and every scan flop and clock gate takes its scan input.
+     - set_case_analysis 1 on test_mode, and on the scan flops' SE pins
+     - Every clock mux passes test_clk, and every scan flop takes its scan input. scan_en is held
+       at the scan flops' SE pins, not at its port: a case analysis that reaches a clock gate's SE
+       pin stops OpenSTA from passing the rising edge through the gate, and with the port held
+       only the ungated registers took test_clk (1,982 of the lane's 9,918, record 019). The clock
+       gates take scan_en as a timed shift input and pass test_clk.
    * - ptf_top shift
      - set_case_analysis 0 on core_clk and lane_rclk_*
      - The partitions' timing views cannot show that their own clock muxes pass test_clk, so the

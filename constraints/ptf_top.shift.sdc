@@ -4,13 +4,11 @@ create_clock -name test_clk -period 10000 [get_ports test_clk]
 set_clock_uncertainty -setup 300 [get_clocks test_clk]
 set_clock_uncertainty -hold 8 [get_clocks test_clk]
 
-# Every clock mux passes test_clk, and every scan flop takes its scan input. scan_en is held at 1
-# on the scan flops' SE pins, not at its port: a case analysis that reaches a clock gate's SE pin
-# stops OpenSTA from passing the rising clock edge through the gate, and with the port held at 1
-# only the ungated registers took test_clk (1,982 of the lane's 9,918, record 019). The clock
-# gates take scan_en as a shift input and pass test_clk.
+# Every clock mux passes test_clk. scan_en is left free and timed as a shift input: a case
+# analysis that reaches a clock gate's SE pin stops OpenSTA from passing the rising clock edge
+# through the gate, and with scan_en held at 1 only the ungated registers took test_clk (1,982 of
+# the lane's 9,918, record 019). The scan flops' D and SI checks stand either way.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "direction == input && lib_pin_name == SE"]
 
 # The partitions' timing views can't show that their own clock muxes pass test_clk, so core_clk and the
 # lane clocks are held still here, as those muxes hold them inside.

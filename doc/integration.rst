@@ -567,12 +567,11 @@ set_multicycle_path. The exceptions, with the reason that each file gives:
      - The clock muxes pass the functional clocks, and every scan flop and clock gate takes its
        functional input.
    * - ptf_top shift, ptf_lane shift
-     - set_case_analysis 1 on test_mode, and on the scan flops' SE pins
-     - Every clock mux passes test_clk, and every scan flop takes its scan input. scan_en is held
-       at the scan flops' SE pins, not at its port: a case analysis that reaches a clock gate's SE
-       pin stops OpenSTA from passing the rising edge through the gate, and with the port held
-       only the ungated registers took test_clk (1,982 of the lane's 9,918, record 019). The clock
-       gates take scan_en as a timed shift input and pass test_clk.
+     - set_case_analysis 1 on test_mode, scan_en left free
+     - Every clock mux passes test_clk. scan_en is timed as a shift input rather than held at 1,
+       because a case analysis that reaches a clock gate's SE pin stops OpenSTA from passing the
+       rising edge through the gate: with scan_en held only the ungated registers took test_clk
+       (1,982 of the lane's 9,918, record 019). The scan flops' D and SI checks stand either way.
    * - ptf_top shift
      - set_case_analysis 0 on core_clk and lane_rclk_*
      - The partitions' timing views cannot show that their own clock muxes pass test_clk, so the

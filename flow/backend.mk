@@ -36,7 +36,7 @@ $(LANE_PNR)/$(1).spef: $(LANE_PNR)/stamps/extract_$(1)
 	@$$(BACKEND_ENV) EXTRACT_INPUT=$(1) $(OPENROAD) -no_init -exit flow/backend/extract.tcl \
 		> $(LANE_PNR)/logs/extract_$(1).log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/extract_$(1).log; exit 1; }
 	@test -f $$@
-$(LANE_PNR)/stamps/extract_$(1): flow/backend/extract.tcl $(BACKEND_COMMON) $(LANE_PNR)/$(1).odb FORCE
+$(LANE_PNR)/stamps/extract_$(1): flow/backend/extract.tcl flow/backend/top_net_names.tcl $(BACKEND_COMMON) $(LANE_PNR)/$(1).odb FORCE
 	$$(content_stamp)
 endef
 $(eval $(call extraction,5_2_route))
@@ -53,7 +53,7 @@ $(LANE_PNR)/5_3_swap.odb: $(LANE_PNR)/stamps/5_3_swap
 		> $(LANE_PNR)/logs/5_3_swap.log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/5_3_swap.log; exit 1; }; \
 	echo "5_3_swap $$(( $$(date +%s) - start )) s" >> $(LANE_PNR)/logs/times.log
 	@test -f $@
-$(LANE_PNR)/stamps/5_3_swap: flow/backend/vt_swap.sh flow/backend/vt_swap.tcl flow/backend/eco_settings.tcl \
+$(LANE_PNR)/stamps/5_3_swap: flow/backend/vt_swap.sh flow/backend/vt_swap.tcl flow/backend/top_net_names.tcl flow/backend/eco_settings.tcl \
 		$(BACKEND_COMMON) $(LANE_PNR)/5_2_route.odb $(LANE_PNR)/5_2_route.spef $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC) FORCE
 	$(content_stamp)
 
@@ -148,7 +148,7 @@ $(LANE_PNR)/views/ptf_lane.gds: $(LANE_PNR)/6_final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(LANE_PNR)/stamps/views: flow/backend/views.tcl flow/pnr/abstract.tcl $(BACKEND_COMMON) $(LANE_PNR)/6_final.odb $(LANE_FUNC_SDC) FORCE
+$(LANE_PNR)/stamps/views: flow/backend/views.tcl flow/backend/top_net_names.tcl flow/pnr/abstract.tcl $(BACKEND_COMMON) $(LANE_PNR)/6_final.odb $(LANE_FUNC_SDC) FORCE
 	$(content_stamp)
 
 # TIMING VIEWS OF THE ROUTED DATABASE
@@ -166,7 +166,7 @@ $(LANE_ROUTED_VIEWS)/ptf_lane_%.lib: $(LANE_PNR)/stamps/views_5_2_route
 		> $(LANE_PNR)/logs/views_5_2_route_$*.log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/views_5_2_route_$*.log; exit 1; }
 	@test -f $@
 
-$(LANE_PNR)/stamps/views_5_2_route: flow/backend/views.tcl $(BACKEND_COMMON) $(LANE_PNR)/5_2_route.odb \
+$(LANE_PNR)/stamps/views_5_2_route: flow/backend/views.tcl flow/backend/top_net_names.tcl $(BACKEND_COMMON) $(LANE_PNR)/5_2_route.odb \
 		$(LANE_PNR)/5_2_route.spef $(LANE_FUNC_SDC) FORCE
 	$(content_stamp)
 

@@ -5,6 +5,7 @@ source [file dirname [info script]]/load.tcl
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
 set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$pnr/views"}]
 read_db $pnr/$stage.odb
+source [file dirname [info script]]/top_net_names.tcl
 file mkdir $views
 
 # ABSTRACT

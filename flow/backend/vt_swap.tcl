@@ -117,10 +117,8 @@ foreach swap [read_swaps] {
   }
 }
 apply_swaps [read_swaps]
-# The top's extraction names the nets as top_net_names.tcl leaves them.
-if {$::env(LEVEL) eq "ptf_top"} {
-  source [file dirname [info script]]/top_net_names.tcl
-}
+# Each level's extraction names the nets as top_net_names.tcl leaves them.
+source [file dirname [info script]]/top_net_names.tcl
 
 if {$step eq "write"} {
   write_db $pnr/5_3_swap.odb

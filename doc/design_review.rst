@@ -7,7 +7,8 @@ through the plan as fixed after the first. The third (T1 to T10) covered the cha
 chains a partition and the top's core clock balance on the routes. The fourth (U1 to U9) covered
 the top's balance of its test_clk registers on the lanes' measured test_clk insertion and the
 lane's clock gate twins. The balance was withdrawn on its findings before any build, and U1 to U4
-led to the lane's test clock entry in "Plan of ptf_top", section Clock trees. Decisions D1 to D6
+led to the lane's test clock entry in "Plan of ptf_top", section Clock trees. The fifth (V1 to
+V6) covered that entry and the shift constraints' hold of scan_en. Decisions D1 to D6
 and the derivations are in "Plan of ptf_top".
 
 Each row names the bench runs (by test name) and checks that cover it. A bench verdict is that of
@@ -507,6 +508,166 @@ with neither the difference between global routes and extraction nor the swap ba
 the exclusion of gated registers in a flat session (it was shown on the lane alone), the FF and TT
 scaling of the pre-mux tree on record 017's lane, the gating check slack of each twin, or whether
 the hand-off's resolved shift constraints can be read into a flat session.
+
+The fifth review (V1 to V6) covered the lane's test clock entry, with the top's lane balance
+taken over its core_clk registers and the final stage's net renaming, and the shift constraints
+of both levels, first with scan_en held at the scan flops' SE pins and then left free. Its
+figures come from openroad sessions at SS and FF on the detailed-route database of the lane built
+with the entry, extracted again after the nets were renamed unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The flow's sessions on the lane's routed extraction read the test clock trunk without wire.
+       The clock tree stage gives the trunk buffer and its net one name, and insert_buffer, given
+       one name for both, does the same for each repeater (u_lane_clock_mux/test_clock_repeater2642
+       to 2645). Five nets therefore share a cell's name, and only the final stage renames them.
+       The extraction of every earlier stage keeps the names. OpenSTA then takes an inner node such
+       as test_clock_trunk:20 for a pin of the cell, prints STA-1652 until its limit of 1,000, and
+       leaves the five nets without wire (0.0 fF on the last repeater net, 7.6 fF once renamed).
+       Measured with the lane's shift constraints on the flow's own extraction: the lane mux's test
+       input reads 91.8 ps at SS and 58.5 ps at FF from the pin against 157.2 and 112.5 ps, the
+       lane_rclk registers 66.9 and 54.7 ps early, and shift hold -37.8 ps at FF on
+       u_elastic/u_overflow_sync/stage[0][0] (D), whose slack is +13.2 ps. The lane's true worst
+       shift hold is +24.1 ps at SS and +1.2 ps at FF. The same build's threshold swaps read such
+       a session. Their log has 134 shift hold endpoints under 3 ps at FF, 720 swaps and 41
+       endpoints left under 0, all on paths from the lane_rclk side into the core side
+       (u_overflow_sync -30.5 ps, u_lane_reset_cross -26.3 ps, u_write_pointer_sync -22.1 to
+       -23.5 ps, read_data). 719 of the swaps are in u_elastic, four of them on the write_gray
+       flops, so the Gray pointers' launch and paths change in func to mend misses that do not
+       exist. The ECO lists and rounds read the same kind of extraction. The final report and
+       sign-off read the renamed final extraction and are not affected.
+     - serious
+     - Name each net apart from its cell where it is made (test_clock_trunk_net, and a repeater
+       net name that differs from the buffer name). Rename in the lane's extraction and stage
+       loading as the top's do, and let the renaming stop the stage when the new name is already
+       taken instead of skipping the net. Run the threshold swaps again on a correct extraction
+       and drop the swaps made for these paths.
+     - The lane's extraction and swap logs with no STA-1652 line. Shift hold at FF of the swap
+       session against the final report. gray-skew on the final levels.
+   * - V2
+     - The top balances its test_clk registers on the lane view's core_clk tree path, the
+       midpoint of its early and late values (264.5 ps at SS and 190.5 ps at FF on this lane's
+       views), while the lane's registers take test_clk later. Measured with every register
+       clocked (9,920), the mean from the pin is 276.2 ps at SS and 192.6 ps at FF, 11.7 and 2.1 ps
+       after the figure that the top uses. The core side alone stands at 271.0 and 189.4 ps against
+       262.8 and 185.8 ps for core_clk over the same 8,746 registers. At SS, 8.1 ps of that comes
+       at the core mux's test input (10.5 ps against 2.4 ps at its core_clk input), because the
+       test_clk pin net also carries the trunk's BUFx16f behind the constraints' BUFx2 driver. The
+       view gives the pin 3.20 fF against 0.68 fF for core_clk. How much of this remains under
+       the top's own driver was not measured. The lane_rclk side adds 5.2 ps (V3). With the tree
+       stage's own line (top registers 486.7 ps, lanes taken at 491.1 ps, pins at 226.3 to 226.9
+       ps), the top's core side stands about 16 ps before the lanes' true mean at SS on estimates.
+       That is inside the 20 ps that the lane's shift budgets allow, but only before the
+       global-route stage's shift clock step and swap balance move the top (fourth review U2, U3
+       and U7, still open). The balance still runs at SS alone, and no check compares the two
+       levels' test_clk means on a final build.
+     - moderate
+     - Write the lane's test_clk mean over all registers at each corner beside its views, from
+       its shift constraints, and balance the top on that figure rather than on the core_clk
+       path. Balance on the worse corner's offset and print both. Compare the two levels' means
+       after every later clock step of the top and in flat timing, and fail outside 20 ps.
+     - make top-cts, with the lane's test_clk figure and the offset at SS and FF in its log.
+       flat-timing in shift at SS and FF with each level's mean.
+   * - V3
+     - The trunk leaves the lane_rclk side late and nothing bounds it. Measured, the lane_rclk
+       registers take test_clk 44.1 ps after the core side at SS and 26.9 ps at FF (means over
+       1,174 and 8,746 registers). The clock tree stage read 56.4 ps on estimates (core side 244.0
+       ps, lane side 300.4 ps) and added nothing, because the shift clock step only delays an
+       early lane side. The trunk scales like the core tree (FF over SS 0.716 at the lane mux,
+       0.707 for core_clk registers), so the offset stands at both corners. It lifts the lane's
+       shift mean by 5.2 ps at SS and 3.2 ps at FF. It also costs hold on the shift paths from the
+       core side into the lane_rclk side (read pointer into its synchronizer, core reset into
+       u_core_reset_sync, the first lockup latch of chain 2), which pass on this lane. "Plan of
+       ptf_top", section Clock trees, says that the shift clock step delays the lane side to the
+       core side and that the entry has not run through a build.
+     - minor
+     - Let the shift clock step report the lane side's offset at SS and FF and stop outside a
+       stated band (for example 0 to 50 ps at SS). Correct the plan: the trunk puts the lane side
+       after the core side, by how much and why, and the step adds nothing.
+     - The clock tree stage's shift clock line on the next build. The lane's shift hold at FF.
+   * - V4
+     - Clocking every register moves the lane's shift reference and brings new endpoints into
+       the shift sign-off. Measured with scan_en held at its port, 1,984 registers take test_clk
+       (1,834 core side, 150 lane side) at a mean of 284.5 ps at SS and 200.2 ps at FF, with
+       reference u_scheduler/next_pilot[8]. With the change all 9,920 do, at 276.2 and 192.6 ps,
+       with reference u_deskew/g_entry[27].data[68], 8.3 and 7.6 ps earlier. Each input's shift
+       hold falls by 9.6 ps at SS and 8.2 ps at FF (at FF exp_advance 24.8 to 16.6 ps, cfg_update
+       24.4 to 16.2 ps, scan_in 28.0 to 19.8 ps), and each output gains as much (exp_data[12] 32.8
+       to 41.0 ps). The worst internal shift hold falls from +7.2 to +1.2 ps at FF and from +29.2
+       to +24.1 ps at SS, on gated SI paths in u_deskew that no shift sign-off timed before.
+       check_setup finds 7,936 unconstrained endpoints (the gated registers' SI pins) before and
+       none after. The flow's constraints already free scan_en, so repair and sign-off now share
+       one reference. The top's shift sign-off has not run with the change. Its last shift hold at
+       FF, +0.08 ps, covered the ungated registers alone, and its gated registers are timed in
+       shift for the first time (reasoned). The Integration notes, sections Entry pins and
+       insertion and Port budgets, still give the lane's test_clk as 438.2 to 509.1 ps and
+       464.3 / 361.2 / 309.2 ps (record 015), against 245.1 to 335.8 ps and a mean of 276.2 ps at
+       SS and 192.6 ps at FF on this lane.
+     - minor
+     - Run the shift sign-off of both levels and the flat shift sessions on one build with the
+       entry and the new constraints, and record each session's register count, mean and
+       reference. Take the test_clk figures of the Integration notes from that build.
+     - Sign-off hold in shift of both levels at SS, TT and FF. flat-timing shift_ss and shift_ff.
+       make handoff.
+   * - V5
+     - The SE pin case analysis of commit 2136840 matches nothing on a netlist without scan
+       flops, and OpenSTA takes the empty list silently. The synthesized top has 5,845 DFFHQNx1
+       and no ``SDF*`` cell, and the sign-off's early run failed there on that exception, as commit
+       d008ac0 states. Measured in sta, set_case_analysis with an empty pin list
+       and the same filter with no match both pass without an error or a warning. On the placed
+       and routed levels the filter matches the scan flops exactly: every flop of both levels is
+       SDFHx1 (9,918 in the lane and 5,845 in the top, from the chain records), the lockup latches
+       are DLLx1 without an SE pin, and the clock gates are the only other cells with one. The
+       filter returned 9,918 pins in openroad on the lane and 19,836 in sta on two lanes under one
+       parent, so it searches the hierarchy as flat timing needs. Commit d008ac0 leaves scan_en
+       free instead. Measured with its lane constraints: the same 9,920 registers, mean and
+       reference as in V4, no unconstrained endpoint, and scan_en timed into the 9,918 flop SE
+       pins (worst hold +100.1 ps at SS, +26.0 ps at FF) and the 203 gate SE pins (+310.4 and
+       +167.6 ps, setup 5,122 ps or more). The flops' D checks include arcs without a condition
+       on SE, so D and SI are timed either way.
+     - serious
+     - Keep commit d008ac0. Where a constraint has to select cells by a pattern, stop the read
+       on an empty selection rather than pass an empty list.
+     - The early run of both levels, and sign-off in shift of both levels.
+   * - V6
+     - The removal of the tree builder's test_clk buffers has no check of its result. On this
+       build the stage printed 3 buffers removed and 4 repeaters over 245.2 um. Measured on the
+       routed lane, the test_clk pin net has exactly two loads (the trunk and the core mux's B1),
+       the chain runs from the trunk at x = 241.1 um through the repeaters at 193.2, 145.1, 97.0 and
+       48.3 um to the lane mux's B1 at 0.8 um, and the lane has no net with two drivers, no loaded
+       net without a driver and no unconnected signal input. The walk follows ``BUF*`` cells only and
+       destroys each with its output net, so an inverter, a delay cell or a load other than the
+       two muxes on that tree would be left floating without a message (reasoned).
+     - minor
+     - After the edit, check that the test_clk net has exactly those two loads, that the lane
+       mux's B1 traces back to the pin through the repeaters alone, and that no signal input of
+       the lane is unconnected. Stop the stage otherwise.
+     - The clock tree stage's log on the next build.
+
+V1 and V5 were acted on before the lane's sign-off run. The lane's extraction, threshold swaps
+and views now rename each net that shares a cell's name before parasitics are read or written
+(commit eb161a4), and the swaps were run again on that extraction. The clock tree stage still
+gives the trunk and repeaters their nets' names, and the renaming still skips a net whose new
+name is taken. The shift constraints leave scan_en free (commit d008ac0). V2, V3, V4 and V6 are
+open.
+
+The fifth review ran no session of the top, so the top's shift sign-off with
+either constraint change, the top's balance at FF, its hclk side and flat timing in shift rest on
+the tree stage's log and on reasoning. TT was not measured. The lane's final database was not read,
+since it was being written again, and the figures come from its detailed-route database with a
+fresh extraction rather than the flow's final one. Func was compared with shift on this build alone
+(core_clk 262.8 and 185.8 ps, lane_rclk 160.2 and 105.3 ps at SS and FF), not with a routed lane
+built without the entry. The effect of the 719 swaps on the Gray pointers, the trunk's slew at TT,
+the slew pins that the swaps left over the limit, the equivalence of the renamed netlist, the ECO
+rounds and the scan shift simulation were not checked.
 
 The reviews left three questions to the placed and routed runs:
 

@@ -1,7 +1,7 @@
 # FLAT TIMING
-# Both levels' final netlists and parasitics in one sta session for each mode and corner. The func
-# sessions also write the clock arrivals and the Gray pointer arrivals that clock-report and
-# gray-skew judge.
+# Both levels' final netlists and parasitics in one sta session for each mode and corner. Every
+# session also writes the clock arrivals that clock-report judges, and the func sessions write the
+# Gray pointer arrivals for gray-skew.
 STA ?= sta
 FLAT := $(TOP)/flat
 FLAT_LEVEL ?= ptf_top
@@ -22,6 +22,10 @@ LANE_RCLK_INSERTION_PS ?= 350
 LANE_RCLK_SKEW_PS ?= 80
 GRAY_SKEW_PS ?= 150
 GRAY_DATA_PATH_PS ?= 700
+
+# The lane's shift port budgets count their minimum from the lane's own mean test_clk arrival, and
+# they hold in flat timing only while each lane's mean stays this close to the top's own registers'.
+TEST_CLK_OFFSET_PS ?= 20
 
 # PARASITICS
 # The lane's SPEF is joined to the top's at the lane pins, once for all sessions.
@@ -73,10 +77,10 @@ $(addprefix $(FLAT)/stamps/,$(FLAT_SESSIONS)): $(FLAT)/stamps/%: $(FLAT_SCRIPTS)
 flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/timing.tsv)
 	$(PYTHON) scripts/flat_check.py $(FLAT) timing --slack-ps $(FLAT_SLACK_PS)
 
-clock-report: $(foreach session,$(FLAT_FUNC_SESSIONS),$(FLAT)/$(session)/timing.tsv)
+clock-report: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session)/timing.tsv)
 	$(PYTHON) scripts/flat_check.py $(FLAT) clock --core-insertion-ps $(CORE_CLK_INSERTION_PS) \
 		--core-skew-ps $(CORE_CLK_SKEW_PS) --lane-insertion-ps $(LANE_RCLK_INSERTION_PS) \
-		--lane-skew-ps $(LANE_RCLK_SKEW_PS)
+		--lane-skew-ps $(LANE_RCLK_SKEW_PS) --test-offset-ps $(TEST_CLK_OFFSET_PS)
 
 gray-skew: $(foreach session,$(FLAT_FUNC_SESSIONS),$(FLAT)/$(session)/timing.tsv)
 	$(PYTHON) scripts/flat_check.py $(FLAT) gray --skew-ps $(GRAY_SKEW_PS) --delay-ps $(GRAY_DATA_PATH_PS)

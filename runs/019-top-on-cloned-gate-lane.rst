@@ -241,8 +241,41 @@ A case analysis of 1 that reaches a clock gate's SE pin (ICGx*, whose gated cloc
 writes as CLK & IQ, IQ a statetable node) stops the rising edge through the gate. So the shift
 sign-off of every earlier record timed the shift paths of the ungated registers only, about a
 fifth of each level's registers, while the flow's repair, whose constraints free scan_en, saw
-them all. The shift constraints of both levels now hold scan_en at 1 on the scan flops' SE pins
-and time scan_en as a shift input into the clock gates (the commit after this record's).
+them all. The shift constraints of both levels now leave scan_en free and time it as a shift input
+(commit d008ac0). A first form held it at 1 on the scan flops' SE pins only (commit 2136840),
+but the synthesized top has no scan flops, and the sign-off's early run failed there with
+``1 of 17 exceptions match no path in any mode: set_case_analysis at constraints/ptf_top.shift.sdc:13``.
+
+test_clk between the levels
+---------------------------
+
+No check had measured the offset that the lane's shift port budgets rest on: each lane's
+registers within 20 ps of the top's own registers' mean test_clk arrival (fourth review, U7).
+clock-report now reads the shift sessions too, counts the registers of each group that take no
+test_clk arrival and fails on any, and fails a lane whose mean lies more than 20 ps
+(TEST_CLK_OFFSET_PS) from the top's. Run on this record's final levels with the shift
+constraints of commit d008ac0 (sta sessions shift_ss and shift_ff by hand with the environment of
+flow/checks_flat.mk, then ``scripts/flat_check.py <flat> clock``), it fails as it should on the
+lane's old test_clk tree::
+
+    test_clk at SS, from the test_clk port (ps)
+    group     registers clocked  earliest  latest  mean   from top mean
+    ptf_top   5847 of 5847       499.5     617.1   565.6  -
+    u_lane_0  9920 of 9920       595.0     703.4   620.6  +55.0
+    ...
+    u_lane_7  9920 of 9920       593.6     702.1   619.3  +53.7
+    test_clk at FF, from the test_clk port (ps)
+    ptf_top   5847 of 5847       322.1     440.8   370.3  -
+    u_lane_0  9920 of 9920       429.6     520.0   450.9  +80.6
+    ...
+    u_lane_7  9920 of 9920       428.5     518.7   449.8  +79.5
+    FAIL test_clk SS u_lane_0: mean +55.0 ps from the top's own registers' mean, over 20 ps
+
+With this record's own shift constraints (scan_en held at its port) a shift_ss session clocks 2,711
+of the top's 5,847 registers and 1,984 of each lane's 9,920, and the check fails on all nine groups.
+Edited copies of the records gave a pass within 20 ps and a fail on a missing, empty or short
+file, a missing lane and a non-numeric value. The func part of the run matches make clock-report
+line for line; its func records were those of make flat-timing, not made again.
 
 The lane's growth, by class
 ---------------------------

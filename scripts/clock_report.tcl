@@ -21,6 +21,38 @@ proc group_of {pin partitions} {
 set latencies [::clock_arrival::latencies fakeram_256x128]
 set records [open $out/clock.tsv w]
 
+# TEST CLOCK
+# A register that test_clk does not reach drops out of the shift timing unseen, so each group
+# also counts all of its register clock pins, picked as ::clock_arrival::latencies picks them.
+if {$mode eq "shift"} {
+  set registers [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] ne "fakeram_256x128"
+        && [::clock_arrival::active_edge [lindex [$pin vertices] 0]] ne ""} {
+      dict incr registers [group_of $pin $partitions]
+    }
+  }
+
+  set arrivals [dict create]
+  if {[dict exists $latencies test_clk]} {
+    dict for {pin corners} [dict get $latencies test_clk] {
+      dict lappend arrivals [group_of $pin $partitions] [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+
+  foreach group [lsort -dictionary [dict keys $registers]] {
+    set values [expr {[dict exists $arrivals $group] ? [dict get $arrivals $group] : {}}]
+    set row [list arrival test_clk $group [llength $values] [dict get $registers $group]]
+    if {[llength $values]} {
+      lappend row [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    puts $records [join $row \t]
+  }
+  close $records
+  return
+}
+
 # CORE CLOCK
 set arrivals [dict create]
 dict for {pin corners} [dict get $latencies core_clk] {

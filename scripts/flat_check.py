@@ -165,6 +165,9 @@ def clock(arguments):
         records = read_records(check, session, "clock.tsv")
         if records is None:
             continue
+        if info["mode"] == "shift":
+            test_clock(check, arguments, session, info, records)
+            continue
         corner = info["corner"]
         top = info["level"] == "ptf_top"
         core = {record[2]: (int(record[3]), float(record[4]), float(record[5]))
@@ -209,6 +212,55 @@ def clock(arguments):
                 check.miss(f"lane_rclk {corner} {group}: skew {skew:.1f} ps over {arguments.lane_skew_ps:g} ps")
         check.say()
     return check.finish()
+
+
+# The lane's shift port budgets count from its own mean test_clk arrival, so they hold only while
+# every lane's mean stays near the top's own registers' mean.
+def test_clock(check, arguments, session, info, records):
+    corner = info["corner"]
+    level = info["level"]
+    groups = {}
+    for record in records:
+        if (record[:2] != ["arrival", "test_clk"] or len(record) not in (5, 8)
+                or (len(record) == 8) != (record[3] != "0")):
+            check.miss(f"{session}: unparsed line in clock.tsv: {' '.join(record)}")
+            return
+        groups[record[2]] = (int(record[3]), int(record[4]), [float(value) for value in record[5:]])
+    lanes = sorted(group for group in groups if group != level)
+    expected = LANES if level == "ptf_top" else 0
+    if level not in groups or len(lanes) != expected:
+        check.miss(f"test_clk {corner}: records for {', '.join(sorted(groups)) or 'no group'}, expected {level} "
+                   f"and {expected} lanes")
+        return
+
+    offsets = {}
+    if groups[level][2]:
+        offsets = {lane: groups[lane][2][2] - groups[level][2][2] for lane in lanes if groups[lane][2]}
+    rows = []
+    figures = {}
+    for group in [level] + lanes:
+        clocked, total, times = groups[group]
+        figures[group] = {"clocked": clocked, "registers": total}
+        if times:
+            figures[group].update(earliest_ps=round(times[0], 1), latest_ps=round(times[1], 1),
+                                  mean_ps=round(times[2], 1))
+        if group in offsets:
+            figures[group]["offset_ps"] = round(offsets[group], 1)
+        rows.append([group, f"{clocked} of {total}"] + ([f"{time:.1f}" for time in times] or ["-"] * 3)
+                    + [f"{offsets[group]:+.1f}" if group in offsets else "-"])
+    check.say(f"test_clk at {corner}, from the test_clk port (ps)")
+    table(check, ["group", "registers clocked", "earliest", "latest", "mean", "from top mean"], rows)
+    check.figures[f"test_clk_{corner}"] = figures
+
+    for group in [level] + lanes:
+        clocked, total, _ = groups[group]
+        if clocked != total:
+            check.miss(f"test_clk {corner} {group}: {total - clocked} of {total} registers take no test_clk arrival")
+    for lane, offset in offsets.items():
+        if abs(offset) > arguments.test_offset_ps:
+            check.miss(f"test_clk {corner} {lane}: mean {offset:+.1f} ps from the top's own registers' mean, "
+                       f"over {arguments.test_offset_ps:g} ps")
+    check.say()
 
 
 # GRAY POINTERS
@@ -265,11 +317,12 @@ command.add_argument("--sessions", nargs="+", default=["func_ss", "func_ff", "sh
 command.add_argument("--slack-ps", type=float, default=0.0)
 command.add_argument("--endpoints", type=int, default=10)
 command = commands.add_parser("clock")
-command.add_argument("--sessions", nargs="+", default=["func_ss", "func_ff"])
+command.add_argument("--sessions", nargs="+", default=["func_ss", "func_ff", "shift_ss", "shift_ff"])
 command.add_argument("--core-insertion-ps", type=float, default=595.0)
 command.add_argument("--core-skew-ps", type=float, default=100.0)
 command.add_argument("--lane-insertion-ps", type=float, default=350.0)
 command.add_argument("--lane-skew-ps", type=float, default=80.0)
+command.add_argument("--test-offset-ps", type=float, default=20.0)
 command = commands.add_parser("gray")
 command.add_argument("--sessions", nargs="+", default=["func_ss", "func_ff"])
 command.add_argument("--skew-ps", type=float, default=150.0)

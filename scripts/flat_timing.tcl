@@ -136,8 +136,8 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $out/hold.rpt
 
-# FUNCTIONAL CLOCKS
+# CLOCK ARRIVALS
+source scripts/clock_report.tcl
 if {$mode eq "func"} {
-  source scripts/clock_report.tcl
   source scripts/gray_skew.tcl
 }

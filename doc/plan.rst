@@ -933,14 +933,16 @@ Clock trees
   test_clk trunk, built like its core_clk trunk, brings both levels together at every corner and
   the func hold repair covers the paths between them. The lane's core mux therefore takes test_clk
   straight from its pin, as it takes core_clk, and the lane mux takes it over a trunk of
-  repeaters, which the lane's shift clock step then delays to the core side. Left to the tree
+  repeaters. The trunk brings the lane_rclk registers 44.1 ps after the core registers at SS and
+  26.9 ps at FF, so the shift clock step, which only delays an early lane side, adds nothing
+  (fifth review, V3). Left to the tree
   builder, test_clk was rooted midway between the pin at the east edge and the lane mux at the
   west edge, and the lane's core_clk registers took it 134.3 ps after core_clk at SS and 106.2 ps
   at FF (record 018's lane), while the top balances its own test_clk registers on the lanes'
   core_clk insertion. The top's registers then stand 87.5 ps further ahead of the lanes' in shift
   than in func at SS and 75.5 ps at FF (record 018's top at its tree stage, on estimates), and the
-  top's line_data outputs missed hold at FF in flat timing of shift mode (record 017). The lane's
-  test clock entry has not yet run through a build.
+  top's line_data outputs missed hold at FF in flat timing of shift mode (record 017). The lane
+  with the test clock entry was built and run through sign-off in record 020.
 - A clock gate of the lane whose registers spread more than 40 um along the longer side of their
   box gets twins on the same clock, enable and test inputs at the tree stage: the registers are cut
   into runs of equal count along that side, and each twin serves one run from its middle. The

@@ -10,24 +10,35 @@ AHB-Lite register file.
 
 ![ptf_top after routing, record 019 (the top's stages at commit c1b0d4d, on record 018's lane)](runs/ptf_top_routed.png)
 
-The design is **not signed off**. The partition of the current design is: built from record
-017's placement with cloned clock gates (record 018, `make lane-signoff NUM_CORES=5 LANE_ECO=swap
-SIGNOFF_RECORD=--record`, every input of its stages the same at commit 11f6650), it reads
-**SIGNOFF PASS ptf_lane** (27 checks passed, both modes at SS, TT and FF), with no hold miss in
-either mode at any corner and no threshold swap needed.
+The design is **not signed off**. The last partition signed off is record 018's: built from
+record 017's placement with cloned clock gates (`make lane-signoff NUM_CORES=5 LANE_ECO=swap
+SIGNOFF_RECORD=--record`, every input of its stages the same at commit 11f6650), it read
+**SIGNOFF PASS ptf_lane** (27 checks passed, both modes at SS, TT and FF). That run, and every
+earlier one, timed shift mode with scan_en held at 1 at its port, which stops OpenSTA's clock at
+every clock gate: only the ungated registers took test_clk (1,982 of the lane's 9,918 flops, 2,711
+of the top's 5,847), so the gated registers' shift paths went untimed in sign-off (record 019).
+The shift constraints now leave scan_en free (commit d008ac0) and time every register.
 
-The last top built is record 019's, on that lane (its stages' inputs the same at commit
-c1b0d4d): routed with 0 violations, it ran `signoff run` in the timing and layout groups only
-(drc, lvs and the function and logic groups left out). Every timing, electrical, clock, power,
-IR and routing item passes in both modes at SS, TT and FF (setup +24.1 ps at SS, hold +0.08 ps
-at FF); the run reads SIGNOFF FAIL ptf_top only because five pending rows of record 017 had
-nothing under them, and those rows are removed. Three own checks still fail on record 019's
-final levels: flat timing (shift hold -59.4 ps at FF on the top's output ports), core_clk skew
-(111.4 ps at SS and 104.2 ps at FF against 100 ps) and the lane's routed utilization (67.8%
-against 65%). The first has its cause found and a fix in the lane's clock tree stage (commit
-5f9a899), not yet through a build of both levels. The last whole `make signoff` of both levels
-from an empty folder is still that of records 014 and 015 (commit 7cb238b, four chains a
-partition): SIGNOFF PASS ptf_lane and SIGNOFF OPEN ptf_top.
+The lane of record 020 takes test_clk into its clock muxes from its pin (the test clock entry),
+so that its registers follow its pins by the same insertion in both modes. Its sign-off at commit
+eb161a4, with every register timed in shift (50,481 endpoints), passes every check but
+electrical: slew of up to 356.0 ps against 320 ps on the ten loads of one placement buffer's net,
+listed in signoff/pending. It reads SIGNOFF FAIL ptf_lane.
+
+The last top built and signed off in part is record 019's, on record 018's lane (its stages'
+inputs the same at commit c1b0d4d): routed with 0 violations, it ran `signoff run` in the timing
+and layout groups only (drc, lvs and the function and logic groups left out). Every timing,
+electrical, clock, power, IR and routing item passes in both modes at SS, TT and FF (setup +24.1
+ps at SS, hold +0.08 ps at FF, shift timed over the ungated registers only); the run read SIGNOFF
+FAIL ptf_top only because five pending rows of record 017 had nothing under them, and those rows
+are removed. Own checks fail on record 019's final levels: flat timing (shift hold -59.4 ps at FF
+on the top's output ports), core_clk skew (111.4 ps at SS and 104.2 ps at FF against 100 ps), the
+test_clk offset between the levels (each lane +53.7 to +55.6 ps from the top's mean at SS and
++79.5 to +81.2 ps at FF, against 20 ps) and the lane's routed utilization (67.8% against 65%).
+The first and third come from the lane's old test_clk tree, which the test clock entry replaces;
+the top of record 020, built on that lane, had not finished its sign-off at this commit. The
+last whole `make signoff` of both levels from an empty folder is still that of records 014 and
+015 (commit 7cb238b, four chains a partition): SIGNOFF PASS ptf_lane and SIGNOFF OPEN ptf_top.
 
 Since record 015 the closure work changed the RTL's scan ports (five chains a partition, record
 016), the constraints (two core cycles for the top's scan ports in func, where no SI pin captures,
@@ -38,7 +49,8 @@ gate, input slew limits in the lanes' views (record 016); the lane's clock gates
 um and its tree built without a cap on a branch's share of the sinks (record 018); tie cells
 split at the top; threshold swaps that read no enumerated setup path (record 017); and the
 lane's test_clk taken into its clock muxes from its pin, not from a tree rooted midway along the
-lane (commit 5f9a899, record 019). The RTL
+lane (commit 5f9a899, records 019 and 020); and shift constraints that time every register
+(commit d008ac0). The RTL
 is frozen at commit b3ee3e0, its scan ports apart, which commit 7216b04 widened for five chains a
 partition. The specification is doc/interface.rst (ports, registers, behaviour) and doc/plan.rst
 (numbered requirements and the derivation of every size and margin).
@@ -52,17 +64,18 @@ wrote. Unless a row says otherwise, the figures are from record 015's run: `make
 commit 7cb238b on the build from an empty folder of record 014 (both levels' stages at commits
 e0879da and 763c8c7, runs/014-clean-build-new-backend.rst and runs/015-clean-build-signoff.rst),
 its two sign-off runs and the own checks that it ran after them on the final databases. Figures
-marked (014), (017), (018) or (019) are from those records: (017) is the build of
+marked (014), (017), (018), (019) or (020) are from those records: (017) is the build of
 runs/017-five-chain-build.rst (commit ce5188e, its top's swap stage with the fixes of commits
 40ae48f and 5c550f0), (018) the cloned-gate lane of runs/018-lane-clock-gate-clones.rst
 (commit 11f6650), and (019) the top of runs/019-top-on-cloned-gate-lane.rst, built on (018)'s
 lane (its stages' inputs the same at commit c1b0d4d), with its sign-off run in the timing and
-layout groups and the own checks on both final levels.
+layout groups and the own checks on both final levels, and (020) the lane with the test clock
+entry of runs/020-test-clock-entry-build.rst (its stages' inputs the same at commit eb161a4).
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps (015), cloned-gate lane +5.6 ps (018); top +29.1 ps (015), +25.1 ps on record 017's top (final report), +24.1 ps (019) | sign-off, slack |
-| Hold, every mode and corner | no violation | cloned-gate lane (018) no violation in either mode at any corner, worst +4.4 ps at FF; its top (019) no violation in either mode at any corner, worst +0.08 ps at FF, +8.6 ps at SS and +10.5 ps at TT; five-chain lane (017) -1.45 ps at FF in func and shift on 5 endpoints; record 017's top -9.3 ps at FF in func and shift on 7 endpoints (u_bank_crossbar/g_write[4].data[112] into g_write[1].data[26], SI) and -0.08 ps at TT on 1; lane (015) no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
+| core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps (015), cloned-gate lane +5.6 ps (018), lane with the test clock entry +13.2 ps (020); top +29.1 ps (015), +25.1 ps on record 017's top (final report), +24.1 ps (019) | sign-off, slack |
+| Hold, every mode and corner | no violation | lane with the test clock entry (020) no violation in either mode at any corner with every register timed in shift, worst +3.1 ps at FF; cloned-gate lane (018) no violation in either mode at any corner, worst +4.4 ps at FF (shift, as in every run before record 020, timed over the ungated registers only); its top (019) no violation in either mode at any corner, worst +0.08 ps at FF, +8.6 ps at SS and +10.5 ps at TT; five-chain lane (017) -1.45 ps at FF in func and shift on 5 endpoints; record 017's top -9.3 ps at FF in func and shift on 7 endpoints (u_bank_crossbar/g_write[4].data[112] into g_write[1].data[26], SI) and -0.08 ps at TT on 1; lane (015) no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
 | Line duty at 1/16 overhead, +100 ppm | at least 83.0% | 83.252% | bench, test=workload |
 | Lost or duplicated words at the skew tolerance | 0 at +100 ppm and at -100 ppm | 0 at +100 ppm (workload) and 0 at -100 ppm (slow_lanes, FIGURE lost_words since record 016); no run loses or repeats a word | bench (record 016 for -100 ppm) |
 | Line latency | 5 core cycles | 5 cycles, checked on every request | bench |
@@ -77,7 +90,7 @@ layout groups and the own checks on both final levels.
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met | floorplan check, routing |
 | core_clk insertion and skew | 595 ps and 100 ps, partitions included | (019): 552.5 ps and 111.4 ps at SS (top registers 461.2 to 543.5 ps, SRAM pins 461.6 to 516.9, lanes 441.0 to 552.5), 398.4 ps and 104.2 ps at FF (top registers 294.6 to 393.0); (015): 551.2 ps and 119.8 ps at SS, 398.2 ps and 112.0 ps at FF (top registers 431.3 to 551.2 ps at SS, SRAM pins 440.4 to 489.1, lanes 456.7 to 532.2); the five-chain lane alone 305.1 ps and 81.3 ps at SS (017, final report), the cloned-gate lane alone 313.3 ps and 77.9 ps at SS, 58.7 ps at FF (018, final report); record 017's top with its first lane 556.7 ps and 123.1 ps at SS (top registers 465.3 to 556.7, SRAM pins 467.2 to 553.6, lanes 433.6 to 527.8), 396.9 ps and 98.5 ps at FF (017, clock-report) | clock-report, flat on the final levels |
 | lane_rclk insertion and skew | 350 ps and 80 ps | 175.3 ps and 34.5 ps at SS, 117.1 ps and 24.9 ps at FF, in every instance; the cloned-gate lane alone 167.2 ps and 25.2 ps at SS (018, final report) | clock-report |
-| Clock pin slew | 60 ps at TT | lane 47.4 ps (014, final report; sign-off passes), five-chain lane 39.0 ps (017), cloned-gate lane 40.0 ps (018, sign-off passes); top 95.9 ps on 8 of 5,847 pins (u_bank_crossbar/g_write[4].address[6], 015); record 017's top passes the clocks check; (019) 46.4 ps at TT, passing | sign-off, clocks |
+| Clock pin slew | 60 ps at TT | lane 47.4 ps (014, final report; sign-off passes), five-chain lane 39.0 ps (017), cloned-gate lane 40.0 ps (018, sign-off passes), lane with the test clock entry 48.2 ps (020, sign-off passes); top 95.9 ps on 8 of 5,847 pins (u_bank_crossbar/g_write[4].address[6], 015); record 017's top passes the clocks check; (019) 46.4 ps at TT, passing | sign-off, clocks |
 | Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 107.2 ps between bits and 203.0 ps from source, at SS (runs/gray_skew_report.txt); record 017: 112.8 ps and 213.4 ps at SS, passing; (019) passing | gray-skew |
 | Flat timing across the levels | no violation | record 019: shift FF hold -59.4 ps (TNS -47,569.6 ps) on the top's ahb_hrdata and line_data output ports and -2.2 ps inside u_lane_5, func SS setup +9.0 ps and hold +1.1 ps, func FF hold +0.1 ps, shift SS hold +19.1 ps; record 017: func SS setup +4.9 ps, func SS hold -1.6 ps, func FF hold -9.3 ps (the top's crossbar scan paths; -1.5 ps inside the first lane), shift SS hold +20.1 ps, shift FF hold -38.3 ps on the top's line_data output ports; record 015: func SS setup -47.9 ps (scan_in ports into the lanes), shift hold -148.4 ps at FF (the lanes' reset synchronizers) | flat-timing (019, 017) |
 | SLVT share | at most 32% of cells | lane 3.69% of 38,083 cells, top 1.96% of 44,858, all levels 3.47% of 349,522; record 017: lane 3.82% of 37,168, top 1.29% of 44,480, all levels 3.49% of 341,824; cloned-gate lane (018) 4.73% of 34,677; its top (019) 1.54% of 43,396, all levels 4.30% of 320,812 | vt-share on the final databases |
@@ -149,12 +162,23 @@ Closed:
   the Gray-bus report in sta (`make flat-timing clock-report gray-skew`), the IR split and the
   SLVT share (`make ir-split vt-share`), and the floorplan check on the final databases
   (`make floorplan-final`). Each was seen to fail once on a bad input (runs/flat_timing.rst,
-  runs/ir_split.rst, runs/floorplan_check_fault.rst).
+  runs/ir_split.rst, runs/floorplan_check_fault.rst). clock-report also reads the shift sessions:
+  it fails on any register that takes no test_clk and on a lane whose mean test_clk arrival lies
+  over 20 ps from the top's own registers' mean, the band that the lane's shift budgets assume
+  (record 019, where it fails on the old lane tree).
 
 Open (each sign-off miss is listed in signoff/pending with its figure):
 
-- A build of both levels with the lane's test clock entry (commit 5f9a899), and the whole `make
-  signoff` of both levels at one commit, are next.
+- The lane with the test clock entry (record 020) misses slew on the ten loads of
+  u_deskew/place2349's net (up to 356.0 ps at FF against 320 ps): the detailed route laid the net
+  mostly on M2 and M3 with 31.3 fF of wire, where the global route's repair, with a 30% margin,
+  saw no violation. It needs the net split or its driver moved before the route, then the lane's
+  route and the top again. Open points of the fifth review: the top balances its test_clk
+  registers on the lane view's core_clk figure (V2), the lane_rclk side's shift offset is not
+  bounded (V3), the Integration notes' test_clk figures are those of record 015 (V4), and the
+  test clock entry's edit has no check of its result (V6). The clock tree stage still gives the
+  trunk and repeaters their nets' names, which the later stages rename (V1).
+- The whole `make signoff` of both levels at one commit is still to run on the current design.
 - The lane's own core_clk arrivals still spread 77.9 ps at SS (record 018; 91.7 to 93.0 ps in
   flat timing on record 019), which leaves the top little of the 100: the gated groups come at
   235 to 274 ps, the ungated registers at 259 to 298 ps (one at 313 ps), whose tree reaches the

@@ -93,4 +93,111 @@ The top on this lane
 ``make top-final NUM_CORES=4 TOP_BACKEND_CORES=14 LANE_ECO=swap TOP_ECO=swap`` after the clock
 tree at 10 threads, from record 019's placement. The clock tree, global and detailed routing read
 this lane's routed views before commit eb161a4, so their inputs differ from those of commit
-eb161a4 by the arcs above; the later stages read the final views.
+eb161a4 by the arcs above; the later stages read the final views. Their make run found the lane's
+stamps written in the newer form and rebuilt the lane from its threshold swaps at 4 threads; the
+lane's final netlist, DEF, GDS and views came out byte for byte as before. Stage times: clock tree
+1,849 s (10 threads), global route 2,459 s, detailed route 7,583 s (0 violations after 27
+iterations), threshold swaps 640 s, fill 25 s, final 55 s, GDS 41 s (14 threads).
+
+The clock tree stage balanced the top's test_clk registers on the lanes (``lane balance,
+test_clk, round 2: top registers 486.7 ps, lane registers 491.1 ps, lane pins 226.3 to 226.9
+ps``), 27 ps earlier for the lanes than on record 018's lane (513.7 ps). The global route stage::
+
+    shift clock: core_clk side 488.2 ps, hclk side 345.9 ps
+    ... (8 BUFx4 ahead of the hclk side)
+    shift clock: core_clk side 488.2 ps, hclk side 489.9 ps
+    clock balance on the global routes: 33 swaps
+    repair rounds end: worst hold -9.4 ps and 0 slew violations, as after the round before
+    after repair, SS, core_clk: top registers 473.9 to 563.5 ps, lane pins 223.6 to 241.5 ps, lane registers 448.7 to 545.3 ps, SRAM pins 479.6 to 522.7 ps, insertion 563.5 ps, skew 114.8 ps
+    after repair, FF, core_clk: top registers 310.9 to 394.4 ps, lane pins 158.6 to 174.9 ps, lane registers 318.6 to 395.9 ps, SRAM pins 323.3 to 355.7 ps, insertion 395.9 ps, skew 84.9 ps
+
+The threshold swaps changed 12 cells (``func_FF: 9 swaps``, ``shift_FF: 1 swaps``, ``recheck: 2
+swaps undone, setup at SS 30.7 ps``). The final report (the flow's func figures) reads setup
++30.2 ps at SS, hold +14.8 ps at SS, +8.6 ps at TT and -0.9 ps at FF, 43,110 cells, SLVT 1.93%.
+
+Own checks on the final levels
+------------------------------
+
+``make flat-timing clock-report gray-skew floorplan-final vt-share scan-shift-top
+check-floorplan NUM_CORES=3`` at commit eb161a4 on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - func SS
+     - +9.0
+     - +14.8
+   * - func FF
+     - +149.8
+     - +3.1
+   * - shift SS
+     - +4,250.5
+     - +6.2
+   * - shift FF
+     - +4,420.7
+     - +0.9
+
+flat-timing passes in both modes, every register of both levels timed in shift: the -59.4 ps
+of record 019 on the top's outputs and the -2.2 ps inside u_lane_5 are gone. gray-skew,
+vt-share (SLVT 4.81% of the lane's 34,081 cells, 1.93% of the top's 43,110, 4.42% of 315,758)
+scan-shift-top (``ptf_top: 43 of 43 chains pass, 85189 flops, 2112 shift cycles at 10 ns``) and
+check-floorplan pass. floorplan-final fails only on the lane's utilization, 67.4% of the core
+routed against 65%.
+
+clock-report fails on core_clk skew, 133.5 ps at SS and 113.4 ps at FF, worse than record 019's
+111.4 and 104.2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk, flat (ps)
+     - top registers
+     - SRAM pins
+     - u_lane_0 registers
+     - skew
+   * - SS
+     - 432.3 to 520.4
+     - 408.4 to 466.6
+     - 455.2 to 541.6
+     - 133.5
+   * - FF
+     - 285.2 to 365.6
+     - 276.7 to 317.6
+     - 324.6 to 390.1
+     - 113.4
+
+The lanes' own spread fell (86.4 ps at SS against 93.0), but the SRAM pins now come first, 23.9
+ps before the top's earliest register at SS, while on the global routes they stood at 479.6 to
+522.7 ps, inside the top's registers. The global routes read the SRAM feeds about 70 ps later
+than extraction, so the balance on them placed the SRAM pins late. This was read from the two
+reports, not traced further.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/ptf_top.toml -D lane_views=build/ptf_lane/pnr/views --out
+build/signoff/ptf_top -j 10 --record`` at commit eb161a4, called directly rather than through
+make top-signoff, whose stamps would have sent the top back to its clock tree for the lane views'
+0.07 ps. Lines as they came::
+
+    PASS  bench        23 of 23 items passed, 102 s
+    PASS  equiv        6 of 6 items passed, 184 s
+    PASS  crossings    9 of 9 items passed, 250 s
+    PASS  gatesim      20 of 20 items passed, 304 s
+    PASS  mutants      2 of 2 items passed, 565 s
+    PASS  macros       11 of 11 items passed, 2408 s
+    PASS  electrical   13 of 13 items passed, 2597 s
+    FAIL  slack        34 of 36 items passed, 2601 s
+            fail hold/func/FF: -0.001641 ns (at least 0), line_req to u_frame_reader/request$_DFF_P_/D; 1 of 15520 endpoints miss, by 0.001641 ns in all
+            fail hold/shift/FF: -0.005145 ns (at least 0), line_req to u_frame_reader/request$_DFF_P_/D; 1 of 18769 endpoints miss, by 0.005145 ns in all
+    PASS  lvs          7 of 7 items passed, 2881 s
+
+Shift mode times 18,769 endpoints of the top against 12,900 with scan_en held at its port. The one
+hold miss is a top input: line_req reaches u_frame_reader/request through three hold buffers, its
+port buffer and a placement buffer, and the register takes test_clk at 329.5 ps at FF, 35 ps after
+the port budgets' reference register (u_config_sync/cfg_pilot_period[50], 294.7 ps). The same
+endpoint carried the top's worst setup path at SS in record 019 (+24.1 ps), so more delay there
+is tight, and the register's clock has to come nearer the reference. Both rows stand in signoff/pending.

@@ -9,7 +9,7 @@ clock tree with estimated parasitics. Rows of routed databases give the final re
 (func constraints, extracted parasitics) or those of a sign-off run where the row says so, and
 their DRC column is the router's count.
 
-The routed pictures are of the final GDS of record 019's top (with record 018's lane in it) and
+The routed pictures are of the final GDS of record 020's top (with that record's lane in it) and
 of record 018's lane, which record 018 signed off.
 
 .. image:: ptf_top_routed.png
@@ -645,6 +645,26 @@ of record 018's lane, which record 018 signed off.
      - not routed
      - not read
      - 019-top-on-cloned-gate-lane.rst
+   * - ptf_lane with the test clock entry, from record 018's placement (stages at commit eb161a4),
+       final report; sign-off fails on slew at ten pins of one net, every other check passes
+     - 6_final, sign-off
+     - +13.2 (sign-off)
+     - 0
+     - +3.1 (FF)
+     - 0 (38.22% used)
+     - 0
+     - 6,136 (sign-off)
+     - 020-test-clock-entry-build.rst
+   * - ptf_top on that lane (tree and routes on the lane's routed views before commit eb161a4,
+       later stages at it), final report; sign-off fails on hold at FF at one endpoint
+     - 6_final, sign-off
+     - +30.2
+     - 0
+     - -5.1 (FF, shift, sign-off)
+     - 0 (13.92% used)
+     - 0
+     - not read
+     - 020-test-clock-entry-build.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

@@ -8,7 +8,7 @@ as 1024-bit time-domain words. The lane logic is hardened once as the partition 
 placed eight times in the top `ptf_top`, which holds the transpose, the line reader and an
 AHB-Lite register file.
 
-![ptf_top after routing, record 019 (the top's stages at commit c1b0d4d, on record 018's lane)](runs/ptf_top_routed.png)
+![ptf_top after routing, record 020 (the top on the lane with the test clock entry, later stages at commit eb161a4)](runs/ptf_top_routed.png)
 
 The design is **not signed off**. The last partition signed off is record 018's: built from
 record 017's placement with cloned clock gates (`make lane-signoff NUM_CORES=5 LANE_ECO=swap
@@ -25,20 +25,18 @@ eb161a4, with every register timed in shift (50,481 endpoints), passes every che
 electrical: slew of up to 356.0 ps against 320 ps on the ten loads of one placement buffer's net,
 listed in signoff/pending. It reads SIGNOFF FAIL ptf_lane.
 
-The last top built and signed off in part is record 019's, on record 018's lane (its stages'
-inputs the same at commit c1b0d4d): routed with 0 violations, it ran `signoff run` in the timing
-and layout groups only (drc, lvs and the function and logic groups left out). Every timing,
-electrical, clock, power, IR and routing item passes in both modes at SS, TT and FF (setup +24.1
-ps at SS, hold +0.08 ps at FF, shift timed over the ungated registers only); the run read SIGNOFF
-FAIL ptf_top only because five pending rows of record 017 had nothing under them, and those rows
-are removed. Own checks fail on record 019's final levels: flat timing (shift hold -59.4 ps at FF
-on the top's output ports), core_clk skew (111.4 ps at SS and 104.2 ps at FF against 100 ps), the
-test_clk offset between the levels (each lane +53.7 to +55.6 ps from the top's mean at SS and
-+79.5 to +81.2 ps at FF, against 20 ps) and the lane's routed utilization (67.8% against 65%).
-The first and third come from the lane's old test_clk tree, which the test clock entry replaces;
-the top of record 020, built on that lane, had not finished its sign-off at this commit. The
-last whole `make signoff` of both levels from an empty folder is still that of records 014 and
-015 (commit 7cb238b, four chains a partition): SIGNOFF PASS ptf_lane and SIGNOFF OPEN ptf_top.
+The last top built is record 020's, on that lane (its clock tree and routing on the lane's
+routed views before commit eb161a4, later stages at that commit): routed with 0 violations, its
+full `signoff run` at commit eb161a4 fails on slack alone, with every register timed in shift:
+hold at FF misses by 1.6 ps in func and 5.1 ps in shift on one endpoint, line_req into
+u_frame_reader/request, listed in signoff/pending. Flat timing of both final levels passes in both
+modes, so record 019's flat shift hold misses are closed by the lane's test clock entry. Own
+checks still failing: core_clk skew (133.5 ps at SS and 113.4 ps at FF against 100 ps, the SRAM
+pins now earliest) and the lane's routed utilization (67.4% against 65%). Record 019's top, on
+record 018's lane, had passed every item of the timing and layout groups under the old shift
+constraints. The last whole `make signoff` of both levels from an empty folder is still that of
+records 014 and 015 (commit 7cb238b, four chains a partition): SIGNOFF PASS ptf_lane and SIGNOFF
+OPEN ptf_top.
 
 Since record 015 the closure work changed the RTL's scan ports (five chains a partition, record
 016), the constraints (two core cycles for the top's scan ports in func, where no SI pin captures,
@@ -74,8 +72,8 @@ entry of runs/020-test-clock-entry-build.rst (its stages' inputs the same at com
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps (015), cloned-gate lane +5.6 ps (018), lane with the test clock entry +13.2 ps (020); top +29.1 ps (015), +25.1 ps on record 017's top (final report), +24.1 ps (019) | sign-off, slack |
-| Hold, every mode and corner | no violation | lane with the test clock entry (020) no violation in either mode at any corner with every register timed in shift, worst +3.1 ps at FF; cloned-gate lane (018) no violation in either mode at any corner, worst +4.4 ps at FF (shift, as in every run before record 020, timed over the ungated registers only); its top (019) no violation in either mode at any corner, worst +0.08 ps at FF, +8.6 ps at SS and +10.5 ps at TT; five-chain lane (017) -1.45 ps at FF in func and shift on 5 endpoints; record 017's top -9.3 ps at FF in func and shift on 7 endpoints (u_bank_crossbar/g_write[4].data[112] into g_write[1].data[26], SI) and -0.08 ps at TT on 1; lane (015) no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
+| core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps (015), cloned-gate lane +5.6 ps (018), lane with the test clock entry +13.2 ps (020); top +29.1 ps (015), +25.1 ps on record 017's top (final report), +24.1 ps (019), +30.2 ps on record 020's top (final report) | sign-off, slack |
+| Hold, every mode and corner | no violation | lane with the test clock entry (020) no violation in either mode at any corner with every register timed in shift, worst +3.1 ps at FF; the top on it (020) -1.6 ps at FF in func and -5.1 ps in shift on 1 endpoint (line_req into u_frame_reader/request, D), every other endpoint of both modes at SS, TT and FF met; cloned-gate lane (018) no violation in either mode at any corner, worst +4.4 ps at FF (shift, as in every run before record 020, timed over the ungated registers only); its top (019) no violation in either mode at any corner, worst +0.08 ps at FF, +8.6 ps at SS and +10.5 ps at TT; five-chain lane (017) -1.45 ps at FF in func and shift on 5 endpoints; record 017's top -9.3 ps at FF in func and shift on 7 endpoints (u_bank_crossbar/g_write[4].data[112] into g_write[1].data[26], SI) and -0.08 ps at TT on 1; lane (015) no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
 | Line duty at 1/16 overhead, +100 ppm | at least 83.0% | 83.252% | bench, test=workload |
 | Lost or duplicated words at the skew tolerance | 0 at +100 ppm and at -100 ppm | 0 at +100 ppm (workload) and 0 at -100 ppm (slow_lanes, FIGURE lost_words since record 016); no run loses or repeats a word | bench (record 016 for -100 ppm) |
 | Line latency | 5 core cycles | 5 cycles, checked on every request | bench |
@@ -84,19 +82,19 @@ entry of runs/020-test-clock-entry-build.rst (its stages' inputs the same at com
 | ptf_lane cells | 46,000 after synthesis (limit), 23,000 planned | 26,065 synthesized, 26,601 placed, 38,083 routed; five-chain lane (017) 26,066 synthesized, 37,168 routed; cloned-gate lane (018) 34,677 routed | synthesis, placement, final report (014, 017, 018) |
 | ptf_top cells of its own | 38,000 after synthesis (limit), 19,000 planned | 33,700 synthesized, 44,858 routed (taps and macros aside); 43,396 routed (019, vt-share) | synthesis, vt-share |
 | Cells, all levels | about 203,000 planned | 263,762 placed; 349,522 routed (8 x 38,083 + 44,858) | placement, vt-share |
-| Partition utilization | 58% placed, at most 65% routed | 57.5% placed; 68.1% routed, fill left out; five-chain lane with the chains kept by clock gate in one 3 um column (017): 6,164 um² of cells in a 9,146.6 um² core at sign-off (67.4%); cloned-gate lane (018): 6,172.7 um² (67.5%), 67.8% in floorplan-final (019) | floorplan check on 3_4_place; floorplan-final |
+| Partition utilization | 58% placed, at most 65% routed | 57.5% placed; 68.1% routed, fill left out; five-chain lane with the chains kept by clock gate in one 3 um column (017): 6,164 um² of cells in a 9,146.6 um² core at sign-off (67.4%); cloned-gate lane (018): 6,172.7 um² (67.5%), 67.8% in floorplan-final (019); lane with the test clock entry 67.4% in floorplan-final (020) | floorplan check on 3_4_place; floorplan-final |
 | Top outline | rectangular, 1.4:1 | 485.856 x 347.040 um, 1.40000:1 | floorplan check |
 | Top channels | at most 12 um | widest 12.000 um | floorplan check |
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met | floorplan check, routing |
-| core_clk insertion and skew | 595 ps and 100 ps, partitions included | (019): 552.5 ps and 111.4 ps at SS (top registers 461.2 to 543.5 ps, SRAM pins 461.6 to 516.9, lanes 441.0 to 552.5), 398.4 ps and 104.2 ps at FF (top registers 294.6 to 393.0); (015): 551.2 ps and 119.8 ps at SS, 398.2 ps and 112.0 ps at FF (top registers 431.3 to 551.2 ps at SS, SRAM pins 440.4 to 489.1, lanes 456.7 to 532.2); the five-chain lane alone 305.1 ps and 81.3 ps at SS (017, final report), the cloned-gate lane alone 313.3 ps and 77.9 ps at SS, 58.7 ps at FF (018, final report); record 017's top with its first lane 556.7 ps and 123.1 ps at SS (top registers 465.3 to 556.7, SRAM pins 467.2 to 553.6, lanes 433.6 to 527.8), 396.9 ps and 98.5 ps at FF (017, clock-report) | clock-report, flat on the final levels |
+| core_clk insertion and skew | 595 ps and 100 ps, partitions included | (020): 541.9 ps and 133.5 ps at SS (top registers 432.3 to 520.4 ps, SRAM pins 408.4 to 466.6, lanes 455.2 to 541.9), 390.1 ps and 113.4 ps at FF; (019): 552.5 ps and 111.4 ps at SS (top registers 461.2 to 543.5 ps, SRAM pins 461.6 to 516.9, lanes 441.0 to 552.5), 398.4 ps and 104.2 ps at FF (top registers 294.6 to 393.0); (015): 551.2 ps and 119.8 ps at SS, 398.2 ps and 112.0 ps at FF (top registers 431.3 to 551.2 ps at SS, SRAM pins 440.4 to 489.1, lanes 456.7 to 532.2); the five-chain lane alone 305.1 ps and 81.3 ps at SS (017, final report), the cloned-gate lane alone 313.3 ps and 77.9 ps at SS, 58.7 ps at FF (018, final report); record 017's top with its first lane 556.7 ps and 123.1 ps at SS (top registers 465.3 to 556.7, SRAM pins 467.2 to 553.6, lanes 433.6 to 527.8), 396.9 ps and 98.5 ps at FF (017, clock-report) | clock-report, flat on the final levels |
 | lane_rclk insertion and skew | 350 ps and 80 ps | 175.3 ps and 34.5 ps at SS, 117.1 ps and 24.9 ps at FF, in every instance; the cloned-gate lane alone 167.2 ps and 25.2 ps at SS (018, final report) | clock-report |
 | Clock pin slew | 60 ps at TT | lane 47.4 ps (014, final report; sign-off passes), five-chain lane 39.0 ps (017), cloned-gate lane 40.0 ps (018, sign-off passes), lane with the test clock entry 48.2 ps (020, sign-off passes); top 95.9 ps on 8 of 5,847 pins (u_bank_crossbar/g_write[4].address[6], 015); record 017's top passes the clocks check; (019) 46.4 ps at TT, passing | sign-off, clocks |
 | Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 107.2 ps between bits and 203.0 ps from source, at SS (runs/gray_skew_report.txt); record 017: 112.8 ps and 213.4 ps at SS, passing; (019) passing | gray-skew |
-| Flat timing across the levels | no violation | record 019: shift FF hold -59.4 ps (TNS -47,569.6 ps) on the top's ahb_hrdata and line_data output ports and -2.2 ps inside u_lane_5, func SS setup +9.0 ps and hold +1.1 ps, func FF hold +0.1 ps, shift SS hold +19.1 ps; record 017: func SS setup +4.9 ps, func SS hold -1.6 ps, func FF hold -9.3 ps (the top's crossbar scan paths; -1.5 ps inside the first lane), shift SS hold +20.1 ps, shift FF hold -38.3 ps on the top's line_data output ports; record 015: func SS setup -47.9 ps (scan_in ports into the lanes), shift hold -148.4 ps at FF (the lanes' reset synchronizers) | flat-timing (019, 017) |
-| SLVT share | at most 32% of cells | lane 3.69% of 38,083 cells, top 1.96% of 44,858, all levels 3.47% of 349,522; record 017: lane 3.82% of 37,168, top 1.29% of 44,480, all levels 3.49% of 341,824; cloned-gate lane (018) 4.73% of 34,677; its top (019) 1.54% of 43,396, all levels 4.30% of 320,812 | vt-share on the final databases |
+| Flat timing across the levels | no violation | record 020: no violation, every register of both levels timed in shift (func SS setup +9.0 ps and hold +14.8 ps, func FF hold +3.1 ps, shift SS hold +6.2 ps, shift FF hold +0.9 ps); record 019: shift FF hold -59.4 ps (TNS -47,569.6 ps) on the top's ahb_hrdata and line_data output ports and -2.2 ps inside u_lane_5, func SS setup +9.0 ps and hold +1.1 ps, func FF hold +0.1 ps, shift SS hold +19.1 ps; record 017: func SS setup +4.9 ps, func SS hold -1.6 ps, func FF hold -9.3 ps (the top's crossbar scan paths; -1.5 ps inside the first lane), shift SS hold +20.1 ps, shift FF hold -38.3 ps on the top's line_data output ports; record 015: func SS setup -47.9 ps (scan_in ports into the lanes), shift hold -148.4 ps at FF (the lanes' reset synchronizers) | flat-timing (020, 019, 017) |
+| SLVT share | at most 32% of cells | lane 3.69% of 38,083 cells, top 1.96% of 44,858, all levels 3.47% of 349,522; record 017: lane 3.82% of 37,168, top 1.29% of 44,480, all levels 3.49% of 341,824; cloned-gate lane (018) 4.73% of 34,677; its top (019) 1.54% of 43,396, all levels 4.30% of 320,812; (020) lane 4.81% of 34,081, top 1.93% of 43,110, all levels 4.42% of 315,758 | vt-share on the final databases |
 | Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: cloned-gate lane (018) 0.456% VDD and 0.393% VSS; its top (019) 1.02% VDD and 1.00% VSS; lane (015) 0.40% VDD and 0.37% VSS, top 1.22% and 1.08% (8.57 mV). Own split with the workload activity: partition 0.43% and 0.40%, top 1.14% and 0.97%, together 0.99% and 1.13% | sign-off, ir; ir-split |
 | DRC and LVS | clean | lane: 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean; top: 0 router violations, DRC deck clean on 343 of 1,715 windows, LVS clean | sign-off, drc and lvs |
-| Scan chains | 5 a partition (4 until commit 7216b04), every chain within 10% | record 015: lane 4 of 2,479 to 2,480, top 3 of 1,948 to 1,949 (21% short), every chain shifts (lane 4 of 4, top 35 of 35 with the lanes, 85,189 flops); five chains (017): lane 5 of 1,983 to 1,984 and top 3 of 1,948 to 1,949 on the final databases (floorplan-final), the lane's 5 of 5 shifting alone and the top's 43 of 43 with its lanes (85,189 flops, scan-shift-top; again 43 of 43 on record 019's top) | floorplan check, scan shift check |
+| Scan chains | 5 a partition (4 until commit 7216b04), every chain within 10% | record 015: lane 4 of 2,479 to 2,480, top 3 of 1,948 to 1,949 (21% short), every chain shifts (lane 4 of 4, top 35 of 35 with the lanes, 85,189 flops); five chains (017): lane 5 of 1,983 to 1,984 and top 3 of 1,948 to 1,949 on the final databases (floorplan-final), the lane's 5 of 5 shifting alone and the top's 43 of 43 with its lanes (85,189 flops, scan-shift-top; again 43 of 43 on the tops of records 019 and 020) | floorplan check, scan shift check |
 
 ## What is closed and what is open
 
@@ -190,25 +188,19 @@ Open (each sign-off miss is listed in signoff/pending with its figure):
   layout groups; its drc, lvs and function and logic groups were not run. The misses of records
   015 and 017's tops (crossbar scan hold at FF, port-buffer and tie-cell slew, clock-pin slew)
   are gone on it.
-- core_clk skew across the top and the lanes: 111.4 ps at SS and 104.2 ps at FF in flat timing
-  against 100 ps (record 019; 119.8 and 112.0 ps in record 015). At SS the lanes' registers span
-  441.0 to 552.5 ps (each lane 91.7 to 93.0 ps, lanes 4 to 7 about 14 ps earlier than lanes 0 to
-  3) and the top's 461.2 to 543.5 ps; at FF the top's own registers span 98.4 ps. The balance on
-  the global routes reads the routes' own parasitics, on which the skew was 126.2 ps at SS. The
-  balance of the routed tree by threshold swaps of its clock buffers (flow/backend/clock_balance.tcl,
-  TOP_CLOCK_BALANCE = 1, off by default) met the skew on a copy of record 015's build (96.1 ps at SS
-  and 97.2 ps at FF, flat), but left hold misses that need delay cells (record 015). Not signed off.
-- Flat timing across the levels (record 019): shift hold at FF -59.4 ps on the top's ahb_hrdata
-  and line_data output ports, which the top's own sign-off passes, and -2.2 ps inside u_lane_5.
-  The ports' budgets count from the mean test_clk arrival of the session's registers, which flat
-  timing takes over the lanes' registers too, and those took test_clk 134.3 ps after core_clk at
-  SS on record 018's lane, whose test_clk tree was rooted midway along the lane. The lane's test
-  clock entry (commit 5f9a899) takes test_clk into its muxes from the pin: on a probe of the
-  lane's clock tree stage its registers took test_clk 238.3 ps after the pin at SS against 233.3
-  ps for core_clk (332.2 ps before). Not yet through a build of both levels. OpenSTA, which flat timing runs, times no
-  rising test_clk through a clock gate whose test enable a case analysis holds at 1, so a mean
-  over a session's registers is a mean over the ungated ones (design review, fourth review, U1
-  and U5).
+- core_clk skew across the top and the lanes: 133.5 ps at SS and 113.4 ps at FF in flat timing
+  against 100 ps on record 020's final levels (111.4 and 104.2 ps in record 019, 119.8 and 112.0
+  ps in record 015). On record 020's top the SRAM pins come first (408.4 ps at SS, 23.9 ps before
+  the top's earliest register), while the balance on the global routes, whose parasitics read the
+  SRAM feeds about 70 ps later than extraction, had them at 479.6 to 522.7 ps. Each lane's own
+  registers span 86.4 ps at SS flat. The balance of the routed tree by threshold swaps of its clock
+  buffers (flow/backend/clock_balance.tcl, TOP_CLOCK_BALANCE = 1, off by default) met the skew on a
+  copy of record 015's build (96.1 ps at SS and 97.2 ps at FF, flat), but left hold misses that
+  need delay cells (record 015). Not signed off.
+- Flat timing across the levels passes on record 020's final levels, every register of both
+  levels timed in shift: the lane's test clock entry removed record 019's shift hold misses at FF
+  (-59.4 ps on the top's outputs), whose budgets counted from a mean test_clk arrival that the
+  lanes' late registers pulled. It is not yet closed at one commit from an empty folder.
 - Both ECO stages, where the threshold swaps leave a miss. Each routes every net again after its
   repair, because
   `global_route -end_incremental` takes every net's wire off after a change. On the lane that

@@ -175,6 +175,27 @@ ps before the top's earliest register at SS, while on the global routes they sto
 than extraction, so the balance on them placed the SRAM pins late. This was read from the two
 reports, not traced further.
 
+clock-report with the test_clk offset (commit 542137e; ``make flat-timing clock-report
+gray-skew`` again at commit 4754261 in a clone on the same build folder, which ran every flat
+session again with the new script) reads every register of both levels clocked in shift and each
+lane within the 20 ps band, at FF by a narrow margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test_clk, flat (ps)
+     - top's own registers, mean
+     - lanes' means from the top's
+   * - SS
+     - 467.0 (5,847 of 5,847 clocked)
+     - -1.3 to +4.8 (9,920 of 9,920 clocked in each)
+   * - FF
+     - 316.1
+     - +14.4 to +19.4
+
+The same check on record 019's levels read +53.7 to +55.6 ps and +79.5 to +81.2 ps. clock-report
+still fails, on core_clk skew alone. flat-timing and gray-skew read as in the first run.
+
 Sign-off of the top
 -------------------
 

@@ -163,7 +163,8 @@ Closed:
   runs/ir_split.rst, runs/floorplan_check_fault.rst). clock-report also reads the shift sessions:
   it fails on any register that takes no test_clk and on a lane whose mean test_clk arrival lies
   over 20 ps from the top's own registers' mean, the band that the lane's shift budgets assume
-  (record 019, where it fails on the old lane tree).
+  (record 019, where it fails on the old lane tree; record 020 reads -1.3 to +4.8 ps at SS and
+  +14.4 to +19.4 ps at FF).
 
 Open (each sign-off miss is listed in signoff/pending with its figure):
 

@@ -215,10 +215,21 @@ make top-signoff, whose stamps would have sent the top back to its clock tree fo
             fail hold/func/FF: -0.001641 ns (at least 0), line_req to u_frame_reader/request$_DFF_P_/D; 1 of 15520 endpoints miss, by 0.001641 ns in all
             fail hold/shift/FF: -0.005145 ns (at least 0), line_req to u_frame_reader/request$_DFF_P_/D; 1 of 18769 endpoints miss, by 0.005145 ns in all
     PASS  lvs          7 of 7 items passed, 2881 s
+    PASS  ir           2 of 2 items passed, 3499 s
+    PASS  drc          3 of 3 items passed, 4500 s
+    FAIL  clocks       10 of 13 items passed, 5407 s
+            fail port_skew/func/SS/core_clk: 0.061422 ns (at most 0.047059), u_frame_reader/request$_DFF_P_/CLK at 0.5204, mean 0.459; 1 of 1031 port registers over
+            fail port_skew/func/TT/core_clk: 0.054882 ns (at most 0.047059), ...
+            fail port_skew/func/FF/core_clk: 0.051537 ns (at most 0.047059), ...
+    PASS  exceptions   3 of 3 items passed, 5407 s
+    PASS  constrained  19 of 19 items passed, 5409 s
+    PASS  sdc          32 of 32 items passed, 5411 s
 
 Shift mode times 18,769 endpoints of the top against 12,900 with scan_en held at its port. The one
 hold miss is a top input: line_req reaches u_frame_reader/request through three hold buffers, its
 port buffer and a placement buffer, and the register takes test_clk at 329.5 ps at FF, 35 ps after
 the port budgets' reference register (u_config_sync/cfg_pilot_period[50], 294.7 ps). The same
 endpoint carried the top's worst setup path at SS in record 019 (+24.1 ps), so more delay there
-is tight, and the register's clock has to come nearer the reference. Both rows stand in signoff/pending.
+is tight, and the register's clock has to come nearer the reference. The clocks check finds the same register:
+its core_clk arrival, 520.4 ps at SS and the latest of the top's own registers, lies 61.4 ps after
+the port registers' mean against 47.1 ps. All three rows stand in signoff/pending.

@@ -656,7 +656,7 @@ of record 018's lane, which record 018 signed off.
      - 6,136 (sign-off)
      - 020-test-clock-entry-build.rst
    * - ptf_top on that lane (tree and routes on the lane's routed views before commit eb161a4,
-       later stages at it), final report; sign-off fails on hold at FF at one endpoint
+       later stages at it), final report; sign-off fails on hold at FF and port skew at one register
      - 6_final, sign-off
      - +30.2
      - 0

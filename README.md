@@ -27,9 +27,10 @@ listed in signoff/pending. It reads SIGNOFF FAIL ptf_lane.
 
 The last top built is record 020's, on that lane (its clock tree and routing on the lane's
 routed views before commit eb161a4, later stages at that commit): routed with 0 violations, its
-full `signoff run` at commit eb161a4 fails on slack alone, with every register timed in shift:
-hold at FF misses by 1.6 ps in func and 5.1 ps in shift on one endpoint, line_req into
-u_frame_reader/request, listed in signoff/pending. Flat timing of both final levels passes in both
+full `signoff run` at commit eb161a4 fails on slack and clocks, both at one register, with every
+register timed in shift: hold at FF misses by 1.6 ps in func and 5.1 ps in shift on line_req into
+u_frame_reader/request, whose clock comes 61.4 ps after the port registers' mean at SS against
+47.1 ps. Both are listed in signoff/pending. Flat timing of both final levels passes in both
 modes, so record 019's flat shift hold misses are closed by the lane's test clock entry. Own
 checks still failing: core_clk skew (133.5 ps at SS and 113.4 ps at FF against 100 ps, the SRAM
 pins now earliest) and the lane's routed utilization (67.4% against 65%). Record 019's top, on

@@ -224,6 +224,15 @@ make top-signoff, whose stamps would have sent the top back to its clock tree fo
     PASS  exceptions   3 of 3 items passed, 5407 s
     PASS  constrained  19 of 19 items passed, 5409 s
     PASS  sdc          32 of 32 items passed, 5411 s
+    PASS  routing      6 of 6 items passed, 6406 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ptf_lane: build/signoff/ptf_lane/report.json says FAIL
+    figures: ... cell_area_um2=5898.8 ... power_mw=240.35 period_ns=0.94118 setup_slack_ns=0.03069 hold_slack_ns=-0.005145 timed_endpoints=36497 ...
+    SIGNOFF FAIL ptf_top (not signed off): 26 passed; failed: slack, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The levels check fails because the lane's own sign-off above fails on its slew. Setup is +30.7 ps
+at SS. The run was started with --record, but its figures stay out of runs/signoff.csv, whose top
+rows are record 015's.
 
 Shift mode times 18,769 endpoints of the top against 12,900 with scan_en held at its port. The one
 hold miss is a top input: line_req reaches u_frame_reader/request through three hold buffers, its

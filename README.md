@@ -27,8 +27,9 @@ listed in signoff/pending. It reads SIGNOFF FAIL ptf_lane.
 
 The last top built is record 020's, on that lane (its clock tree and routing on the lane's
 routed views before commit eb161a4, later stages at that commit): routed with 0 violations, its
-full `signoff run` at commit eb161a4 fails on slack and clocks, both at one register, with every
-register timed in shift: hold at FF misses by 1.6 ps in func and 5.1 ps in shift on line_req into
+full `signoff run` at commit eb161a4 reads SIGNOFF FAIL ptf_top, 26 checks passed, on slack and
+clocks at one register and on levels, which follows the lane's own FAIL. Every register is timed
+in shift, and setup is +30.7 ps at SS: hold at FF misses by 1.6 ps in func and 5.1 ps in shift on line_req into
 u_frame_reader/request, whose clock comes 61.4 ps after the port registers' mean at SS against
 47.1 ps. Both are listed in signoff/pending. Flat timing of both final levels passes in both
 modes, so record 019's flat shift hold misses are closed by the lane's test clock entry. Own

@@ -95,7 +95,8 @@ set_false_path -hold -from [get_ports {core_rst_n hresetn lane_rst_n_*}]
 set_max_delay 700 -ignore_clock_latency -from [get_clocks hclk] -to [get_cells {u_config_sync/u_request_sync/* u_config_sync/u_enable_sync/*}]
 set_false_path -hold -from [get_clocks hclk] -to [get_cells {u_config_sync/u_request_sync/* u_config_sync/u_enable_sync/*}]
 
-# Applied set, held still while the request is high and taken by the core behind its request synchronizer.
+# Applied set, held still from the start of a handshake to the next start, across hresetn too, and taken
+# by the core behind its request synchronizer.
 set_max_delay 700 -ignore_clock_latency -from [get_cells u_config_sync/applied_*] -to [get_cells u_config_sync/cfg_*]
 set_false_path -hold -from [get_cells u_config_sync/applied_*] -to [get_cells u_config_sync/cfg_*]
 

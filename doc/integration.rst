@@ -588,8 +588,8 @@ set_multicycle_path. The exceptions, with the reason that each file gives:
        through synchronizers, bounded at 700 ps from the launching flop whatever the tree latency.
    * - ptf_top func
      - The same from u_config_sync/applied_* to u_config_sync/cfg_*
-     - The applied set is held still while the request is high and is taken by the core behind its
-       request synchronizer.
+     - The applied set is held still from the start of a handshake to the next start, across
+       hresetn too, and is taken by the core behind its request synchronizer.
    * - ptf_top func
      - The same from core_clk to the acknowledge, set-taken, status and event synchronizers in
        hclk

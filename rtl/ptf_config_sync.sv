@@ -92,8 +92,10 @@ module ptf_config_sync (
   end
 
   // HANDSHAKE, HCLK SIDE
-  // The applied set is held still while the request is high, so the core may take it
-  // with a plain enable behind its request synchronizer.
+  // The applied set is held still from the start of a handshake until the next start, so the
+  // core may take it with a plain enable behind its request synchronizer. A reset drops the
+  // request at once but loads no set: the defaults go in when the resend starts. hresetn is long
+  // enough for a take behind the dropped request, and its acknowledge, to be over by then.
   logic request;
   logic acknowledge;
   logic acknowledge_sync;
@@ -114,7 +116,7 @@ module ptf_config_sync (
     .q   (core_has_set)
   );
 
-  assign start = ~request & ~acknowledge_sync & (apply_waiting | send_default | ~core_has_set);
+  assign start = ~hclk_srst & ~request & ~acknowledge_sync & (apply_waiting | send_default | ~core_has_set);
 
   always_ff @(posedge hclk) begin
     if (hclk_srst) begin
@@ -138,7 +140,13 @@ module ptf_config_sync (
 
   // APPLIED SET
   always_ff @(posedge hclk) begin
-    if (hclk_srst) begin
+    if (start & apply_waiting) begin
+      applied_marker_period <= pending_marker_period;
+      applied_pilot_period  <= pending_pilot_period;
+      applied_train_phase   <= pending_train_phase;
+      applied_train_length  <= pending_train_length;
+      applied_seed          <= pending_seed;
+    end else if (start & send_default) begin
       applied_marker_period <= DEFAULT_MARKER_PERIOD;
       for (int lane = 0; lane < 8; lane++) begin
         applied_pilot_period[lane] <= DEFAULT_PILOT_PERIOD;
@@ -146,12 +154,6 @@ module ptf_config_sync (
         applied_train_length[lane] <= DEFAULT_TRAIN_LENGTH;
         applied_seed[lane]         <= {DEFAULT_SEED_HIGH, 3'(lane)};
       end
-    end else if (start & apply_waiting) begin
-      applied_marker_period <= pending_marker_period;
-      applied_pilot_period  <= pending_pilot_period;
-      applied_train_phase   <= pending_train_phase;
-      applied_train_length  <= pending_train_length;
-      applied_seed          <= pending_seed;
     end
   end
 

@@ -152,6 +152,7 @@ module ptf_lane #(
     .cfg_update        (cfg_update),
     .word_valid        (elastic_valid),
     .word_data         (elastic_data),
+    .word_dropped      (overflow),
     .out_valid         (marked_valid),
     .out_data          (marked_data),
     .out_marker        (marked_position),
@@ -186,7 +187,7 @@ module ptf_lane #(
     if (read_reset) begin
       sts_overflow <= 1'b0;
     end else begin
-      sts_overflow <= overflow & running;
+      sts_overflow <= overflow;
     end
   end
 

@@ -12,6 +12,7 @@ module ptf_marker_lock (
   // WORDS IN
   input  logic         word_valid,
   input  logic [127:0] word_data,
+  input  logic         word_dropped, // the elastic buffer dropped a word
 
   // WORDS OUT
   output logic         out_valid,
@@ -72,8 +73,12 @@ module ptf_marker_lock (
   assign counting    = locked | (marker_run != 2'd0);
   assign take        = advance & match_valid;
 
+  // A dropped word shifts every later expected position, so it ends lock and restarts the search.
+  // The pulse clears the lock at least a cycle before the first word behind the gap is counted,
+  // because the overflow toggle changes a write cycle ahead of that word's pointer and crosses by an
+  // equal synchronizer, and its pulse register is shorter than the read path.
   always_ff @(posedge clk) begin
-    if (reset | cfg_update) begin
+    if (reset | cfg_update | word_dropped) begin
       locked     <= 1'b0;
       marker_run <= 2'd0;
       misses     <= 2'd0;

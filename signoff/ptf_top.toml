@@ -201,7 +201,7 @@ reason = "the acknowledge, the set-taken flag, the status levels and the events,
 scheme = "qualified"
 from = ["u_config_sync.applied_*"]
 to = ["u_config_sync.cfg_*"]
-reason = "the applied set is held still while the request is high, and the core takes it with an enable behind its request synchronizer"
+reason = "the applied set is held still from the start of a handshake to the next start, across hresetn too, and the core takes it with an enable behind its request synchronizer"
 
 [[crossing]]
 scheme = "reset"

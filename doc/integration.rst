@@ -174,13 +174,14 @@ lengths.
      - South edge, x = 345.084 um
      - 20 ns
      - The AHB slave, the hclk side of the configuration handshake and the register file, to the
-       default set. The core domain is not reset.
+       default set. The core domain is not reset, and runs meanwhile on the set that it last took.
      - The default set is sent to the core, which realigns. APPLY_BUSY reads 1 until the core has
        taken the set.
 
 At power-up, hold all three kinds of reset low with the clocks running for at least these lengths,
 then release them in any order. The first AHB transfer that the block takes has its address phase
-in the third hclk cycle after hresetn rises. A reset of one domain alone, at any time, is allowed
+in the cycle that ends at the third rising hclk edge after hresetn rises, or at the fourth if
+hresetn rises within a flop's setup time of an edge. A reset of one domain alone, at any time, is allowed
 and ends in a realignment.
 
 Port budgets
@@ -297,8 +298,9 @@ most two. Requests may come in any cycles within that rule, including consecutiv
      - 0.8325
 
 Before the reader has started, and during each realignment, requests are answered with line_valid
-low and UNDERRUN is not set. The line DSP may request from the start. It starts its count of the rule
-at the first request that returns line_valid = 1.
+low and UNDERRUN is not set. The line DSP may request from the start. Until a request after a
+realignment is served, the line DSP requests at least once in every two cycles. It starts its count
+of the rule at the first request that returns line_valid = 1, which is elapsed cycle 0.
 
 Line-side pin order
 ~~~~~~~~~~~~~~~~~~~
@@ -326,8 +328,9 @@ which software may write at any time. Nothing reaches the core until APPLY. The 
    most 256 (IF-33). I is 16 times TRAIN_LENGTH (at most 16), plus the pilot positions
    (k mod PILOT_PERIOD = 0 for slot k from 0 to 4095) that fall outside the training words.
 2. Write CONTROL = 0x3 (ENABLE and APPLY).
-3. Poll STATUS.APPLY_BUSY until it reads 0. The core has then taken the set. Leave the pending
-   set alone until then (see below).
+3. Poll STATUS.APPLY_BUSY until it reads 0. The core has then taken the set. APPLY_BUSY falls
+   within 20 hclk cycles of the last APPLY, or of the end of the reset that started the resend.
+   Leave the pending set alone until then (see below).
 4. The core realigns with the new set. STATUS.ALIGNED rises at the release and STATUS.STARTED when
    the reader serves requests. Until then the line sees line_valid low.
 5. If wanted, read the applied set back at 0x200 plus each register's offset.
@@ -336,10 +339,11 @@ After power-up and after a core reset or hresetn, APPLY_BUSY reads 1 from the re
 has taken the set that is sent again (the applied set, or the default set after hresetn). Software
 may run the procedure at once, because an APPLY in that time is remembered as described below.
 
-A realignment takes at most five marker periods plus about 0.31 us, which is 6.5 us at
-MARKER_PERIOD 1024. The marker search needs up to three periods to lock, holding the next marker
-takes one more, and a failed first attempt adds another (a third attempt can be needed below a
-marker period of 32 words). The first frame and the start margin take the 0.31 us.
+A realignment takes at most five marker periods (six below 32 words) plus 0.5 us, from the APPLY
+or ENABLE write, the end of a reset or the third missed marker to the first word served, with every
+lane sending a word in each cycle and no payload word equal to its marker during the search. The
+marker search needs up to three periods to lock, holding the next marker takes one more, and a
+failed first attempt adds another. The first frame and the start margin take the rest.
 
 An APPLY written while APPLY_BUSY is 1, including one written during a core reset or before the
 resend after a reset has ended, is remembered. When the handshake in progress ends, the pending set
@@ -387,10 +391,11 @@ Status and interrupts
      - A lane lost lock (any LOCK_LOSS_N).
    * - OVERFLOW_N
      - STICKY[23:16]
-     - Lane N dropped a word while released.
+     - Lane N dropped a word. Its lock ends, so all lanes realign.
    * - LOCK_LOSS_N
      - STICKY[31:24]
-     - Lane N lost lock.
+     - Lane N lost lock by three missed markers. A reset, a new set or a dropped word ends lock
+       without setting it.
 
 Sticky bits are cleared by writing 1. An event in the cycle of the clearing write keeps the bit set.
 Core events reach STATUS and STICKY within 8 hclk cycles. ahb_irq is a register and is 1 while any

@@ -72,8 +72,10 @@ its reset is asserted.
    * - hresetn
      - 20 ns
      - Resets the AHB slave and the register file (pending and applied sets, sticky bits, interrupt
-       enables) to their defaults. After the reset ends, the default set is sent to the core, which
-       takes it and realigns (IF-41). The core domain is not reset.
+       enables) to their defaults. The core domain is not reset. While hresetn is asserted the core
+       runs the set that it last took, which is the set being applied if the reset began during its
+       handshake. After the reset ends, the default set is sent to the core, which takes it and
+       realigns (IF-41).
 
 The minimum lengths cover the synchronizers, the pipelined core reset to the partitions and the
 crossing of each reset into the partner domain of every elastic buffer, at the slowest lane clock.
@@ -83,8 +85,9 @@ While the logic behind a port is in reset, the port accepts nothing (IF-2):
 
 - The AHB slave, while in reset, drives ahb_hreadyout high, ahb_hresp OKAY and ahb_hrdata zero, and
   ignores transfers. A transfer whose address phase lies in the first two hclk cycles after hresetn
-  rises is ignored the same way. The first transfer that is taken has its address phase in the third
-  hclk cycle after hresetn rises.
+  rises is ignored the same way. The first transfer that is taken has its address phase in the cycle
+  that ends at the third rising hclk edge after hresetn rises, or at the fourth if hresetn rises
+  within a flop's setup time of an edge.
 - The line port answers line_req with line_valid low while the core is in reset.
 - Lane words arriving while either side of the lane's elastic buffer is in reset are discarded, and
   no overflow is flagged for them.
@@ -131,12 +134,17 @@ Marker lock (IF-10 to IF-12):
 - A lane that is not locked searches every word for its marker. A marker starts a count. Each marker
   found exactly MARKER_PERIOD valid words after the previous one adds one. The third marker in a row
   at the right spacing makes the lane locked. A word at the expected position that is not the marker
-  restarts the search.
+  restarts the search. While a count runs, a marker between expected positions is ignored.
 - A locked lane checks only the expected positions. Three expected positions in a row without the
   marker make the lane lose lock (sticky LOCK_LOSS_N), and the search starts again.
 - A locked lane drops the word at every expected position, marker or not. Every other word is
   payload, even one that equals the marker.
 - A new applied set restarts the search in every lane.
+- A word dropped at the lane's elastic buffer (IF-58) ends the lane's lock and its count, and the
+  search starts again on the words that follow. The lane holds and releases no word until it has
+  locked again.
+- LOCK_LOSS_N is set only by three misses. A reset, a new set or a dropped word ends lock without
+  setting it.
 
 MARKER_PERIOD values below 16 act as 16.
 
@@ -144,8 +152,9 @@ Alignment
 ~~~~~~~~~
 
 Alignment starts when every lane is locked, CONTROL.ENABLE is 1 and the core holds an applied set.
-Each lane then waits for its next marker and holds it, storing the payload that follows. When all
-eight lanes hold a marker, they are released in the same cycle and the markers are dropped (IF-20).
+Each lane then holds the word at its next expected marker position, marker or not, and stores the
+payload that follows. When all eight lanes hold a marker, they are released in the same cycle and the
+markers are dropped (IF-20).
 The first payload word after each held marker is the first payload word of the first frame of its
 subcarrier.
 
@@ -229,10 +238,12 @@ outside this block, so it asks on average for exactly what the framer produces:
 
 where I is the number of inserted symbols per frame. Counted from the first request that is served,
 the number of requests by any cycle differs from rho times the elapsed cycles by at most two words.
+The cycle of the first served request is elapsed cycle 0. Until a request after a realignment is
+served, the line DSP requests at least once in every two cycles.
 Requests may come in any cycles within that rule, including consecutive ones. Under the rule, with
 lane skew within the tolerance and every lane at one frequency, no request after the start is
 answered with line_valid low and no word is lost (IF-57). A lane whose storage overflows drops
-words, and sets the sticky OVERRUN and OVERFLOW_N bits (IF-58).
+words, sets the sticky OVERRUN and OVERFLOW_N bits and loses lock, so all lanes realign (IF-58).
 
 Line pin order
 ~~~~~~~~~~~~~~
@@ -310,7 +321,8 @@ Register map
      - RO
      - The applied copy of MARKER_PERIOD, PILOT_N, TRAIN_N and SEED_N, at 0x200 plus their offsets
 
-Bits not listed read as zero. STATUS.ALIGNED is 1 from a release until the next realignment.
+Bits not listed read as zero. STATUS.ALIGNED is 1 from a release until the next cause of IF-22,
+ENABLE written 0 included.
 STATUS.STARTED is 1 while the reader serves requests (IF-54). LOCK_LOSS is set with any
 LOCK_LOSS_N, and OVERRUN with any OVERFLOW_N. Status bits from the core domain reach STATUS and
 STICKY within 8 hclk cycles of the event.
@@ -324,7 +336,8 @@ the core in one handshake, with STATUS.APPLY_BUSY set until the core has taken i
 APPLY_BUSY is also 1 while the applied set is sent again after a core reset or hresetn, from the
 reset until the core has taken it. The core takes the whole set in one cycle, so all subcarriers
 change together, and realigns with it. The applied set does not change while a handshake is in
-progress.
+progress. APPLY_BUSY falls within 20 hclk cycles of the last APPLY, or of the end of the reset that
+started the resend.
 
 The applied set is also sent, unchanged, after a core reset alone, so that the core always runs with
 the set that software last applied (IF-40). After hresetn the applied set is the default set, and it
@@ -348,6 +361,10 @@ Requests that meet
      - APPLY_BUSY is already 1, because the applied set waits to be sent again. The APPLY is
        remembered as above: once the core is out of reset and has taken that set, the pending set
        of that moment is applied and sent.
+   * - hresetn during a configuration handshake
+     - The request is dropped, and the applied set stays as it was until the resend starts after the
+       reset. The core takes either the whole set being applied or nothing, never a mix, and then
+       the default set (IF-41).
    * - Sticky event in the cycle of a W1C write to the same bit
      - The event wins: the bit stays 1.
    * - Sticky event in the cycle of a read of STICKY
@@ -404,7 +421,8 @@ unless noted:
      - The applied set for this lane. Constant except in the cycle of cfg_update.
    * - cfg_update
      - in
-     - One-cycle pulse: a new set is in place. The marker search restarts.
+     - One-cycle pulse: a new set is in place. The marker search restarts. Words still in the
+       elastic buffer at the pulse are searched with the new set.
    * - sts_locked
      - out
      - Marker lock.
@@ -413,7 +431,8 @@ unless noted:
      - One-cycle pulse when lock is lost.
    * - sts_overflow
      - out
-     - One-cycle pulse for each word dropped at the elastic buffer while the lane is released.
+     - One-cycle pulse for each word dropped at the elastic buffer. The lane's lock ends with it,
+       without sts_lock_lost.
    * - dsk_restart
      - in
      - Level. While 1, the lane discards its held marker and all stored payload, and reads its
@@ -421,7 +440,8 @@ unless noted:
        marker.
    * - dsk_marker
      - out
-     - The lane holds a marker.
+     - The lane holds a marker. A dropped word ends lock, so from a drop the lane holds none until it
+       has locked again.
    * - dsk_limit
      - out
      - The lane holds a marker and has stored more than DESKEW_DEPTH - 2 payload words behind it.

@@ -83,9 +83,10 @@ foreach pin [get_pins -hierarchical */CLK] {
     }
   }
 }
+# A driver with one sink, or one that is not a buffer, has nothing to share and is left as it is.
+set split_count 0
 foreach leaf [lsort -unique $leaves] {
   set name [$leaf getName]
-  set input [[$leaf findITerm A] getNet]
   set output [[$leaf findITerm Y] getNet]
   set sinks {}
   foreach iterm [$output getITerms] {
@@ -93,6 +94,11 @@ foreach leaf [lsort -unique $leaves] {
       lappend sinks [list [lindex [$iterm getAvgXY] 1] $iterm]
     }
   }
+  if {[$leaf findITerm A] eq "NULL" || [llength $sinks] < 2} {
+    puts "leaf split: $name left as it is, [llength $sinks] sink(s)"
+    continue
+  }
+  set input [[$leaf findITerm A] getNet]
   set sinks [lsort -integer -index 0 $sinks]
   set half [expr {[llength $sinks] / 2}]
   set split [odb::dbInst_create $block [$leaf getMaster] ${name}_split]
@@ -116,8 +122,9 @@ foreach leaf [lsort -unique $leaves] {
     $iterm disconnect
     $iterm connect $net
   }
+  incr split_count
 }
-puts "leaf split: [llength [lsort -unique $leaves]] leaves"
+puts "leaf split: $split_count leaves split"
 
 # TEST CLOCK ENTRY
 # The tree builder takes the two muxes' test inputs as the sinks of test_clk and roots them midway
@@ -151,7 +158,7 @@ lassign $muxes core_mux lane_mux
 
 set test_box [$test_bterm getBBox]
 set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] test_clock_trunk]
-set trunk_net [odb::dbNet_create $block test_clock_trunk]
+set trunk_net [odb::dbNet_create $block test_clock_trunk_net]
 $trunk_net setSigType CLOCK
 [$trunk findITerm A] connect $test_net
 [$trunk findITerm Y] connect $trunk_net
@@ -170,9 +177,32 @@ for {set index 1} {$index <= $repeaters} {incr index} {
   set x [ord::dbu_to_microns [expr {round($trunk_x + ($lane_x - $trunk_x) * $fraction)}]]
   set y [ord::dbu_to_microns [expr {round($trunk_y + ($lane_y - $trunk_y) * $fraction)}]]
   insert_buffer -buffer_cell $clock_root_buffer -load_pins [$lane_mux getName]/B1 -location [list $x $y] \
-    -buffer_name test_clock_repeater -net_name test_clock_repeater
+    -buffer_name test_clock_repeater -net_name test_clock_repeater_net
 }
 puts "test clock entry: $removed tree buffers removed, trunk of $repeaters repeaters over [format %.1f $length] um"
+
+# The removal above follows buffers alone, so any other cell on the old tree would be left
+# floating. The pin's net must now feed the trunk and the core mux alone, the lane mux must reach
+# the pin through buffers alone, and no signal input may be left without a net.
+set test_loads [lsort [lmap iterm [$test_net getITerms] {expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]]
+if {$test_loads ne [lsort [list test_clock_trunk/A "[$core_mux getName]/B1"]]} {
+  error "test clock entry: test_clk feeds $test_loads"
+}
+set iterm [$lane_mux findITerm B1]
+for {set depth 0} {[$iterm getNet] ne $test_net} {incr depth} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$depth > $repeaters + 1 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "test clock entry: the lane mux's test input does not reach test_clk through buffers alone"
+  }
+  set iterm [[$driver getInst] findITerm A]
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "test clock entry: [$inst getName]/[[$iterm getMTerm] getName] has no net"
+    }
+  }
+}
 
 # SHIFT CLOCK
 # In shift mode both domains run on test_clk through their own muxes, and the crossings

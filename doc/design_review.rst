@@ -654,10 +654,12 @@ with the entry, extracted again after the nets were renamed unless a row says ot
 
 V1 and V5 were acted on before the lane's sign-off run. The lane's extraction, threshold swaps
 and views now rename each net that shares a cell's name before parasitics are read or written
-(commit eb161a4), and the swaps were run again on that extraction. The clock tree stage still
-gives the trunk and repeaters their nets' names, and the renaming still skips a net whose new
-name is taken. The shift constraints leave scan_en free (commit d008ac0). V2, V3, V4 and V6 are
-open.
+(commit eb161a4), and the swaps were run again on that extraction. The clock tree stage now
+names the trunk's and repeaters' nets apart from their cells, and stops after the entry's edit
+unless test_clk feeds the trunk and the core mux alone, the lane mux reaches the pin through
+buffers alone and no signal input is open (V6, commit abf71df). The renaming still skips a net
+whose new name is taken. The shift constraints leave scan_en free (commit d008ac0). V2, V3 and V4
+are open.
 
 The fifth review ran no session of the top, so the top's shift sign-off with
 either constraint change, the top's balance at FF, its hclk side and flat timing in shift rest on

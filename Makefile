@@ -170,7 +170,7 @@ model-check:
 xcheck:
 	bash scripts/xcheck.sh
 
-ci: bench model-check synth lane-place top-floorplan early check-floorplan
+ci: bench unit model-check synth lane-place top-floorplan early check-floorplan
 
 # Every level to GDS with its sign-off run, then the project's own checks. The levels are built
 # and signed off in one make, so that with -j2 the top's synthesis and placement run beside the

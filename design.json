@@ -51,7 +51,7 @@
     {"port": "lane_rst_n_7", "active": "low", "sync": false}
   ],
   "bench": {"top": "ptf_tb", "files": ["tb/fakeram_256x128.sv", "tb/ptf_tb_model.sv", "tb/ptf_tb.sv"], "inc": [], "data": [], "seconds": 20,
-            "plusargs": ["+test=workload", "+test=slow_lanes", "+test=training", "+test=line", "+test=lane_reset",
+            "plusargs": ["+test=workload", "+test=slow_lanes", "+test=training", "+test=line", "+test=overflow", "+test=lane_reset",
                        "+test=apply", "+test=resets", "+test=deskew", "+test=drift", "+test=ahb"]},
   "spec": "doc/plan.rst",
   "model": "model/ptf_model.py",

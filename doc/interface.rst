@@ -141,8 +141,7 @@ Marker lock (IF-10 to IF-12):
   payload, even one that equals the marker.
 - A new applied set restarts the search in every lane.
 - A word dropped at the lane's elastic buffer (IF-58) ends the lane's lock and its count, and the
-  search starts again on the words that follow. The lane holds and releases no word until it has
-  locked again.
+  search starts again. The lane holds and releases no word until it has locked again.
 - LOCK_LOSS_N is set only by three misses. A reset, a new set or a dropped word ends lock without
   setting it.
 
@@ -153,8 +152,8 @@ Alignment
 
 Alignment starts when every lane is locked, CONTROL.ENABLE is 1 and the core holds an applied set.
 Each lane then holds the word at its next expected marker position, marker or not, and stores the
-payload that follows. When all eight lanes hold a marker, they are released in the same cycle and the
-markers are dropped (IF-20).
+payload that follows. When all eight lanes hold such a word, they are released in the same cycle and
+the held words are dropped (IF-20).
 The first payload word after each held marker is the first payload word of the first frame of its
 subcarrier.
 
@@ -431,8 +430,8 @@ unless noted:
      - One-cycle pulse when lock is lost.
    * - sts_overflow
      - out
-     - One-cycle pulse for each word dropped at the elastic buffer. The lane's lock ends with it,
-       without sts_lock_lost.
+     - High for one cycle for each word dropped at the elastic buffer, so drops in a row give a
+       run of cycles. sts_locked falls in the cycle of the first, without sts_lock_lost.
    * - dsk_restart
      - in
      - Level. While 1, the lane discards its held marker and all stored payload, and reads its
@@ -440,8 +439,8 @@ unless noted:
        marker.
    * - dsk_marker
      - out
-     - The lane holds a marker. A dropped word ends lock, so from a drop the lane holds none until it
-       has locked again.
+     - The lane holds the word at an expected marker position. From the cycle after a drop ends
+       lock, the lane holds none until it has locked again.
    * - dsk_limit
      - out
      - The lane holds a marker and has stored more than DESKEW_DEPTH - 2 payload words behind it.

@@ -173,13 +173,13 @@ Port behaviour
      - asserted
      - workload
    * - IF-10 to IF-12
-     - Marker lock, loss of lock, marker positions dropped
+     - Marker lock, loss of lock, marker positions dropped, lock ended by a dropped word
      - asserted
-     - deskew, lane_reset, slow_lanes
+     - deskew, lane_reset, slow_lanes, overflow
    * - IF-20, IF-21
      - Release on a common marker, deskew failure
      - asserted
-     - deskew, drift
+     - deskew, drift, overflow
    * - IF-22
      - Events that cause a realignment
      - asserted
@@ -197,9 +197,10 @@ Port behaviour
      - assumed
      - bench stimulus
    * - IF-40 to IF-42
-     - Apply handshake and resend after a core reset, default set after hresetn, remembered applies
+     - Apply handshake and resend after a core reset, default set after hresetn, remembered applies,
+       the applied set held still while the core can take it
      - asserted
-     - apply, resets
+     - apply, resets, and the handshake's unit bench (make unit)
    * - IF-50 to IF-53
      - Line latency, zero data, word format, order
      - asserted
@@ -213,9 +214,9 @@ Port behaviour
      - assumed
      - bench stimulus
    * - IF-57, IF-58
-     - No loss under the rule, overflow flags
+     - No loss under the rule, overflow flags and the realignment after a drop
      - asserted
-     - workload, slow_lanes, line
+     - workload, slow_lanes, line, overflow
    * - IF-60 to IF-62
      - AHB wait state, response, interrupt
      - asserted

@@ -24,7 +24,6 @@ module ptf_lane_tb;
   localparam int SETTLE_CYCLES = 40;
   localparam logic [119:0] MARKER_BODY = 120'h9B3CE5A17D24C86F0A53B1E94F72D6;
   localparam logic [31:0] INDEX_SPREAD = 32'h9E37_79B1;
-  localparam logic [31:0] INDEX_UNSPREAD = 32'h0E8B_2F51;
 
   // PORTS OF THE DESIGN
   logic         lane_rclk = 1'b0;
@@ -181,15 +180,6 @@ module ptf_lane_tb;
     return {MARKER_BODY ^ 120'h5A, 8'h00};
   endfunction
 
-  function automatic int decode_index(logic [127:0] word);
-    int index;
-    index = int'(word[31:0] * INDEX_UNSPREAD);
-    if (index < 0 || payload_word(index) != word) begin
-      return -1;
-    end
-    return index;
-  endfunction
-
   // HOST LANE STREAM
   // Words are numbered by their place among the valid words sent since reset. Expected marker
   // positions lie every marker_spacing words from marker_origin, and override_word replaces the
@@ -284,32 +274,13 @@ module ptf_lane_tb;
   int next_payload = 0;                 // stream place of the word that gives the next symbol
   int next_symbol = 0;
   int checked_words = 0;
-  int check_limit = 32'h7FFF_FFFF;      // no payload word at or beyond this place is checked
-  bit allow_drops = 1'b0;
-  int lost_words = 0;
 
   function automatic void check_expanded();
     logic [127:0] expected;
     logic [127:0] payload;
-    int           found;
 
-    if (!released || next_payload >= check_limit) begin
+    if (!released) begin
       return;
-    end
-
-    // Words dropped at the elastic buffer are skipped here and counted. Only a run without
-    // inserted slots allows them, so that a word boundary of the payload is an expanded word.
-    if (allow_drops && next_symbol == 0 && plan_inserted[frame_word] == 16'h0000
-        && exp_data != word_at(next_payload)) begin
-      found = decode_index(exp_data);
-      if (found > next_payload && !marker_position(found)) begin
-        for (int index = next_payload; index < found; index++) begin
-          if (!marker_position(index)) begin
-            lost_words++;
-          end
-        end
-        next_payload = found;
-      end
     end
 
     for (int slot = 0; slot < 16; slot++) begin
@@ -344,6 +315,8 @@ module ptf_lane_tb;
   int     hold_expected_at = -1;        // stream place of the marker that the lane must hold
   int     lock_lost_pulses = 0;
   int     overflow_pulses = 0;
+  bit     relock_pending = 1'b0;        // a word was dropped and the lane has not locked since
+  int     drop_age = 0;                 // cycles since the first pulse of the pending drop
   logic   locked_before = 1'b0;
   logic   marker_before = 1'b0;
 
@@ -369,12 +342,29 @@ module ptf_lane_tb;
       end
     end
 
-    if (sts_overflow) begin
-      if (released) begin
-        overflow_pulses++;
-      end else begin
-        fail("sts_overflow pulsed while the lane was not released");
+    // A dropped word ends lock in the cycle of its pulse, without sts_lock_lost, and the lane
+    // holds no marker from the cycle after until it has locked again.
+    if (sts_overflow && !core_srst) begin
+      overflow_pulses++;
+      if (!relock_pending) begin
+        if (sts_locked) begin
+          fail("sts_locked still high in the cycle of an sts_overflow pulse");
+        end
+        relock_pending = 1'b1;
+        drop_age = 0;
       end
+    end
+    if (relock_pending && sts_locked && !locked_before) begin
+      relock_pending = 1'b0;
+    end
+    if (relock_pending) begin
+      if (drop_age >= 1 && dsk_marker) begin
+        fail("dsk_marker high after a dropped word, before the lane locked again");
+      end
+      if (sts_lock_lost) begin
+        fail("sts_lock_lost pulsed after a dropped word");
+      end
+      drop_age++;
     end
 
     if (dsk_marker && !marker_before && hold_expected_at >= 0 && sent_count <= hold_expected_at) begin
@@ -756,48 +746,77 @@ module ptf_lane_tb;
   endtask
 
   // TEST OVERFLOW
-  // Once released, each word dropped at the elastic buffer gives one sts_overflow pulse and is
-  // missing from the expanded words. The check ends before the next marker position, which the
-  // drops move. Words dropped while a marker is held and not yet released are not flagged.
+  // The lane is made to drop words twice, once released with the writer stopped and once
+  // holding a marker that is not released. Each time its lock ends at the first sts_overflow
+  // pulse, and it holds no marker until it has locked again on three markers after the drop. The
+  // marker it then holds and the payload behind it are checked in order.
+  task automatic wait_drop(int limit);
+    int pulses;
+    int waited;
+    pulses = overflow_pulses;
+    waited = 0;
+    while (overflow_pulses == pulses) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no sts_overflow within %0d cycles of a full lane", limit));
+        finish_bench();
+      end
+    end
+    // The dropped words were sent at most a few words before their pulse, so the marker that
+    // completes the next lock lies at least two spacings, less that margin, past this place.
+    lock_expected_at = sent_count + 2 * marker_spacing - 16;
+  endtask
+
+  task automatic relock_and_release();
+    int pulses;
+    wait_locked(1'b1, 5000);
+    pulses = overflow_pulses;
+    lower_restart();
+    release_lane();
+    writer_enable = 1'b1;
+    wait_checked(200);
+    if (overflow_pulses != pulses) begin
+      fail($sformatf("%0d sts_overflow pulses after the lane locked again", overflow_pulses - pulses));
+    end
+  endtask
+
   task automatic test_overflow();
+    int first_pulses;
+
     cfg_lane_id = 3'd2;
     cfg_train_length = 5'd0;
-    set_markers(512, 20);
+    set_markers(64, 20);
     apply_reset();
     host_enable = 1'b1;
 
     wait_locked(1'b1, 5000);
     lower_restart();
     release_lane();
-    check_limit = hold_expected_at + marker_spacing - 40;
-    allow_drops = 1'b1;
     writer_enable = 1'b1;
-    cycles(100);
+    wait_checked(100);
+
+    // released, writer stopped
     writer_enable = 1'b0;
-    cycles(200);
-    writer_enable = 1'b1;
-    while (next_payload < check_limit) begin
-      cycles(1);
-    end
-    cycles(SETTLE_CYCLES);
+    expect_level("sts_locked before the first drop", sts_locked, 1'b1);
+    wait_drop(1000);
+    relock_and_release();
+    first_pulses = overflow_pulses;
 
-    note($sformatf("%0d words lost, %0d sts_overflow pulses", lost_words, overflow_pulses));
-    if (lost_words == 0) begin
-      fail("the stalled writer made no word drop");
-    end
-    if (overflow_pulses != lost_words) begin
-      fail($sformatf("%0d sts_overflow pulses for %0d dropped words", overflow_pulses, lost_words));
-    end
-
-    // The drops have moved the lane's marker positions, so the marker it now holds is not checked.
+    // marker held and never released
     writer_enable = 1'b0;
     cycles(4);
     raise_restart();
     cycles(SETTLE_CYCLES);
-    dsk_restart = 1'b0;
+    lower_restart();
     wait_marker();
-    cycles(300);
-    expect_level("dsk_limit with the lane full", dsk_limit, 1'b1);
+    expect_level("sts_locked before the second drop", sts_locked, 1'b1);
+    wait_drop(1000);
+    raise_restart();
+    relock_and_release();
+
+    note($sformatf("%0d sts_overflow pulses released, %0d holding a marker", first_pulses,
+                   overflow_pulses - first_pulses));
   endtask
 
   // TEST RESETS

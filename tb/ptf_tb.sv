@@ -202,6 +202,10 @@ module ptf_tb;
   real         host_release_time [8] = '{default: 0.0};
   logic        host_gaps = 1'b0;
   real         marker_time [longint];                  // key: lane and the payload index after the marker
+  int          marker_serial [longint];                // same key, markers counted from 0 in each lane
+  longint      marker_host_word [longint];             // same key, valid host words before the marker
+  int          host_markers [8] = '{default: 0};
+  longint      host_words [8] = '{default: 0};
   int          token_lane = 0;
   longint      request_tokens = 0;
 
@@ -239,7 +243,10 @@ module ptf_tb;
             end else begin
               data = marker_word(lane);
               marker_time[marker_key(lane, host_index[lane])] = $realtime;
+              marker_serial[marker_key(lane, host_index[lane])] = host_markers[lane];
+              marker_host_word[marker_key(lane, host_index[lane])] = host_words[lane];
             end
+            host_markers[lane]++;
           end else begin
             data = payload_word(lane, host_index[lane]);
             host_index[lane]++;
@@ -248,6 +255,7 @@ module ptf_tb;
             end
           end
           host_position[lane] = (position + 1) % host_period[lane];
+          host_words[lane]++;
         end
       end
       default: begin
@@ -399,6 +407,7 @@ module ptf_tb;
   logic          subcarrier_started [8] = '{default: 1'b0};
   int unsigned   next_index [8] = '{default: 0};
   real           release_time [8] = '{default: 0.0};
+  int            start_marker [8] = '{default: -1};   // marker of each subcarrier's first word, -1 for none
   int            started_subcarriers = 0;
   int            release_slack = 0;      // held cycles that may lie between released markers
   int            data_errors = 0;
@@ -415,6 +424,7 @@ module ptf_tb;
       stream_plan[lane] = applied.plan[lane];
       group_fill[lane] = 0;
       subcarrier_started[lane] = 1'b0;
+      start_marker[lane] = -1;
     end
     note($sformatf("stream %0d starts, marker period %0d", stream_count, applied.set.marker_period));
   endfunction
@@ -438,6 +448,34 @@ module ptf_tb;
     end
   endfunction
 
+  // Where a payload word lies against the last marker before it, in host words.
+  function automatic string marker_before(int lane, int unsigned index);
+    longint key;
+    for (int unsigned back = 1; back <= index && back <= 65536; back++) begin
+      key = marker_key(lane, index - back);
+      if (marker_host_word.exists(key)) begin
+        return $sformatf(": host word %0d, %0d words after marker %0d at host word %0d", marker_host_word[key] + back + 1,
+                         back + 1, marker_serial[key], marker_host_word[key]);
+      end
+    end
+    return "";
+  endfunction
+
+  // Every subcarrier of the stream starts behind the same marker of its lane.
+  function automatic void expect_common_marker(string requirement);
+    string markers;
+    logic  common;
+    markers = "";
+    common = 1'b1;
+    for (int lane = 0; lane < 8; lane++) begin
+      markers = {markers, $sformatf(" %0d", start_marker[lane])};
+      common = common && start_marker[lane] >= 0 && start_marker[lane] == start_marker[0];
+    end
+    if (!common) begin
+      fail(requirement, $sformatf("stream %0d subcarriers 0 to 7 start behind markers%s (-1 for none)", stream_count, markers));
+    end
+  endfunction
+
   function automatic void payload_group(int lane, logic [127:0] word);
     int          word_lane;
     int unsigned index;
@@ -454,9 +492,11 @@ module ptf_tb;
         next_index[lane] = 0;
       end else begin
         if (!marker_time.exists(marker_key(lane, index))) begin
-          fail("IF-20", $sformatf("stream %0d subcarrier %0d starts at payload word %0d, which follows no marker", stream_count, lane, index));
+          fail("IF-20", $sformatf("stream %0d subcarrier %0d starts at payload word %0d, which follows no marker%s",
+                                  stream_count, lane, index, marker_before(lane, index)));
         end else begin
           release_time[lane] = marker_time[marker_key(lane, index)];
+          start_marker[lane] = marker_serial[marker_key(lane, index)];
         end
         next_index[lane] = index + 1;
       end
@@ -1043,6 +1083,48 @@ module ptf_tb;
     end
   endtask
 
+  // OVERFLOW
+  // Polls STICKY until a lane overflows. The lanes that dropped have lost lock, and the lanes are
+  // no longer aligned. With one schedule in every lane the earliest lane holds the most words, so
+  // it must be among those that drop (first_lane, -1 where the schedules differ).
+  task automatic wait_overflow(string requirement, int first_lane, real timeout_ns, output logic [31:0] sticky);
+    logic [31:0] status;
+    real         deadline;
+    deadline = $realtime + timeout_ns;
+    read_sticky(sticky);
+    while (!sticky[1] && $realtime < deadline) begin
+      read_sticky(sticky);
+    end
+    if (!sticky[1]) begin
+      fail(requirement, $sformatf("no OVERRUN within %0.0f ns, STICKY %08h", timeout_ns, sticky));
+      return;
+    end
+    if (sticky[23:16] == 8'h0 || (first_lane >= 0 && !sticky[16 + first_lane])) begin
+      fail(requirement, $sformatf("STICKY %08h at the first overflow, expected OVERFLOW_N%s", sticky,
+                                  (first_lane >= 0) ? $sformatf(" with lane %0d, which holds the most words", first_lane) : ""));
+    end
+
+    // Wait out the status crossing
+    hclk_cycles(8);
+    read_status(status);
+    note($sformatf("lanes %02h overflow, STATUS %08h", sticky[23:16], status));
+    if ((status & 32'h0000_0006) != 0 || (status[15:8] & sticky[23:16]) != 0) begin
+      fail(requirement, $sformatf("STATUS %08h after lanes %02h overflowed, expected them out of lock and no alignment",
+                                  status, sticky[23:16]));
+    end
+  endtask
+
+  // The overflow sets OVERRUN and the OVERFLOW_N bits of the lanes that dropped, and neither
+  // LOCK_LOSS nor UNDERRUN.
+  task automatic expect_overflow_sticky(string requirement, int first_lane, output logic [31:0] sticky);
+    read_sticky(sticky);
+    if ((sticky & 32'hFF00_0009) != 0 || !sticky[1] || sticky[23:16] == 8'h0
+        || (first_lane >= 0 && !sticky[16 + first_lane])) begin
+      fail(requirement, $sformatf("STICKY %08h after the overflow, expected OVERRUN and OVERFLOW_N without UNDERRUN or LOCK_LOSS",
+                                  sticky));
+    end
+  endtask
+
   // WORKLOAD
   task automatic test_workload();
     config_t set;
@@ -1211,6 +1293,8 @@ module ptf_tb;
     logic [31:0] sticky;
     logic        seen;
     int          tickets [8];
+    int          count;
+    int          flagged;
     real         deadline;
     watchdog_ns = 40000.0;
     set_lane_periods(LANE_NOMINAL_NS);
@@ -1272,24 +1356,27 @@ module ptf_tb;
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h0);
     expect_irq(1'b0, "no bit enabled");
 
-    // Too slow: 1 request in 2 cycles
+    // Too slow: 1 request in 2 cycles. The first lane to overflow ends its lock, so the lanes
+    // realign, and a lane that has not dropped a word by then is not flagged.
     underrun_allowed = 1'b0;
-    loss_allowed = 1'b1;
     realign_allowed = 1'b1;
     request_numerator = 1;
     request_denominator = 2;
     clear_sticky();
-    deadline = $realtime + 12000.0;
-    read_sticky(sticky);
-    while ((sticky & 32'h00FF_0002) != 32'h00FF_0002 && $realtime < deadline) begin
-      #200.0;
-      read_sticky(sticky);
+    count = stream_count;
+    wait_overflow("IF-58", -1, 5000.0, sticky);
+    wait_stream("IF-58", count, start_time_ns(48));
+    expect_overflow_sticky("IF-58", -1, sticky);
+    flagged = 0;
+    for (int lane = 7; lane >= 0; lane--) begin
+      if (sticky[16 + lane]) begin
+        flagged = lane;
+      end
     end
-    if ((sticky & 32'h00FF_0002) != 32'h00FF_0002) begin
-      fail("IF-58", $sformatf("a 50%% request duty leaves STICKY at %08h", sticky));
-    end
-    ahb_write(ADDRESS_IRQ_ENABLE, 32'h0001_0000);
-    expect_irq(1'b1, "OVERFLOW_0 enabled");
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'h0001_0000 << flagged);
+    expect_irq(1'b1, $sformatf("OVERFLOW_%0d enabled", flagged));
+    ahb_write(ADDRESS_IRQ_ENABLE, 32'hFF00_0009);
+    expect_irq(1'b0, "UNDERRUN and lock loss enabled");
     ahb_write(ADDRESS_IRQ_ENABLE, 32'h0);
 
     // Back to the request rule
@@ -1303,6 +1390,60 @@ module ptf_tb;
     clear_sticky();
     traffic(2 * FRAME_WORDS);
     expect_sticky("IF-57", STICKY_ERRORS, 32'h0);
+  endtask
+
+  // WRITER STALLED UNTIL THE LANES OVERFLOW
+  task automatic test_overflow();
+    real         offsets [8];
+    logic [31:0] sticky;
+    longint      served;
+    int          count;
+    watchdog_ns = 40000.0;
+    set_lane_periods(LANE_NOMINAL_NS);
+    start_hosts(1024);
+    for (int lane = 0; lane < 8; lane++) begin
+      offsets[lane] = real'(lane) / 7.0;
+    end
+    set_skew(offsets);
+    power_on_reset();
+
+    // Default set from power-up
+    request_mode = REQUEST_RULE;
+    wait_stream("IF-21", 0, start_time_ns(1024));
+    traffic(300);
+    expect_sticky("IF-57", STICKY_ERRORS, 32'h0);
+    clear_sticky();
+
+    // No request for 800 cycles, then the rule again. Lane 0 is the earliest. Words served after
+    // the drop are counted as a whole below, so that a lane that keeps its lock gives one error.
+    realign_expected = 1'b1;
+    loss_allowed = 1'b1;
+    fork
+      begin
+        request_mode = REQUEST_NONE;
+        core_cycles(6);
+        served = valid_words;
+        core_cycles(794);
+        request_mode = REQUEST_RULE;
+        core_cycles(200);
+      end
+      wait_overflow("IF-58", 0, 800.0 * core_period_ns, sticky);
+    join
+    if (valid_words != served) begin
+      fail("IF-58", $sformatf("%0d words served in the 200 cycles after the overflow", valid_words - served));
+    end
+
+    // ENABLE low, then high
+    quiet_checks();
+    ahb_write(ADDRESS_CONTROL, 32'h0);
+    core_cycles(300);
+    count = stream_count;
+    ahb_write(ADDRESS_CONTROL, 32'h1);
+    wait_stream("IF-22", count, start_time_ns(1024));
+    expect_common_marker("IF-20");
+    traffic(FRAME_WORDS);
+    expect_overflow_sticky("IF-58", 0, sticky);
+    expect_running("IF-54");
   endtask
 
   // EACH LANE RESET ALONE
@@ -1981,6 +2122,7 @@ module ptf_tb;
       "slow_lanes": test_slow_lanes();
       "training": test_training();
       "line": test_line();
+      "overflow": test_overflow();
       "lane_reset": test_lane_reset();
       "apply": test_apply();
       "resets": test_resets();

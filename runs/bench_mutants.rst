@@ -1,9 +1,10 @@
 Bench, coverage and mutants
 ===========================
 
-The ten runs of the top-level testbench pass at both levels. At the top they take 32 s of wall
-time on 10 jobs (about 22 s of simulation in all). The figures of the workload run are
-line_duty_pct 83.252 and lost_words 0.
+The eleven runs of the top-level testbench pass at both levels. At commit f14ac84 they simulate
+120 us in all, and their wall times add up to 35 to 46 s depending on the machine's load (32 s
+for the ten runs before the overflow run). The figures of the workload run are line_duty_pct
+83.252 and lost_words 0.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +16,7 @@ line_duty_pct 83.252 and lost_words 0.
      - Branches
    * - ptf_top
      - 29 of 30
-     - 20 of 20
+     - 19 of 20
      - 99.36%
      - 99.18%
    * - ptf_lane
@@ -24,10 +25,12 @@ line_duty_pct 83.252 and lost_words 0.
      - 100%
      - 100%
 
-Both levels are above the bars (26 of 30 and 14 of 20). The ptf_top run is
-``signoff run signoff/ptf_top.toml --only lock,design,bench,coverage,mutants``; the ptf_lane run
-is ``--only design,bench,mutants``, and its coverage figures come from the run before the test
-clock change (the bench was otherwise the same).
+Both levels are above the bars (26 of 30 and 14 of 20). The figures are from commit f14ac84:
+``signoff run signoff/ptf_top.toml --only design,bench,coverage,mutants -j 3`` and
+``signoff run signoff/ptf_lane.toml --only lock,design,bench,coverage,mutants -j 3``. The lane's
+figures are those of the top bench alone, which bind at a release; with the lane bench the lane
+catches 18 of 20 control mutants. Lines and branches left uncovered at the top are in
+ptf_deskew_control: HUNT falling back to IDLE when a condition drops, and the default state.
 
 Survivors and what was done
 ---------------------------
@@ -44,6 +47,10 @@ Survivors that stand, with the reason we know of no port-level test for them:
 
 - ptf_top 26, the event stretch of LOCK_LOSS_6 cut short: the bit reaches STICKY up to about
   10 ns later, within the 8 hclk cycles that the interface allows.
+- ptf_top 94 (control, drawn since the marker lock took the dropped-word input), out_marker
+  reset to 1 in u_lane_4's marker lock: out_valid is reset to 0 beside it, the deskew buffer reads
+  the flag only with the valid bit, and the first cycle after reset loads both. No input changes a
+  port, and the prover left it undecided.
 - ptf_lane 11, one synchronizer stage on the overflow toggle instead of two: OVERFLOW_N arrives
   one core cycle earlier, and the interface gives no lower bound.
 - ptf_lane 23, 94 and 98, the marker flag at the word that completes a lock: the deskew control
@@ -87,14 +94,17 @@ an error.
      - Storage filled, then 64 steps of one advance and one host word, then one advance a cycle
      - Full storage at each of its 50 entry positions without a loss, 150 advances in 160 cycles
    * - overflow
-     - Writer stopped for 200 cycles after a release, then a held marker left unreleased
-     - One sts_overflow pulse for each word missing from the expanded words, no pulse before a
-       release
+     - Writer stopped after a release until the lane drops words, then a held marker left
+       unreleased until it drops words
+     - sts_locked low in the cycle of the first sts_overflow pulse, no sts_lock_lost, dsk_marker low
+       until the lane locks again, then a true marker held and 200 words in order
    * - resets
      - Lane reset and core reset during traffic, lane clock at -100 ppm
      - Lock lost, no overflow for the discarded words, a new alignment
 
-The six runs take under 0.1 s each. Where the interface gives no cycle count, the bench reads it as
+The six runs take under 0.1 s each. Since a drop ends the lane's stream, the overflow run no longer
+counts one sts_overflow cycle for each word lost, and no bench counts them: a weakness of the
+benches. Where the interface gives no cycle count, the bench reads it as
 follows:
 
 - With dsk_restart already low, "its next marker" is the first marker after the one that
@@ -106,8 +116,8 @@ follows:
   from any marker. It reads the lock 16 or more words after its marker, and allows 4 cycles for the
   outputs to follow dsk_restart and dsk_release.
 
-The mutant figures of ``signoff run signoff/ptf_lane.toml --only design,bench,mutants -j 3``
-(mutant check 243 s):
+The mutant figures of ``signoff run signoff/ptf_lane.toml --only lock,design,bench,coverage,mutants -j 3`` at commit f14ac84
+(mutant check 554 s):
 
 .. list-table::
    :header-rows: 1

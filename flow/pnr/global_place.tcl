@@ -166,6 +166,70 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# SYNCHRONIZER STAGES TOGETHER
+# Global placement pulls a synchronizer's first stage towards the logic that drives it, in the
+# other clock domain. On the lane it drew the first stages of u_core_reset_sync and
+# u_lane_reset_cross 194 and 173 um from their second stages, across the partition: the metastable
+# node then ran through four repeaters, and u_core_reset_sync/stage[0], alone at the east end on
+# lane_rclk, took its clock over a repeater 80 ps after the lane's other registers, which broke
+# shift hold at FF from core_reset after routing (-24.5 ps). The top's u_ahb_reset_sync stood 82
+# um apart. Each first stage is put on its last stage, so that the crossing's long wire lies ahead
+# of the first stage and the stages sit side by side once legalized.
+proc sync_next_stages {inst prefix} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set next [$load getInst]
+      if {[string match "$prefix/stage*" [$next getName]] && [[$load getMTerm] getName] eq "D"} {
+        lappend found $next
+      } elseif {[regexp {^(INV|BUF)} [[$next getMaster] getName]]} {
+        lappend found {*}[sync_next_stages $next $prefix]
+      }
+    }
+  }
+  return $found
+}
+
+set sync_next [dict create]
+set sync_later [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isSequential] &&
+      [regexp {^((?:.*/)?u_[a-z_]*_(?:sync|cross))/stage} [$inst getName] -> prefix]} {
+    set next [sync_next_stages $inst $prefix]
+    if {[llength $next] > 1} {
+      error "synchronizer stage [$inst getName] drives [llength $next] later stages"
+    }
+    if {[llength $next]} {
+      dict set sync_next $inst [lindex $next 0]
+      dict set sync_later [lindex $next 0] 1
+    }
+  }
+}
+set moved 0
+set farthest 0
+dict for {inst next} $sync_next {
+  if {[dict exists $sync_later $inst]} {
+    continue
+  }
+  set last $next
+  while {[dict exists $sync_next $last]} {
+    set last [dict get $sync_next $last]
+  }
+  lassign [$inst getLocation] x0 y0
+  lassign [$last getLocation] x1 y1
+  set farthest [expr {max($farthest, abs($x1 - $x0) + abs($y1 - $y0))}]
+  $inst setLocation $x1 $y1
+  incr moved
+}
+puts [format "synchronizer stages: %d first stages put on their last stage, the farthest %.1f um away" \
+  $moved [ord::dbu_to_microns $farthest]]
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

@@ -39,8 +39,14 @@ set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_area)) / (2.0 * $a
 # An even number of rows puts VSS rails on both the north and south edges.
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $lane_core_margin_x}]
 set die_height [expr {$core_height + 2 * $lane_core_margin_y}]
+# The specification bounds the partition's die area. Rounding the width up to a whole site took
+# the lane of commit 91ef7d8's RTL to 243.108 x 38.880 um (9,452 um2), so the core is narrowed by
+# whole sites until the die fits, at a utilization a few hundredths of a point above the target.
+while {($core_width + 2 * $lane_core_margin_x) * $die_height > $lane_die_area_max} {
+  set core_width [expr {$core_width - $site_width}]
+}
+set die_width [expr {$core_width + 2 * $lane_core_margin_x}]
 puts [format "ptf_lane: cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $core_width $core_height $die_width $die_height]
 

@@ -4,6 +4,8 @@ set row_height 0.270
 set site_width 0.054
 set lane_core_margin_x 0.540
 set lane_core_margin_y 0.540
+# The partition's die area at most, um2 (the specification's goal for ptf_lane).
+set lane_die_area_max 9450.0
 set top_aspect 1.4
 set top_edge_band 6.0
 set stack_margin 4.0

@@ -659,7 +659,13 @@ names the trunk's and repeaters' nets apart from their cells, and stops after th
 unless test_clk feeds the trunk and the core mux alone, the lane mux reaches the pin through
 buffers alone and no signal input is open (V6, commit abf71df). The renaming still skips a net
 whose new name is taken. The shift constraints leave scan_en free (commit d008ac0). V2, V3 and V4
-are open.
+are open. On record 021's first lane, built at commit a3d45c7, one lane_rclk register alone at the
+east end (u_core_reset_sync/stage[0], placed beside core_reset that drives it) drew the root of
+the lane_rclk register tree to the middle of the lane: lane_rclk spread 134.2 ps at SS, the
+tree stage read the lane side 69.7 ps after the core side in shift, and shift hold at FF missed
+on u_core_reset_sync by 23.9 ps. With each synchronizer's first stage placed on its last stage
+(commit 2427b40) the stage read the lane side 56.6 ps after the core side and the lane met hold
+in shift at every corner. V3's band check is still not in the flow.
 
 The fifth review ran no session of the top, so the top's shift sign-off with
 either constraint change, the top's balance at FF, its hclk side and flat timing in shift rest on

@@ -665,6 +665,47 @@ of record 018's lane, which record 018 signed off.
      - 0
      - not read
      - 020-test-clock-entry-build.rst
+   * - ptf_lane on the RTL of commit 91ef7d8, flow at commit a3d45c7, final report after the
+       threshold swaps; hold at FF missed in func (host inputs) and in shift (u_core_reset_sync)
+     - 6_final
+     - +26.6
+     - 0
+     - -4.1 (FF)
+     - 0 (38.82% used)
+     - 0
+     - not read
+     - 021-synchronizer-placement-build.rst
+   * - ptf_lane with each synchronizer's stages together and a further repair round (commit
+       ca05ec4), 243.108 um wide; sign-off fails on the die area goal and on VSS drop
+     - 6_final, sign-off
+     - +44.7 (sign-off)
+     - 0
+     - +3.7 (FF, sign-off)
+     - 0 (38.84% used)
+     - 0
+     - 6,167 (sign-off)
+     - 021-synchronizer-placement-build.rst
+   * - ptf_top on that lane (commit ca05ec4), global route after four repair rounds, estimated
+       parasitics; not taken further
+     - 5_1_grt
+     - +27.4
+     - 0
+     - +1.7 (FF)
+     - 0 (13.92% used)
+     - not routed
+     - not read
+     - 021-synchronizer-placement-build.rst
+   * - ptf_lane with its die held to the area goal (commit 639a7ad), final report after the
+       threshold swaps; 10 pins over the slew limit and 77.2 ps of clock pin slew at TT; not
+       signed off
+     - 6_final
+     - +10.3
+     - 0
+     - +2.9 (FF)
+     - 0 (38.84% used)
+     - 0
+     - not read
+     - 021-synchronizer-placement-build.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

@@ -10,50 +10,52 @@ AHB-Lite register file.
 
 ![ptf_top after routing, record 020 (the top on the lane with the test clock entry, later stages at commit eb161a4)](runs/ptf_top_routed.png)
 
-The design is **not signed off**. The last partition signed off is record 018's: built from
-record 017's placement with cloned clock gates (`make lane-signoff NUM_CORES=5 LANE_ECO=swap
-SIGNOFF_RECORD=--record`, every input of its stages the same at commit 11f6650), it read
-**SIGNOFF PASS ptf_lane** (27 checks passed, both modes at SS, TT and FF). That run, and every
-earlier one, timed shift mode with scan_en held at 1 at its port, which stops OpenSTA's clock at
-every clock gate: only the ungated registers took test_clk (1,982 of the lane's 9,918 flops, 2,711
-of the top's 5,847), so the gated registers' shift paths went untimed in sign-off (record 019).
-The shift constraints now leave scan_en free (commit d008ac0) and time every register.
+The design is **not signed off**. The RTL of commit 91ef7d8 mends two defects: a lane that drops
+words in its elastic buffer now ends its marker lock, so that a later realignment starts every
+subcarrier after a true marker, and hresetn no longer changes the core's applied set while the
+core can still take it. Neither level has yet been signed off on that RTL.
 
-The lane of record 020 takes test_clk into its clock muxes from its pin (the test clock entry),
-so that its registers follow its pins by the same insertion in both modes. Its sign-off at commit
-eb161a4, with every register timed in shift (50,481 endpoints), passes every check but
-electrical: slew of up to 356.0 ps against 320 ps on the ten loads of one placement buffer's net,
-listed in signoff/pending. It reads SIGNOFF FAIL ptf_lane.
+Record 021 (runs/021-synchronizer-placement-build.rst) built the lane on that RTL three times.
+The first lane missed hold at FF after routing (-4.1 ps on host inputs in func, -23.9 ps on
+u_core_reset_sync in shift): one lane_rclk register placed alone at the east end had drawn the
+lane_rclk tree's root to the middle of the lane (lane_rclk spread 134.2 ps at SS). With each
+synchronizer's first stage placed on its last stage (commit 2427b40) and a further repair round
+on the global routes while setup is negative (commit ca05ec4), the second lane met every hold and
+setup check in both modes at SS, TT and FF (sign-off slack 30 of 30, setup +44.7 ps at SS, hold
++3.7 ps at FF, lane_rclk spread 28.4 ps), and read SIGNOFF FAIL ptf_lane on its die area (9,452
+um2 against 9,450, one site too wide) and on static VSS drop at its east edge (0.536% against
+0.5%). The third lane, with the die held to the goal (commit 639a7ad, 243.054 x 38.880 um), was
+routed with 0 violations and no hold miss after its threshold swaps, but with 10 pins over the
+slew limit and 77.2 ps of clock pin slew at TT against 60 ps in its final report; its sign-off
+was not run. No lane on the mended RTL is signed off.
 
-The last top built is record 020's, on that lane (its clock tree and routing on the lane's
-routed views before commit eb161a4, later stages at that commit): routed with 0 violations, its
-full `signoff run` at commit eb161a4 reads SIGNOFF FAIL ptf_top, 26 checks passed, on slack and
-clocks at one register and on levels, which follows the lane's own FAIL. Every register is timed
-in shift, and setup is +30.7 ps at SS: hold at FF misses by 1.6 ps in func and 5.1 ps in shift on line_req into
-u_frame_reader/request, whose clock comes 61.4 ps after the port registers' mean at SS against
-47.1 ps. Both are listed in signoff/pending. Flat timing of both final levels passes in both
-modes, so record 019's flat shift hold misses are closed by the lane's test clock entry. Own
-checks still failing: core_clk skew (133.5 ps at SS and 113.4 ps at FF against 100 ps, the SRAM
-pins now earliest) and the lane's routed utilization (67.4% against 65%). Record 019's top, on
-record 018's lane, had passed every item of the timing and layout groups under the old shift
-constraints. The last whole `make signoff` of both levels from an empty folder is still that of
-records 014 and 015 (commit 7cb238b, four chains a partition): SIGNOFF PASS ptf_lane and SIGNOFF
-OPEN ptf_top.
+The top has not been built to the end on the mended RTL. Record 021's top, on the superseded
+9,452 um2 lane, reached the global route (setup +27.4 ps at SS and hold +1.7 ps at FF on the
+global routes' estimate) and was not taken further, because its lane had to change: its figures
+are in runs/021-synchronizer-placement-build.rst, among them a core_clk skew of 148.7 ps at SS on
+the global routes. The last top routed and signed off is record 020's, on the RTL before commit
+91ef7d8: SIGNOFF FAIL ptf_top, 26 checks passed, with hold at FF 1.6 ps short in func and 5.1 ps
+in shift on line_req into u_frame_reader/request (listed in signoff/pending), flat timing passing
+in both modes, and own checks failing on core_clk skew (133.5 ps at SS against 100 ps) and on the
+lane's routed utilization (67.4% against 65%). The last whole `make signoff` of both levels from
+an empty folder is still that of records 014 and 015 (commit 7cb238b, four chains a partition):
+SIGNOFF PASS ptf_lane and SIGNOFF OPEN ptf_top.
 
 Since record 015 the closure work changed the RTL's scan ports (five chains a partition, record
 016), the constraints (two core cycles for the top's scan ports in func, where no SI pin captures,
-and the lane's shift budgets counted from the top's test_clk trunk) and the back end: port
-buffers held beside their pins through global placement, the core clock balanced again on the
-global routes over the top's own sinks, a test_clk trunk to the lanes, scan chains kept by clock
-gate, input slew limits in the lanes' views (record 016); the lane's clock gates cloned every 40
-um and its tree built without a cap on a branch's share of the sinks (record 018); tie cells
-split at the top; threshold swaps that read no enumerated setup path (record 017); and the
-lane's test_clk taken into its clock muxes from its pin, not from a tree rooted midway along the
-lane (commit 5f9a899, records 019 and 020); and shift constraints that time every register
-(commit d008ac0). The RTL
-is frozen at commit b3ee3e0, its scan ports apart, which commit 7216b04 widened for five chains a
-partition. The specification is doc/interface.rst (ports, registers, behaviour) and doc/plan.rst
-(numbered requirements and the derivation of every size and margin).
+the lane's shift budgets counted from the top's test_clk trunk, and shift constraints that time
+every register, commit d008ac0) and the back end: port buffers held beside their pins through
+global placement, the core clock balanced again on the global routes over the top's own sinks, a
+test_clk trunk to the lanes, scan chains kept by clock gate, input slew limits in the lanes' views
+(record 016); the lane's clock gates cloned every 40 um and its tree built without a cap on a
+branch's share of the sinks (record 018); tie cells split at the top; threshold swaps that read no
+enumerated setup path (record 017); the lane's test_clk taken into its clock muxes from its pin
+(commit 5f9a899, records 019 and 020); and, in record 021, each synchronizer's first stage placed
+on its last stage (commit 2427b40), a further repair round on the global routes while setup is
+negative (commit ca05ec4), and the lane's die held to the specification's area goal (commit
+639a7ad). The RTL is that of commit 91ef7d8. The specification is doc/interface.rst (ports,
+registers, behaviour) and doc/plan.rst (numbered requirements and the derivation of every size and
+margin).
 
 ## Targets and results
 
@@ -71,11 +73,13 @@ runs/017-five-chain-build.rst (commit ce5188e, its top's swap stage with the fix
 lane (its stages' inputs the same at commit c1b0d4d), with its sign-off run in the timing and
 layout groups and the own checks on both final levels, and (020) the lane with the test clock
 entry of runs/020-test-clock-entry-build.rst (its stages' inputs the same at commit eb161a4).
+(021) names the lanes of runs/021-synchronizer-placement-build.rst, on the RTL of commit 91ef7d8,
+each by the commit of its stages.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period, setup | 941.176 ps, no violation at SS | lane +23.6 ps (015), cloned-gate lane +5.6 ps (018), lane with the test clock entry +13.2 ps (020); top +29.1 ps (015), +25.1 ps on record 017's top (final report), +24.1 ps (019), +30.2 ps on record 020's top (final report) | sign-off, slack |
-| Hold, every mode and corner | no violation | lane with the test clock entry (020) no violation in either mode at any corner with every register timed in shift, worst +3.1 ps at FF; the top on it (020) -1.6 ps at FF in func and -5.1 ps in shift on 1 endpoint (line_req into u_frame_reader/request, D), every other endpoint of both modes at SS, TT and FF met; cloned-gate lane (018) no violation in either mode at any corner, worst +4.4 ps at FF (shift, as in every run before record 020, timed over the ungated registers only); its top (019) no violation in either mode at any corner, worst +0.08 ps at FF, +8.6 ps at SS and +10.5 ps at TT; five-chain lane (017) -1.45 ps at FF in func and shift on 5 endpoints; record 017's top -9.3 ps at FF in func and shift on 7 endpoints (u_bank_crossbar/g_write[4].data[112] into g_write[1].data[26], SI) and -0.08 ps at TT on 1; lane (015) no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
+| core_clk period, setup | 941.176 ps, no violation at SS | on the RTL of commit 91ef7d8 (021): lane of commit ca05ec4 +44.7 ps (sign-off), lane of commit 639a7ad +10.3 ps (final report); lane +23.6 ps (015), cloned-gate lane +5.6 ps (018), lane with the test clock entry +13.2 ps (020); top +29.1 ps (015), +25.1 ps on record 017's top (final report), +24.1 ps (019), +30.2 ps on record 020's top (final report) | sign-off, slack |
+| Hold, every mode and corner | no violation | (021) lane of commit ca05ec4 no violation in either mode at any corner (sign-off slack 30 of 30, worst +3.7 ps at FF); lane of commit 639a7ad none in its swap sessions, +2.9 ps at FF in its final report; first lane of record 021 (commit a3d45c7) -4.1 ps at FF in func and -23.9 ps in shift; lane with the test clock entry (020) no violation in either mode at any corner with every register timed in shift, worst +3.1 ps at FF; the top on it (020) -1.6 ps at FF in func and -5.1 ps in shift on 1 endpoint (line_req into u_frame_reader/request, D), every other endpoint of both modes at SS, TT and FF met; cloned-gate lane (018) no violation in either mode at any corner, worst +4.4 ps at FF (shift, as in every run before record 020, timed over the ungated registers only); its top (019) no violation in either mode at any corner, worst +0.08 ps at FF, +8.6 ps at SS and +10.5 ps at TT; five-chain lane (017) -1.45 ps at FF in func and shift on 5 endpoints; record 017's top -9.3 ps at FF in func and shift on 7 endpoints (u_bank_crossbar/g_write[4].data[112] into g_write[1].data[26], SI) and -0.08 ps at TT on 1; lane (015) no violation in either mode at SS, TT or FF, worst +3.0 ps at FF; top no violation in func at any corner nor in shift at SS and TT, and -5.4 ps in shift at FF on 1 of 12,900 endpoints (scan_in[33] into u_bank_crossbar/g_capture[7].word[12], SI) | sign-off, slack |
 | Line duty at 1/16 overhead, +100 ppm | at least 83.0% | 83.252% | bench, test=workload |
 | Lost or duplicated words at the skew tolerance | 0 at +100 ppm and at -100 ppm | 0 at +100 ppm (workload) and 0 at -100 ppm (slow_lanes, FIGURE lost_words since record 016); no run loses or repeats a word | bench (record 016 for -100 ppm) |
 | Line latency | 5 core cycles | 5 cycles, checked on every request | bench |
@@ -89,12 +93,12 @@ entry of runs/020-test-clock-entry-build.rst (its stages' inputs the same at com
 | Top channels | at most 12 um | widest 12.000 um | floorplan check |
 | Routing layers | partition M1 to M5, top M1 to M7, M8/M9 power | met | floorplan check, routing |
 | core_clk insertion and skew | 595 ps and 100 ps, partitions included | (020): 541.9 ps and 133.5 ps at SS (top registers 432.3 to 520.4 ps, SRAM pins 408.4 to 466.6, lanes 455.2 to 541.9), 390.1 ps and 113.4 ps at FF; (019): 552.5 ps and 111.4 ps at SS (top registers 461.2 to 543.5 ps, SRAM pins 461.6 to 516.9, lanes 441.0 to 552.5), 398.4 ps and 104.2 ps at FF (top registers 294.6 to 393.0); (015): 551.2 ps and 119.8 ps at SS, 398.2 ps and 112.0 ps at FF (top registers 431.3 to 551.2 ps at SS, SRAM pins 440.4 to 489.1, lanes 456.7 to 532.2); the five-chain lane alone 305.1 ps and 81.3 ps at SS (017, final report), the cloned-gate lane alone 313.3 ps and 77.9 ps at SS, 58.7 ps at FF (018, final report); record 017's top with its first lane 556.7 ps and 123.1 ps at SS (top registers 465.3 to 556.7, SRAM pins 467.2 to 553.6, lanes 433.6 to 527.8), 396.9 ps and 98.5 ps at FF (017, clock-report) | clock-report, flat on the final levels |
-| lane_rclk insertion and skew | 350 ps and 80 ps | 175.3 ps and 34.5 ps at SS, 117.1 ps and 24.9 ps at FF, in every instance; the cloned-gate lane alone 167.2 ps and 25.2 ps at SS (018, final report) | clock-report |
-| Clock pin slew | 60 ps at TT | lane 47.4 ps (014, final report; sign-off passes), five-chain lane 39.0 ps (017), cloned-gate lane 40.0 ps (018, sign-off passes), lane with the test clock entry 48.2 ps (020, sign-off passes); top 95.9 ps on 8 of 5,847 pins (u_bank_crossbar/g_write[4].address[6], 015); record 017's top passes the clocks check; (019) 46.4 ps at TT, passing | sign-off, clocks |
+| lane_rclk insertion and skew | 350 ps and 80 ps | (021) lane alone 171.9 ps and 28.4 ps at SS (commit ca05ec4), 170.0 and 26.7 ps (commit 639a7ad), against 302.0 and 134.2 ps on the first lane of record 021, final reports; 175.3 ps and 34.5 ps at SS, 117.1 ps and 24.9 ps at FF, in every instance; the cloned-gate lane alone 167.2 ps and 25.2 ps at SS (018, final report) | clock-report |
+| Clock pin slew | 60 ps at TT | (021) lane of commit ca05ec4 48.6 ps (sign-off clocks passes); lane of commit 639a7ad 77.2 ps, over the limit (final report); lane 47.4 ps (014, final report; sign-off passes), five-chain lane 39.0 ps (017), cloned-gate lane 40.0 ps (018, sign-off passes), lane with the test clock entry 48.2 ps (020, sign-off passes); top 95.9 ps on 8 of 5,847 pins (u_bank_crossbar/g_write[4].address[6], 015); record 017's top passes the clocks check; (019) 46.4 ps at TT, passing | sign-off, clocks |
 | Gray-bus skew, eight instances | 150 ps between bits, 700 ps from source | worst 107.2 ps between bits and 203.0 ps from source, at SS (runs/gray_skew_report.txt); record 017: 112.8 ps and 213.4 ps at SS, passing; (019) passing | gray-skew |
 | Flat timing across the levels | no violation | record 020: no violation, every register of both levels timed in shift (func SS setup +9.0 ps and hold +14.8 ps, func FF hold +3.1 ps, shift SS hold +6.2 ps, shift FF hold +0.9 ps); record 019: shift FF hold -59.4 ps (TNS -47,569.6 ps) on the top's ahb_hrdata and line_data output ports and -2.2 ps inside u_lane_5, func SS setup +9.0 ps and hold +1.1 ps, func FF hold +0.1 ps, shift SS hold +19.1 ps; record 017: func SS setup +4.9 ps, func SS hold -1.6 ps, func FF hold -9.3 ps (the top's crossbar scan paths; -1.5 ps inside the first lane), shift SS hold +20.1 ps, shift FF hold -38.3 ps on the top's line_data output ports; record 015: func SS setup -47.9 ps (scan_in ports into the lanes), shift hold -148.4 ps at FF (the lanes' reset synchronizers) | flat-timing (020, 019, 017) |
 | SLVT share | at most 32% of cells | lane 3.69% of 38,083 cells, top 1.96% of 44,858, all levels 3.47% of 349,522; record 017: lane 3.82% of 37,168, top 1.29% of 44,480, all levels 3.49% of 341,824; cloned-gate lane (018) 4.73% of 34,677; its top (019) 1.54% of 43,396, all levels 4.30% of 320,812; (020) lane 4.81% of 34,081, top 1.93% of 43,110, all levels 4.42% of 315,758 | vt-share on the final databases |
-| Static IR drop | 0.5% partition, 1.5% top, 2% together | sign-off: cloned-gate lane (018) 0.456% VDD and 0.393% VSS; its top (019) 1.02% VDD and 1.00% VSS; lane (015) 0.40% VDD and 0.37% VSS, top 1.22% and 1.08% (8.57 mV). Own split with the workload activity: partition 0.43% and 0.40%, top 1.14% and 0.97%, together 0.99% and 1.13% | sign-off, ir; ir-split |
+| Static IR drop | 0.5% partition, 1.5% top, 2% together | (021) lane of commit ca05ec4 VSS 0.536%, over the limit, at the east edge (sign-off); sign-off: cloned-gate lane (018) 0.456% VDD and 0.393% VSS; its top (019) 1.02% VDD and 1.00% VSS; lane (015) 0.40% VDD and 0.37% VSS, top 1.22% and 1.08% (8.57 mV). Own split with the workload activity: partition 0.43% and 0.40%, top 1.14% and 0.97%, together 0.99% and 1.13% | sign-off, ir; ir-split |
 | DRC and LVS | clean | lane: 0 router violations, DRC deck clean on 36 of 100 windows, LVS clean; top: 0 router violations, DRC deck clean on 343 of 1,715 windows, LVS clean | sign-off, drc and lvs |
 | Scan chains | 5 a partition (4 until commit 7216b04), every chain within 10% | record 015: lane 4 of 2,479 to 2,480, top 3 of 1,948 to 1,949 (21% short), every chain shifts (lane 4 of 4, top 35 of 35 with the lanes, 85,189 flops); five chains (017): lane 5 of 1,983 to 1,984 and top 3 of 1,948 to 1,949 on the final databases (floorplan-final), the lane's 5 of 5 shifting alone and the top's 43 of 43 with its lanes (85,189 flops, scan-shift-top; again 43 of 43 on the tops of records 019 and 020) | floorplan check, scan shift check |
 
@@ -103,11 +107,14 @@ entry of runs/020-test-clock-entry-build.rst (its stages' inputs the same at com
 Closed:
 
 - Specification, design review (doc/design_review.rst) and integration notes.
-- The whole RTL at full size (8 lanes, 16 SRAMs, 1024-bit line word), frozen at b3ee3e0 but for the
-  scan port widths (commit 7216b04), and a
-  Python reference model checked against the bench's own model on every case in tests/cases.
-- The self-checking top-level testbench (ten runs) and a bench of the partition alone (six
-  runs), with mutants and coverage above their bars at both levels. The surviving mutants and
+- The whole RTL at full size (8 lanes, 16 SRAMs, 1024-bit line word), as of commit 91ef7d8 (a
+  dropped word ends a lane's marker lock; the applied set held through hresetn while a take can
+  happen), and a Python reference model checked against the bench's own model on every case in tests/cases.
+- The self-checking top-level testbench (eleven runs, among them an overflow followed by ENABLE 0
+  and 1 with each subcarrier's first payload word checked), a bench of the partition alone (six
+  runs) and a unit bench of the configuration crossing (`make unit`, hresetn swept over the first
+  hclk cycles of an apply handshake, with an assertion that the applied set holds from the rise of
+  the request until the acknowledge returns), with mutants and coverage above their bars at both levels. The surviving mutants and
   the reason each stands are in runs/bench_mutants.rst. A four-state reset check in Icarus
   (`make xcheck`) passes.
 - Constraints of both levels in modes func and shift.
@@ -170,15 +177,15 @@ Closed:
 
 Open (each sign-off miss is listed in signoff/pending with its figure):
 
-- The lane with the test clock entry (record 020) misses slew on the ten loads of
-  u_deskew/place2349's net (up to 356.0 ps at FF against 320 ps): the detailed route laid the net
-  mostly on M2 and M3 with 31.3 fF of wire, where the global route's repair, with a 30% margin,
-  saw no violation. It needs the net split or its driver moved before the route, then the lane's
-  route and the top again. Open points of the fifth review: the top balances its test_clk
+- Sign-off of both levels on the RTL of commit 91ef7d8 (record 021): the lane of commit 639a7ad
+  has 10 pins over the slew limit and a clock pin slew of 77.2 ps at TT after its swaps, neither
+  traced, and its static drop and sign-off are still to be run; the VSS drop east of the lane's
+  last M5 strap (0.536% on the lane of commit ca05ec4) has no fix in the flow; the top is still to be built
+  through its route, swaps and final stage on that lane, and signed off. Open points of the fifth
+  review: the top balances its test_clk
   registers on the lane view's core_clk figure (V2), the lane_rclk side's shift offset is not
   bounded (V3), the Integration notes' test_clk figures are those of record 015 (V4), and the
-  test clock entry's edit has no check of its result (V6). The clock tree stage still gives the
-  trunk and repeaters their nets' names, which the later stages rename (V1).
+  test clock entry's edit has no check of its result (V6, acted on in commit abf71df).
 - The whole `make signoff` of both levels at one commit is still to run on the current design.
 - The lane's own core_clk arrivals still spread 77.9 ps at SS (record 018; 91.7 to 93.0 ps in
   flat timing on record 019), which leaves the top little of the 100: the gated groups come at
@@ -236,7 +243,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout as
 `make -k -j3 --output-sync=target ci NUM_CORES=4`. It runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (one target a level, so that
 the two benches run beside synthesis and placement), the model cross-check,
-synthesis of both levels, the partition through placement, the top floorplan, `signoff run
+the unit bench, synthesis of both levels, the partition through placement, the top floorplan, `signoff run
 --early` on both levels and the floorplan and scan check.
 
 `make -j2 signoff NUM_CORES=8` builds every level to GDS, runs `signoff run` on each (with -j2

@@ -67,6 +67,68 @@ foreach mux $muxes {
     -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
 }
 
+# FAR SINKS
+# The tree builder's last cluster can take sinks from all over the lane: on the lane of commit
+# 639a7ad, clkbuf_leaf_89_core_clock_regs drove registers at x = 42, 97 to 101 and 176 um, and
+# the register at 176 um, 72 um from its leaf (after the split below), read a 77.2 ps clock edge
+# at TT on the final layout (limit 60). Every leaf of one root is a buffer on the same net, so a
+# register sink farther than clock_far_sink from its leaf is moved to the nearest leaf of the
+# same root; the split below then works on compact leaves.
+proc leaf_root {net} {
+  if {[regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
+    return $root
+  }
+  return ""
+}
+set leaf_drivers [dict create]
+foreach net [$block getNets] {
+  set root [leaf_root $net]
+  if {$root eq ""} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] ok x y
+      dict lappend leaf_drivers $root [list $net $x $y]
+    }
+  }
+}
+set far_moved 0
+set far_limit [ord::microns_to_dbu $clock_far_sink]
+dict for {root drivers} $leaf_drivers {
+  foreach driver $drivers {
+    lassign $driver net dx dy
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance <= $far_limit} {
+        continue
+      }
+      set best $net
+      set best_distance $distance
+      foreach other $drivers {
+        lassign $other onet ox oy
+        set d [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$d < $best_distance} {
+          set best $onet
+          set best_distance $d
+        }
+      }
+      if {$best ne $net} {
+        puts [format "far sink: %s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+          [$net getName] [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+        $iterm disconnect
+        $iterm connect $best
+        incr far_moved
+      }
+    }
+  }
+}
+puts "far sinks: $far_moved moved"
+
 # LEAF SPLIT
 # The gated entries' leaves spread over wide sub-regions, and the routed wire of the widest
 # reached its far flops with a 69 ps edge at TT (limit 60). Each leaf whose sinks see more than

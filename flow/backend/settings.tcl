@@ -20,6 +20,10 @@ set clock_buffer_distance 60
 # against 71.9, lane_rclk's 26.5 ps against 34.4, and the latest register came 24 ps sooner.
 set clock_unbalance_ratio 1.0
 set clock_sink_slew 30
+# um from a register clock pin to its leaf buffer, beyond which the sink moves to a nearer leaf
+# of the same root (cts.tcl). No register of record 021's third lane but three was farther than
+# 30 um (48, 48 and 72 um, on one leaf).
+set clock_far_sink 30.0
 set shift_clock_buffer BUFx4_ASAP7_75t_SL
 
 # TIMING REPAIR
@@ -33,7 +37,11 @@ set hold_margin 6
 # The few paths that the detailed route takes under 0 are left to the ECO's threshold swaps.
 set route_hold_margin 10
 set slew_margin 20
-set route_slew_margin 30
+# At 30% on the route, the third lane of record 021 read 10 pins over the 320 ps limit after
+# extraction, all on one net of the deskew store (u_deskew/net2237, 22 loads, 153 um: 7.2 kohm
+# extracted against 4.2 kohm in the platform's layer estimate, 332.5 ps at its far loads), which
+# the repair at this margin had held under 224 ps.
+set route_slew_margin 40
 set repair_corners {SS FF}
 set hold_buffer_percent 40
 set hold_cells HB1xp67_ASAP7_75t_R

@@ -16,7 +16,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lane -voltage_domains CORE -pins M5
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The 45 strap pairs span 237.9 um of the 242.0 um core, and the offset shares what is left between
+# the two ends. At an offset of 0.3 um the east end had 3.9 um of rail beyond its last pair, and
+# sign-off read 0.536% static VSS drop (limit 0.5%) at the core clock mux there, on the lane of
+# commit ca05ec4; each end now has about 2 um.
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.03
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 pdngen

@@ -10,8 +10,10 @@ BACKEND_COMMON := flow/backend/load.tcl flow/backend/settings.tcl flow/pnr/load.
 # database, for a pass through every later stage and both sign-off runs when the ECO's route of
 # every net doesn't fit the time. Its hold and slew misses are those of the routed database.
 # LANE_ECO = swap keeps the swaps and leaves the ECO out: fill reads the swapped database.
+# LANE_ECO = slew adds the slew ECO after the ECO round (eco_slew.tcl): fill reads its database.
 LANE_ECO ?= 1
-LANE_FILL_INPUT := $(if $(filter 0,$(LANE_ECO)),5_2_route,$(if $(filter swap,$(LANE_ECO)),5_3_swap,5_3_eco))
+LANE_FILL_INPUT := $(if $(filter 0,$(LANE_ECO)),5_2_route,$(if $(filter swap,$(LANE_ECO)),5_3_swap,$(if \
+	$(filter slew,$(LANE_ECO)),5_3_slew,5_3_eco)))
 BACKEND_ENV = LEVEL=ptf_lane BUILD=$(LANE) SDC=$(LANE_BACKEND_SDC) REPORT_SDC=$(LANE_FUNC_SDC) FILL_INPUT=$(LANE_FILL_INPUT)
 
 # $(1) stage, $(2) script, $(3) other inputs
@@ -101,6 +103,9 @@ $(eval $(call backend_stage,4_1_cts,flow/backend/cts.tcl,$(LANE)/3_4_place.odb $
 $(eval $(call backend_stage,5_1_grt,flow/backend/global_route.tcl,$(LANE_PNR)/4_1_cts.odb flow/backend/repair.tcl))
 $(eval $(call backend_stage,5_2_route,flow/backend/detail_route.tcl,$(LANE_PNR)/5_1_grt.odb))
 $(eval $(call eco_round,1,5_3_swap,5_3_eco))
+$(eval $(call extraction,5_3_eco))
+$(eval $(call backend_stage,5_3_slew,flow/backend/eco_slew.tcl,flow/backend/eco_common.tcl flow/backend/eco_settings.tcl \
+	$(LANE_PNR)/5_3_eco.odb $(LANE_PNR)/5_3_eco.spef $(LANE_FUNC_SDC)))
 $(eval $(call backend_stage,5_4_fill,flow/backend/fill.tcl,$(LANE_PNR)/$(LANE_FILL_INPUT).odb))
 $(eval $(call backend_stage,6_final,flow/backend/final.tcl,flow/backend/top_net_names.tcl $(LANE_PNR)/5_4_fill.odb))
 

@@ -10,7 +10,7 @@ clock tree with estimated parasitics. Rows of routed databases give the final re
 their DRC column is the router's count.
 
 The routed pictures are of the final GDS of record 020's top (with that record's lane in it) and
-of record 018's lane, which record 018 signed off.
+of record 022's lane after its ECO round and slew ECO (commit 113630a), which is not signed off.
 
 .. image:: ptf_top_routed.png
    :width: 600
@@ -706,6 +706,46 @@ of record 018's lane, which record 018 signed off.
      - 0
      - not read
      - 021-synchronizer-placement-build.rst
+   * - ptf_lane with far clock sinks moved, a 40% route slew margin and its straps shared between
+       both ends (commit c03a164), threshold swaps; sign-off fails on 19 pins over the slew limit
+     - 6_final, sign-off
+     - +8.6 (sign-off)
+     - 0
+     - +1.6 (FF, sign-off)
+     - 0 (38.88% used)
+     - 0
+     - 6,305 (sign-off)
+     - 022-far-sinks-straps-slew-eco.rst
+   * - ptf_lane of commit c03a164 after the ECO round (LANE_ECO=1), final report; 4 pins over the
+       slew limit
+     - 6_final
+     - +11.1
+     - 0
+     - +3.8 (FF)
+     - 0 (38.88% used)
+     - 0
+     - not read
+     - 022-far-sinks-straps-slew-eco.rst
+   * - ptf_lane after the ECO round and the slew ECO (commit 113630a, LANE_ECO=slew); sign-off
+       fails on 2 pins over the slew limit at SS
+     - 6_final, sign-off
+     - +10.5 (sign-off)
+     - 0
+     - +2.5 (FF, sign-off)
+     - 0 (38.88% used)
+     - 0
+     - 6,364 (sign-off)
+     - 022-far-sinks-straps-slew-eco.rst
+   * - ptf_top on the routed views shared by record 022's lanes (commit c03a164), global route
+       after three repair rounds, estimated parasitics; core_clk skew 173.4 ps at SS; not routed
+     - 5_1_grt
+     - +17.4
+     - 0
+     - +6.1 (FF)
+     - 0 (13.91% used)
+     - not routed
+     - not read
+     - 022-far-sinks-straps-slew-eco.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

@@ -38,7 +38,7 @@ legalize_changes $before
 # every net more than 2 um from the 5 new buffers (202 nets freed, 36,555 kept, with their guides
 # removed so that the router leaves them): the router stopped four times on pins without access
 # points (DRT-1231) on kept nets far from the buffers, and then stood at 1,690 violations from its
-# 9th to its 12th iteration, and was stopped.
+# 9th iteration and at 1,687 after its 36th.
 set changed 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]

@@ -104,8 +104,22 @@ $(eval $(call backend_stage,5_1_grt,flow/backend/global_route.tcl,$(LANE_PNR)/4_
 $(eval $(call backend_stage,5_2_route,flow/backend/detail_route.tcl,$(LANE_PNR)/5_1_grt.odb))
 $(eval $(call eco_round,1,5_3_swap,5_3_eco))
 $(eval $(call extraction,5_3_eco))
-$(eval $(call backend_stage,5_3_slew,flow/backend/eco_slew.tcl,flow/backend/eco_common.tcl flow/backend/eco_settings.tcl \
-	$(LANE_PNR)/5_3_eco.odb $(LANE_PNR)/5_3_eco.spef $(LANE_FUNC_SDC)))
+
+# SLEW ECO
+# Repair passes on the ECO round's database, each on the extraction of the route before it
+# (eco_slew.sh); SLEW_PASSES bounds them and is not in the stamp.
+SLEW_PASSES ?= 3
+$(LANE_PNR)/5_3_slew.odb: $(LANE_PNR)/stamps/5_3_slew
+	@echo "ptf_lane: 5_3_slew"
+	@start=$$(date +%s); \
+	$(BACKEND_ENV) SLEW_PASSES=$(SLEW_PASSES) OPENROAD=$(OPENROAD) $(LOCK_ptf_lane) bash flow/backend/eco_slew.sh \
+		> $(LANE_PNR)/logs/5_3_slew.log 2>&1 || { tail -n 40 $(LANE_PNR)/logs/5_3_slew.log; exit 1; }; \
+	echo "5_3_slew $$(( $$(date +%s) - start )) s" >> $(LANE_PNR)/logs/times.log
+	@test -f $@
+$(LANE_PNR)/stamps/5_3_slew: flow/backend/eco_slew.sh flow/backend/eco_slew.tcl flow/backend/eco_common.tcl flow/backend/eco_settings.tcl \
+		flow/backend/extract.tcl flow/backend/top_net_names.tcl $(BACKEND_COMMON) $(LANE_PNR)/5_3_eco.odb $(LANE_PNR)/5_3_eco.spef \
+		$(LANE_FUNC_SDC) FORCE
+	$(content_stamp)
 $(eval $(call backend_stage,5_4_fill,flow/backend/fill.tcl,$(LANE_PNR)/$(LANE_FILL_INPUT).odb))
 $(eval $(call backend_stage,6_final,flow/backend/final.tcl,flow/backend/top_net_names.tcl $(LANE_PNR)/5_4_fill.odb))
 

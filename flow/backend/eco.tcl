@@ -29,7 +29,9 @@ if {!$needed} {
 # the case analysis lifted.
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
+set wire_rc [scale_signal_wire_rc $eco_repair_wire_res_scale $eco_repair_wire_cap_scale]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+restore_signal_wire_rc $wire_rc
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Hold is not left to repair_timing, which times all three corners in one session and read FF

@@ -289,3 +289,28 @@ proc clock_wire_entries {} {
   }
   return $total
 }
+
+# Scales the signal wire resistance and capacitance that the repair's buffering reads, in every
+# scene, and returns the values before, for restore_signal_wire_rc. The repair sizes each net it
+# buffers on a Steiner tree with these per-micron values; the routes over the deskew store come
+# out longer and on thinner layers than that tree (eco_settings.tcl gives the measured ratio).
+proc scale_signal_wire_rc {res_scale cap_scale} {
+  set saved {}
+  foreach scene [sta::scenes] {
+    set res [est::wire_signal_resistance $scene]
+    set cap [est::wire_signal_capacitance $scene]
+    lappend saved $scene $res $cap
+    est::set_h_wire_signal_rc_cmd $scene [expr {$res * $res_scale}] [expr {$cap * $cap_scale}]
+    est::set_v_wire_signal_rc_cmd $scene [expr {$res * $res_scale}] [expr {$cap * $cap_scale}]
+  }
+  puts [format "signal wire rc scaled by %.2f (resistance) and %.2f (capacitance) for the repair" \
+    $res_scale $cap_scale]
+  return $saved
+}
+
+proc restore_signal_wire_rc {saved} {
+  foreach {scene res cap} $saved {
+    est::set_h_wire_signal_rc_cmd $scene $res $cap
+    est::set_v_wire_signal_rc_cmd $scene $res $cap
+  }
+}

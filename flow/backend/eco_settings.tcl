@@ -7,6 +7,15 @@ set eco_output [dict get {1 5_3_eco} $eco_round]
 # Every signal net is routed again after the repair, which moved slew on the deskew store's nets
 # by up to 10% of the limit.
 set eco_slew_margin [dict get {1 20} $eco_round]
+# The repair buffers a net on its Steiner tree at the platform's mean signal wire values, and the
+# route then takes longer wires on thinner layers. On record 022's lane a net that the slew ECO
+# made (net12003, a BUFx3 driving 9 loads over 154 um) read 338.8 ps extracted at SS where the
+# repair had aimed at 256 ps (the 20% margin), and the deskew net traced in record 021 extracted at
+# 7.2 kohm over 153 um, 1.45 times the platform's mean resistance per micron. The repairs of the
+# ECO round and of the slew ECO therefore size their buffering on 2.0 times the resistance and 1.2
+# times the capacitance per micron; every other estimate keeps the platform's values.
+set eco_repair_wire_res_scale 2.0
+set eco_repair_wire_cap_scale 1.2
 # The route after the repair wires every net again, clock nets included (eco_common.tcl), which
 # moved hold at FF from the routed database to the final one by 9.1 ps at the 1st percentile and
 # 18.3 at the 0.1th; the 12 paths that then missed by up to 4.2 ps had 5.4 to 10.3 ps at the routed

@@ -8,8 +8,11 @@ source [file dirname [info script]]/eco_common.tcl
 # against 320) with 28 buffers, and its route left 4 pins of one new net (net11128, 13 loads over
 # 175 um, mostly M2) at up to 390 ps. This stage repairs slew alone on the extracted parasitics of
 # the ECO's database with no delay cell, and routes every net again (ROUTE below says why).
-set slew_input 5_3_eco
-set slew_output 5_3_slew
+# eco_slew.sh runs it in passes: each pass reads the database and extraction of the one before
+# (SLEW_INPUT, the ECO round's first), and a pass with SLEW_REPAIR=0 only counts what is left.
+set slew_input $::env(SLEW_INPUT)
+set slew_output $::env(SLEW_OUTPUT)
+set slew_repair [expr {[info exists ::env(SLEW_REPAIR)] ? $::env(SLEW_REPAIR) : 1}]
 set slew_route_end_iter 36
 
 set corners {SS TT FF}
@@ -26,10 +29,17 @@ if {$violations == 0 && $cap_violations == 0} {
   write_backend_stage $slew_output
   exit
 }
+if {!$slew_repair} {
+  puts "slew eco: violations left after the last repair pass, the database is passed on unchanged"
+  write_backend_stage $slew_output
+  exit
+}
 
 # REPAIR
 global_route -start_incremental
+set wire_rc [scale_signal_wire_rc $eco_repair_wire_res_scale $eco_repair_wire_cap_scale]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+restore_signal_wire_rc $wire_rc
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 legalize_changes $before
 

@@ -10,7 +10,8 @@ clock tree with estimated parasitics. Rows of routed databases give the final re
 their DRC column is the router's count.
 
 The routed pictures are of the final GDS of record 020's top (with that record's lane in it) and
-of record 022's lane after its ECO round and slew ECO (commit 113630a), which is not signed off.
+of record 023's lane after its ECO round and slew ECO (stages of commit abe4be1), which is signed
+off (SIGNOFF PASS ptf_lane at commit 45a507c).
 
 .. image:: ptf_top_routed.png
    :width: 600
@@ -746,6 +747,27 @@ of record 022's lane after its ECO round and slew ECO (commit 113630a), which is
      - not routed
      - not read
      - 022-far-sinks-straps-slew-eco.rst
+   * - ptf_lane with the ECO repairs sized on 2.0x wire resistance and 1.2x capacitance (stages of
+       commit abe4be1, LANE_ECO=slew), built from an empty folder; SIGNOFF PASS ptf_lane at
+       commit 45a507c
+     - 6_final, sign-off
+     - +6.3 (sign-off)
+     - 0
+     - +7.8 (FF, sign-off)
+     - 0 (global route before the ECO)
+     - 0
+     - 6,361 (sign-off)
+     - 023-eco-wire-scale-lane-signoff.rst
+   * - ptf_top on that lane's routed views, global route after three repair rounds, estimated
+       parasitics; core_clk skew 174.4 ps at SS
+     - 5_1_grt
+     - +17.4
+     - 0
+     - +6.1 (FF)
+     - 0 (13.91% used)
+     - not routed
+     - not read
+     - 023-eco-wire-scale-lane-signoff.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

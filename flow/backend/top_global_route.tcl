@@ -57,8 +57,17 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # GLOBAL ROUTE
+# The global route weighs each net's wire resistance in its layer choice. Without it, on record
+# 023's clock tree database, the routes took the upper nets of the read rotation's capture branches
+# across the SRAM columns at two to four times their pins' bounding boxes, mostly on M4 and M5, and
+# those registers came 40 to 128 ps later at SS than on the placement estimate that the tree was
+# balanced on (the top's registers 482.6 to 635.3 ps); with it, the same database read the top's
+# registers at 455.1 to 513.3 ps, each within -50 to +10 ps of that estimate, with 2.4% less wire
+# and no overflow (scripts/top_clock_paths.tcl with PROBE_GRT_ARGS=-resistance_aware). Every global
+# route call of this stage, the repair rounds' incremental ones too, takes it.
+set top_global_route_flags {-resistance_aware}
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose {*}$top_global_route_flags
 
 # REPAIR ON ROUTED PARASITICS
 # Each round repairs slew after its delay cells, which load the nets that they join. Hold repair
@@ -114,9 +123,9 @@ for {set round 1} {$round <= 4} {incr round} {
   set_dont_use $dont_use
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
-  global_route -start_incremental
+  global_route -start_incremental {*}$top_global_route_flags
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt {*}$top_global_route_flags
   estimate_parasitics -global_routing
   report_slacks "repair round $round"
   if {[route_repair_done $route_hold_margin]} {

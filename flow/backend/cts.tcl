@@ -42,7 +42,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_inverters
 clock_tree_synthesis \
-  -root_buf $clock_root_buffer \
+  -root_buf $clock_tree_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -sink_clustering_buffer $clock_leaf_buffer \

@@ -7,6 +7,14 @@ set clock_gate_cell ICGx2_ASAP7_75t_SL
 # average (worst 101.5) to 4.5 ps, with the lane's insertion unchanged.
 set clock_gate_span 40
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+# The tree builder puts its root buffer at the root of every clock net and at each level of the
+# H-tree under it; -tree_buf does not change those. At BUFx16f, on the placement of record 024,
+# the 206 clock gates' trees took 1,225 BUFx16f (392.9 um2) and the clock tree 421.8 um2, each
+# deskew clone's 32 registers hanging on five of them; at BUFx8 the tree took 251.9 um2 and
+# 154 fewer hold cells, with the core side's shift clock arrival 254.5 -> 275.0 ps and setup at
+# SS after the stage's repair 21.3 -> 10.7 ps; at BUFx4 it took 231.4 um2 but 1,341 more hold
+# cells (5,896.4 against 5,826.1 um2 in all) and 324.4 ps.
+set clock_tree_root_buffer BUFx8_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set clock_leaf_buffer BUFx8_ASAP7_75t_SL
 set clock_cluster_size 20

@@ -45,11 +45,14 @@ set hold_margin 6
 # The few paths that the detailed route takes under 0 are left to the ECO's threshold swaps.
 set route_hold_margin 10
 set slew_margin 20
-# At 30% on the route, the third lane of record 021 read 10 pins over the 320 ps limit after
-# extraction, all on one net of the deskew store (u_deskew/net2237, 22 loads, 153 um: 7.2 kohm
-# extracted against 4.2 kohm in the platform's layer estimate, 332.5 ps at its far loads), which
-# the repair at this margin had held under 224 ps.
-set route_slew_margin 40
+# The misses after extraction lie on a few deskew store nets whose routes take far more
+# resistance than the platform's layer estimate (u_deskew/net2237 on the third lane of record 021:
+# 7.2 kohm extracted against 4.2 kohm, 332.5 ps at its far loads), and no route margin has kept
+# them: at 30% that lane read 10 pins over the 320 ps limit after its threshold swaps, and at 40%
+# the lanes of records 022 and 023 read 19 and 17, which the ECO round, sized on scaled wire values
+# (eco_settings.tcl), cleared. The 40% margin cost 583 buffers in 298 nets at the global route of
+# record 024's first lane (the slew class 113.6 -> 239.4 um2), so the route keeps 30%.
+set route_slew_margin 30
 set repair_corners {SS FF}
 set hold_buffer_percent 40
 set hold_cells HB1xp67_ASAP7_75t_R

@@ -268,3 +268,60 @@ floorplan-final) passes 12 of 13 items and fails ``utilization: 65.5% of the cor
 65%`` (taps counted); sign-off's cell area gives 5,959.7 um2, 65.2% of the core, against 69.5% on
 record 023's lane and 67.4% on record 020's. ``make scan-shift-lane`` on the final database: 5 of
 5 chains pass, 9,918 flops.
+
+Build B's top, through its global route
+---------------------------------------
+
+The top's placement is build A's (it reads the lane's placement views, which the lane's later
+stages do not change); its clock tree and global route read the timing views of build B's routed
+lane. Stage times at 7 threads, beside other runs: clock tree 2,114 s, global route 2,980 s. From
+the clock tree stage::
+
+    lane balance, core_clk, round 2: top registers 520.2 ps, lane registers 517.3 ps, lane pins 224.3 to 224.5 ps
+    after repair, SS: setup 20.0 ps, TNS 0.0 ps, hold 20.2 ps
+    after repair, FF: setup 146.9 ps, TNS 0.0 ps, hold 9.2 ps
+    after repair, SS, core_clk: top registers 488.2 to 574.1 ps, lane pins 224.3 to 224.5 ps, lane registers 476.1 to 558.4 ps, SRAM pins 505.2 to 541.6 ps, insertion 574.1 ps, skew 98.0 ps
+    after repair, FF, core_clk: top registers 321.2 to 380.5 ps, lane pins 159.1 to 159.3 ps, lane registers 331.8 to 381.1 ps, SRAM pins 335.4 to 365.5 ps, insertion 381.1 ps, skew 59.9 ps
+
+From the global route stage (1,108,438 um of wire, no overflow)::
+
+    global route, SS: setup 8.7 ps, TNS 0.0 ps, hold -7.7 ps
+    global route, FF: setup 146.4 ps, TNS 0.0 ps, hold -14.2 ps
+    clock, before, SS, core_clk: top registers 476.1 to 550.4 ps, lane pins 200.8 to 201.8 ps, lane registers 452.6 to 535.7 ps, SRAM pins 484.4 to 518.4 ps, insertion 550.4 ps, skew 97.8 ps
+    clock balance on the global routes: 0 swaps
+    repair round 2, SS: setup 12.8 ps, TNS 0.0 ps, hold 19.0 ps
+    repair round 2, FF: setup 148.2 ps, TNS 0.0 ps, hold 10.0 ps
+    repair check: 0 slew and 0 capacitance violations
+    after repair, SS, core_clk: top registers 474.0 to 545.8 ps, lane pins 200.8 to 201.8 ps, lane registers 452.6 to 535.7 ps, SRAM pins 482.3 to 516.4 ps, insertion 545.8 ps, skew 93.2 ps
+    after repair, FF, core_clk: top registers 308.3 to 357.6 ps, lane pins 137.8 to 138.8 ps, lane registers 310.5 to 360.5 ps, SRAM pins 314.8 to 338.0 ps, insertion 360.5 ps, skew 52.3 ps
+
+The lane's registers now span 83.1 ps of the top's view at SS (452.6 to 535.7 ps; 73.6 ps on build
+A's lane), and they, not the top's branches, set the skew on the global routes: 93.2 ps at SS, 5.6
+ps more than build A's top, against 100 ps. Insertion reads 545.8 ps against 595 ps. These are
+global-route estimates; this top has not been routed, swapped, finished or signed off, and none
+of the own checks that need a final top (flat timing, clock report, Gray-bus report, scan shift
+of the top, floorplan-final's top half, SLVT share, IR split) has run on it.
+
+Other checks
+------------
+
+``make xcheck`` (the four-state reset check in Icarus, on the RTL) at commit 2d9f82e: ``XCHECK
+PASS 1306 line words, no unknown control output after reset``. The project's CI (.ci/run, run
+locally from a clean clone with an empty HOME at commit 2d9f82e, beside build A's top route):
+1,242 s, make exit 0.
+
+Open after this record
+----------------------
+
+- The top on this lane: its detailed route, threshold swaps, final stage, sign-off with
+  ``--record``, and the own checks on both final levels (flat timing, clock report, Gray-bus
+  report, scan shift of the top, floorplan-final, SLVT share, IR split). The top's pending rows
+  (hold at FF on line_req into u_frame_reader/request, core_clk port-register skew) and the
+  clock_skew_core row still give record 020's figures, since no top on the RTL of commit 91ef7d8
+  has been routed.
+- The lane's routed utilization: 65.2% of the core by sign-off's cell area, 14.4 um2 over the
+  specification's 65% (65.5% with the taps in the floorplan check).
+- The lane's own core_clk spread (70.6 ps at SS against 57.6 ps on record 023's lane) and its
+  port-register skew (33.8 ps against 13.4 ps, limit 47.1 ps) grew with the BUFx8 tree levels; on
+  the top's global routes its registers set the top's skew (93.2 ps at SS). A tree that keeps
+  stronger buffers on the ungated trees' levels and BUFx8 on the gated ones has not been tried.

@@ -10,8 +10,8 @@ clock tree with estimated parasitics. Rows of routed databases give the final re
 their DRC column is the router's count.
 
 The routed pictures are of the final GDS of record 020's top (with that record's lane in it) and
-of record 023's lane after its ECO round and slew ECO (stages of commit abe4be1), which is signed
-off (SIGNOFF PASS ptf_lane at commit 45a507c).
+of record 024's lane (stages of commit 0efeb5a), which is signed off (SIGNOFF PASS ptf_lane at
+that commit).
 
 .. image:: ptf_top_routed.png
    :width: 600
@@ -768,6 +768,36 @@ off (SIGNOFF PASS ptf_lane at commit 45a507c).
      - not routed
      - not read
      - 023-eco-wire-scale-lane-signoff.rst
+   * - ptf_top with the resistance-aware global route (commit f87dc06) on the routed views of a lane
+       of record 023's flow (build A), after the repair rounds; core_clk skew 87.6 ps at SS
+     - 5_1_grt
+     - +15.0
+     - 0
+     - +6.0 (FF)
+     - 0
+     - not routed
+     - not read
+     - 024-lane-tree-root-buffer.rst
+   * - ptf_lane with the tree levels on BUFx8 and the route slew margin at 30% (stages of commit
+       0efeb5a), placement of build A; SIGNOFF PASS ptf_lane at commit 0efeb5a; no ECO cell
+     - 6_final, sign-off
+     - +13.1 (sign-off)
+     - 0
+     - +4.5 (FF, sign-off)
+     - 0
+     - 0
+     - 5,960 (sign-off); 5,987 with taps
+     - 024-lane-tree-root-buffer.rst
+   * - ptf_top on that lane's routed views, global route after two repair rounds, estimated
+       parasitics; core_clk skew 93.2 ps at SS
+     - 5_1_grt
+     - +12.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not routed
+     - not read
+     - 024-lane-tree-root-buffer.rst
 
 The cell area is that of the standard cells, taps included, without the SRAMs and lanes.
 

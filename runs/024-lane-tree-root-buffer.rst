@@ -164,7 +164,10 @@ ps. On the resistance-aware routes the top's registers end at 525.7 ps; the bala
 the top's own sinks at 455.1 to 525.7 ps (70.7 ps) and found no clock buffer to swap, and the skew over all sinks, 87.6 ps
 at SS and 58.2 ps at FF after the repair, reads under record 020's 133.5 and 113.4 ps (which are
 flat figures on final levels, not global-route estimates). These are the routes' estimates; the
-detailed route and its extraction have not been read on this top.
+detailed route and its extraction have not been read on this top: its detailed route, started
+at 14 threads with a lower priority beside build B, stood at 18,757 violations after its 0th
+iteration and 4,603 after its 1st, and was stopped during its 2nd (3,759 at 70%) after 1 h 59 min,
+since it could not end within the session.
 
 Build B's lane (commit 0efeb5a)
 -------------------------------

@@ -234,7 +234,14 @@ By class (scripts/cell_growth.tcl; um2):
 
 These areas count the taps (26.8 um2); sign-off's cell area leaves them out. The lane's own
 core_clk spread grew from 57.6 to 70.6 ps at SS and its insertion by 28.8 ps; their effect on the
-top's flat skew is read only once a top on this lane is routed.
+top's flat skew is read only once a top on this lane is routed. scripts/clock_groups.tcl on the
+final database and its extraction (``GROUPS_STAGE=6_final GROUPS_SPEF=1``, run by hand) reads
+core_clk at 260.4 to 331.1 ps over 8,746 registers: the 1,834 ungated registers at 260.4 to 304.8
+ps (their earliest leaves at x = 169 to 179 um, the latest at x = 231 to 239 um), the 199 gate
+groups 6.2 ps wide on average, and the latest groups the deskew clones behind their BUFx8 levels
+(u_deskew/g_entry[4].u_gate/u_icg_clone2 at 318.5 to 331.1 ps, g_entry[34] clone1 at 322.6 to
+326.7 ps). The spread is thus between the ungated tree's early leaves and the deskew clones'
+trees.
 
 Its sign-off
 ------------

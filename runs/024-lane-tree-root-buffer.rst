@@ -167,7 +167,7 @@ flat figures on final levels, not global-route estimates). These are the routes'
 detailed route and its extraction have not been read on this top: its detailed route, started
 at 14 threads with a lower priority beside build B, stood at 18,757 violations after its 0th
 iteration and 4,603 after its 1st, and was stopped during its 2nd (3,759 at 70%) after 1 h 59 min,
-since it could not end within the session.
+unfinished.
 
 Build B's lane (commit 0efeb5a)
 -------------------------------
